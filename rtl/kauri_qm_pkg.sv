@@ -2,6 +2,8 @@
 // kauri_qm_pkg.sv : shared constants of the frame queue manager
 // ============================================================================
 
+// Not every unit uses every constant.
+/* verilator lint_off UNUSEDPARAM */
 package kauri_qm_pkg;
 
   // sizes
@@ -17,6 +19,9 @@ package kauri_qm_pkg;
   localparam int FRAME_BITS    = 13;
   localparam int BYTE_BITS     = 28;
   localparam int MAX_WQ        = 12;
+  localparam int PORT_BITS     = 3;
+  localparam int CHANNEL_BITS  = 3;
+  localparam int TAG_BITS      = 8;
 
   // command word
   localparam int CMD_BITS      = 72;
@@ -87,25 +92,41 @@ package kauri_qm_pkg;
   localparam logic [3:0] REG_GROUP_BYTES_HIGH = 4'd6;
   localparam logic [3:0] REG_GROUP_AVERAGE    = 4'd7;
   localparam logic [3:0] REG_WQ_WEIGHT        = 4'd8;
+  localparam logic [3:0] REG_LAST             = 4'd8;
 
   // group configuration word
-  localparam int GCFG_BITS     = 46;
-  localparam int GCFG_MIN_LO   = 0;
-  localparam int GCFG_MAX_LO   = 16;
-  localparam int GCFG_SLOPE_LO = 32;
+  localparam int GCFG_BITS      = 46;
+  localparam int GCFG_MIN_LO    = 0;
+  localparam int GCFG_MAX_LO    = 16;
+  localparam int GCFG_SLOPE_LO  = 32;
   localparam int GCFG_WEIGHT_LO = 42;
 
-  // queue descriptor word, low 80 bits of a 128-bit row
-  localparam int QD_HEAD_LO    = 0;
-  localparam int QD_TAIL_LO    = 12;
-  localparam int QD_FRAMES_LO  = 24;
-  localparam int QD_BYTES_LO   = 37;
-  localparam int QD_CHANNEL_LO = 65;
-  localparam int QD_WQ_LO      = 68;
-  localparam int QD_GROUP_LO   = 72;
-  localparam int QD_ENABLE     = 77;
-  localparam int QD_SLOT_HELD  = 78;
+  // queue descriptor, low 79 bits of a 128-bit row
   localparam int QD_BITS       = 79;
+  localparam int QD_ROW_BITS   = 128;
+
+  typedef struct packed {
+    logic                    slot_held;
+    logic                    enable;
+    logic [GROUP_BITS-1:0]   group;
+    logic [WQ_BITS-1:0]      wq;
+    logic [CHANNEL_BITS-1:0] channel;
+    logic [BYTE_BITS-1:0]    bytes;
+    logic [FRAME_BITS-1:0]   frames;
+    logic [SLOT_BITS-1:0]    tail;
+    logic [SLOT_BITS-1:0]    head;
+  } queue_descriptor_t;
+
+  // queue descriptor table
+  localparam int TABLE_ENTRIES = 16;
+  localparam int RECENT_CYCLES = 4;
+
+  // QUEUE_CONFIG data
+  localparam int QCFG_ENABLE     = 0;
+  localparam int QCFG_CHANNEL_LO = 1;
+  localparam int QCFG_WQ_LO      = 4;
+  localparam int QCFG_GROUP_LO   = 8;
+  localparam int QCFG_SLOT_HELD  = 13;
 
   // store word
   localparam int WORD_NEXT_LO  = 52;
@@ -113,6 +134,7 @@ package kauri_qm_pkg;
   // east buffer depths
   localparam int CHAN_DEPTH    = 9;
   localparam int RSP_DEPTH     = 12;
+  localparam int CREDIT_BITS   = 4;
 
   // initialization sweep
   localparam int SWEEP_CYCLES  = 256;
@@ -121,3 +143,4 @@ package kauri_qm_pkg;
   localparam logic [15:0] LFSR_SEED = 16'hACE1;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */

@@ -1,0 +1,147 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the plan and their coverage
+.. ===========================================================================
+
+==============================
+Kauri-QM design review
+==============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding below has the failing case,
+its severity, the fix that the specification adopted, and the test or run
+that covers it. Testbench runs are named by their ``+test`` argument, and
+model checks by their model (section 7 of the specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Two enqueues to one queue granted in consecutive cycles. The second
+       merges before the first commits, writes its word over the first's slot
+       and loses a frame and a slot.
+     - high
+     - Final merge at commit from the previous commit, else the newest table
+       entry, else the copy read at stage 3. The table holds the last four
+       commits.
+     - ``test=back_to_back``; pipeline model
+   * - DR-02
+     - An enqueue into an empty queue is held in the store write buffer by
+       reads of its bank, and an immediate dequeue reads the stale word.
+     - high
+     - Every store read compares its slot with the write buffer and the
+       same-cycle write and takes the newest word. Bank is slot[3:0].
+     - ``test=back_to_back``; pipeline model
+   * - DR-03
+     - A re-append writes a link in the cycle in which a pick prefetches the
+       same link from the 1R1W macro, so a queue is stranded.
+     - high
+     - The pick removes the queue. Pop and appends on one list in one cycle
+       are applied together, and a link write is forwarded to a same-word read.
+     - ``test=priority``; pipeline model
+   * - DR-04
+     - The second dequeue of a queue waits for the first's commit, one frame
+       every 4 to 5 cycles.
+     - medium
+     - The queue returns to its list at stage 3 and the next dequeue takes its
+       head from the returning next pointer. Picks of one queue are 3 cycles
+       apart.
+     - ``test=back_to_back`` (spacing measured)
+   * - DR-05
+     - A dequeue waits on another queue's last frame although that queue
+       cannot come back.
+     - medium
+     - A flag per queue (more than one frame) set at every commit. A pick of a
+       last frame does not hold its work queue.
+     - ``test=priority``
+   * - DR-06
+     - Reset in mid-traffic leaves gated group and scheduler state out of
+       reset. A random generator reset to zero locks.
+     - high
+     - The internal reset enables every clock gate. The generator resets to
+       ``16'hACE1``.
+     - ``test=reset``; four-state simulation after reset (not yet run)
+   * - DR-07
+     - A port accepts a transfer at the edge at which the reset clears its
+       skid buffer.
+     - medium
+     - The block runs from ``rst_n`` retimed by one register, and the ready
+       registers take the raw ``rst_n``.
+     - ``test=reset``
+   * - DR-08
+     - After the store drains into its free list, back-to-back enqueues run at
+       0.5 per cycle or are discarded with slots free.
+     - high
+     - A free-list node holds four slot numbers and a link, so one read gives
+       five slots, and the refill starts early.
+     - ``test=slots``
+   * - DR-09
+     - Reconfiguration of a queue with frames or commands in flight corrupts
+       lists and group counts.
+     - high
+     - Channel, work queue and group change only on a disabled empty queue,
+       else ``QUEUE_BUSY``. Enable allocates only without a slot.
+     - ``test=config``
+   * - DR-10
+     - A threshold write at commit collides with stage-3 reads of the
+       single-port group macro.
+     - medium
+     - The macro is read or written only in stage 3 of the command that uses
+       it, so decisions follow grant order.
+     - ``test=wred``
+   * - DR-11
+     - The cell area was underestimated, so the core could not hold the
+       logic.
+     - medium
+     - The outline is derived from the first synthesis at 52% utilization.
+     - First synthesis count and placed utilization in the run records
+   * - DR-12
+     - The east buffers did not fit a 16 um zone.
+     - high
+     - East zone of 40 um, buffers written in place.
+     - ``test=backpressure``; placed density of the east zone (not yet run)
+   * - DR-13
+     - The WRED multiply, compare and select did not fit one cycle.
+     - medium
+     - Partial products in stage 4, final add merged with the random compare
+       in stage 5.
+     - ``test=wred``; placed timing of the congestion path
+   * - DR-14
+     - A stream of commands to different queues of one queue-descriptor bank
+       runs at 0.5 per cycle once the table is full.
+     - medium
+     - None within the required macros. The requirement stays and the item is
+       open.
+     - ``test=stride`` prints the figure; listed in signoff/pending
+
+2. Findings of later reviews
+============================
+
+Later cases found by reading the plan are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - A queue with two frames gets three back-to-back dequeues. The second's
+       stage-3 count does not include the first, which commits later, so the
+       queue returns again and the third takes the empty tail slot.
+     - high
+     - At stage 3 the count subtracts the same queue's dequeues ahead that
+       are not yet committed, and adds an accepted enqueue committing in that
+       cycle. The queue returns only if a frame remains beyond this one.
+     - ``test=back_to_back``; pipeline model
