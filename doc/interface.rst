@@ -338,7 +338,7 @@ next visit of the scheduler to that work queue.
 6.1 Work queues
 ---------------
 
-Each channel has ``NUM_WQ`` work queues (8 in this build; 4 to 12 can be
+Each channel has ``NUM_WQ`` work queues (4 in this build; 4 to 12 can be
 built). A work queue is a list of the frame queues of that channel and work
 queue that hold a frame. A frame queue joins the tail of its work queue when
 the enqueue that gives it a frame commits. A dequeue picks the frame queue at

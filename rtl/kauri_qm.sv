@@ -5,7 +5,7 @@
 module kauri_qm
   import kauri_qm_pkg::*;
 #(
-  parameter int NUM_WQ = 8
+  parameter int NUM_WQ = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module kauri_qm_scheduler #(
-  parameter int NUM_WQ = 8
+  parameter int NUM_WQ = 4
 ) (
   input  logic       clk,
   input  logic       rst_n,

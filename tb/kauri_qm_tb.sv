@@ -1,0 +1,1756 @@
+// ============================================================================
+// kauri_qm_tb.sv : self-checking testbench of the frame queue manager
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module kauri_qm_tb;
+
+  import kauri_qm_model_pkg::*;
+  import kauri_qm_stimulus_pkg::*;
+
+  localparam int NUM_WQ         = 4;
+  localparam int CHANNEL_OFFSET = 6;
+  localparam int ARRIVAL_LAG    = 12;
+  localparam int OPEN_LIMIT     = 260;
+  localparam int RESULT_TIMEOUT = 4000;
+  localparam int EDGE_LIMIT     = 400000;
+  localparam int ERROR_LIMIT    = 20;
+  localparam int TRACE_DEPTH    = 40;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_NEVER  = 1;
+  localparam int READY_RANDOM = 2;
+
+  // ===========================================================================
+  // Clock
+  // ===========================================================================
+
+  logic clk   = 1'b0;
+  logic rst_n = 1'b0;
+  real  period_ns = 1.111;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  logic        command_valid [PORTS] = '{default: 0};
+  logic        command_ready [PORTS];
+  logic [71:0] command_data  [PORTS];
+  logic        channel_valid [CHANNELS];
+  logic        channel_ready [CHANNELS] = '{default: 1};
+  logic [72:0] channel_data  [CHANNELS];
+  logic        response_valid;
+  logic        response_ready = 1'b1;
+  logic [31:0] response_data;
+  logic [7:0]  scan_out;
+
+  kauri_qm dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .scan_in     (8'd0),
+    .scan_out    (scan_out),
+    .cmd0_valid  (command_valid[0]),
+    .cmd0_ready  (command_ready[0]),
+    .cmd0_data   (command_data[0]),
+    .cmd1_valid  (command_valid[1]),
+    .cmd1_ready  (command_ready[1]),
+    .cmd1_data   (command_data[1]),
+    .cmd2_valid  (command_valid[2]),
+    .cmd2_ready  (command_ready[2]),
+    .cmd2_data   (command_data[2]),
+    .cmd3_valid  (command_valid[3]),
+    .cmd3_ready  (command_ready[3]),
+    .cmd3_data   (command_data[3]),
+    .cmd4_valid  (command_valid[4]),
+    .cmd4_ready  (command_ready[4]),
+    .cmd4_data   (command_data[4]),
+    .cmd5_valid  (command_valid[5]),
+    .cmd5_ready  (command_ready[5]),
+    .cmd5_data   (command_data[5]),
+    .cmd6_valid  (command_valid[6]),
+    .cmd6_ready  (command_ready[6]),
+    .cmd6_data   (command_data[6]),
+    .cmd7_valid  (command_valid[7]),
+    .cmd7_ready  (command_ready[7]),
+    .cmd7_data   (command_data[7]),
+    .chan0_valid (channel_valid[0]),
+    .chan0_ready (channel_ready[0]),
+    .chan0_data  (channel_data[0]),
+    .chan1_valid (channel_valid[1]),
+    .chan1_ready (channel_ready[1]),
+    .chan1_data  (channel_data[1]),
+    .chan2_valid (channel_valid[2]),
+    .chan2_ready (channel_ready[2]),
+    .chan2_data  (channel_data[2]),
+    .chan3_valid (channel_valid[3]),
+    .chan3_ready (channel_ready[3]),
+    .chan3_data  (channel_data[3]),
+    .chan4_valid (channel_valid[4]),
+    .chan4_ready (channel_ready[4]),
+    .chan4_data  (channel_data[4]),
+    .chan5_valid (channel_valid[5]),
+    .chan5_ready (channel_ready[5]),
+    .chan5_data  (channel_data[5]),
+    .chan6_valid (channel_valid[6]),
+    .chan6_ready (channel_ready[6]),
+    .chan6_data  (channel_data[6]),
+    .chan7_valid (channel_valid[7]),
+    .chan7_ready (channel_ready[7]),
+    .chan7_data  (channel_data[7]),
+    .rsp_valid   (response_valid),
+    .rsp_ready   (response_ready),
+    .rsp_data    (response_data)
+  );
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+
+  typedef struct {
+    int          id;
+    int          port;
+    logic [71:0] word;
+    longint      transfer_edge;
+  } sent_t;
+
+  typedef struct {
+    int          id;
+    logic [71:0] word;
+    result_t     result;
+  } expected_t;
+
+  typedef struct {
+    bit          on_channel;
+    int          channel;
+    logic [72:0] channel_word;
+    logic [31:0] response_word;
+    longint      load_edge;
+  } arrival_t;
+
+  kauri_qm_model     model;
+  kauri_qm_stimulus  stimulus;
+
+  sent_t       in_flight   [PORTS][$];
+  expected_t   expected    [PORTS][$];
+  arrival_t    arrivals    [longint];
+  longint      grant_of    [int];
+  longint      latency_of  [int];
+  string       trace       [$];
+
+  longint      edge_count      = 0;
+  longint      edge_limit      = EDGE_LIMIT;
+  int          errors          = 0;
+  int          results_checked = 0;
+  int          results_ignored = 0;
+  string       test_name       = "basic";
+  int          seed            = 1;
+
+  // reset tracking
+  bit          reset_seen       = 0;
+  bit          in_reset         = 0;
+  longint      reset_edge       = 0;
+  longint      release_edge     = 0;
+  bit          opening          = 0;
+  bit          opened [PORTS]   = '{default: 0};
+  bit          opening_reported = 0;
+
+  // checking mode
+  bit          flush_request   = 0;
+  bit          stall_request   = 0;
+  bit          issue_mode      = 0;
+  longint      synthetic_time  = 0;
+  longint      time_offset     = 0;
+  longint      last_grant      = -1000;
+  int          response_offset = CHANNEL_OFFSET;
+  bit          calibrated      = 0;
+
+  // east port readiness and history
+  int          channel_policy [CHANNELS]     = '{default: READY_ALWAYS};
+  int          response_policy               = READY_ALWAYS;
+  bit          last_valid     [CHANNELS + 1] = '{default: 0};
+  bit          last_ready     [CHANNELS + 1] = '{default: 0};
+  logic [72:0] last_data      [CHANNELS + 1] = '{default: '0};
+  longint      channel_transfers [CHANNELS][$];
+  int          east_transfers = 0;
+
+  // ===========================================================================
+  // Text of commands and results
+  // ===========================================================================
+
+  function automatic string describe_arrival(arrival_t arrival);
+    if (arrival.on_channel)
+      return kauri_qm_text::channel_word(arrival.channel, arrival.channel_word);
+    return kauri_qm_text::response(arrival.response_word);
+  endfunction
+
+  // ===========================================================================
+  // Failure and end of run
+  // ===========================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL edge %0d: %s", edge_count, message);
+    if (errors == 1) begin
+      $display("  last commands in grant order:");
+      foreach (trace[i])
+        $display("    %s", trace[i]);
+    end
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void add_trace(string line);
+    trace.push_back(line);
+    if (trace.size() > TRACE_DEPTH)
+      void'(trace.pop_front());
+  endfunction
+
+  task automatic finish_run();
+    $display("summary: test %s, %0d results checked, %0d ignored at reset, %0d errors, %0d edges",
+             test_name, results_checked, results_ignored, errors, edge_count);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // ===========================================================================
+  // Monitor and drivers
+  // ===========================================================================
+
+  always @(posedge clk)
+    monitor_edge();
+
+  task automatic monitor_edge();
+    edge_count++;
+
+    if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset   = 1;
+        reset_edge = edge_count;
+        reset_seen = 1;
+      end
+    end
+    else if (in_reset) begin
+      in_reset         = 0;
+      release_edge     = edge_count;
+      opening          = 1;
+      opening_reported = 0;
+      foreach (opened[p])
+        opened[p] = 0;
+    end
+
+    check_outputs();
+    sample_commands();
+    sample_results();
+
+    if (in_reset && edge_count == reset_edge)
+      drop_in_flight();
+
+    process_arrivals(flush_request ? edge_count + 1000 : edge_count - ARRIVAL_LAG);
+    flush_request = 0;
+    check_progress();
+    drive();
+
+    if (edge_count >= edge_limit) begin
+      fail($sformatf("watchdog: run exceeded %0d edges", edge_limit));
+      finish_now();
+    end
+  endtask
+
+  function automatic void finish_now();
+    $display("summary: test %s, %0d results checked, %0d errors, %0d edges", test_name, results_checked, errors, edge_count);
+    $display("BENCH FAIL: stopped");
+    $finish;
+  endfunction
+
+  // reset window, unknown values, east port stability
+  function automatic void check_outputs();
+    bit in_reset_window = reset_seen && edge_count >= reset_edge + 1 && (in_reset || edge_count <= release_edge + 1);
+    bit east_quiet      = reset_seen && edge_count >= reset_edge + 2 && (in_reset || edge_count <= release_edge + 1);
+
+    if (!reset_seen || edge_count < reset_edge + 2)
+      return;
+
+    for (int p = 0; p < PORTS; p++) begin
+      if ($isunknown(command_ready[p]))
+        fail($sformatf("cmd%0d_ready is unknown", p));
+      if (in_reset_window && command_ready[p] !== 1'b0)
+        fail($sformatf("cmd%0d_ready is high at an edge at which the block is in reset", p));
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      if ($isunknown(channel_valid[c]))
+        fail($sformatf("chan%0d_valid is unknown", c));
+      else if (channel_valid[c] && $isunknown(channel_data[c]))
+        fail($sformatf("chan%0d_data is unknown while valid", c));
+      if (east_quiet && channel_valid[c] !== 1'b0)
+        fail($sformatf("chan%0d_valid is high during reset", c));
+    end
+    if ($isunknown(response_valid))
+      fail("rsp_valid is unknown");
+    else if (response_valid && $isunknown(response_data))
+      fail("rsp_data is unknown while valid");
+    if (east_quiet && response_valid !== 1'b0)
+      fail("rsp_valid is high during reset");
+
+    // ready rises after the sweep
+    if (opening) begin
+      bit all_open = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (command_ready[p] === 1'b1)
+          opened[p] = 1;
+        all_open &= opened[p];
+      end
+      if (all_open)
+        opening = 0;
+      else if (edge_count > release_edge + OPEN_LIMIT + 1 && !opening_reported) begin
+        fail($sformatf("command ports not ready %0d cycles after reset", OPEN_LIMIT));
+        opening_reported = 1;
+      end
+    end
+
+    // a valid word holds until its transfer
+    if (!in_reset && edge_count > reset_edge + 2) begin
+      for (int e = 0; e <= CHANNELS; e++) begin
+        bit          valid_now = e < CHANNELS ? channel_valid[e] : response_valid;
+        logic [72:0] data_now  = e < CHANNELS ? channel_data[e] : 73'(response_data);
+        if (last_valid[e] && !last_ready[e] && (!valid_now || data_now !== last_data[e]))
+          fail($sformatf("east port %0d dropped or changed a word before its transfer", e));
+      end
+    end
+    for (int e = 0; e <= CHANNELS; e++) begin
+      last_valid[e] = e < CHANNELS ? channel_valid[e] : response_valid;
+      last_ready[e] = e < CHANNELS ? channel_ready[e] : response_ready;
+      last_data[e]  = e < CHANNELS ? channel_data[e] : 73'(response_data);
+    end
+  endfunction
+
+  function automatic void sample_commands();
+    for (int p = 0; p < PORTS; p++) begin
+      if (command_valid[p] === 1'b1 && command_ready[p] === 1'b1) begin
+        issue_t item;
+        sent_t  sent;
+        if (stimulus.issue_queue[p].size() == 0) begin
+          fail($sformatf("bench error: transfer on port %0d without a command", p));
+          continue;
+        end
+        item = stimulus.issue_queue[p].pop_front();
+        sent.id            = item.id;
+        sent.port          = p;
+        sent.word          = item.word;
+        sent.transfer_edge = edge_count;
+        if (issue_mode) begin
+          expected_t entry;
+          entry.id     = item.id;
+          entry.word   = item.word;
+          synthetic_time += 100;
+          entry.result = model.execute(item.word, p, synthetic_time, -1);
+          if (entry.result.violation != "")
+            fail(entry.result.violation);
+          add_trace($sformatf("port %0d id %0d taken at edge %0d: %s -> %s", p, item.id, edge_count,
+                              kauri_qm_text::command(item.word), kauri_qm_text::result(entry.result)));
+          expected[p].push_back(entry);
+        end
+        else
+          in_flight[p].push_back(sent);
+      end
+    end
+  endfunction
+
+  function automatic void sample_results();
+    if (response_valid === 1'b1 && response_ready === 1'b1) begin
+      arrival_t arrival;
+      arrival.on_channel    = 0;
+      arrival.channel       = 0;
+      arrival.channel_word  = 0;
+      arrival.response_word = response_data;
+      arrival.load_edge     = edge_count - 1;
+      arrive(arrival);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channel_valid[c] === 1'b1 && channel_ready[c] === 1'b1) begin
+        arrival_t arrival;
+        arrival.on_channel    = 1;
+        arrival.channel       = c;
+        arrival.channel_word  = channel_data[c];
+        arrival.response_word = 0;
+        arrival.load_edge     = edge_count - 1;
+        channel_transfers[c].push_back(edge_count);
+        arrive(arrival);
+      end
+    end
+  endfunction
+
+  // Results that leave at the two edges after reset is sampled belong to
+  // commands that the reset discards, so they are counted and not checked.
+  function automatic void arrive(arrival_t arrival);
+    longint grant;
+    east_transfers++;
+
+    if (reset_seen && edge_count >= reset_edge && edge_count <= reset_edge + 1) begin
+      results_ignored++;
+      return;
+    end
+
+    if (issue_mode) begin
+      match_expected(arrival);
+      return;
+    end
+
+    if (!arrival.on_channel && !calibrated) begin
+      int port = int'(arrival.response_word[28:26]);
+      if (in_flight[port].size() == 0) begin
+        fail($sformatf("response without a command: %s", describe_arrival(arrival)));
+        return;
+      end
+      response_offset = int'(arrival.load_edge - in_flight[port][0].transfer_edge - 1);
+      calibrated = 1;
+      $display("NOTE response port register loaded %0d edges after the grant cycle", response_offset);
+      if (response_offset < COMMIT_DELAY + 1)
+        fail($sformatf("response left %0d cycles after grant, before its commit", response_offset));
+    end
+
+    grant = arrival.load_edge - (arrival.on_channel ? CHANNEL_OFFSET : response_offset);
+    if (arrivals.exists(grant))
+      fail($sformatf("two results for grant cycle %0d: %s and %s", grant,
+                     describe_arrival(arrivals[grant]), describe_arrival(arrival)));
+    else if (grant <= last_grant)
+      fail($sformatf("result for grant cycle %0d after grant cycle %0d was checked: %s", grant, last_grant,
+                     describe_arrival(arrival)));
+    else
+      arrivals[grant] = arrival;
+  endfunction
+
+  function automatic void process_arrivals(longint limit);
+    longint grant;
+    while (arrivals.first(grant)) begin
+      arrival_t arrival;
+      if (grant > limit)
+        break;
+      arrival = arrivals[grant];
+      arrivals.delete(grant);
+      check_result(grant, arrival);
+    end
+  endfunction
+
+  function automatic void check_result(longint grant, arrival_t arrival);
+    int      port = arrival.on_channel ? int'(arrival.channel_word[72:70]) : int'(arrival.response_word[28:26]);
+    int      tag  = arrival.on_channel ? int'(arrival.channel_word[69:62]) : int'(arrival.response_word[25:18]);
+    int      observed = arrival.on_channel ? int'(arrival.channel_word[61:52]) : -1;
+    sent_t   sent;
+    result_t result;
+    string   line;
+
+    if (in_flight[port].size() == 0) begin
+      fail($sformatf("result for port %0d, which has no command in flight: %s", port, describe_arrival(arrival)));
+      return;
+    end
+    sent = in_flight[port].pop_front();
+    if (tag != int'(sent.word[7:0]))
+      fail($sformatf("port %0d result carries tag %0d, next command %s", port, tag, kauri_qm_text::command(sent.word)));
+    if (grant < sent.transfer_edge + 1)
+      fail($sformatf("result of %s implies grant cycle %0d before its transfer at edge %0d",
+                     kauri_qm_text::command(sent.word), grant, sent.transfer_edge));
+    last_grant = grant;
+
+    result = model.execute(sent.word, port, grant + time_offset, observed);
+    grant_of[sent.id]   = grant;
+    latency_of[sent.id] = arrival.load_edge - sent.transfer_edge;
+    results_checked++;
+
+    line = $sformatf("grant %0d port %0d id %0d: %s -> %s", grant, port, sent.id, kauri_qm_text::command(sent.word),
+                     describe_arrival(arrival));
+    add_trace(line);
+
+    if (result.violation != "")
+      fail(result.violation);
+    compare(sent.word, port, result, arrival);
+  endfunction
+
+  function automatic void compare(logic [71:0] word, int port, result_t result, arrival_t arrival);
+    string context_text = $sformatf("port %0d %s", port, kauri_qm_text::command(word));
+    if (result.on_channel != arrival.on_channel || (result.on_channel && result.channel != arrival.channel))
+      fail($sformatf("%s: expected %s, got %s", context_text, kauri_qm_text::result(result), describe_arrival(arrival)));
+    else if (result.on_channel && result.channel_word !== arrival.channel_word)
+      fail($sformatf("%s: expected %s, got %s", context_text, kauri_qm_text::result(result), describe_arrival(arrival)));
+    else if (!result.on_channel && result.response_word !== arrival.response_word)
+      fail($sformatf("%s: expected %s, got %s", context_text, kauri_qm_text::result(result), describe_arrival(arrival)));
+  endfunction
+
+  // Held east ports: expected results were computed when each command was
+  // taken, and every port's results must come in its own order.
+  function automatic void match_expected(arrival_t arrival);
+    int port = arrival.on_channel ? int'(arrival.channel_word[72:70]) : int'(arrival.response_word[28:26]);
+    int tag  = arrival.on_channel ? int'(arrival.channel_word[69:62]) : int'(arrival.response_word[25:18]);
+    int found = -1;
+
+    for (int i = 0; i < expected[port].size(); i++) begin
+      if (int'(expected[port][i].word[7:0]) == tag) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("result without a command: %s", describe_arrival(arrival)));
+      return;
+    end
+    for (int i = 0; i < found; i++) begin
+      result_t earlier = expected[port][i].result;
+      if (earlier.on_channel == arrival.on_channel && (!arrival.on_channel || earlier.channel == arrival.channel))
+        fail($sformatf("port %0d result overtook %s on its east port: %s", port,
+                       kauri_qm_text::command(expected[port][i].word), describe_arrival(arrival)));
+    end
+    results_checked++;
+    latency_of[expected[port][found].id] = -1;
+    compare(expected[port][found].word, port, expected[port][found].result, arrival);
+    expected[port].delete(found);
+  endfunction
+
+  function automatic void drop_in_flight();
+    for (int p = 0; p < PORTS; p++) begin
+      in_flight[p].delete();
+      expected[p].delete();
+    end
+    arrivals.delete();
+    model.reset();
+    add_trace($sformatf("reset sampled at edge %0d", edge_count));
+  endfunction
+
+  function automatic void check_progress();
+    if (stall_request) begin
+      for (int p = 0; p < PORTS; p++)
+        if (stimulus.issue_queue[p].size() > 0 || in_flight[p].size() > 0 || expected[p].size() > 0)
+          $display("  port %0d: %0d waiting, %0d in flight, %0d expected", p, stimulus.issue_queue[p].size(),
+                   in_flight[p].size(), expected[p].size());
+      fail("commands did not complete");
+      finish_now();
+    end
+    if (issue_mode || in_reset || edge_count % 256 != 0)
+      return;
+    for (int p = 0; p < PORTS; p++)
+      if (in_flight[p].size() > 0 && edge_count - in_flight[p][0].transfer_edge > RESULT_TIMEOUT) begin
+        fail($sformatf("no result %0d cycles after %s on port %0d", RESULT_TIMEOUT,
+                       kauri_qm_text::command(in_flight[p][0].word), p));
+        finish_now();
+        return;
+      end
+  endfunction
+
+  task automatic drive();
+    for (int p = 0; p < PORTS; p++) begin
+      if (stimulus.issue_queue[p].size() > 0) begin
+        command_valid[p] <= 1'b1;
+        command_data[p]  <= stimulus.issue_queue[p][0].word;
+      end
+      else begin
+        command_valid[p] <= 1'b0;
+        command_data[p]  <= {8'(stimulus.random_below(256)), 64'(stimulus.random_state)};
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      channel_ready[c] <= ready_from(issue_mode ? channel_policy[c] : READY_ALWAYS);
+    response_ready <= ready_from(issue_mode ? response_policy : READY_ALWAYS);
+  endtask
+
+  function automatic logic ready_from(int policy);
+    case (policy)
+      READY_NEVER:  return 1'b0;
+      READY_RANDOM: return stimulus.random_below(2) == 0;
+      default:      return 1'b1;
+    endcase
+  endfunction
+
+  // ===========================================================================
+  // Sequencing
+  // ===========================================================================
+
+  task automatic wait_edges(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit bench_idle();
+    for (int p = 0; p < PORTS; p++)
+      if (stimulus.issue_queue[p].size() > 0 || in_flight[p].size() > 0 || expected[p].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic quiesce(int limit = 30000);
+    int waited = 0;
+    while (!bench_idle() && waited <= limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited > limit)
+      stall_request = 1;
+    wait_edges(ARRIVAL_LAG + 8);
+    flush_request = 1;
+    wait_edges(1);
+  endtask
+
+  task automatic apply_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_edges(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_open();
+    wait_edges(2);
+    while (opening)
+      @(negedge clk);
+  endtask
+
+  // Results from here on are checked against grant cycles read from the
+  // result timing, so every east port is held ready.
+  task automatic enter_timed_mode();
+    quiesce();
+    time_offset = synthetic_time + 100 - edge_count;
+    issue_mode  = 0;
+  endtask
+
+  task automatic enter_issue_mode();
+    quiesce();
+    synthetic_time = edge_count + time_offset + 100;
+    issue_mode     = 1;
+  endtask
+
+  task automatic start_run();
+    for (int p = 0; p < PORTS; p++) begin
+      command_valid[p] = 1'b0;
+      command_data[p]  = '0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_ready[c]  = 1'b1;
+      channel_policy[c] = READY_ALWAYS;
+    end
+    response_ready  = 1'b1;
+    response_policy = READY_ALWAYS;
+    rst_n = 1'b0;
+    wait_edges(4);
+    rst_n = 1'b1;
+    wait_open();
+
+    // calibrate the response timing on a lone command
+    void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 0));
+    quiesce();
+  endtask
+
+  function automatic void check_spacing(int first, int second, int spacing, string what);
+    if (!grant_of.exists(first) || !grant_of.exists(second))
+      fail($sformatf("%s: grant cycle not known", what));
+    else if (grant_of[second] - grant_of[first] != spacing)
+      fail($sformatf("%s: granted %0d cycles apart, expected %0d", what, grant_of[second] - grant_of[first], spacing));
+  endfunction
+
+  // commands granted per cycle over a stream, leaving out its ends
+  function automatic real stream_rate(int first_id, int last_id, int margin);
+    longint grants [$];
+    int     low;
+    int     high;
+    for (int id = first_id; id <= last_id; id++)
+      if (grant_of.exists(id))
+        grants.push_back(grant_of[id]);
+    grants.sort();
+    low  = margin;
+    high = grants.size() - 1 - margin;
+    if (high <= low)
+      return 0.0;
+    return real'(high - low) / real'(grants[high] - grants[low]);
+  endfunction
+
+  task automatic drain_all();
+    for (int round = 0; round < 64; round++) begin
+      int remaining = 0;
+      quiesce();
+      for (int c = 0; c < CHANNELS; c++) begin
+        int frames_left = model.channel_frames(c);
+        remaining += frames_left;
+        for (int i = 0; i < frames_left; i++)
+          void'(stimulus.send_dequeue(c, c));
+      end
+      if (remaining == 0)
+        break;
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      void'(stimulus.send_dequeue((c + 3) % PORTS, c));
+    quiesce();
+    if (model.total_frames() != 0)
+      fail($sformatf("%0d frames left after draining", model.total_frames()));
+  endtask
+
+  // ===========================================================================
+  // Test: basic enqueue, dequeue and configuration
+  // ===========================================================================
+
+  task automatic test_basic();
+    // registers after reset
+    for (int i = 0; i < 4; i++) begin
+      int q = i == 3 ? 1023 : 341 * i;
+      stimulus.read_queue_state(q);
+    end
+    for (int g = 0; g < GROUPS; g += 7)
+      stimulus.read_group_state(g);
+    void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 * 0 + 2));
+    void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 * 7 + 7));
+    quiesce();
+
+    // empty channels
+    for (int c = 0; c < CHANNELS; c++)
+      void'(stimulus.send_dequeue(7 - c, c));
+    quiesce();
+
+    // queues on two channels
+    stimulus.enable_queue(10, 1, 0, 3);
+    stimulus.enable_queue(11, 1, 0, 3);
+    stimulus.enable_queue(300, 5, 2, 4);
+    quiesce();
+    stimulus.fill_queue(1, 10, 3);
+    stimulus.fill_queue(2, 300, 2);
+    quiesce();
+    stimulus.read_queue_state(10);
+    stimulus.read_queue_state(300);
+    stimulus.read_group_state(3);
+    stimulus.read_group_state(4);
+    quiesce();
+
+    for (int i = 0; i < 4; i++)
+      void'(stimulus.send_dequeue(3, 1));
+    void'(stimulus.send_dequeue(4, 5));
+    void'(stimulus.send_dequeue(4, 5));
+    void'(stimulus.send_dequeue(5, 5));
+    quiesce();
+    stimulus.read_queue_state(10);
+    stimulus.read_group_state(3);
+
+    // disabled queue and configuration off port 0
+    void'(stimulus.send_enqueue(6, 12));
+    void'(stimulus.send_read(3, REG_QUEUE_CONFIG, 10));
+    void'(stimulus.send_write(7, REG_QUEUE_CONFIG, 12, stimulus.queue_config_data(1, 0, 0, 0)));
+    quiesce();
+    stimulus.read_queue_state(12);
+
+    // every port carries traffic
+    for (int p = 0; p < PORTS; p++)
+      stimulus.fill_queue(p, p % 2 == 0 ? 10 : 11, 4);
+    quiesce();
+    for (int p = 0; p < PORTS; p++)
+      void'(stimulus.send_dequeue(p, 1));
+    quiesce();
+    drain_all();
+    stimulus.read_queue_state(10);
+    stimulus.read_queue_state(11);
+    stimulus.read_group_state(3);
+    quiesce();
+  endtask
+
+  // ===========================================================================
+  // Test: back-to-back commands to one queue
+  // ===========================================================================
+
+  task automatic test_back_to_back();
+    int first;
+    int second;
+    int third;
+    int ids [$];
+    int q = 20;
+
+    stimulus.enable_queue(q, 0, 0, 1);
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 4; i++)
+        stimulus.enable_queue(64 + 16 * k + i, k == 0 ? 1 : 2, k == 0 ? 2 : (i % 2 == 0 ? 0 : 3), 2);
+    quiesce();
+
+    // enqueues at one per cycle
+    first  = stimulus.send_enqueue(0, q);
+    second = stimulus.send_enqueue(0, q);
+    third  = stimulus.send_enqueue(0, q);
+    void'(stimulus.send_read(0, REG_QUEUE_FRAMES, q));
+    void'(stimulus.send_read(0, REG_QUEUE_BYTES, q));
+    quiesce();
+    check_spacing(first, second, 1, "enqueue after enqueue");
+    check_spacing(second, third, 1, "third enqueue");
+
+    // second dequeue from a queue waits two cycles
+    first  = stimulus.send_dequeue(0, 0);
+    second = stimulus.send_dequeue(0, 0);
+    third  = stimulus.send_dequeue(0, 0);
+    void'(stimulus.send_dequeue(0, 0));
+    quiesce();
+    check_spacing(first, second, 3, "second dequeue from one queue");
+    check_spacing(second, third, 3, "third dequeue from one queue");
+
+    // enqueue into an empty queue, then dequeue at once
+    first  = stimulus.send_enqueue(0, q);
+    second = stimulus.send_dequeue(0, 0);
+    quiesce();
+    check_spacing(first, second, 1, "dequeue after enqueue");
+    void'(stimulus.send_dequeue(0, 0));
+    quiesce();
+
+    // dequeue then enqueue
+    void'(stimulus.send_enqueue(0, q));
+    quiesce();
+    first  = stimulus.send_dequeue(0, 0);
+    second = stimulus.send_enqueue(0, q);
+    quiesce();
+    check_spacing(first, second, 1, "enqueue after dequeue");
+    void'(stimulus.send_dequeue(0, 0));
+    void'(stimulus.send_dequeue(0, 0));
+    quiesce();
+
+    // enqueue then dequeue on a queue with one frame
+    void'(stimulus.send_enqueue(0, q));
+    quiesce();
+    first  = stimulus.send_enqueue(0, q);
+    second = stimulus.send_dequeue(0, 0);
+    third  = stimulus.send_dequeue(0, 0);
+    quiesce();
+    check_spacing(first, second, 1, "dequeue after enqueue on a queue with a frame");
+    void'(stimulus.send_dequeue(0, 0));
+    void'(stimulus.send_dequeue(0, 0));
+    quiesce();
+
+    // the dequeue that empties a queue, then enqueue and dequeue
+    void'(stimulus.send_enqueue(0, q));
+    quiesce();
+    void'(stimulus.send_dequeue(0, 0));
+    void'(stimulus.send_enqueue(0, q));
+    void'(stimulus.send_dequeue(0, 0));
+    for (int i = 0; i < 8; i++)
+      void'(stimulus.send_dequeue(0, 0));
+    quiesce();
+
+    // three dequeues of a queue with two frames
+    for (int round = 0; round < 4; round++) begin
+      stimulus.fill_queue(0, q, 2);
+      quiesce();
+      for (int i = 0; i < 3; i++)
+        void'(stimulus.send_dequeue(round % 2 == 0 ? 0 : 5, 0));
+      quiesce();
+    end
+
+    // a queue of twenty frames read out at one per three cycles
+    stimulus.fill_queue(1, q, 20);
+    quiesce();
+    ids.delete();
+    for (int i = 0; i < 20; i++)
+      ids.push_back(stimulus.send_dequeue(0, 0));
+    quiesce();
+    for (int i = 1; i < 20; i++)
+      check_spacing(ids[i - 1], ids[i], 3, $sformatf("dequeue %0d of one queue", i));
+
+    // a channel of three or more queues takes one dequeue per cycle
+    for (int i = 0; i < 4; i++)
+      stimulus.fill_queue(i, 64 + i, 6);
+    quiesce();
+    ids.delete();
+    for (int i = 0; i < 12; i++)
+      ids.push_back(stimulus.send_dequeue(2, 1));
+    quiesce();
+    for (int i = 1; i < 12; i++)
+      check_spacing(ids[i - 1], ids[i], 1, $sformatf("dequeue %0d on a channel of four queues", i));
+
+    // enqueues into empty queues with immediate dequeues, while two other
+    // ports read the store on other channels
+    for (int k = 1; k < 4; k++)
+      for (int i = 0; i < 4; i++)
+        stimulus.fill_queue((k + i) % PORTS, 64 + 16 * k + i, 40);
+    quiesce();
+    for (int round = 0; round < 48; round++) begin
+      int fresh = 128 + round;
+      stimulus.enable_queue(fresh, 0, round % 2 == 0 ? 0 : 1, 1);
+    end
+    quiesce();
+    for (int round = 0; round < 48; round++) begin
+      int fresh = 128 + round;
+      void'(stimulus.send_enqueue(0, fresh));
+      for (int i = 0; i < 3; i++)
+        void'(stimulus.send_dequeue(0, 0));
+      for (int i = 0; i < 4; i++) begin
+        void'(stimulus.send_dequeue(1, 2));
+        void'(stimulus.send_dequeue(2, 2));
+      end
+    end
+    quiesce();
+    drain_all();
+  endtask
+
+  // ===========================================================================
+  // Test: strict priority, weighted round-robin and round-robin
+  // ===========================================================================
+
+  task automatic test_scheduling();
+    int ids [$];
+    int first;
+    int second;
+
+    // channel 2: every kind of work queue
+    stimulus.enable_queue(100, 2, 0, 0);
+    stimulus.enable_queue(101, 2, 1, 0);
+    stimulus.enable_queue(102, 2, 2, 0);
+    stimulus.enable_queue(103, 2, 2, 0);
+    stimulus.enable_queue(104, 2, 2, 0);
+    stimulus.enable_queue(105, 2, 3, 0);
+    stimulus.enable_queue(106, 2, 4, 0);
+    stimulus.enable_queue(107, 2, 5, 0);
+    stimulus.enable_queue(108, 2, 7, 0);
+    stimulus.set_weight(2, 2, 3);
+    stimulus.set_weight(2, 3, 1);
+    stimulus.set_weight(2, 4, 2);
+    stimulus.set_weight(2, 5, 0);
+    stimulus.set_weight(2, 6, 5);
+    stimulus.set_weight(2, 7, 2);
+    for (int w = 2; w < NUM_WQ; w++)
+      void'(stimulus.send_read(0, REG_WQ_WEIGHT, 32 + w));
+    quiesce();
+    stimulus.fill_queue(1, 100, 3);
+    stimulus.fill_queue(2, 101, 2);
+    stimulus.fill_queue(3, 102, 6);
+    stimulus.fill_queue(4, 103, 6);
+    stimulus.fill_queue(5, 104, 6);
+    stimulus.fill_queue(6, 105, 5);
+    stimulus.fill_queue(7, 106, 5);
+    stimulus.fill_queue(1, 107, 3);
+    stimulus.fill_queue(2, 108, 5);
+    quiesce();
+
+    // single dequeues with nothing in flight
+    for (int i = 0; i < 14; i++) begin
+      void'(stimulus.send_dequeue(i % PORTS, 2));
+      wait_edges(10);
+    end
+    quiesce();
+
+    // a new frame in work queue 0 overtakes the rest
+    void'(stimulus.send_enqueue(3, 100));
+    quiesce();
+    void'(stimulus.send_dequeue(0, 2));
+    quiesce();
+
+    // back-to-back dequeues through the weighted round-robin
+    for (int i = 0; i < 30; i++)
+      void'(stimulus.send_dequeue(0, 2));
+    quiesce();
+
+    // weights changed between visits
+    stimulus.set_weight(2, 3, 4);
+    stimulus.set_weight(2, 2, 1);
+    quiesce();
+    stimulus.fill_queue(1, 102, 4);
+    stimulus.fill_queue(2, 103, 4);
+    stimulus.fill_queue(3, 105, 6);
+    stimulus.fill_queue(4, 106, 4);
+    stimulus.fill_queue(5, 108, 4);
+    quiesce();
+    for (int i = 0; i < 24; i++)
+      void'(stimulus.send_dequeue(i % 3, 2));
+    quiesce();
+    drain_all();
+
+    // two queues of one work queue with back-to-back dequeues while
+    // enqueues make a third queue ready
+    stimulus.enable_queue(110, 3, 2, 0);
+    stimulus.enable_queue(111, 3, 2, 0);
+    stimulus.enable_queue(112, 3, 2, 0);
+    stimulus.enable_queue(113, 3, 4, 0);
+    quiesce();
+    stimulus.fill_queue(1, 110, 12);
+    stimulus.fill_queue(2, 111, 12);
+    stimulus.fill_queue(3, 113, 6);
+    quiesce();
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 8; i++)
+        void'(stimulus.send_dequeue(0, 3));
+      void'(stimulus.send_enqueue(1, 112));
+      wait_edges(round + 2);
+      void'(stimulus.send_enqueue(1, 112));
+      wait_edges(8 - round);
+    end
+    quiesce();
+    for (int delay = 0; delay < 8; delay++) begin
+      stimulus.fill_queue(1, 110, 3);
+      stimulus.fill_queue(2, 111, 3);
+      quiesce();
+      for (int i = 0; i < 6; i++)
+        void'(stimulus.send_dequeue(0, 3));
+      wait_edges(delay);
+      void'(stimulus.send_enqueue(1, 112));
+      quiesce();
+      drain_all();
+    end
+
+    // a priority queue at its last frame does not hold the next dequeue
+    stimulus.enable_queue(120, 4, 0, 0);
+    stimulus.enable_queue(121, 4, 2, 0);
+    stimulus.enable_queue(122, 4, 2, 0);
+    stimulus.enable_queue(123, 4, 1, 0);
+    quiesce();
+    for (int round = 0; round < 3; round++) begin
+      void'(stimulus.send_enqueue(1, 120));
+      stimulus.fill_queue(2, 121, 4);
+      stimulus.fill_queue(3, 122, 4);
+      quiesce();
+      first  = stimulus.send_dequeue(0, 4);
+      second = stimulus.send_dequeue(0, 4);
+      for (int i = 0; i < 6; i++)
+        void'(stimulus.send_dequeue(0, 4));
+      quiesce();
+      check_spacing(first, second, 1, "dequeue after the last frame of a priority queue");
+      drain_all();
+    end
+
+    // a priority queue with frames in flight holds a lower work queue
+    stimulus.fill_queue(1, 123, 3);
+    stimulus.fill_queue(2, 121, 3);
+    quiesce();
+    for (int i = 0; i < 6; i++)
+      void'(stimulus.send_dequeue(0, 4));
+    quiesce();
+
+    // round-robin on every channel, priority on channel 7
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < 3; k++)
+        stimulus.enable_queue(160 + 3 * c + k, c, c == 7 ? k : 6, 0);
+    quiesce();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < 3; k++)
+        stimulus.fill_queue((c + k) % PORTS, 160 + 3 * c + k, 3);
+    quiesce();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < 10; i++)
+        void'(stimulus.send_dequeue(c, c));
+    quiesce();
+    drain_all();
+  endtask
+
+  // ===========================================================================
+  // Test: congestion groups
+  // ===========================================================================
+
+  task automatic test_congestion();
+    stimulus.enable_queue(200, 6, 2, 5);
+    stimulus.enable_queue(201, 6, 3, 5);
+    stimulus.enable_queue(202, 7, 0, 6);
+    stimulus.enable_queue(204, 5, 2, 8);
+    stimulus.configure_group(5, 16, 512, 128, 0);
+    stimulus.read_group_state(5);
+    quiesce();
+
+    // band with the average equal to the count
+    for (int i = 0; i < 90; i++) begin
+      for (int p = 0; p < 4; p++)
+        void'(stimulus.send_enqueue(p, 200 + p % 2, 1024));
+      void'(stimulus.send_dequeue(4, 6));
+      void'(stimulus.send_dequeue(5, 6));
+      if (i % 5 == 0)
+        void'(stimulus.send_enqueue(6, 203, 1024));
+    end
+    quiesce();
+    stimulus.read_group_state(5);
+    stimulus.read_queue_state(200);
+    quiesce();
+
+    // averaging weight and a steep slope
+    stimulus.configure_group(5, 40, 700, 1023, 3);
+    quiesce();
+    for (int i = 0; i < 90; i++) begin
+      for (int p = 0; p < 3; p++)
+        void'(stimulus.send_enqueue(p, 200 + p % 2, 512 + stimulus.random_below(1024)));
+      void'(stimulus.send_dequeue(4, 6));
+      void'(stimulus.send_dequeue(5, 6));
+      if (i % 30 > 20) begin
+        void'(stimulus.send_dequeue(6, 6));
+        void'(stimulus.send_dequeue(7, 6));
+      end
+    end
+    quiesce();
+    stimulus.read_group_state(5);
+
+    // average falling behind the count after dequeues
+    for (int i = 0; i < 40; i++)
+      void'(stimulus.send_dequeue(i % PORTS, 6));
+    quiesce();
+    for (int i = 0; i < 60; i++) begin
+      void'(stimulus.send_enqueue(1, 200, 1500));
+      void'(stimulus.send_dequeue(2, 6));
+    end
+    quiesce();
+    stimulus.read_group_state(5);
+
+    // threshold writes among back-to-back enqueues of one port
+    for (int round = 0; round < 3; round++) begin
+      stimulus.fill_queue(0, 200, 4, 2048);
+      stimulus.configure_group(5, 0, 1, 0, 2);
+      stimulus.fill_queue(0, 200, 4, 2048);
+      stimulus.configure_group(5, 0, 0, 0, 2);
+      stimulus.fill_queue(0, 201, 4, 2048);
+      stimulus.configure_group(5, 10 + round, 60000, 1023, 1);
+      stimulus.fill_queue(0, 201, 4, 2048);
+      void'(stimulus.send_read(0, REG_GROUP_AVERAGE, 5));
+      quiesce();
+    end
+
+    // maximum threshold reached
+    stimulus.configure_group(8, 0, 4, 1, 0);
+    quiesce();
+    stimulus.fill_queue(3, 204, 12, 200);
+    quiesce();
+    stimulus.read_group_state(8);
+    quiesce();
+
+    // large byte counts
+    for (int i = 0; i < 8; i++)
+      void'(stimulus.send_enqueue(i, 202, 65535));
+    void'(stimulus.send_enqueue(0, 202, 0));
+    quiesce();
+    stimulus.read_group_state(6);
+    stimulus.read_queue_state(202);
+    quiesce();
+    drain_all();
+    stimulus.read_group_state(5);
+    stimulus.read_group_state(6);
+    stimulus.read_group_state(8);
+    quiesce();
+  endtask
+
+  // ===========================================================================
+  // Test: descriptor slots
+  // ===========================================================================
+
+  task automatic test_slots();
+    int first;
+    int last;
+    real rate;
+
+    for (int q = 0; q < 8; q++)
+      stimulus.enable_queue(q, q, 0, 0);
+    quiesce();
+
+    // free-list bypass
+    for (int i = 0; i < 100; i++)
+      for (int p = 0; p < 4; p++) begin
+        void'(stimulus.send_enqueue(p, p));
+        void'(stimulus.send_dequeue(p, p));
+      end
+    quiesce();
+    drain_all();
+
+    // fill every slot
+    begin
+      int free_slots = SLOTS - model.slots_used();
+      for (int i = 0; i < free_slots; i++)
+        void'(stimulus.send_enqueue(i % PORTS, i % PORTS, 64));
+    end
+    void'(stimulus.send_enqueue(0, 0, 64));
+    void'(stimulus.send_enqueue(5, 5, 64));
+    quiesce();
+    if (model.slots_used() != SLOTS)
+      fail($sformatf("bench error: %0d slots in use after filling", model.slots_used()));
+    stimulus.enable_queue(8, 1, 0, 0);
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 3, stimulus.queue_config_data(0, 3, 0, 0)));
+    stimulus.enable_queue(3, 3, 0, 0);
+    void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 8));
+    void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 3));
+    void'(stimulus.send_read(0, REG_QUEUE_FRAMES, 3));
+    void'(stimulus.send_enqueue(2, 2, 64));
+    quiesce();
+
+    // a released slot is taken by the next enqueue
+    void'(stimulus.send_dequeue(1, 1));
+    void'(stimulus.send_enqueue(1, 1, 64));
+    void'(stimulus.send_enqueue(1, 1, 64));
+    quiesce();
+
+    // drain into the free list, then enqueue at one per cycle
+    drain_all();
+    first = stimulus.next_id;
+    for (int i = 0; i < 4000; i++)
+      void'(stimulus.send_enqueue(i % PORTS, (i / PORTS) % 8, 64));
+    last = stimulus.next_id - 1;
+    quiesce();
+    rate = stream_rate(first, last, 64);
+    $display("NOTE enqueues per cycle after the free list was filled: %.3f", rate);
+    if (rate < 0.9)
+      fail($sformatf("enqueues from the free list ran at %.3f per cycle", rate));
+
+    // exhaustion again, then an enable with a free slot
+    begin
+      int free_slots = SLOTS - model.slots_used();
+      for (int i = 0; i < free_slots + 3; i++)
+        void'(stimulus.send_enqueue(i % PORTS, i % 8, 64));
+    end
+    quiesce();
+    stimulus.enable_queue(9, 2, 0, 0);
+    quiesce();
+    for (int i = 0; i < 20; i++)
+      void'(stimulus.send_dequeue(i % PORTS, 4));
+    quiesce();
+    stimulus.enable_queue(9, 2, 0, 0);
+    void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 9));
+    quiesce();
+    drain_all();
+  endtask
+
+  // ===========================================================================
+  // Test: configuration reads and writes
+  // ===========================================================================
+
+  task automatic test_configuration();
+    int missing_weights [10] = '{0, 1, 8, 15, 16, 17, 25, 128, 600, 1023};
+
+    // unknown registers and indexes
+    for (int register_number = 9; register_number < 16; register_number++) begin
+      void'(stimulus.send_read(0, register_number, 5));
+      void'(stimulus.send_write(0, register_number, 5, 48'h1));
+    end
+    for (int register_number = REG_GROUP_CONFIG; register_number <= REG_GROUP_AVERAGE; register_number++) begin
+      void'(stimulus.send_read(0, register_number, 32));
+      void'(stimulus.send_read(0, register_number, 1023));
+    end
+    void'(stimulus.send_write(0, REG_GROUP_CONFIG, 40, stimulus.group_config_data(1, 2, 3, 4)));
+    for (int register_number = REG_QUEUE_FRAMES; register_number <= REG_GROUP_AVERAGE; register_number++)
+      if (register_number != REG_GROUP_CONFIG)
+        void'(stimulus.send_write(0, register_number, 3, 48'h3));
+    void'(stimulus.send_read(0, REG_GROUP_CONFIG, 4, 3));
+    foreach (missing_weights[i]) begin
+      void'(stimulus.send_read(0, REG_WQ_WEIGHT, missing_weights[i]));
+      void'(stimulus.send_write(0, REG_WQ_WEIGHT, missing_weights[i], 48'h7));
+    end
+    quiesce();
+
+    // configuration off port 0 changes nothing
+    for (int p = 1; p < PORTS; p++) begin
+      void'(stimulus.send_write(p, REG_QUEUE_CONFIG, 50 + p, stimulus.queue_config_data(1, 1, 1, 1)));
+      void'(stimulus.send_write(p, REG_GROUP_CONFIG, p, stimulus.group_config_data(1, 1, 1, 1)));
+      void'(stimulus.send_write(p, REG_WQ_WEIGHT, 16 * p + 2, 48'h9));
+      void'(stimulus.send_read(p, REG_QUEUE_CONFIG, 50 + p));
+      void'(stimulus.send_read(p, 12, 0));
+    end
+    quiesce();
+    for (int p = 1; p < PORTS; p++) begin
+      void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 50 + p));
+      void'(stimulus.send_read(0, REG_GROUP_CONFIG, p, 1));
+      void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 * p + 2));
+    end
+    quiesce();
+
+    // weights
+    stimulus.set_weight(1, 2, 0);
+    stimulus.set_weight(1, 7, 255);
+    stimulus.set_weight(6, 4, 17);
+    void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 + 2));
+    void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 + 7));
+    void'(stimulus.send_read(0, REG_WQ_WEIGHT, 96 + 4));
+    void'(stimulus.send_read(0, REG_WQ_WEIGHT, 96 + 5));
+    quiesce();
+
+    // changes refused on an enabled queue
+    stimulus.enable_queue(30, 1, 2, 1);
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 30, stimulus.queue_config_data(1, 2, 2, 1)));
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 30, stimulus.queue_config_data(1, 1, 3, 1)));
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 30, stimulus.queue_config_data(1, 1, 2, 2)));
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 30, stimulus.queue_config_data(0, 4, 2, 1)));
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 30, stimulus.queue_config_data(1, 1, 2, 1)));
+    void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 30));
+    quiesce();
+
+    // a disabled queue with frames drains and refuses changes
+    stimulus.fill_queue(1, 30, 2);
+    quiesce();
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 30, stimulus.queue_config_data(0, 1, 2, 1)));
+    quiesce();
+    void'(stimulus.send_enqueue(2, 30));
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 30, stimulus.queue_config_data(0, 3, 2, 1)));
+    void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 30));
+    quiesce();
+    void'(stimulus.send_dequeue(3, 1));
+    quiesce();
+    void'(stimulus.send_dequeue(3, 1));
+    quiesce();
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 30, stimulus.queue_config_data(0, 3, 5, 7)));
+    void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 30));
+    stimulus.enable_queue(30, 3, 5, 7);
+    void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 30));
+    quiesce();
+    stimulus.fill_queue(4, 30, 2);
+    quiesce();
+    void'(stimulus.send_dequeue(5, 3));
+    void'(stimulus.send_dequeue(6, 1));
+    quiesce();
+
+    // work queue out of range
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 31, stimulus.queue_config_data(0, 1, NUM_WQ, 1)));
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 31, stimulus.queue_config_data(1, 2, 15, 1)));
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 31, stimulus.queue_config_data(0, 2, NUM_WQ - 1, 9)));
+    void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 31));
+    quiesce();
+
+    // disable among back-to-back enqueues
+    stimulus.enable_queue(40, 2, 0, 2);
+    quiesce();
+    stimulus.fill_queue(0, 40, 2);
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 40, stimulus.queue_config_data(0, 2, 0, 2)));
+    stimulus.fill_queue(0, 40, 6);
+    void'(stimulus.send_read(0, REG_QUEUE_FRAMES, 40));
+    quiesce();
+
+    // enable among back-to-back enqueues
+    stimulus.fill_queue(0, 41, 2);
+    stimulus.enable_queue(41, 2, 3, 3);
+    stimulus.fill_queue(0, 41, 6);
+    void'(stimulus.send_read(0, REG_QUEUE_FRAMES, 41));
+    stimulus.read_group_state(3);
+    quiesce();
+
+    // move the group and enable among enqueues
+    stimulus.enable_queue(44, 4, 2, 2);
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 44, stimulus.queue_config_data(0, 4, 2, 2)));
+    quiesce();
+    void'(stimulus.send_enqueue(0, 44));
+    stimulus.enable_queue(44, 4, 2, 3);
+    stimulus.fill_queue(0, 44, 5);
+    stimulus.read_group_state(2);
+    stimulus.read_group_state(3);
+    quiesce();
+
+    // a dequeue that empties a disabled queue, then a move
+    stimulus.enable_queue(42, 5, 0, 4);
+    stimulus.enable_queue(43, 6, 0, 4);
+    quiesce();
+    void'(stimulus.send_enqueue(1, 42));
+    void'(stimulus.send_enqueue(1, 43));
+    quiesce();
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 42, stimulus.queue_config_data(0, 5, 0, 4)));
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 43, stimulus.queue_config_data(0, 6, 0, 4)));
+    quiesce();
+    void'(stimulus.send_dequeue(0, 5));
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 42, stimulus.queue_config_data(1, 7, 1, 5)));
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 43, stimulus.queue_config_data(1, 7, 1, 5)));
+    void'(stimulus.send_dequeue(0, 6));
+    void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 42));
+    void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 43));
+    quiesce();
+    void'(stimulus.send_write(0, REG_QUEUE_CONFIG, 43, stimulus.queue_config_data(1, 7, 1, 5)));
+    quiesce();
+    stimulus.fill_queue(2, 42, 2);
+    stimulus.fill_queue(3, 43, 2);
+    quiesce();
+    for (int i = 0; i < 5; i++)
+      void'(stimulus.send_dequeue(4, 7));
+    quiesce();
+
+    // frame and byte counts read among back-to-back commands
+    stimulus.enable_queue(45, 0, 0, 6);
+    quiesce();
+    void'(stimulus.send_enqueue(0, 45, 100));
+    void'(stimulus.send_read(0, REG_QUEUE_FRAMES, 45));
+    void'(stimulus.send_enqueue(0, 45, 200));
+    void'(stimulus.send_read(0, REG_QUEUE_BYTES, 45));
+    void'(stimulus.send_dequeue(0, 0));
+    void'(stimulus.send_read(0, REG_QUEUE_FRAMES, 45));
+    void'(stimulus.send_read(0, REG_GROUP_BYTES, 6));
+    quiesce();
+    drain_all();
+    stimulus.read_group_state(2);
+    stimulus.read_group_state(3);
+    stimulus.read_group_state(6);
+    quiesce();
+  endtask
+
+  // ===========================================================================
+  // Test: held east ports
+  // ===========================================================================
+
+  task automatic test_hold();
+    int dequeues [CHANNELS];
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 3; k++)
+        stimulus.enable_queue(600 + 3 * c + k, c, 0, 0);
+      stimulus.enable_queue(700 + c, c, 3, 10 + c);
+    end
+    quiesce();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < 3; k++)
+        stimulus.fill_queue((c + k) % PORTS, 600 + 3 * c + k, 14);
+    quiesce();
+
+    // Every port works on its own channel and queues, so the order between
+    // ports cannot change a result.
+    enter_issue_mode();
+    for (int c = 0; c < CHANNELS; c++)
+      channel_policy[c] = READY_NEVER;
+    response_policy = READY_NEVER;
+    east_transfers  = 0;
+    for (int i = 0; i < 12; i++)
+      void'(stimulus.send_dequeue(0, 0));
+    dequeues[0] = 12;
+    for (int p = 1; p < PORTS; p++) begin
+      for (int i = 0; i < 3; i++) begin
+        void'(stimulus.send_dequeue(p, p));
+        void'(stimulus.send_enqueue(p, 700 + p));
+      end
+      dequeues[p] = 3;
+    end
+    wait_edges(120);
+    if (east_transfers != 0)
+      fail("east transfer while every ready was low");
+    if (channel_valid[0] !== 1'b1)
+      fail("chan0_valid low with dequeues waiting");
+
+    response_policy = READY_ALWAYS;
+    wait_edges(60);
+    channel_transfers[0].delete();
+    channel_policy[0] = READY_ALWAYS;
+    wait_edges(40);
+    if (channel_transfers[0].size() < 9)
+      fail($sformatf("channel 0 sent %0d words after release", channel_transfers[0].size()));
+    else
+      for (int i = 1; i < 9; i++)
+        if (channel_transfers[0][i] != channel_transfers[0][i - 1] + 1)
+          fail("channel 0 did not send one word per cycle after release");
+
+    // random readiness with traffic on every port
+    for (int c = 0; c < CHANNELS; c++)
+      channel_policy[c] = READY_RANDOM;
+    response_policy = READY_RANDOM;
+    for (int i = 0; i < 60; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        if (stimulus.random_below(2) == 0 && dequeues[p] < 34) begin
+          void'(stimulus.send_dequeue(p, p));
+          dequeues[p]++;
+        end
+        else if (p == 0 && stimulus.random_below(3) == 0)
+          void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 * stimulus.random_below(8) + 2 + stimulus.random_below(6)));
+        else
+          void'(stimulus.send_enqueue(p, 700 + p, 1 + stimulus.random_below(9000)));
+      end
+    for (int i = 0; i < 400 && !bench_idle(); i++) begin
+      wait_edges(20);
+      for (int c = 0; c < CHANNELS; c++)
+        channel_policy[c] = stimulus.random_below(3) == 0 ? READY_NEVER : READY_RANDOM;
+      response_policy = stimulus.random_below(3) == 0 ? READY_NEVER : READY_RANDOM;
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      channel_policy[c] = READY_ALWAYS;
+    response_policy = READY_ALWAYS;
+    enter_timed_mode();
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(stimulus.send_read(0, REG_QUEUE_FRAMES, 700 + c));
+      void'(stimulus.send_read(0, REG_GROUP_BYTES, 10 + c));
+    end
+    quiesce();
+    drain_all();
+  endtask
+
+  // ===========================================================================
+  // Test: reset in mid-traffic
+  // ===========================================================================
+
+  task automatic setup_every_group();
+    for (int g = 0; g < GROUPS; g++)
+      stimulus.enable_queue(900 + g, g % CHANNELS, g % NUM_WQ, g);
+    stimulus.configure_group(7, 100, 3000, 20, 0);
+    stimulus.configure_group(9, 2, 400, 300, 0);
+    stimulus.set_weight(3, 2, 4);
+    quiesce();
+  endtask
+
+  task automatic traffic_every_group(int rounds);
+    for (int i = 0; i < rounds; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        if (stimulus.random_below(2) == 0)
+          void'(stimulus.send_enqueue(p, 900 + stimulus.random_below(GROUPS), stimulus.random_below(4) == 0 ? 50000 : 64 + stimulus.random_below(3000)));
+        else
+          void'(stimulus.send_dequeue(p, stimulus.random_below(CHANNELS)));
+      end
+  endtask
+
+  task automatic first_access_after_reset();
+    for (int p = 0; p < PORTS; p++)
+      stimulus.issue_queue[p].delete();
+    void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 907));
+    void'(stimulus.send_read(0, REG_GROUP_BYTES, 7));
+    void'(stimulus.send_read(0, REG_GROUP_CONFIG, 7, 1));
+    void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 * 3 + 2));
+    for (int p = 1; p < PORTS; p++) begin
+      case (p % 3)
+        0: void'(stimulus.send_enqueue(p, 900 + p));
+        1: void'(stimulus.send_dequeue(p, p));
+        default: void'(stimulus.send_read(p, REG_QUEUE_FRAMES, 907));
+      endcase
+      void'(stimulus.send_dequeue(p, (p + 1) % CHANNELS));
+    end
+  endtask
+
+  task automatic check_after_reset();
+    stimulus.read_group_state(7);
+    stimulus.read_group_state(9);
+    stimulus.read_queue_state(907);
+    void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 * 3 + 2));
+    quiesce();
+    for (int c = 0; c < CHANNELS; c++)
+      void'(stimulus.send_dequeue(c, c));
+    quiesce();
+
+    // traffic on every group and channel, with the random sequence from its seed
+    setup_every_group();
+    stimulus.configure_group(7, 1, 3000, 60, 0);
+    quiesce();
+    for (int g = 0; g < GROUPS; g++)
+      stimulus.fill_queue(g % PORTS, 900 + g, 2, 2000);
+    stimulus.fill_queue(1, 907, 40, 4000);
+    quiesce();
+    traffic_every_group(30);
+    quiesce();
+    drain_all();
+    stimulus.read_group_state(7);
+    quiesce();
+  endtask
+
+  task automatic test_reset();
+    setup_every_group();
+    stimulus.fill_queue(1, 907, 4, 50000);
+    for (int g = 0; g < GROUPS; g++)
+      stimulus.fill_queue(g % PORTS, 900 + g, 3);
+    quiesce();
+    stimulus.read_group_state(7);
+    quiesce();
+
+    // long reset with valid high on every port
+    traffic_every_group(80);
+    wait_edges(100);
+    for (int p = 0; p < PORTS; p++)
+      if (stimulus.issue_queue[p].size() == 0)
+        fail("bench error: port idle when reset is asserted");
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_edges(1);
+    first_access_after_reset();
+    wait_edges(4);
+    rst_n = 1'b1;
+    wait_open();
+    quiesce();
+    check_after_reset();
+
+    // one-cycle reset
+    stimulus.fill_queue(1, 907, 4, 50000);
+    traffic_every_group(80);
+    wait_edges(57);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    first_access_after_reset();
+    wait_open();
+    quiesce();
+    check_after_reset();
+  endtask
+
+  // ===========================================================================
+  // Test: dequeue latency without contention
+  // ===========================================================================
+
+  task automatic test_latency();
+    int ids [$];
+    longint worst = 0;
+
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < 4; k++)
+        stimulus.enable_queue(400 + 4 * c + k, c, k, c);
+    quiesce();
+    stimulus.fill_queue(0, 400, 20);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < 4; k++)
+        if (c != 0 || k != 0)
+          stimulus.fill_queue((c + k) % PORTS, 400 + 4 * c + k, 1);
+    quiesce();
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      int count = c == 0 ? 23 : 4;
+      for (int i = 0; i < count; i++) begin
+        ids.push_back(stimulus.send_dequeue((c + i) % PORTS, c));
+        quiesce();
+      end
+    end
+    foreach (ids[i]) begin
+      if (!latency_of.exists(ids[i]))
+        fail("latency not measured");
+      else begin
+        if (latency_of[ids[i]] > worst)
+          worst = latency_of[ids[i]];
+        if (latency_of[ids[i]] != 7)
+          fail($sformatf("dequeue latency %0d cycles, specified 7", latency_of[ids[i]]));
+      end
+    end
+    $display("FIGURE dequeue_latency_cycles %0d", worst);
+    drain_all();
+  endtask
+
+  // ===========================================================================
+  // Test: even enqueue and dequeue mix over 256 queues
+  // ===========================================================================
+
+  task automatic test_workload();
+    int  first;
+    int  last;
+    real rate;
+
+    for (int q = 0; q < 256; q++)
+      stimulus.enable_queue(q, (q >> 2) & 7, q >> 5, q & 31);
+    for (int g = 28; g < GROUPS; g++)
+      stimulus.configure_group(g, 100, 4000, 16, 5);
+    quiesce();
+    for (int q = 0; q < 256; q++)
+      stimulus.fill_queue(q % PORTS, q, 3, 64 + stimulus.random_below(1455));
+    quiesce();
+
+    first = stimulus.next_id;
+    for (int i = 0; i < 900; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        if (stimulus.random_below(2) == 0)
+          void'(stimulus.send_enqueue(p, stimulus.random_below(256), 64 + stimulus.random_below(1455)));
+        else
+          void'(stimulus.send_dequeue(p, stimulus.random_below(CHANNELS)));
+      end
+    last = stimulus.next_id - 1;
+    quiesce();
+    rate = stream_rate(first, last, 300);
+    $display("FIGURE mix_commands_per_cycle %.3f", rate);
+    if (rate < 0.9)
+      fail($sformatf("mix ran at %.3f commands per cycle, required 0.9", rate));
+    drain_all();
+  endtask
+
+  // ===========================================================================
+  // Test: stride-4 stream to one queue-descriptor bank
+  // ===========================================================================
+
+  task automatic test_bank_stride();
+    int  first;
+    int  last;
+    real rate;
+
+    for (int k = 0; k < 32; k++)
+      stimulus.enable_queue(4 * k, k % CHANNELS, 2, 0);
+    quiesce();
+
+    first = stimulus.next_id;
+    for (int j = 0; j < 160; j++)
+      for (int p = 0; p < PORTS; p++)
+        void'(stimulus.send_enqueue(p, 4 * ((p + PORTS * j) % 32), 64));
+    last = stimulus.next_id - 1;
+    quiesce();
+    rate = stream_rate(first, last, 100);
+    $display("FIGURE bank_stride_commands_per_cycle %.3f", rate);
+    drain_all();
+  endtask
+
+  // ===========================================================================
+  // Test: random commands of every kind
+  // ===========================================================================
+
+  task automatic test_random();
+    int pool = 48;
+
+    for (int i = 0; i < pool; i++)
+      if (stimulus.random_below(5) != 0)
+        stimulus.enable_queue(800 + i, stimulus.random_below(CHANNELS), stimulus.random_below(NUM_WQ), stimulus.random_below(8));
+    for (int g = 0; g < 8; g++)
+      if (stimulus.random_below(2) == 0)
+        stimulus.configure_group(g, stimulus.random_below(64), 64 + stimulus.random_below(512), stimulus.random_below(1024), stimulus.random_below(8));
+    for (int c = 0; c < CHANNELS; c++)
+      for (int w = 2; w < NUM_WQ; w++)
+        if (stimulus.random_below(3) == 0)
+          stimulus.set_weight(c, w, stimulus.random_below(6));
+    quiesce();
+    for (int i = 0; i < pool; i++)
+      stimulus.fill_queue(i % PORTS, 800 + i, stimulus.random_below(6), 64 + stimulus.random_below(3000));
+    quiesce();
+
+    for (int burst = 0; burst < 40; burst++) begin
+      for (int i = 0; i < 16; i++)
+        for (int p = 0; p < PORTS; p++) begin
+          int choice = stimulus.random_below(100);
+          if (choice < 45)
+            void'(stimulus.send_enqueue(p, stimulus.random_below(12) == 0 ? 850 + stimulus.random_below(100) : 800 + stimulus.random_below(pool),
+                               stimulus.random_below(8) == 0 ? stimulus.random_below(65536) : 64 + stimulus.random_below(1500)));
+          else if (choice < 88)
+            void'(stimulus.send_dequeue(p, stimulus.random_below(CHANNELS)));
+          else if (p != 0 && stimulus.random_below(4) != 0)
+            continue;
+          else if (stimulus.random_below(2) == 0)
+            void'(stimulus.send_read(p, stimulus.random_below(10), stimulus.random_below(4) == 0 ? stimulus.random_below(1024) : 800 + stimulus.random_below(pool),
+                            stimulus.random_below(4)));
+          else begin
+            case (stimulus.random_below(4))
+              0: void'(stimulus.send_write(p, REG_QUEUE_CONFIG, 800 + stimulus.random_below(pool),
+                                  stimulus.queue_config_data(stimulus.random_below(4) != 0, stimulus.random_below(CHANNELS),
+                                                    stimulus.random_below(NUM_WQ + 2), stimulus.random_below(8))));
+              1: stimulus.configure_group(stimulus.random_below(8), stimulus.random_below(64), stimulus.random_below(600), stimulus.random_below(1024), stimulus.random_below(16));
+              2: void'(stimulus.send_write(p, REG_WQ_WEIGHT, stimulus.random_below(140), 48'(stimulus.random_below(5))));
+              default: void'(stimulus.send_write(p, stimulus.random_below(16), stimulus.random_below(1024), 48'(stimulus.random_state)));
+            endcase
+          end
+        end
+      wait_edges(stimulus.random_below(3) == 0 ? stimulus.random_below(40) : 1);
+    end
+    quiesce();
+    for (int i = 0; i < pool; i++)
+      stimulus.read_queue_state(800 + i);
+    for (int g = 0; g < 8; g++)
+      stimulus.read_group_state(g);
+    quiesce();
+    drain_all();
+    for (int g = 0; g < 8; g++)
+      stimulus.read_group_state(g);
+    quiesce();
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    model    = new(NUM_WQ);
+    stimulus = new(seed);
+
+    start_run();
+    case (test_name)
+      "basic":         test_basic();
+      "back_to_back":  test_back_to_back();
+      "scheduling":    test_scheduling();
+      "congestion":    test_congestion();
+      "slots":         test_slots();
+      "configuration": test_configuration();
+      "hold":          test_hold();
+      "reset":         test_reset();
+      "latency":       test_latency();
+      "workload":      test_workload();
+      "bank_stride":   test_bank_stride();
+      "random":        test_random();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    quiesce();
+    finish_run();
+  end
+
+endmodule
