@@ -376,7 +376,7 @@ it.
   a dequeue is served from another frame queue or answered with
   ``DEQ_EMPTY``.
 * After a dequeue picks a frame queue, the frame queue can be picked again
-  from the third cycle after that dequeue's grant. A dequeue that would be
+  from the fourth cycle after that dequeue's grant. A dequeue that would be
   served from a work queue whose only frame queues are picked in this way, and
   hold more frames, waits for them rather than serving a lower work queue.
 * A dequeue is answered with ``DEQ_EMPTY`` only when no work queue of its
@@ -391,7 +391,7 @@ and 6.2 exactly.
 =============
 
 The block grants one command per cycle, including back-to-back commands to
-one frame queue. Only a second dequeue from one frame queue waits, for two
+one frame queue. Only a second dequeue from one frame queue waits, for three
 cycles, as stated in section 6.3. An even mix of enqueues and dequeues over
 256 frame queues runs at 0.9 commands per cycle or more.
 

@@ -139,10 +139,12 @@ netlist testbench measures exactly 7.
 No command waits after its grant. A command at a port waits before its grant
 only for the reasons listed in section 3.3 of the interface document. The
 wait of a second dequeue on one frame queue follows from the stage-3 return.
-A dequeue picked in cycle g returns its queue to the tail of its work queue at
-the end of cycle g + 2, so the queue can be picked again in cycle g + 3. That
-dequeue's stage-3 cycle is then the first one's commit, whose next pointer is
-in the store output register, so its head needs no further forwarding.
+A dequeue in stage 1 in cycle g returns its queue to the tail of its work
+queue at the end of cycle g + 2. The arbiter decides from registered
+eligibility only, so a further dequeue of that queue is granted in cycle
+g + 3 at the earliest and picks it in cycle g + 4. That dequeue's stage-3
+cycle then comes after the first one's commit, so its head is the committed
+head.
 
 4. Units
 ========
