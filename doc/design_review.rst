@@ -46,7 +46,7 @@ model checks by their model (section 7 of the specification).
      - high
      - The pick removes the queue. Pop and appends on one list in one cycle
        are applied together, and a link write is forwarded to a same-word read.
-     - ``test=priority``; pipeline model
+     - ``test=scheduling``; pipeline model
    * - DR-04
      - The second dequeue of a queue waits for the first's commit, one frame
        every 4 to 5 cycles.
@@ -59,9 +59,12 @@ model checks by their model (section 7 of the specification).
      - A dequeue waits on another queue's last frame although that queue
        cannot come back.
      - medium
-     - A flag per queue (more than one frame) set at every commit. A pick of a
-       last frame does not hold its work queue.
-     - ``test=priority``
+     - Partly fixed. The plan's flag per queue (more than one frame) could not
+       be used, because eligibility is registered (DR-18) and cannot see an
+       enqueue that commits in the cycle before the pick (DR-16). A held queue
+       keeps its work queue active for at most three cycles, against five
+       before the fix. The remaining wait is an open item.
+     - ``test=scheduling`` (wait measured)
    * - DR-06
      - Reset in mid-traffic leaves gated group and scheduler state out of
        reset. A random generator reset to zero locks.
@@ -89,14 +92,14 @@ model checks by their model (section 7 of the specification).
      - high
      - Channel, work queue and group change only on a disabled empty queue,
        else ``QUEUE_BUSY``. Enable allocates only without a slot.
-     - ``test=config``
+     - ``test=configuration``
    * - DR-10
      - A threshold write at commit collides with stage-3 reads of the
        single-port group macro.
      - medium
      - The macro is read or written only in stage 3 of the command that uses
        it, so decisions follow grant order.
-     - ``test=wred``
+     - ``test=congestion``
    * - DR-11
      - The cell area was underestimated, so the core could not hold the
        logic.
@@ -107,20 +110,20 @@ model checks by their model (section 7 of the specification).
      - The east buffers did not fit a 16 um zone.
      - high
      - East zone of 40 um, buffers written in place.
-     - ``test=backpressure``; placed density of the east zone (not yet run)
+     - ``test=hold``; placed density of the east zone (not yet run)
    * - DR-13
      - The WRED multiply, compare and select did not fit one cycle.
      - medium
      - Partial products in stage 4, final add merged with the random compare
        in stage 5.
-     - ``test=wred``; placed timing of the congestion path
+     - ``test=congestion``; placed timing of the congestion path
    * - DR-14
      - A stream of commands to different queues of one queue-descriptor bank
        runs at 0.5 per cycle once the table is full.
      - medium
      - None within the required macros. The requirement stays and the item is
        open.
-     - ``test=stride`` prints the figure; listed in signoff/pending
+     - ``test=bank_stride`` prints the figure; listed in signoff/pending
 
 2. Findings of later reviews
 ============================
@@ -145,3 +148,28 @@ Later cases found by reading the plan are listed below in the same form.
        are not yet committed, and adds an accepted enqueue committing in that
        cycle. The queue returns only if a frame remains beyond this one.
      - ``test=back_to_back``; pipeline model
+   * - DR-16
+     - Found by the pipeline model. A dequeue picks queue A while the second
+       of two enqueues to A commits in the same cycle. The holder keeps the
+       old flag, so the next dequeue sees an empty channel and is answered
+       ``DEQ_EMPTY`` although A holds a frame.
+     - high
+     - A held queue keeps its work queue active whatever its frame count.
+     - pipeline model; ``test=back_to_back``
+   * - DR-17
+     - Found by the pipeline model. Eligibility that ignores a return landing
+       in the same cycle cannot re-pick a lone queue in the third cycle that
+       the interface promised.
+     - medium
+     - The interface states the fourth cycle (DR-18).
+     - ``test=back_to_back`` (spacing measured)
+   * - DR-18
+     - Found by the first placement. The arbiter's grant depended on the
+       scheduler's eligibility, the slot pool and the table through deep
+       logic, and fed the scheduler and pool again: 478 ps short of the
+       1.111 ns clock.
+     - high
+     - Every eligibility input of the arbiter is a register or a select of two
+       registers by the stage-1 registers. Only the arbiter uses the grant.
+       A queue is picked again from the fourth cycle after its dequeue.
+     - placed timing in the run records; ``test=back_to_back``

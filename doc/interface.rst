@@ -376,12 +376,17 @@ it.
   a dequeue is served from another frame queue or answered with
   ``DEQ_EMPTY``.
 * After a dequeue picks a frame queue, the frame queue can be picked again
-  from the fourth cycle after that dequeue's grant. A dequeue that would be
-  served from a work queue whose only frame queues are picked in this way, and
-  hold more frames, waits for them rather than serving a lower work queue.
+  from the fourth cycle after that dequeue's grant, if it still holds a frame.
+  Until then it is held. A held frame queue keeps its work queue in the
+  order of section 6.2, whether or not it holds a further frame, so a
+  dequeue that would be served from a work queue whose only frame queues are
+  held waits for them rather than serving a lower work queue. Such a wait
+  lasts at most three cycles.
 * A dequeue is answered with ``DEQ_EMPTY`` only when no work queue of its
-  channel holds a frame queue, and no frame queue of the channel is picked by
-  an earlier dequeue and holds a further frame.
+  channel holds a frame queue, and no frame queue of the channel is held.
+* The block may also hold back a dequeue for up to three cycles while a
+  held frame queue is in a weighted round-robin work queue. It never grants a
+  dequeue whose pick would have to wait.
 
 With no command in flight, a dequeue on a channel with a frame always gives a
 frame, and the frames of a sequence of single dequeues follow sections 6.1

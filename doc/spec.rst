@@ -94,16 +94,18 @@ Stage  Register                    Work during the cycle
 s0     west port register          arbitration over the eight ports
 s1     granted command             scheduler pick of a dequeue
 s2     queue number                queue-descriptor read issued (bank =
-                                   queue[1:0])
-s3     merged descriptor           table lookup and merge, stage-3 decisions,
+                                   queue[1:0]), table lookup
+s3     merged descriptor           merge, stage-3 decisions,
                                    group-configuration read
-s4     head slot, excess           store bank address, partial products
+s4     head slot, excess           store bank address, return of a picked
+                                   queue to its list, group average and
+                                   excess over the minimum threshold
 s5     station word, verdict       store word to the bank-group station,
-                                   final add and random compare, table
-                                   lookup for the final merge
-s6     commit                      final merge and every change of state,
-                                   results written to the east outputs
-s7     store write                 enqueue word into the store write buffer
+                                   product and random compare, final merge
+s6     commit                      new descriptor and every change of queue
+                                   state, results written to the east outputs
+s7     store write                 enqueue word into the store write buffer,
+                                   group count and average update
 =====  ==========================  ===========================================
 
 A command granted in cycle g commits in cycle g + 5. Every change of queue
@@ -167,12 +169,14 @@ channel and one on the response port, and the commit gives back the one that
 it does not use. A freed east slot returns to the arbiter through one
 register stage.
 
-The credit loop sizes the east buffers. A slot reserved at the grant (cycle
-1) is written at the commit (cycle 6), can leave at cycle 7, and its credit is
-back in the arbiter at cycle 9. Nine slots per channel therefore sustain one
-dequeue per cycle on one channel. The response port has 12 slots, three more
-than the loop, because enqueues, empty dequeues and configuration commands all
-answer there.
+The credit loop sizes the east buffers. A channel slot reserved at the grant
+(cycle 1) is written at the end of the commit (cycle 6), can leave at cycle 7,
+and its credit is back in the arbiter for the grant in cycle 9. Nine slots per
+channel therefore sustain one dequeue per cycle on one channel. Responses are
+registered once more after the commit and written at the end of cycle 7, so
+their loop is 10 cycles. The response port has 12 slots, two more than the
+loop, because enqueues, empty dequeues and configuration commands all answer
+there.
 
 4.3 Queue-descriptor pipeline
 -----------------------------
@@ -195,15 +199,18 @@ Bits       Field         Meaning
 =========  ============  ==================================================
 
 A table of 16 entries holds the descriptors of the last four commits and
-every descriptor that is not yet written back. Each commit writes the entry
-of its queue. A dirty entry is written back to its bank in a cycle in which
+every descriptor that is not yet written back. Every command that reads a
+queue descriptor writes the entry of its queue at its commit, changed or not,
+so the write enable is a register. A dirty entry is written back to its bank in a cycle in which
 that bank is not read. The arbiter holds every grant while the dirty and
 recent entries and the commands in flight could fill the table.
 
 The stage-3 copy of a descriptor is the table entry when the table holds the
-queue, else the macro word. The final merge at the commit takes the result of
-the previous commit when it was to the same queue, else the table entry found
-in stage 5, else the stage-3 copy carried along. Only a dequeue changes a
+queue, else the macro word. The table is searched in stage 2, with the commit
+of that cycle forwarded, and the result is registered. The final merge is
+registered at the end of stage 5. It takes the result of the commit in that
+cycle when it is to the same queue, else the table entry, else the stage-3
+copy carried along. The commit therefore starts from registers. Only a dequeue changes a
 queue's head, and configuration cannot change a queue that holds frames.
 
 A dequeue decides at stage 3 whether its frame queue goes back to its work
@@ -220,19 +227,25 @@ these rules.
 4.4 Schedulers
 --------------
 
-Each channel has ``NUM_WQ`` work queues. A work queue is a list of frame
-queues with its head, prefetched second and tail in flops, and the link from
-each frame queue to the next in two 128x64 1R1W macros, four 16-bit links per
-word under write mask. A pick removes the head. One pick and up to two
-appends (a stage-3 return and a commit append) can meet on one list in one
-cycle and are applied together, the commit append first. A link write is
-forwarded to a read of the same word in the same cycle.
+Each channel has ``NUM_WQ`` work queues. A work queue is kept as two
+interleaved linked lists, popped and appended in turn, with head and tail in
+flops and the link from each frame queue to the next in two 128x64 1R1W
+macros, four 16-bit links per word under write mask. A popped list's next
+head is read from the link macros into a register and is needed only two
+cycles later, so the macro output drives no logic in the cycle of the read.
+A pick removes the head. One pick and up to two appends (a return and a
+commit append) can meet on one work queue in one cycle and are applied
+together, the commit append first. Link writes that meet a busy write port
+wait in a small buffer, which reads also search.
 
-The picks in stages 2 and 3 are held. A held frame queue whose flag (more than
-one frame, set at every commit) is set keeps its work queue active, so a
-dequeue waits for it rather than serving a lower work queue. The arbiter
-grants a dequeue only if its pick will not wait, taking into account the pick
-of the dequeue in stage 1 on the same channel.
+The stage-3 decision to return a queue is registered, and the queue goes back
+to its list at the end of stage 4. The picks in stages 2 to 4 are held. A held
+queue keeps its work queue active, whether or not it holds a further frame,
+because a registered eligibility cannot see an enqueue that commits in the
+cycle before the pick. The arbiter decides from registered eligibility only.
+At the end of each cycle the scheduler registers two answers for each
+channel: one for a cycle without a pick of that channel in stage 1, and one
+for a cycle with such a pick. The stage-1 registers select between them.
 
 4.5 Frame-descriptor store and slot pool
 ----------------------------------------
@@ -257,14 +270,18 @@ pool is empty at a commit only when all 4,096 slots are in use.
 4.6 Congestion groups
 ---------------------
 
-The 32 groups keep their byte count and average in flops, each group behind
-its own clock gate. The thresholds, slope and averaging weight are in the
+The 32 groups keep their average and the difference between byte count and
+average in flops, each group behind its own clock gate, so the commit update
+is one adder deep. The thresholds, slope and averaging weight are in the
 32x46 macro, which is read or written only in stage 3 of the enqueue or
 configuration command that uses it. The decision is split over two stages,
 because a 16x10 multiply with a 26-bit compare and the accept select does not
-fit one cycle at the slow corner. Stage 4 forms the excess over the minimum
-threshold and the partial products, and stage 5 merges the final add with the
-compare against the random number.
+fit one cycle at the slow corner. Stage 4 selects the group's average, forms
+the excess over the minimum threshold and tests both thresholds. Stage 5
+reduces the partial products and the random number in carry-save form, and
+only the carry into bit 26 decides the random discard. The group update of a
+commit is applied at the end of stage 7, and three forwarding paths keep the
+decision timing of the interface document exactly.
 
 4.7 East outputs
 ----------------

@@ -125,6 +125,7 @@ module kauri_qm
   logic                             open;
   logic [PORTS-1:0]                 head_valid;
   logic [PORTS-1:0][CMD_BITS-1:0]   head_data;
+  command_class_t [PORTS-1:0]       head_class;
   logic [PORTS-1:0]                 pop;
 
   for (genvar p = 0; p < PORTS; p++) begin : port
@@ -138,6 +139,7 @@ module kauri_qm
       .cmd_data   (cmd_data[p]),
       .head_valid (head_valid[p]),
       .head_data  (head_data[p]),
+      .head_class (head_class[p]),
       .pop        (pop[p])
     );
   end
@@ -151,7 +153,6 @@ module kauri_qm
   logic                             release_response;
   logic                             release_channel_valid;
   logic [CHANNEL_BITS-1:0]          release_channel;
-  logic                             grant;
   logic                             s1_valid;
   logic [PORT_BITS-1:0]             s1_port;
   logic [CMD_BITS-1:0]              s1_data;
@@ -164,6 +165,7 @@ module kauri_qm
     .rst_n                 (core_rst_n),
     .head_valid            (head_valid),
     .head_data             (head_data),
+    .head_class            (head_class),
     .pop                   (pop),
     .open                  (open),
     .table_ready           (table_ready),
@@ -175,7 +177,6 @@ module kauri_qm
     .release_response      (release_response),
     .release_channel_valid (release_channel_valid),
     .release_channel       (release_channel),
-    .grant                 (grant),
     .s1_valid              (s1_valid),
     .s1_port               (s1_port),
     .s1_data               (s1_data),
@@ -251,7 +252,6 @@ module kauri_qm
   ) u_qd (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
-    .grant                 (grant),
     .s1_valid              (s1_valid),
     .s1_port               (s1_port),
     .s1_data               (s1_data),

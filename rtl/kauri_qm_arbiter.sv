@@ -11,6 +11,7 @@ module kauri_qm_arbiter
   // port heads
   input  logic [PORTS-1:0]                 head_valid,
   input  logic [PORTS-1:0][CMD_BITS-1:0]   head_data,
+  input  command_class_t [PORTS-1:0]       head_class,
   output logic [PORTS-1:0]                 pop,
 
   // readiness
@@ -28,7 +29,6 @@ module kauri_qm_arbiter
   input  logic [CHANNEL_BITS-1:0]          release_channel,
 
   // granted command
-  output logic                             grant,
   output logic                             s1_valid,
   output logic [PORT_BITS-1:0]             s1_port,
   output logic [CMD_BITS-1:0]              s1_data,
@@ -39,17 +39,37 @@ module kauri_qm_arbiter
 
   logic [CHANNELS-1:0][CREDIT_BITS-1:0] chan_credits;
   logic [CREDIT_BITS-1:0]               rsp_credits;
+  logic [CHANNELS-1:0]                  chan_available;
+  logic                                 rsp_available;
   logic [CHANNELS-1:0]                  chan_return;
   logic                                 rsp_return;
+  logic [CHANNELS-1:0]                  chan_ready;
+  logic                                 common_ready;
   logic [PORTS-1:0]                     eligible;
   logic [PORTS-1:0]                     needs_slot;
-  logic [PORT_BITS-1:0]                 last_port;
-  logic [PORT_BITS-1:0]                 grant_port;
-  logic [PORT_BITS-1:0]                 candidate;
+  logic [PORTS-1:0]                     enqueue_head;
+  logic [PORTS-1:0]                     after_grant;
+  logic [PORTS-1:0]                     priority_mask;
+  logic [PORTS-1:0]                     masked;
+  logic                                 grant;
+  logic [CHANNELS-1:0]                  chan_taken;
   logic [CMD_BITS-1:0]                  grant_data;
-  logic [1:0]                           grant_op;
-  logic [CHANNEL_BITS-1:0]              grant_channel;
-  logic                                 grant_dequeue;
+  logic [PORT_BITS-1:0]                 grant_port;
+
+  // lowest set bit, one-hot
+  function automatic logic [PORTS-1:0] first_of(logic [PORTS-1:0] request);
+    logic [PORTS-1:0] lower;
+    lower[0] = 1'b0;
+    for (int p = 1; p < PORTS; p++) begin
+      lower[p] = lower[p-1] | request[p-1];
+    end
+    return request & ~lower;
+  endfunction
+
+  // credit left after this cycle
+  function automatic logic stays_available(logic [CREDIT_BITS-1:0] credits, logic taken, logic given);
+    return (credits > CREDIT_BITS'(1)) | ((credits == CREDIT_BITS'(1)) & !taken) | given;
+  endfunction
 
   // credit return station
   always_ff @(posedge clk) begin
@@ -62,64 +82,50 @@ module kauri_qm_arbiter
     end
   end
 
-  // head decode
-  logic [PORTS-1:0][1:0]              head_op;
-  logic [PORTS-1:0][CHANNEL_BITS-1:0] head_channel;
-  logic [PORTS-1:0][3:0]              head_register;
+  // ==========================================================================
+  // Eligibility
+  // ==========================================================================
 
-  for (genvar p = 0; p < PORTS; p++) begin : decode
-    assign head_op[p]       = head_data[p][CMD_OP_HI:CMD_OP_LO];
-    assign head_channel[p]  = head_data[p][CMD_QUEUE_LO+CHANNEL_BITS-1:CMD_QUEUE_LO];
-    assign head_register[p] = head_data[p][CMD_REG_HI:CMD_REG_LO];
-  end
+  // Every input here is a register, so the grant is a short function of flops.
+  assign common_ready = open & table_ready & store_ready & rsp_available;
+  assign chan_ready   = chan_available & chan_eligible;
 
-  // eligibility
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic [1:0]              op;
-      logic [CHANNEL_BITS-1:0] channel;
-      logic                    channel_ok;
-      op            = head_op[p];
-      channel       = head_channel[p];
-      channel_ok    = (chan_credits[channel] != '0) & chan_eligible[channel];
-      needs_slot[p] = (op == OP_ENQUEUE);
-      if (p == 0 && op == OP_CFG_WRITE && head_register[p] == REG_QUEUE_CONFIG) begin
-        needs_slot[p] = 1'b1;
-      end
-      eligible[p] = head_valid[p] & open & table_ready & store_ready & (rsp_credits != '0);
-      if (op == OP_DEQUEUE && !channel_ok) begin
-        eligible[p] = 1'b0;
-      end
-      if (needs_slot[p] && !slot_ready) begin
-        eligible[p] = 1'b0;
-      end
+      logic channel_ok;
+      channel_ok      = (head_class[p].channel & chan_ready) != '0;
+      enqueue_head[p] = head_class[p].enqueue;
+      needs_slot[p]   = head_class[p].enqueue | ((p == 0) & head_class[p].queue_config);
+      eligible[p]     = head_valid[p] & common_ready & (!head_class[p].dequeue | channel_ok) & (!needs_slot[p] | slot_ready);
     end
   end
 
-  // round-robin choice
+  // ==========================================================================
+  // Round-robin grant
+  // ==========================================================================
+
+  // The mask holds the ports after the last one granted.
+  assign masked = eligible & priority_mask;
+  assign grant  = eligible != '0;
+  assign pop    = (masked != '0) ? first_of(masked) : first_of(eligible);
+
   always_comb begin
-    grant      = 1'b0;
+    grant_data = '0;
     grant_port = '0;
-    for (int offset = PORTS; offset >= 1; offset--) begin
-      candidate = last_port + PORT_BITS'(offset);
-      if (eligible[candidate]) begin
-        grant      = 1'b1;
-        grant_port = candidate;
-      end
+    for (int p = 0; p < PORTS; p++) begin
+      grant_data = grant_data | (head_data[p] & {CMD_BITS{pop[p]}});
+      grant_port = grant_port | (PORT_BITS'(p) & {PORT_BITS{pop[p]}});
     end
   end
 
   always_comb begin
-    pop = '0;
-    pop[grant_port] = grant;
+    logic seen;
+    seen = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      after_grant[p] = seen;
+      seen           = seen | pop[p];
+    end
   end
-
-  assign grant_data    = head_data[grant_port];
-  assign grant_op      = grant_data[CMD_OP_HI:CMD_OP_LO];
-  assign grant_channel = grant_data[CMD_QUEUE_LO+CHANNEL_BITS-1:CMD_QUEUE_LO];
-  assign grant_dequeue = grant & (grant_op == OP_DEQUEUE);
-  assign slot_reserve  = grant & needs_slot[grant_port];
-  assign write_grant   = grant & (grant_op == OP_ENQUEUE);
 
   // granted-command register
   always_ff @(posedge clk) begin
@@ -128,39 +134,58 @@ module kauri_qm_arbiter
       s1_port          <= '0;
       s1_data          <= '0;
       s1_slot_reserved <= 1'b0;
-      last_port        <= PORT_BITS'(PORTS - 1);
+      write_grant      <= 1'b0;
+      priority_mask    <= '0;
     end else begin
       s1_valid         <= grant;
       s1_port          <= grant_port;
       s1_data          <= grant_data;
-      s1_slot_reserved <= slot_reserve;
+      s1_slot_reserved <= (pop & needs_slot) != '0;
+      write_grant      <= (pop & enqueue_head) != '0;
       if (grant) begin
-        last_port <= grant_port;
+        priority_mask <= after_grant;
       end
     end
   end
 
-  // result credits
+  // The store sees a reservation one cycle after the grant, from the s1 register.
+  assign slot_reserve = s1_slot_reserved;
+
+  // ==========================================================================
+  // Result credits
+  // ==========================================================================
+
   // Every command takes a response credit at grant and a dequeue also a channel credit.
   // The pipeline gives back the unused one at commit, the east outputs the used one.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      chan_taken[c] = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        chan_taken[c] = chan_taken[c] | (pop[p] & head_class[p].dequeue & head_class[p].channel[c]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_credits <= CREDIT_BITS'(RSP_DEPTH);
+      rsp_credits   <= CREDIT_BITS'(RSP_DEPTH);
+      rsp_available <= 1'b1;
     end else begin
-      rsp_credits <= rsp_credits - CREDIT_BITS'(grant) + CREDIT_BITS'(release_response) + CREDIT_BITS'(rsp_return);
+      rsp_credits   <= rsp_credits - CREDIT_BITS'(grant) + CREDIT_BITS'(release_response) + CREDIT_BITS'(rsp_return);
+      rsp_available <= stays_available(rsp_credits, grant, release_response | rsp_return);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      logic taken;
       logic given;
-      taken = grant_dequeue & (grant_channel == CHANNEL_BITS'(c));
       given = release_channel_valid & (release_channel == CHANNEL_BITS'(c));
       if (!rst_n) begin
-        chan_credits[c] <= CREDIT_BITS'(CHAN_DEPTH);
+        chan_credits[c]   <= CREDIT_BITS'(CHAN_DEPTH);
+        chan_available[c] <= 1'b1;
       end else begin
-        chan_credits[c] <= chan_credits[c] - CREDIT_BITS'(taken) + CREDIT_BITS'(given) + CREDIT_BITS'(chan_return[c]);
+        chan_credits[c]   <= chan_credits[c] - CREDIT_BITS'(chan_taken[c]) + CREDIT_BITS'(given) + CREDIT_BITS'(chan_return[c]);
+        chan_available[c] <= stays_available(chan_credits[c], chan_taken[c], given | chan_return[c]);
       end
     end
   end

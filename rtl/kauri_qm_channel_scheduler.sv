@@ -14,46 +14,36 @@ module kauri_qm_channel_scheduler #(
   output logic       winner_found,
   output logic [3:0] winner_wq,
   output logic [9:0] winner_queue,
-  output logic       winner_flag,
-  output logic [9:0] winner_second,
+  output logic       winner_side,
   output logic       winner_read,
-  input  logic       second_flag,
   output logic       eligible,
 
-  // holder in s2
-  input  logic              holder_here,
-  input  logic [NUM_WQ-1:0] holder_select,
-  input  logic       holder_flag,
-  input  logic       holder_flag_next,
-  input  logic       holder_rising,
+  // holders
+  input  logic       holder_here,
+  input  logic [3:0] holder_wq,
+  input  logic       decide_here,
+  input  logic [3:0] decide_wq,
 
   // append from commit
   input  logic       append_here,
   input  logic       append_valid,
   input  logic [3:0] append_wq,
   input  logic [9:0] append_queue,
-  input  logic       append_flag,
   output logic       append_link_valid,
   output logic [9:0] append_link,
 
-  // return from s3
+  // return from s4
   input  logic       return_here,
-  input  logic       return_valid,
   input  logic [3:0] return_wq,
   input  logic [9:0] return_queue,
-  input  logic       return_flag,
   output logic       return_link_valid,
   output logic [9:0] return_link,
 
-  // second arriving from the link macros
-  input  logic       pending_here,
-  input  logic [3:0] pending_wq,
+  // head arriving from the link macros
+  input  logic       arrive_here,
+  input  logic [3:0] arrive_wq,
+  input  logic       arrive_side,
   input  logic [9:0] link_value,
-
-  // flag writes
-  input  logic       flag_write,
-  input  logic [9:0] flag_queue,
-  input  logic       flag_value,
 
   // weights
   input  logic       weight_write,
@@ -94,58 +84,57 @@ module kauri_qm_channel_scheduler #(
     return result;
   endfunction
 
+  function automatic logic [3:0] index_of(input logic [NUM_WQ-1:0] select);
+    logic [3:0] result;
+
+    result = '0;
+    for (int w = 0; w < NUM_WQ; w++) begin
+      if (select[w]) result = result | 4'(w);
+    end
+    return result;
+  endfunction
+
   // ==========================================================================
   // State
   // ==========================================================================
 
-  logic [9:0]        head       [NUM_WQ];
-  logic [9:0]        second     [NUM_WQ];
-  logic [9:0]        tail       [NUM_WQ];
-  logic [1:0]        count      [NUM_WQ];
-  logic [NUM_WQ-1:0] head_flag;
+  // Each work queue is kept as two interleaved lists, popped and appended
+  // in turn. A popped list has its next head read from the link macros and
+  // is not popped again before the word is back two cycles later.
+  logic [9:0]        head        [NUM_WQ][2];
+  logic [9:0]        tail        [NUM_WQ][2];
+  logic [1:0]        filled      [NUM_WQ];
+  logic [NUM_WQ-1:0] pop_side;
+  logic [NUM_WQ-1:0] append_side;
   logic [NUM_WQ-1:0] current;
   logic [7:0]        credit;
   logic              credit_last;
-  logic [7:0]        weight     [NUM_WQ];
+  logic [7:0]        weight      [NUM_WQ];
   logic [NUM_WQ-1:0] weight_single;
-  logic [NUM_WQ-1:0] holder_range;
 
   logic [NUM_WQ-1:0] winner;
   logic              found;
   logic [3:0]        winner_index;
 
   // ==========================================================================
-  // Present view
+  // Present heads
   // ==========================================================================
 
-  logic [NUM_WQ-1:0] nonempty;
-  logic [NUM_WQ-1:0] multiple;
-  logic [NUM_WQ-1:0] head_hit;
-  logic [NUM_WQ-1:0] head_flag_next;
-  logic [1:0]        count_now  [NUM_WQ];
-  logic [9:0]        second_now [NUM_WQ];
+  logic [9:0]        head_now    [NUM_WQ][2];
+  logic [NUM_WQ-1:0] single;
   logic [7:0]        weight_used [NUM_WQ];
-  logic [NUM_WQ-1:0] held_wq;
 
   always_comb begin
     for (int w = 0; w < NUM_WQ; w++) begin
-      logic pending_list;
-
-      pending_list = pending_here && pending_wq == 4'(w);
-      if (pending_list && link_value == tail[w]) begin
-        count_now[w] = 2'd2;
-      end else begin
-        count_now[w] = count[w];
+      for (int s = 0; s < 2; s++) begin
+        if (arrive_here && arrive_wq == 4'(w) && arrive_side == 1'(s)) begin
+          head_now[w][s] = link_value;
+        end else begin
+          head_now[w][s] = head[w][s];
+        end
       end
-      second_now[w] = pending_list ? link_value : second[w];
-
-      nonempty[w] = count[w] != 2'd0;
-      multiple[w] = count[w][1];
-      head_hit[w] = flag_write && nonempty[w] && flag_queue == head[w];
-      head_flag_next[w] = head_hit[w] ? flag_value : head_flag[w];
-
+      single[w] = head_now[w][pop_side[w]] == tail[w][pop_side[w]];
       weight_used[w] = weight[w] == 8'd0 ? 8'd1 : weight[w];
-      held_wq[w] = holder_here && holder_select[w];
     end
   end
 
@@ -159,15 +148,13 @@ module kauri_qm_channel_scheduler #(
 
   always_comb begin
     winner_queue = '0;
-    winner_second = '0;
-    winner_flag = 1'b0;
+    winner_side = 1'b0;
     winner_read = 1'b0;
     for (int w = 0; w < NUM_WQ; w++) begin
       if (winner[w]) begin
-        winner_queue = winner_queue | head[w];
-        winner_second = winner_second | second_now[w];
-        winner_flag = winner_flag | head_flag_next[w];
-        winner_read = winner_read | (pop && count_now[w] == 2'd3);
+        winner_queue = winner_queue | head_now[w][pop_side[w]];
+        winner_side = winner_side | pop_side[w];
+        winner_read = winner_read | !single[w];
       end
     end
   end
@@ -186,7 +173,6 @@ module kauri_qm_channel_scheduler #(
   logic [7:0]        following_weight;
   logic [NUM_WQ-1:0] current_next;
   logic [7:0]        credit_next;
-  logic [NUM_WQ-1:0] range_next;
 
   always_comb begin
     following = '0;
@@ -215,29 +201,27 @@ module kauri_qm_channel_scheduler #(
         credit_next = (at_current ? credit : winner_weight) - 8'd1;
       end
     end
-
-    // Round-robin positions from the next current up to the work queue
-    // popped now, which is the s2 holder in the next cycle.
-    range_next = '0;
-    for (int q = 2; q < NUM_WQ; q++) begin
-      for (int s = 2; s < NUM_WQ; s++) begin
-        for (int x = 2; x < NUM_WQ; x++) begin
-          if (current_next[s] && winner[x] && distance(q, s) < distance(x, s)) range_next[q] = 1'b1;
-        end
-      end
-    end
   end
 
   // ==========================================================================
   // List update
   // ==========================================================================
 
-  logic [9:0]        head_next   [NUM_WQ];
-  logic [9:0]        second_next [NUM_WQ];
-  logic [9:0]        tail_next   [NUM_WQ];
-  logic [1:0]        count_next  [NUM_WQ];
-  logic [NUM_WQ-1:0] head_flag_update;
-  logic [NUM_WQ-1:0] remaining;
+  // The commit append is late in the cycle, so the fill of every list is
+  // formed both with and without it and chosen last.
+  logic [9:0]        head_next        [NUM_WQ][2];
+  logic [9:0]        tail_next        [NUM_WQ][2];
+  logic [1:0]        filled_next      [NUM_WQ];
+  logic [NUM_WQ-1:0] pop_side_next;
+  logic [NUM_WQ-1:0] append_side_next;
+  logic [NUM_WQ-1:0] append_position;
+  logic [NUM_WQ-1:0] nonempty_without;
+  logic [NUM_WQ-1:0] multiple_without;
+  logic [NUM_WQ-1:0] nonempty_with;
+  logic [NUM_WQ-1:0] multiple_with;
+  logic              append_joins;
+
+  assign append_joins = append_here && append_valid;
 
   always_comb begin
     append_link_valid = 1'b0;
@@ -247,77 +231,69 @@ module kauri_qm_channel_scheduler #(
 
     for (int w = 0; w < NUM_WQ; w++) begin
       logic       popped;
-      logic       third_unread;
+      logic       here_append;
       logic       joins_append;
       logic       joins_return;
-      logic [9:0] base_head;
-      logic [1:0] base_count;
-      logic [1:0] arrivals;
-      logic [2:0] total;
-      logic [9:0] first_arrival;
-      logic [9:0] last_arrival;
-      logic       first_flag;
-      logic       keeps_entry;
+      logic       first_side;
+      logic       return_side;
+      logic [1:0] base_filled;
+      logic [1:0] filled_without;
+      logic [1:0] filled_with;
 
       popped = pop && winner[w];
-      third_unread = popped && count_now[w] == 2'd3;
-      joins_append = append_here && append_valid && append_wq == 4'(w);
-      joins_return = return_here && return_valid && return_wq == 4'(w);
+      append_position[w] = append_here && append_wq == 4'(w);
+      here_append = append_position[w];
+      joins_append = append_joins && here_append;
+      joins_return = return_here && return_wq == 4'(w);
+      first_side = append_side[w];
+      return_side = append_side[w] ^ joins_append;
 
       // remove head
-      if (popped) begin
-        base_head = second_now[w];
-        base_count = count_now[w] - 2'd1;
-      end else begin
-        base_head = head[w];
-        base_count = count_now[w];
+      base_filled = filled[w];
+      if (popped && single[w]) base_filled[pop_side[w]] = 1'b0;
+      pop_side_next[w] = pop_side[w] ^ popped;
+
+      // fill with and without the append
+      filled_without = base_filled;
+      if (joins_return) filled_without[first_side] = 1'b1;
+      filled_with = base_filled;
+      if (here_append) begin
+        filled_with[first_side] = 1'b1;
+        if (joins_return) filled_with[!first_side] = 1'b1;
+      end else if (joins_return) begin
+        filled_with[first_side] = 1'b1;
       end
+      nonempty_without[w] = |filled_without;
+      multiple_without[w] = &filled_without;
+      nonempty_with[w] = |filled_with;
+      multiple_with[w] = &filled_with;
+      filled_next[w] = joins_append ? filled_with : filled_without;
 
       // commit append first, then return
-      arrivals = {1'b0, joins_append} + {1'b0, joins_return};
-      first_arrival = joins_append ? append_queue : return_queue;
-      last_arrival = joins_return ? return_queue : append_queue;
-      first_flag = joins_append ? append_flag : return_flag;
-
-      // Taken from the registered count, because a list whose second is
-      // still arriving from the link macros keeps at least one entry.
-      keeps_entry = popped ? multiple[w] : nonempty[w];
-      remaining[w] = keeps_entry;
-
-      if (joins_append && keeps_entry) begin
-        append_link_valid = 1'b1;
-        append_link = tail[w];
+      for (int s = 0; s < 2; s++) begin
+        head_next[w][s] = head_now[w][s];
+        tail_next[w][s] = tail[w][s];
       end
-      if (joins_return && (joins_append || keeps_entry)) begin
-        return_link_valid = 1'b1;
-        return_link = joins_append ? append_queue : tail[w];
+      if (here_append) begin
+        if (base_filled[first_side]) begin
+          append_link_valid = 1'b1;
+          append_link = tail[w][first_side];
+        end
       end
-
-      // next list
-      head_next[w] = base_count == 2'd0 ? first_arrival : base_head;
-      case (base_count)
-        2'd0:    second_next[w] = return_queue;
-        2'd1:    second_next[w] = first_arrival;
-        default: second_next[w] = second_now[w];
-      endcase
-      tail_next[w] = arrivals != 2'd0 ? last_arrival : tail[w];
-
-      // A popped list of three or more reads its new second from the link
-      // macros and keeps count 3 until the word arrives next cycle.
-      total = {1'b0, base_count} + {1'b0, arrivals};
-      if (third_unread || total > 3'd3) begin
-        count_next[w] = 2'd3;
-      end else begin
-        count_next[w] = total[1:0];
+      if (joins_append) begin
+        if (!base_filled[first_side]) head_next[w][first_side] = append_queue;
+        tail_next[w][first_side] = append_queue;
       end
-
-      if (popped && base_count != 2'd0) begin
-        head_flag_update[w] = second_flag;
-      end else if (base_count == 2'd0 && arrivals != 2'd0) begin
-        head_flag_update[w] = first_flag;
-      end else begin
-        head_flag_update[w] = head_flag_next[w];
+      if (joins_return) begin
+        if (base_filled[return_side]) begin
+          return_link_valid = 1'b1;
+          return_link = tail[w][return_side];
+        end else begin
+          head_next[w][return_side] = return_queue;
+        end
+        tail_next[w][return_side] = return_queue;
       end
+      append_side_next[w] = append_side[w] ^ joins_append ^ joins_return;
     end
   end
 
@@ -328,7 +304,7 @@ module kauri_qm_channel_scheduler #(
   logic channel_event;
   logic gated_clk;
 
-  assign channel_event = pop || (append_here && append_valid) || (return_here && return_valid) || pending_here || weight_write || |head_hit || !rst_n;
+  assign channel_event = pop || append_joins || return_here || arrive_here || weight_write || !rst_n;
 
   kauri_qm_clock_gate u_clock_gate (
     .clk         (clk),
@@ -340,34 +316,36 @@ module kauri_qm_channel_scheduler #(
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       for (int w = 0; w < NUM_WQ; w++) begin
-        head[w] <= '0;
-        second[w] <= '0;
-        tail[w] <= '0;
-        count[w] <= '0;
+        for (int s = 0; s < 2; s++) begin
+          head[w][s] <= '0;
+          tail[w][s] <= '0;
+        end
+        filled[w] <= '0;
         weight[w] <= w < 2 ? 8'd0 : 8'd1;
       end
-      head_flag <= '0;
+      pop_side <= '0;
+      append_side <= '0;
       current <= NUM_WQ'(4);
       credit <= 8'd1;
       credit_last <= 1'b1;
       weight_single <= '1;
-      holder_range <= '0;
     end else begin
       for (int w = 0; w < NUM_WQ; w++) begin
-        head[w] <= head_next[w];
-        second[w] <= second_next[w];
-        tail[w] <= tail_next[w];
-        count[w] <= count_next[w];
+        for (int s = 0; s < 2; s++) begin
+          head[w][s] <= head_next[w][s];
+          tail[w][s] <= tail_next[w][s];
+        end
+        filled[w] <= filled_next[w];
         if (w >= 2 && weight_write && weight_wq == 4'(w)) begin
           weight[w] <= weight_value;
           weight_single[w] <= weight_value[7:1] == 7'd0;
         end
       end
-      head_flag <= head_flag_update;
+      pop_side <= pop_side_next;
+      append_side <= append_side_next;
       current <= current_next;
       credit <= credit_next;
       credit_last <= credit_next[7:1] == 7'd0;
-      holder_range <= range_next;
     end
   end
 
@@ -375,58 +353,18 @@ module kauri_qm_channel_scheduler #(
   // Next choice
   // ==========================================================================
 
-  // The choice for the next cycle is registered, so the pick in s1 is only a
-  // channel select. Holders count with their flag after this cycle's write.
-  // The append and the return are late in the cycle, so they are compared
-  // with a choice made without them and enter only in the last steps.
-  logic [NUM_WQ-1:0] held_next;
-  logic [NUM_WQ-1:0] early_active;
-  logic [NUM_WQ-1:0] early_blocked;
-  logic [NUM_WQ-1:0] early_winner;
-  logic [NUM_WQ-1:0] append_position;
-  logic [NUM_WQ-1:0] return_position;
-  logic              append_first;
-  logic              return_first;
-  logic              append_ahead;
-  logic              append_wins;
-  logic              return_wins;
+  // The next pick serves the first work queue holding a frame queue, as
+  // eligibility keeps out every pick that a holder would make wait.
+  logic [NUM_WQ-1:0] winner_without;
+  logic [NUM_WQ-1:0] winner_with;
   logic [NUM_WQ-1:0] winner_next;
   logic              found_next;
-  logic [3:0]        index_next;
 
   always_comb begin
-    held_next = '0;
-    if (pop && winner_flag) held_next = held_next | winner;
-    if (holder_flag_next) held_next = held_next | held_wq;
-
-    for (int w = 0; w < NUM_WQ; w++) begin
-      append_position[w] = append_here && append_wq == 4'(w);
-      return_position[w] = return_here && return_wq == 4'(w);
-    end
-
-    early_active = remaining | held_next;
-    early_blocked = blocked(early_active, current_next);
-    early_winner = early_active & ~early_blocked;
-    append_first = |(append_position & ~early_blocked);
-    return_first = |(return_position & ~early_blocked);
-    append_ahead = !(|(return_position & ~blocked(append_position, current_next)));
-
-    // final choice
-    append_wins = append_valid && append_first && (!return_valid || !return_first || append_ahead);
-    return_wins = return_valid && return_first && !append_wins;
-    if (append_wins) begin
-      winner_next = append_position;
-    end else if (return_wins) begin
-      winner_next = return_position;
-    end else begin
-      winner_next = early_winner;
-    end
-    found_next = append_wins || return_wins || |(early_winner & remaining);
-
-    index_next = '0;
-    for (int w = 0; w < NUM_WQ; w++) begin
-      if (winner_next[w]) index_next = index_next | 4'(w);
-    end
+    winner_without = nonempty_without & ~blocked(nonempty_without, current_next);
+    winner_with = nonempty_with & ~blocked(nonempty_with, current_next);
+    winner_next = append_joins ? winner_with : winner_without;
+    found_next = append_joins ? |nonempty_with : |nonempty_without;
   end
 
   always_ff @(posedge clk) begin
@@ -437,7 +375,7 @@ module kauri_qm_channel_scheduler #(
     end else begin
       winner <= winner_next;
       found <= found_next;
-      winner_index <= index_next;
+      winner_index <= append_joins ? index_of(winner_with) : index_of(winner_without);
     end
   end
 
@@ -445,60 +383,85 @@ module kauri_qm_channel_scheduler #(
   // Eligibility
   // ==========================================================================
 
-  // A dequeue granted now picks next cycle. Its pick must not find a work
-  // queue that is active only through holders. Appends and returns landing
-  // this cycle are left out, which can only delay a grant. A flag write that
-  // may raise a holder flag withholds the grant for one cycle.
-  logic              holder_threat;
-  logic              rising;
+  // A dequeue granted in the next cycle picks in the cycle after. Its pick
+  // waits when a work queue emptied by one of the three picks before it
+  // comes first, so every such holder is taken as holding more frames (a
+  // commit between now and that pick can add one). A holder is covered when
+  // its own work queue, or work queue 0 or 1 ahead of it, is sure to hold
+  // a frame queue then. Two answers are registered, for a pick in s1 next
+  // cycle and for none. The return decided in s3 now and the commit append
+  // now select among the precomputed answers.
+  function automatic logic covered(input logic [NUM_WQ-1:0] nonempty,
+                                   input logic [NUM_WQ-1:0] multiple,
+                                   input logic [NUM_WQ-1:0] choice,
+                                   input logic              choice_found,
+                                   input logic [NUM_WQ-1:0] refill,
+                                   input logic              popping);
+    logic              may_pop;
+    logic [NUM_WQ-1:0] sure;
+    logic [NUM_WQ-1:0] threat;
+    logic [NUM_WQ-1:0] ahead;
+
+    may_pop = popping && choice_found;
+    sure = multiple | (nonempty & ~(may_pop ? choice : '0)) | refill;
+    threat = may_pop ? choice : '0;
+    if (pop) threat = threat | winner;
+    if (holder_here) threat = threat | NUM_WQ'(NUM_WQ'(1) << holder_wq);
+    ahead = '0;
+    for (int w = 1; w < NUM_WQ; w++) begin
+      ahead[w] = sure[0] || (w >= 2 && sure[1]);
+    end
+    return !(|(threat & ~sure & ~ahead));
+  endfunction
+
+  logic [NUM_WQ-1:0] decide_position;
+  logic              eligible_without_idle;
+  logic              eligible_without_return_idle;
+  logic              eligible_with_idle;
+  logic              eligible_with_return_idle;
+  logic              eligible_without_pop;
+  logic              eligible_without_return_pop;
+  logic              eligible_with_pop;
+  logic              eligible_with_return_pop;
+  logic              idle_next;
+  logic              pop_next;
   logic              idle_eligible;
-  logic              winner_strict;
-  logic              winner_multiple;
-  logic              popped_flag;
-  logic              popped_rising;
-  logic              holder_same;
-  logic              exhausting;
-  logic              other_round;
-  logic              wait_popped;
-  logic              holder_other;
-  logic              first_nonempty;
-  logic              second_nonempty;
-  logic              before_holder;
-  logic              wait_holder;
   logic              pop_eligible;
 
   always_comb begin
-    holder_threat = holder_flag && |(held_wq & ~nonempty);
-    rising = holder_rising && holder_here;
-    idle_eligible = !rising && (found || !holder_threat);
-
-    winner_strict = winner[0] || winner[1];
-    winner_multiple = |(winner & multiple);
-    popped_flag = |(winner & head_flag);
-    popped_rising = |(winner & head_hit & ~head_flag);
-    holder_same = |(winner & held_wq);
-    exhausting = !winner_strict && last_credit;
-    other_round = |(nonempty & ~winner & ROUND_MASK);
-    wait_popped = !winner_multiple && (popped_flag || (holder_flag && holder_same))
-                  && (winner_strict || !exhausting || !other_round);
-
-    holder_other = holder_threat && !holder_same;
-    first_nonempty = winner[0] ? multiple[0] : nonempty[0];
-    second_nonempty = winner[1] ? multiple[1] : nonempty[1];
-    if (held_wq[0]) begin
-      before_holder = 1'b0;
-    end else if (held_wq[1]) begin
-      before_holder = first_nonempty;
-    end else begin
-      before_holder = first_nonempty || second_nonempty || |(nonempty & holder_range & ~winner)
-                      || (!winner_strict && !exhausting && winner_multiple);
+    for (int w = 0; w < NUM_WQ; w++) begin
+      decide_position[w] = decide_wq == 4'(w);
     end
-    wait_holder = holder_other && !before_holder;
+    eligible_without_idle = covered(nonempty_without, multiple_without, winner_without, |nonempty_without, '0, 1'b0);
+    eligible_without_pop = covered(nonempty_without, multiple_without, winner_without, |nonempty_without, '0, 1'b1);
+    eligible_without_return_idle = covered(nonempty_without, multiple_without, winner_without, |nonempty_without, decide_position, 1'b0);
+    eligible_without_return_pop = covered(nonempty_without, multiple_without, winner_without, |nonempty_without, decide_position, 1'b1);
+    eligible_with_idle = covered(nonempty_with, multiple_with, winner_with, |nonempty_with, '0, 1'b0);
+    eligible_with_pop = covered(nonempty_with, multiple_with, winner_with, |nonempty_with, '0, 1'b1);
+    eligible_with_return_idle = covered(nonempty_with, multiple_with, winner_with, |nonempty_with, decide_position, 1'b0);
+    eligible_with_return_pop = covered(nonempty_with, multiple_with, winner_with, |nonempty_with, decide_position, 1'b1);
 
-    pop_eligible = !rising && !popped_rising && !wait_popped && !wait_holder;
+    if (append_joins) begin
+      idle_next = decide_here ? eligible_with_return_idle : eligible_with_idle;
+      pop_next = decide_here ? eligible_with_return_pop : eligible_with_pop;
+    end else begin
+      idle_next = decide_here ? eligible_without_return_idle : eligible_without_idle;
+      pop_next = decide_here ? eligible_without_return_pop : eligible_without_pop;
+    end
   end
 
-  assign eligible = pop ? pop_eligible : idle_eligible;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_eligible <= 1'b0;
+      pop_eligible <= 1'b0;
+    end else begin
+      idle_eligible <= idle_next;
+      pop_eligible <= pop_next;
+    end
+  end
+
+  // The s1 registers tell which of the two answers holds in this cycle.
+  assign eligible = pick_here ? pop_eligible : idle_eligible;
 
   // ==========================================================================
   // Weight read

@@ -45,7 +45,6 @@ module kauri_qm_congestion
   localparam int SLOPE_BITS     = 10;
   localparam int WEIGHT_BITS    = 4;
   localparam int ROW_BITS       = 27;
-  localparam int STAGE_ROWS     = 4;
 
   // The product is 26 bits. One more bit holds the carry of the merged compare.
   typedef logic [ROW_BITS-1:0] row_t;
@@ -103,7 +102,7 @@ module kauri_qm_congestion
   );
 
   // ==========================================================================
-  // Stage 4: excess and partial products
+  // Stage 4: average, excess and threshold tests
   // ==========================================================================
 
   logic                  s4_enqueue;
@@ -125,29 +124,42 @@ module kauri_qm_congestion
     end
   end
 
+  // stage 7 commit, declared here for the forward
+  logic                 s7_enqueue;
+  logic                 s7_commit;
+  logic [GROUPS-1:0]    s7_group_select;
+  logic [BYTE_BITS-1:0] next_average;
+
   // configuration fields
   logic [THRESHOLD_BITS-1:0] minimum;
   logic [THRESHOLD_BITS-1:0] maximum;
-  logic [SLOPE_BITS-1:0]     slope;
 
   assign minimum = config_word[GCFG_MIN_LO +: THRESHOLD_BITS];
   assign maximum = config_word[GCFG_MAX_LO +: THRESHOLD_BITS];
-  assign slope   = config_word[GCFG_SLOPE_LO +: SLOPE_BITS];
 
-  // average in 64-byte units, saturated
-  logic [BYTE_BITS-7:0]      s4_average_units;
-  logic [THRESHOLD_BITS-1:0] scaled_average;
+  // average in 64-byte units
+  logic [BYTE_BITS-7:0]      stored_average;
+  logic                      average_forward;
+  logic [BYTE_BITS-7:0]      current_average;
+  logic [THRESHOLD_BITS-1:0] average_units;
+  logic                      saturated;
 
   // The group is held one-hot, so the average select is a short AND-OR tree
   // instead of a mux driven by five heavily loaded flops.
   always_comb begin
-    s4_average_units = '0;
+    stored_average = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      s4_average_units |= group_average[g][BYTE_BITS-1:6] & {(BYTE_BITS-6){s4_group_select[g]}};
+      stored_average |= group_average[g][BYTE_BITS-1:6] & {(BYTE_BITS-6){s4_group_select[g]}};
     end
   end
 
-  assign scaled_average = (|s4_average_units[BYTE_BITS-7:THRESHOLD_BITS]) ? '1 : s4_average_units[THRESHOLD_BITS-1:0];
+  // An enqueue that left stage 6 in the previous cycle is still in its stage 7
+  // add, so its new average is taken from the adder.
+  assign average_forward = s7_enqueue & (|(s4_group_select & s7_group_select));
+  assign current_average = average_forward ? next_average[BYTE_BITS-1:6] : stored_average;
+
+  assign average_units = current_average[THRESHOLD_BITS-1:0];
+  assign saturated     = |current_average[BYTE_BITS-7:THRESHOLD_BITS];
 
   // threshold tests
   logic [THRESHOLD_BITS:0] excess;
@@ -157,56 +169,28 @@ module kauri_qm_congestion
   logic                    random_test;
   logic [1:0]              fixed_verdict;
 
-  assign excess        = {1'b0, scaled_average} - {1'b0, minimum};
+  // A saturated average is at or above any maximum, so the excess and the
+  // compare use the low 16 bits without the saturation mux.
+  assign excess        = {1'b0, average_units} - {1'b0, minimum};
   assign accept_all    = (maximum == '0);
   assign below_minimum = excess[THRESHOLD_BITS];
-  assign at_maximum    = (scaled_average >= maximum);
+  assign at_maximum    = saturated | (average_units >= maximum);
 
   // A zero maximum counts as at maximum, so it never reaches the random test.
   assign random_test   = !at_maximum & !below_minimum;
   assign fixed_verdict = (!accept_all & at_maximum) ? VERDICT_WRED_MAX : VERDICT_ACCEPT;
 
-  // partial products
-  row_t partial [SLOPE_BITS];
-
-  for (genvar bit_index = 0; bit_index < SLOPE_BITS; bit_index++) begin : product_row
-    assign partial[bit_index] = slope[bit_index] ? (ROW_BITS'(excess[THRESHOLD_BITS-1:0]) << bit_index) : '0;
-  end
-
-  // first reduction levels, 10 rows to 4
-  row_pair_t             level1_low;
-  row_pair_t             level1_middle;
-  row_pair_t             level1_high;
-  row_pair_t             level2_low;
-  row_pair_t             level2_high;
-  row_pair_t             level3;
-  row_t [STAGE_ROWS-1:0] reduced;
-
-  assign level1_low    = compress(partial[0], partial[1], partial[2]);
-  assign level1_middle = compress(partial[3], partial[4], partial[5]);
-  assign level1_high   = compress(partial[6], partial[7], partial[8]);
-
-  assign level2_low  = compress(level1_low.sum, level1_low.carry, level1_middle.sum);
-  assign level2_high = compress(level1_middle.carry, level1_high.sum, level1_high.carry);
-
-  assign level3 = compress(level2_low.sum, level2_low.carry, level2_high.sum);
-
-  assign reduced[0] = level3.sum;
-  assign reduced[1] = level3.carry;
-  assign reduced[2] = level2_high.carry;
-  assign reduced[3] = partial[9];
-
   // ==========================================================================
-  // Stage 5: final add merged with the random compare
+  // Stage 5: product merged with the random compare
   // ==========================================================================
 
-  logic                  s5_enqueue;
-  logic                  s5_decide;
-  logic                  s5_read;
-  logic                  s5_random_test;
-  logic [1:0]            s5_fixed_verdict;
-  row_t [STAGE_ROWS-1:0] s5_rows;
-  logic [GCFG_BITS-1:0]  s5_config_word;
+  logic                      s5_enqueue;
+  logic                      s5_decide;
+  logic                      s5_read;
+  logic                      s5_random_test;
+  logic [1:0]                s5_fixed_verdict;
+  logic [THRESHOLD_BITS-1:0] s5_excess;
+  logic [GCFG_BITS-1:0]      s5_config_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -224,11 +208,11 @@ module kauri_qm_congestion
     if (!rst_n) begin
       s5_random_test   <= 1'b0;
       s5_fixed_verdict <= VERDICT_ACCEPT;
-      s5_rows          <= '0;
+      s5_excess        <= '0;
     end else if (s4_decide) begin
       s5_random_test   <= random_test;
       s5_fixed_verdict <= fixed_verdict;
-      s5_rows          <= reduced;
+      s5_excess        <= excess[THRESHOLD_BITS-1:0];
     end
   end
 
@@ -250,23 +234,52 @@ module kauri_qm_congestion
     .value (random)
   );
 
+  // partial products
+  logic [SLOPE_BITS-1:0] slope;
+  row_t                  partial [SLOPE_BITS];
+
+  assign slope = s5_config_word[GCFG_SLOPE_LO +: SLOPE_BITS];
+
+  for (genvar bit_index = 0; bit_index < SLOPE_BITS; bit_index++) begin : product_row
+    assign partial[bit_index] = slope[bit_index] ? (ROW_BITS'(s5_excess) << bit_index) : '0;
+  end
+
   // The product exceeds the random number exactly when product + (2^26 - 1 - random)
   // carries into bit 26, so the compare is one more row of the adder.
-  row_t       threshold_row;
-  row_pair_t  level4;
-  row_pair_t  level5;
-  row_pair_t  level6;
+  row_t threshold_row;
+
+  assign threshold_row = {1'b0, ~{10'b0, random}};
+
+  // carry-save reduction, 11 rows to 2
+  row_pair_t level1_low;
+  row_pair_t level1_middle;
+  row_pair_t level1_high;
+  row_pair_t level2_low;
+  row_pair_t level2_high;
+  row_pair_t level3_low;
+  row_pair_t level3_high;
+  row_pair_t level4;
+  row_pair_t level5;
+
+  assign level1_low    = compress(partial[0], partial[1], partial[2]);
+  assign level1_middle = compress(partial[3], partial[4], partial[5]);
+  assign level1_high   = compress(partial[6], partial[7], partial[8]);
+
+  assign level2_low  = compress(level1_low.sum, level1_low.carry, level1_middle.sum);
+  assign level2_high = compress(level1_middle.carry, level1_high.sum, level1_high.carry);
+
+  assign level3_low  = compress(level2_low.sum, level2_low.carry, level2_high.sum);
+  assign level3_high = compress(level2_high.carry, partial[9], threshold_row);
+
+  assign level4 = compress(level3_low.sum, level3_low.carry, level3_high.sum);
+  assign level5 = compress(level4.sum, level4.carry, level3_high.carry);
+
+  // verdict
   row_t       total;
   logic       random_drop;
   logic [1:0] verdict;
 
-  assign threshold_row = {1'b0, ~{10'b0, random}};
-
-  assign level4 = compress(s5_rows[0], s5_rows[1], s5_rows[2]);
-  assign level5 = compress(level4.sum, level4.carry, s5_rows[3]);
-  assign level6 = compress(level5.sum, level5.carry, threshold_row);
-
-  assign total       = level6.sum + level6.carry;
+  assign total       = level5.sum + level5.carry;
   assign random_drop = total[ROW_BITS-1];
 
   always_comb begin
@@ -300,83 +313,156 @@ module kauri_qm_congestion
   end
 
   // ==========================================================================
-  // Commit update
+  // Commit select and step
   // ==========================================================================
 
-  // One command commits per cycle, so a single update path serves every group.
-  // A configuration read in stage 6 uses the same selection.
-  logic [GROUPS-1:0]    enqueue_select;
-  logic [GROUPS-1:0]    dequeue_select;
-  logic [GROUPS-1:0]    read_select;
-  logic [GROUPS-1:0]    commit_select;
-  logic [GROUPS-1:0]    group_select;
-  logic [BYTE_BITS-1:0] selected_average;
-  logic [BYTE_BITS:0]   selected_deviation;
+  // One command commits per cycle, so a single select serves every group.
+  // The add follows in stage 7, so a commit to the group still in stage 7
+  // takes the adder output.
+  logic                  commit_enqueue;
+  logic                  commit_dequeue;
+  logic                  commit;
+  logic [GROUP_BITS-1:0] group;
+  logic [GROUPS-1:0]     group_select;
+  logic [BYTE_BITS-1:0]  stored_commit_average;
+  logic [BYTE_BITS:0]    stored_deviation;
+  logic [GROUP_BITS-1:0] s7_group;
+  logic                  commit_forward;
+  logic [BYTE_BITS-1:0]  selected_average;
+  logic [BYTE_BITS:0]    selected_deviation;
+  logic [BYTE_BITS:0]    next_deviation;
+  logic [BYTE_BITS-1:0]  next_bytes;
 
-  // The groups are decoded first, so a late group passes only a decoder and
-  // the AND-OR select.
-  assign enqueue_select = GROUPS'(1) << s6_enqueue_group;
-  assign dequeue_select = GROUPS'(1) << s6_dequeue_group;
-  assign read_select    = GROUPS'(1) << read_group;
-
-  always_comb begin
-    if (s6_enqueue_commit) begin
-      commit_select = enqueue_select;
-      group_select  = enqueue_select;
-    end else if (s6_dequeue_commit) begin
-      commit_select = dequeue_select;
-      group_select  = dequeue_select;
-    end else begin
-      commit_select = '0;
-      group_select  = read_select;
-    end
-  end
+  assign commit_enqueue = s6_enqueue_commit;
+  assign commit_dequeue = s6_dequeue_commit & !s6_enqueue_commit;
+  assign commit         = s6_enqueue_commit | s6_dequeue_commit;
+  assign group          = s6_enqueue_commit ? s6_enqueue_group : s6_dequeue_group;
+  assign group_select   = GROUPS'(1) << group;
 
   always_comb begin
-    selected_average   = '0;
-    selected_deviation = '0;
+    stored_commit_average = '0;
+    stored_deviation      = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      selected_average   |= group_average[g] & {BYTE_BITS{group_select[g]}};
-      selected_deviation |= group_deviation[g] & {(BYTE_BITS+1){group_select[g]}};
+      stored_commit_average |= group_average[g] & {BYTE_BITS{group_select[g]}};
+      stored_deviation      |= group_deviation[g] & {(BYTE_BITS+1){group_select[g]}};
     end
   end
 
-  assign read_average = selected_average;
-  assign read_bytes   = selected_average + selected_deviation[BYTE_BITS-1:0];
+  assign commit_forward     = s7_commit & (s7_group == group);
+  assign selected_average   = commit_forward ? next_average : stored_commit_average;
+  assign selected_deviation = commit_forward ? next_deviation : stored_deviation;
+
+  // register reads
+  logic [GROUPS-1:0]    read_select;
+  logic [BYTE_BITS-1:0] read_stored_average;
+  logic [BYTE_BITS-1:0] read_stored_deviation;
+  logic [BYTE_BITS-1:0] read_stored_bytes;
+  logic                 read_forward;
+
+  // Reads have their own select, so the read data does not wait for the
+  // commit flags on its way to the response register.
+  assign read_select = GROUPS'(1) << read_group;
+
+  always_comb begin
+    read_stored_average   = '0;
+    read_stored_deviation = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      read_stored_average   |= group_average[g] & {BYTE_BITS{read_select[g]}};
+      read_stored_deviation |= group_deviation[g][BYTE_BITS-1:0] & {BYTE_BITS{read_select[g]}};
+    end
+  end
+
+  assign read_stored_bytes = read_stored_average + read_stored_deviation;
+  assign read_forward      = s7_commit & (s7_group == read_group);
+  assign read_average      = read_forward ? next_average : read_stored_average;
+  assign read_bytes        = read_forward ? next_bytes : read_stored_bytes;
 
   // average step, arithmetic on 29 bits
   logic [WEIGHT_BITS-1:0] weight;
   logic [BYTE_BITS:0]     average_step;
-  logic [BYTE_BITS-1:0]   next_average;
 
   assign weight       = s6_config_word[GCFG_WEIGHT_LO +: WEIGHT_BITS];
   assign average_step = $signed(selected_deviation) >>> weight;
-  assign next_average = s6_enqueue_commit ? selected_average + average_step[BYTE_BITS-1:0] : selected_average;
 
-  // The deviation becomes deviation - step + accepted length at an enqueue and
-  // deviation - length at a dequeue. Both are three operands with a carry in,
-  // reduced to two before the one adder.
-  logic [BYTE_BITS:0]   subtracted;
-  logic [BYTE_BITS:0]   added;
-  logic [BYTE_BITS:0]   deviation_sum;
-  logic [BYTE_BITS-1:0] deviation_majority;
-  logic [BYTE_BITS:0]   next_deviation;
+  // length term
+  logic [BYTE_BITS:0] added;
 
   always_comb begin
-    if (s6_enqueue_commit) begin
-      subtracted = ~average_step;
-      added      = s6_enqueue_accepted ? (BYTE_BITS+1)'(s6_enqueue_length) : '0;
+    if (commit_enqueue) begin
+      added = s6_enqueue_accepted ? (BYTE_BITS+1)'(s6_enqueue_length) : '0;
     end else begin
-      subtracted = '0;
-      added      = ~(BYTE_BITS+1)'(s6_dequeue_length);
+      added = ~(BYTE_BITS+1)'(s6_dequeue_length);
     end
   end
 
-  assign deviation_sum      = selected_deviation ^ subtracted ^ added;
-  assign deviation_majority = (selected_deviation[BYTE_BITS-1:0] & subtracted[BYTE_BITS-1:0])
-                            | (selected_deviation[BYTE_BITS-1:0] & added[BYTE_BITS-1:0])
-                            | (subtracted[BYTE_BITS-1:0] & added[BYTE_BITS-1:0]);
+  // ==========================================================================
+  // Stage 7: commit add
+  // ==========================================================================
+
+  logic                 s7_dequeue;
+  logic [BYTE_BITS-1:0] s7_average;
+  logic [BYTE_BITS:0]   s7_deviation;
+  logic [BYTE_BITS:0]   s7_step;
+  logic [BYTE_BITS:0]   s7_added;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s7_enqueue      <= 1'b0;
+      s7_dequeue      <= 1'b0;
+      s7_commit       <= 1'b0;
+      s7_group        <= '0;
+      s7_group_select <= '0;
+    end else begin
+      s7_enqueue      <= commit_enqueue;
+      s7_dequeue      <= commit_dequeue;
+      s7_commit       <= commit;
+      s7_group        <= group;
+      s7_group_select <= commit ? group_select : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s7_average   <= '0;
+      s7_deviation <= '0;
+      s7_step      <= '0;
+      s7_added     <= '0;
+    end else if (commit) begin
+      s7_average   <= selected_average;
+      s7_deviation <= selected_deviation;
+      s7_step      <= commit_enqueue ? average_step : '0;
+      s7_added     <= added;
+    end
+  end
+
+  assign next_average = s7_average + s7_step[BYTE_BITS-1:0];
+
+  // The deviation becomes deviation - step + accepted length at an enqueue and
+  // deviation - length at a dequeue, each as deviation + subtracted + added + 1.
+  logic [BYTE_BITS:0] s7_subtracted;
+
+  assign s7_subtracted = s7_enqueue ? ~s7_step : '0;
+
+  // three operands with a carry in, reduced to two before the one adder
+  logic [BYTE_BITS:0]   deviation_sum;
+  logic [BYTE_BITS-1:0] deviation_majority;
+
+  assign deviation_sum      = s7_deviation ^ s7_subtracted ^ s7_added;
+  assign deviation_majority = (s7_deviation[BYTE_BITS-1:0] & s7_subtracted[BYTE_BITS-1:0])
+                            | (s7_deviation[BYTE_BITS-1:0] & s7_added[BYTE_BITS-1:0])
+                            | (s7_subtracted[BYTE_BITS-1:0] & s7_added[BYTE_BITS-1:0]);
   assign next_deviation     = deviation_sum + {deviation_majority, 1'b1};
+
+  // The byte count is average + deviation + length term, so a read of the
+  // group held in stage 7 needs no second adder after the forward.
+  logic [BYTE_BITS-1:0] bytes_sum;
+  logic [BYTE_BITS-2:0] bytes_majority;
+
+  assign bytes_sum      = s7_average ^ s7_deviation[BYTE_BITS-1:0] ^ s7_added[BYTE_BITS-1:0];
+  assign bytes_majority = (s7_average[BYTE_BITS-2:0] & s7_deviation[BYTE_BITS-2:0])
+                        | (s7_average[BYTE_BITS-2:0] & s7_added[BYTE_BITS-2:0])
+                        | (s7_deviation[BYTE_BITS-2:0] & s7_added[BYTE_BITS-2:0]);
+  assign next_bytes     = bytes_sum + {bytes_majority, s7_dequeue};
 
   // ==========================================================================
   // Group state behind clock gates
@@ -390,7 +476,7 @@ module kauri_qm_congestion
     // The gate opens during reset to clear the gated registers.
     kauri_qm_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (commit_select[g] | !rst_n),
+      .enable      (s7_group_select[g] | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

@@ -156,9 +156,9 @@ module kauri_qm_link_store (
   // Buffer search
   // ==========================================================================
 
-  // A read never targets a link written in the same cycle, because the
-  // scheduler takes a second that joins in that cycle straight from the
-  // append. The buffer and the staged pair are searched, newest last.
+  // A read never targets a link written in the same cycle, because a head
+  // is read only while its list holds a further queue. The buffer and the
+  // staged pair are searched, newest last.
   logic       search_hit;
   logic [9:0] search_data;
 
@@ -227,9 +227,23 @@ module kauri_qm_link_store (
   // Read result
   // ==========================================================================
 
+  // The macro word passes only the bank, lane and search selects, all from
+  // registers, before it is registered for use in the next cycle.
+  logic        read_last;
   logic [63:0] word;
+  logic [9:0]  lane_value;
 
   assign word = bank_data[read_bank];
-  assign read_value = read_hit ? read_data : word[{read_lane, 4'd0} +: 10];
+  assign lane_value = read_hit ? read_data : word[{read_lane, 4'd0} +: 10];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_last <= 1'b0;
+      read_value <= '0;
+    end else begin
+      read_last <= read;
+      if (read_last) read_value <= lane_value;
+    end
+  end
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// kauri_qm_pkg.sv : shared constants of the frame queue manager
+// kauri_qm_pkg.sv : common constants of the frame queue manager
 // ============================================================================
 
 // Not every unit uses every constant.
@@ -81,6 +81,14 @@ package kauri_qm_pkg;
   localparam logic [1:0] VERDICT_ACCEPT    = 2'd0;
   localparam logic [1:0] VERDICT_WRED_MAX  = 2'd2;
   localparam logic [1:0] VERDICT_WRED_DROP = 2'd3;
+
+  // command class, decoded at the west port register
+  typedef struct packed {
+    logic                enqueue;
+    logic                dequeue;
+    logic                queue_config;
+    logic [CHANNELS-1:0] channel;
+  } command_class_t;
 
   // configuration registers
   localparam logic [3:0] REG_QUEUE_CONFIG     = 4'd0;

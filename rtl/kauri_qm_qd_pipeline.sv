@@ -11,7 +11,6 @@ module kauri_qm_qd_pipeline
   input  logic                          rst_n,
 
   // granted command
-  input  logic                          grant,
   input  logic                          s1_valid,
   input  logic [PORT_BITS-1:0]          s1_port,
   input  logic [CMD_BITS-1:0]           s1_data,
@@ -116,19 +115,50 @@ module kauri_qm_qd_pipeline
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // frames at least 1 to 5
+  function automatic logic [4:0] at_least(logic [FRAME_BITS-1:0] frames);
+    logic [4:0] result;
+    for (int k = 1; k <= 5; k++) begin
+      result[k-1] = (frames >= FRAME_BITS'(k));
+    end
+    return result;
+  endfunction
+
+  // Kogge-Stone sum
+  // Written out because the flow maps a plain adder as a ripple chain, which does not
+  // fit the commit cycle at 28 bits.
+  function automatic logic [BYTE_BITS-1:0] fast_add(logic [BYTE_BITS-1:0] left, logic [BYTE_BITS-1:0] right, logic carry_in);
+    logic [BYTE_BITS-1:0] half_sum;
+    logic [BYTE_BITS-1:0] carry_generate;
+    logic [BYTE_BITS-1:0] carry_propagate;
+    half_sum           = left ^ right;
+    carry_generate     = left & right;
+    carry_propagate    = half_sum;
+    carry_generate[0]  = carry_generate[0] | (carry_propagate[0] & carry_in);
+    for (int distance = 1; distance < BYTE_BITS; distance = distance * 2) begin
+      for (int i = BYTE_BITS - 1; i >= distance; i--) begin
+        carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[i-distance]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i-distance];
+      end
+    end
+    return half_sum ^ {carry_generate[BYTE_BITS-2:0], carry_in};
+  endfunction
+
   command_t s2_next;
   command_t s2;
   command_t s3;
   command_t s4;
   command_t s5;
+
+  // Stage 6 uses its own flags, decoded at the end of s5.
+  /* verilator lint_off UNUSEDSIGNAL */
   command_t s6;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   queue_descriptor_t s3_copy;
   queue_descriptor_t s4_copy;
   queue_descriptor_t s5_copy;
-  queue_descriptor_t s6_copy;
-  queue_descriptor_t s7_result;
-  queue_descriptor_t merged;
+  queue_descriptor_t s6_merged;
   queue_descriptor_t result;
 
   logic [SLOT_BITS-1:0] s3_head;
@@ -136,9 +166,17 @@ module kauri_qm_qd_pipeline
   logic [SLOT_BITS-1:0] s5_head;
   logic [SLOT_BITS-1:0] s6_head;
   logic                 s4_enabled;
+  logic                 s4_takes_frame;
+  logic                 s5_takes_frame;
   logic                 s5_enabled;
   logic                 s6_enabled;
-  logic                 s6_use_previous;
+  logic                 s6_table_write;
+  logic                 s6_empty;
+  logic                 s6_queue_write;
+  logic                 s6_read_bytes;
+  logic                 s6_read_bytes_high;
+  logic                 s6_read_average;
+  logic                 s6_read_weight;
 
   // ==========================================================================
   // Initialization sweep
@@ -316,19 +354,18 @@ module kauri_qm_qd_pipeline
   queue_descriptor_t early_descriptor;
   logic              late_hit;
   queue_descriptor_t late_descriptor;
-  logic              commit;
   logic [4:0]        pinned_count;
 
   kauri_qm_qd_table u_table (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .early_queue          (s3.frame_queue),
+    .early_queue          (s2.frame_queue),
     .early_hit            (early_hit),
     .early_descriptor     (early_descriptor),
     .late_queue           (s5.frame_queue),
     .late_hit             (late_hit),
     .late_descriptor      (late_descriptor),
-    .commit_valid         (commit),
+    .commit_valid         (s6_table_write),
     .commit_queue         (s6.frame_queue),
     .commit_descriptor    (result),
     .bank_busy            (bank_read | {4{sweep_active}}),
@@ -339,17 +376,60 @@ module kauri_qm_qd_pipeline
   );
 
   // table space
-  // A grant is allowed only while every command in flight, and the one granted, can still
-  // find an unpinned entry at its commit.
+  // A grant is allowed only while every command in flight, the one in s1 and the one
+  // granted can still find an unpinned entry at their commit. The grant of this cycle is
+  // not waited for. It can only have happened while the table was ready, so that flag
+  // stands in for it.
   always_ff @(posedge clk) begin
     logic [4:0] in_flight;
     logic [5:0] claimed;
     in_flight = 5'(s1_valid) + 5'(s2.valid) + 5'(s3.valid) + 5'(s4.valid) + 5'(s5.valid) + 5'(s6.valid);
-    claimed   = 6'(pinned_count) + 6'(in_flight) + 6'(grant);
+    claimed   = 6'(pinned_count) + 6'(in_flight) + 6'(table_ready) + 6'd1;
     if (!rst_n) begin
       table_ready <= 1'b0;
     end else begin
-      table_ready <= (claimed < 6'(TABLE_ENTRIES));
+      table_ready <= (claimed <= 6'(TABLE_ENTRIES));
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2 to 3: early lookup and queue compares
+  // ==========================================================================
+
+  // The lookup for the first merge is made in s2 and registered. The commit of this
+  // cycle is not in the table yet and is forwarded.
+  logic              s3_table_hit;
+  queue_descriptor_t s3_table_descriptor;
+  logic [4:0]        s3_table_at_least;
+  logic [3:0]        s3_bank;
+  logic              s3_same_s4;
+  logic              s3_same_s5;
+  logic              s3_same_s6;
+  logic              s2_forward;
+
+  assign s2_forward = s6_table_write & (s6.frame_queue == s2.frame_queue);
+
+  always_ff @(posedge clk) begin
+    queue_descriptor_t table_copy;
+    table_copy = s2_forward ? result : early_descriptor;
+    if (!rst_n) begin
+      s3                  <= '0;
+      s3_table_hit        <= 1'b0;
+      s3_table_descriptor <= '0;
+      s3_table_at_least   <= '0;
+      s3_bank             <= '0;
+      s3_same_s4          <= 1'b0;
+      s3_same_s5          <= 1'b0;
+      s3_same_s6          <= 1'b0;
+    end else begin
+      s3                  <= s2;
+      s3_table_hit        <= early_hit | s2_forward;
+      s3_table_descriptor <= table_copy;
+      s3_table_at_least   <= at_least(table_copy.frames);
+      s3_bank             <= 4'(1) << s2.frame_queue[1:0];
+      s3_same_s4          <= (s2.frame_queue == s3.frame_queue);
+      s3_same_s5          <= (s2.frame_queue == s4.frame_queue);
+      s3_same_s6          <= (s2.frame_queue == s5.frame_queue);
     end
   end
 
@@ -357,31 +437,38 @@ module kauri_qm_qd_pipeline
   // Stage 3: first merge and dequeue decision
   // ==========================================================================
 
-  logic s6_accept;
-  logic s3_takes_frame;
-  logic s3_after_commit;
-
+  logic              s6_accept;
+  logic              s3_takes_frame;
+  logic              s3_after_commit;
+  logic [4:0]        s3_at_least;
   queue_descriptor_t s3_row;
 
-  assign s3_row  = QD_BITS'(bank_data[s3.frame_queue[1:0]]);
-  assign s3_copy = early_hit ? early_descriptor : s3_row;
+  always_comb begin
+    s3_row = '0;
+    for (int b = 0; b < 4; b++) begin
+      s3_row = s3_row | (QD_BITS'(bank_data[b]) & {QD_BITS{s3_bank[b]}});
+    end
+  end
+
+  assign s3_copy     = s3_table_hit ? s3_table_descriptor : s3_row;
+  assign s3_at_least = s3_table_hit ? s3_table_at_least : at_least(s3_row.frames);
 
   // frames left for this dequeue
   // The copy misses the commands in s4 to s6. A dequeue of the queue in s6 has taken one
   // frame and its store word gives the new head, an accepted enqueue in s6 adds one.
   // Dequeues of the queue in s4 and s5 cannot exist while the pick spacing is three cycles
-  // and are counted all the same.
+  // or more and are counted all the same. The needed count is ready before the macro data.
   always_comb begin
     logic       enqueue_ahead;
-    logic [2:0] taken_ahead;
-    logic [2:0] threshold;
+    logic [2:0] needed;
+    logic [4:0] needed_select;
     s3_takes_frame  = s3.valid & (s3.op == OP_DEQUEUE) & s3.found;
-    s3_after_commit = takes_frame(s6, s3.frame_queue);
-    enqueue_ahead   = s6_accept & (s6.frame_queue == s3.frame_queue);
-    taken_ahead     = 3'(takes_frame(s4, s3.frame_queue)) + 3'(takes_frame(s5, s3.frame_queue)) + 3'(s3_after_commit);
-    threshold       = 3'd2 + taken_ahead - 3'(enqueue_ahead);
+    s3_after_commit = s6_dequeue_commit & s3_same_s6;
+    enqueue_ahead   = s6_accept & s3_same_s6;
+    needed          = 3'd2 + 3'(s4_takes_frame & s3_same_s4) + 3'(s5_takes_frame & s3_same_s5) + 3'(s3_after_commit) - 3'(enqueue_ahead);
+    needed_select   = 5'(1) << (needed - 3'd1);
     decide_valid    = s3_takes_frame;
-    decide_return   = s3_takes_frame & (s3_copy.frames >= FRAME_BITS'(threshold));
+    decide_return   = s3_takes_frame & ((s3_at_least & needed_select) != '0);
   end
 
   assign s3_head = s3_after_commit ? word[WORD_NEXT_LO +: SLOT_BITS] : s3_copy.head;
@@ -395,33 +482,27 @@ module kauri_qm_qd_pipeline
   assign s3_config_index = s3.frame_queue[GROUP_BITS-1:0];
   assign s3_config_data  = s3.payload[GCFG_BITS-1:0];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s3 <= '0;
-    end else begin
-      s3 <= s2;
-    end
-  end
-
   // ==========================================================================
   // Stage 4: store read
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s4         <= '0;
-      s4_copy    <= '0;
-      s4_head    <= '0;
-      s4_enabled <= 1'b0;
+      s4             <= '0;
+      s4_copy        <= '0;
+      s4_head        <= '0;
+      s4_enabled     <= 1'b0;
+      s4_takes_frame <= 1'b0;
     end else begin
-      s4         <= s3;
-      s4_copy    <= s3_copy;
-      s4_head    <= s3_head;
-      s4_enabled <= s3_copy.enable;
+      s4             <= s3;
+      s4_copy        <= s3_copy;
+      s4_head        <= s3_head;
+      s4_enabled     <= s3_copy.enable;
+      s4_takes_frame <= s3_takes_frame;
     end
   end
 
-  assign read_valid = s4.valid & (s4.op == OP_DEQUEUE) & s4.found;
+  assign read_valid = s4_takes_frame;
   assign read_slot  = s4_head;
 
   // ==========================================================================
@@ -430,59 +511,86 @@ module kauri_qm_qd_pipeline
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s5         <= '0;
-      s5_copy    <= '0;
-      s5_head    <= '0;
-      s5_enabled <= 1'b0;
+      s5             <= '0;
+      s5_copy        <= '0;
+      s5_head        <= '0;
+      s5_enabled     <= 1'b0;
+      s5_takes_frame <= 1'b0;
     end else begin
-      s5         <= s4;
-      s5_copy    <= s4_copy;
-      s5_head    <= s4_head;
-      s5_enabled <= s4_enabled;
+      s5             <= s4;
+      s5_copy        <= s4_copy;
+      s5_head        <= s4_head;
+      s5_enabled     <= s4_enabled;
+      s5_takes_frame <= s4_takes_frame;
     end
   end
+
+  // final merge
+  // The descriptor that s6 works on is merged at the end of s5, so the commit starts
+  // from a register. The commit of this cycle is forwarded.
+  logic s5_forward;
+  logic s5_reads_data;
+
+  assign s5_forward    = s6_table_write & (s6.frame_queue == s5.frame_queue);
+  assign s5_reads_data = s5.valid & (s5.op == OP_CFG_READ) & (s5.error == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s6              <= '0;
-      s6_copy         <= '0;
-      s6_head         <= '0;
-      s6_enabled      <= 1'b0;
-      s6_use_previous <= 1'b0;
+      s6                  <= '0;
+      s6_merged           <= '0;
+      s6_head             <= '0;
+      s6_enabled          <= 1'b0;
+      s6_table_write      <= 1'b0;
+      s6_enqueue_commit   <= 1'b0;
+      s6_dequeue_commit   <= 1'b0;
+      s6_empty            <= 1'b0;
+      s6_queue_write      <= 1'b0;
+      s6_read_bytes       <= 1'b0;
+      s6_read_bytes_high  <= 1'b0;
+      s6_read_average     <= 1'b0;
+      s6_read_weight      <= 1'b0;
+      read_group          <= '0;
+      weight_write        <= 1'b0;
+      chan_write_valid    <= '0;
     end else begin
-      s6              <= s5;
-      s6_copy         <= late_hit ? late_descriptor : s5_copy;
-      s6_head         <= s5_head;
-      s6_enabled      <= s5_enabled;
-      s6_use_previous <= s6.valid & s6.uses_queue & (s6.frame_queue == s5.frame_queue);
+      s6                  <= s5;
+      s6_merged           <= s5_forward ? result : (late_hit ? late_descriptor : s5_copy);
+      s6_head             <= s5_head;
+      s6_enabled          <= s5_enabled;
+      s6_table_write      <= s5.valid & s5.uses_queue;
+      s6_enqueue_commit   <= s5.valid & (s5.op == OP_ENQUEUE) & s5_enabled;
+      s6_dequeue_commit   <= s5_takes_frame;
+      s6_empty            <= s5.valid & (s5.op == OP_DEQUEUE) & !s5.found;
+      s6_queue_write      <= s5.valid & (s5.op == OP_CFG_WRITE) & (s5.error == '0) & (s5.register_number == REG_QUEUE_CONFIG);
+      s6_read_bytes       <= s5_reads_data & (s5.register_number == REG_GROUP_BYTES);
+      s6_read_bytes_high  <= s5_reads_data & (s5.register_number == REG_GROUP_BYTES_HIGH);
+      s6_read_average     <= s5_reads_data & (s5.register_number == REG_GROUP_AVERAGE);
+      s6_read_weight      <= s5_reads_data & (s5.register_number == REG_WQ_WEIGHT);
+      read_group          <= s5_reads_data ? s5.frame_queue[GROUP_BITS-1:0] : '0;
+      weight_write        <= s5.valid & (s5.op == OP_CFG_WRITE) & (s5.error == '0) & (s5.register_number == REG_WQ_WEIGHT);
+      chan_write_valid    <= {CHANNELS{s5_takes_frame}} & (CHANNELS'(1) << s5.channel);
     end
   end
 
   // ==========================================================================
-  // Stage 6: final merge and commit
+  // Stage 6: commit
   // ==========================================================================
 
-  logic                     s6_enqueue;
-  logic                     s6_takes_frame;
-  logic                     s6_empty;
   logic [2:0]               enqueue_reason;
-  logic                     queue_write;
   logic                     queue_change;
   logic                     queue_needs_slot;
   logic [2:0]               queue_write_reason;
   logic                     queue_write_commit;
   logic [LENGTH_BITS-1:0]   word_length;
   logic [RSP_DATA_BITS-1:0] read_data;
+  logic [RSP_DATA_BITS-1:0] late_read_data;
   logic [2:0]               rsp_kind;
   logic [RSP_DATA_BITS-1:0] rsp_data;
-
-  assign merged = s6_use_previous ? s7_result : s6_copy;
 
   assign word_length = word[LENGTH_BITS-1:0];
 
   // enqueue outcome
-  assign s6_enqueue = s6.valid & (s6.op == OP_ENQUEUE);
-  assign s6_accept  = s6_enqueue & s6_enabled & (s6_verdict == VERDICT_ACCEPT) & slot_available;
+  assign s6_accept = s6_enqueue_commit & (s6_verdict == VERDICT_ACCEPT) & slot_available;
 
   always_comb begin
     enqueue_reason = '0;
@@ -497,10 +605,6 @@ module kauri_qm_qd_pipeline
     end
   end
 
-  // dequeue outcome
-  assign s6_takes_frame = s6.valid & (s6.op == OP_DEQUEUE) & s6.found;
-  assign s6_empty       = s6.valid & (s6.op == OP_DEQUEUE) & !s6.found;
-
   // queue configuration write
   always_comb begin
     logic                    new_enable;
@@ -511,32 +615,52 @@ module kauri_qm_qd_pipeline
     new_channel        = s6.payload[QCFG_CHANNEL_LO +: CHANNEL_BITS];
     new_wq             = s6.payload[QCFG_WQ_LO +: WQ_BITS];
     new_group          = s6.payload[QCFG_GROUP_LO +: GROUP_BITS];
-    queue_write        = s6.valid & (s6.op == OP_CFG_WRITE) & (s6.error == '0) & (s6.register_number == REG_QUEUE_CONFIG);
-    queue_change       = (new_channel != merged.channel) | (new_wq != merged.wq) | (new_group != merged.group);
-    queue_needs_slot   = new_enable & !merged.slot_held;
+    queue_change       = (new_channel != s6_merged.channel) | (new_wq != s6_merged.wq) | (new_group != s6_merged.group);
+    queue_needs_slot   = new_enable & !s6_merged.slot_held;
     queue_write_reason = '0;
-    if (queue_change && (merged.enable || merged.frames != '0)) begin
+    if (queue_change && (s6_merged.enable || s6_merged.frames != '0)) begin
       queue_write_reason = ERROR_QUEUE_BUSY;
     end else if (s6.bad_value) begin
       queue_write_reason = ERROR_BAD_VALUE;
     end else if (queue_needs_slot && !slot_available) begin
       queue_write_reason = ERROR_NO_SLOT;
     end
-    queue_write_commit = queue_write & (queue_write_reason == '0);
+    queue_write_commit = s6_queue_write & (queue_write_reason == '0);
   end
 
+  // counts after the commit
+  // One adder serves both directions. Its operands hang only on registers and the store
+  // word, and the outcome of the enqueue picks the sum at the end.
+  logic [BYTE_BITS-1:0]  byte_step;
+  logic [BYTE_BITS-1:0]  frame_step;
+  logic [BYTE_BITS-1:0]  new_bytes;
+  logic [FRAME_BITS-1:0] new_frames;
+
+  // The frame count uses the low bits of the same adder.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [BYTE_BITS-1:0]  frame_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign byte_step  = s6_enqueue_commit ? BYTE_BITS'(s6.payload[LENGTH_BITS-1:0]) : ~BYTE_BITS'(word_length);
+  assign frame_step = s6_enqueue_commit ? BYTE_BITS'(1) : BYTE_BITS'({FRAME_BITS{1'b1}});
+  assign new_bytes  = fast_add(s6_merged.bytes, byte_step, !s6_enqueue_commit);
+  assign frame_sum  = fast_add(BYTE_BITS'(s6_merged.frames), frame_step, 1'b0);
+  assign new_frames = frame_sum[FRAME_BITS-1:0];
+
   // new descriptor
+  // Every command that reads the queue writes its table entry, changed or not, so the
+  // table write does not wait for the outcome of the commit.
   always_comb begin
-    result = merged;
+    result = s6_merged;
     if (s6_accept) begin
       result.tail   = slot_next;
-      result.frames = merged.frames + FRAME_BITS'(1);
-      result.bytes  = merged.bytes + BYTE_BITS'(s6.payload[LENGTH_BITS-1:0]);
+      result.frames = new_frames;
+      result.bytes  = new_bytes;
     end
-    if (s6_takes_frame) begin
+    if (s6_dequeue_commit) begin
       result.head   = word[WORD_NEXT_LO +: SLOT_BITS];
-      result.frames = merged.frames - FRAME_BITS'(1);
-      result.bytes  = merged.bytes - BYTE_BITS'(word_length);
+      result.frames = new_frames;
+      result.bytes  = new_bytes;
     end
     if (queue_write_commit) begin
       result.enable  = s6.payload[QCFG_ENABLE];
@@ -551,27 +675,25 @@ module kauri_qm_qd_pipeline
     end
   end
 
-  assign commit = s6_accept | s6_takes_frame | queue_write_commit;
-
   // work-queue append
   // The queue joins its work queue only if no dequeue in flight will return it: none has
   // picked it in s2 or s3, and those in s4 and s5 take every frame that it holds.
   always_comb begin
     logic [FRAME_BITS-1:0] taken_later;
-    taken_later  = FRAME_BITS'(takes_frame(s4, s6.frame_queue)) + FRAME_BITS'(takes_frame(s5, s6.frame_queue));
-    append_valid = s6_accept & !takes_frame(s2, s6.frame_queue) & !takes_frame(s3, s6.frame_queue) & (merged.frames == taken_later);
+    taken_later  = FRAME_BITS'(s4_takes_frame & (s4.frame_queue == s6.frame_queue)) + FRAME_BITS'(s5_takes_frame & (s5.frame_queue == s6.frame_queue));
+    append_valid = s6_accept & !takes_frame(s2, s6.frame_queue) & !(s3_takes_frame & (s3.frame_queue == s6.frame_queue)) & (s6_merged.frames == taken_later);
   end
 
   assign append_queue   = s6.frame_queue;
-  assign append_channel = merged.channel;
-  assign append_wq      = merged.wq;
+  assign append_channel = s6_merged.channel;
+  assign append_wq      = s6_merged.wq;
 
-  assign flag_write = s6_accept | s6_takes_frame;
+  // more than one frame after the commit
+  assign flag_write = s6_accept | s6_dequeue_commit;
   assign flag_queue = s6.frame_queue;
-  assign flag_value = (result.frames >= FRAME_BITS'(2));
+  assign flag_value = s6_dequeue_commit ? (s6_merged.frames >= FRAME_BITS'(3)) : (s6_merged.frames != '0);
 
   // weights
-  assign weight_write        = s6.valid & (s6.op == OP_CFG_WRITE) & (s6.error == '0) & (s6.register_number == REG_WQ_WEIGHT);
   assign weight_channel      = s6.frame_queue[6:4];
   assign weight_wq           = s6.frame_queue[WQ_BITS-1:0];
   assign weight_value        = s6.payload[7:0];
@@ -580,53 +702,45 @@ module kauri_qm_qd_pipeline
 
   // slot pool
   assign slot_alloc     = s6_accept | (queue_write_commit & queue_needs_slot);
-  assign slot_release   = s6_takes_frame;
+  assign slot_release   = s6_dequeue_commit;
   assign release_slot   = s6_head;
   assign slot_unreserve = s6.valid & s6.slot_reserved;
 
   // group counts
-  assign s6_enqueue_commit   = s6_enqueue & s6_enabled;
-  assign s6_enqueue_group    = merged.group;
+  assign s6_enqueue_group    = s6_merged.group;
   assign s6_enqueue_accepted = s6_accept;
   assign s6_enqueue_length   = s6.payload[LENGTH_BITS-1:0];
-  assign s6_dequeue_commit   = s6_takes_frame;
-  assign s6_dequeue_group    = merged.group;
+  assign s6_dequeue_group    = s6_merged.group;
   assign s6_dequeue_length   = word_length;
-  assign read_group          = s6.frame_queue[GROUP_BITS-1:0];
 
   // result credits
-  assign release_response      = s6_takes_frame;
+  assign release_response      = s6_dequeue_commit;
   assign release_channel_valid = s6_empty;
   assign release_channel       = s6.channel;
 
   // channel word
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      chan_write_valid[c] = s6_takes_frame & (s6.channel == CHANNEL_BITS'(c));
-    end
-  end
-
   assign chan_write_data = {s6.port, s6.tag, s6.frame_queue, word[FD_BITS-1:0]};
 
   // configuration read data
+  // Data that other units compute in this cycle join at the last gate.
   always_comb begin
     read_data = '0;
     case (s6.register_number)
       REG_QUEUE_CONFIG: begin
-        read_data[QCFG_ENABLE]                      = merged.enable;
-        read_data[QCFG_CHANNEL_LO +: CHANNEL_BITS]  = merged.channel;
-        read_data[QCFG_WQ_LO +: WQ_BITS]            = merged.wq;
-        read_data[QCFG_GROUP_LO +: GROUP_BITS]      = merged.group;
-        read_data[QCFG_SLOT_HELD]                   = merged.slot_held;
+        read_data[QCFG_ENABLE]                      = s6_merged.enable;
+        read_data[QCFG_CHANNEL_LO +: CHANNEL_BITS]  = s6_merged.channel;
+        read_data[QCFG_WQ_LO +: WQ_BITS]            = s6_merged.wq;
+        read_data[QCFG_GROUP_LO +: GROUP_BITS]      = s6_merged.group;
+        read_data[QCFG_SLOT_HELD]                   = s6_merged.slot_held;
       end
       REG_QUEUE_FRAMES: begin
-        read_data[FRAME_BITS-1:0] = merged.frames;
+        read_data[FRAME_BITS-1:0] = s6_merged.frames;
       end
       REG_QUEUE_BYTES: begin
-        read_data = merged.bytes[RSP_DATA_BITS-1:0];
+        read_data = s6_merged.bytes[RSP_DATA_BITS-1:0];
       end
       REG_QUEUE_BYTES_HIGH: begin
-        read_data[BYTE_BITS-RSP_DATA_BITS-1:0] = merged.bytes[BYTE_BITS-1:RSP_DATA_BITS];
+        read_data[BYTE_BITS-RSP_DATA_BITS-1:0] = s6_merged.bytes[BYTE_BITS-1:RSP_DATA_BITS];
       end
       REG_GROUP_CONFIG: begin
         case (s6.payload[CMD_SELECT_HI-CMD_FD_LO:CMD_SELECT_LO-CMD_FD_LO])
@@ -641,26 +755,33 @@ module kauri_qm_qd_pipeline
           end
         endcase
       end
-      REG_GROUP_BYTES: begin
-        read_data = read_bytes[RSP_DATA_BITS-1:0];
-      end
-      REG_GROUP_BYTES_HIGH: begin
-        read_data[BYTE_BITS-RSP_DATA_BITS-1:0] = read_bytes[BYTE_BITS-1:RSP_DATA_BITS];
-      end
-      REG_GROUP_AVERAGE: begin
-        read_data = read_average[BYTE_BITS-1:BYTE_BITS-RSP_DATA_BITS];
-      end
       default: begin
-        read_data[7:0] = weight_read_value;
+        read_data = '0;
       end
     endcase
+  end
+
+  always_comb begin
+    late_read_data = '0;
+    if (s6_read_bytes) begin
+      late_read_data = late_read_data | read_bytes[RSP_DATA_BITS-1:0];
+    end
+    if (s6_read_bytes_high) begin
+      late_read_data = late_read_data | RSP_DATA_BITS'(read_bytes[BYTE_BITS-1:RSP_DATA_BITS]);
+    end
+    if (s6_read_average) begin
+      late_read_data = late_read_data | read_average[BYTE_BITS-1:BYTE_BITS-RSP_DATA_BITS];
+    end
+    if (s6_read_weight) begin
+      late_read_data = late_read_data | RSP_DATA_BITS'(weight_read_value);
+    end
   end
 
   // response word
   always_comb begin
     logic [2:0] config_reason;
     config_reason = s6.error;
-    if (config_reason == '0 && queue_write) begin
+    if (config_reason == '0 && s6_queue_write) begin
       config_reason = queue_write_reason;
     end
     rsp_kind = KIND_CFG_DATA;
@@ -703,19 +824,17 @@ module kauri_qm_qd_pipeline
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s7_result       <= '0;
       write_valid     <= 1'b0;
       write_slot      <= '0;
       write_word      <= '0;
       rsp_write_valid <= 1'b0;
       rsp_write_data  <= '0;
     end else begin
-      s7_result       <= result;
       write_valid     <= s6_accept;
-      write_slot      <= merged.tail;
+      write_slot      <= s6_merged.tail;
       write_word      <= {slot_next, s6.payload};
-      rsp_write_valid <= s6.valid & !s6_takes_frame;
-      rsp_write_data  <= {rsp_kind, s6.port, s6.tag, rsp_data};
+      rsp_write_valid <= s6.valid & !s6_dequeue_commit;
+      rsp_write_data  <= {rsp_kind, s6.port, s6.tag, rsp_data | late_read_data};
     end
   end
 

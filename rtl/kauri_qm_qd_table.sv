@@ -45,6 +45,16 @@ module kauri_qm_qd_table
   logic [TABLE_ENTRIES-1:0] commit_write;
   logic [TABLE_ENTRIES-1:0] writeback_clear;
 
+  // lowest set bit, one-hot
+  function automatic logic [TABLE_ENTRIES-1:0] first_of(logic [TABLE_ENTRIES-1:0] request);
+    logic [TABLE_ENTRIES-1:0] lower;
+    lower[0] = 1'b0;
+    for (int i = 1; i < TABLE_ENTRIES; i++) begin
+      lower[i] = lower[i-1] | request[i-1];
+    end
+    return request & ~lower;
+  endfunction
+
   // lookups
   // A queue has at most one entry. The hit vectors are one-hot and the data are combined
   // by AND-OR.
@@ -78,16 +88,10 @@ module kauri_qm_qd_table
   // An unpinned entry always exists at commit because the arbiter counts every command in
   // flight against the free entries.
   always_comb begin
-    logic found;
-    found         = 1'b0;
-    commit_victim = '0;
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
       commit_match[i] = entry_valid[i] & (entry_queue[i] == commit_queue);
-      if (!pinned[i] && !found) begin
-        commit_victim[i] = 1'b1;
-        found            = 1'b1;
-      end
     end
+    commit_victim = first_of(~pinned);
     if (commit_match != '0) begin
       commit_write = commit_match & {TABLE_ENTRIES{commit_valid}};
     end else begin
@@ -96,24 +100,25 @@ module kauri_qm_qd_table
   end
 
   // write-back choice
+  // The entry is chosen from registers alone and the bank read only gates the write.
   always_comb begin
     writeback_valid      = '0;
     writeback_row        = '0;
     writeback_descriptor = '0;
     writeback_clear      = '0;
     for (int b = 0; b < 4; b++) begin
-      logic [TABLE_ENTRIES-1:0] bank_clear;
-      bank_clear = '0;
-      for (int i = TABLE_ENTRIES - 1; i >= 0; i--) begin
-        if (entry_valid[i] && entry_dirty[i] && entry_queue[i][1:0] == 2'(b) && !bank_busy[b]) begin
-          writeback_valid[b]      = 1'b1;
-          writeback_row[b]        = entry_queue[i][QUEUE_BITS-1:2];
-          writeback_descriptor[b] = entry_descriptor[i];
-          bank_clear              = '0;
-          bank_clear[i]           = 1'b1;
-        end
+      logic [TABLE_ENTRIES-1:0] candidate;
+      logic [TABLE_ENTRIES-1:0] pick;
+      for (int i = 0; i < TABLE_ENTRIES; i++) begin
+        candidate[i] = entry_valid[i] & entry_dirty[i] & (entry_queue[i][1:0] == 2'(b));
       end
-      writeback_clear = writeback_clear | bank_clear;
+      pick = first_of(candidate);
+      for (int i = 0; i < TABLE_ENTRIES; i++) begin
+        writeback_row[b]        = writeback_row[b] | (entry_queue[i][QUEUE_BITS-1:2] & {(QUEUE_BITS-2){pick[i]}});
+        writeback_descriptor[b] = writeback_descriptor[b] | (entry_descriptor[i] & {QD_BITS{pick[i]}});
+      end
+      writeback_valid[b] = (candidate != '0) & !bank_busy[b];
+      writeback_clear    = writeback_clear | (pick & {TABLE_ENTRIES{!bank_busy[b]}});
     end
   end
 

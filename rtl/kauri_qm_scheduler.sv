@@ -1,5 +1,5 @@
 // ============================================================================
-// kauri_qm_scheduler.sv : channel schedulers, holders and queue flags
+// kauri_qm_scheduler.sv : channel schedulers, holders and link store
 // ============================================================================
 
 module kauri_qm_scheduler #(
@@ -25,9 +25,13 @@ module kauri_qm_scheduler #(
   input  logic [2:0] append_channel,
   input  logic [3:0] append_wq,
 
+  // Eligibility takes every holder as holding more frames, so the queue
+  // flags are not needed.
+  // verilator lint_off UNUSEDSIGNAL
   input  logic       flag_write,
   input  logic [9:0] flag_queue,
   input  logic       flag_value,
+  // verilator lint_on UNUSEDSIGNAL
 
   input  logic       weight_write,
   input  logic [2:0] weight_channel,
@@ -39,108 +43,100 @@ module kauri_qm_scheduler #(
 );
 
   import kauri_qm_pkg::CHANNELS;
-  import kauri_qm_pkg::QUEUES;
 
   // ==========================================================================
-  // Queue flags
+  // Holders in s2, s3 and s4
   // ==========================================================================
 
-  logic [QUEUES-1:0] flags;
-  logic              flag_clk;
-
-  kauri_qm_clock_gate u_flag_gate (
-    .clk         (clk),
-    .enable      (flag_write || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (flag_clk)
-  );
-
-  always_ff @(posedge flag_clk) begin
-    if (!rst_n) begin
-      flags <= '0;
-    end else if (flag_write) begin
-      flags[flag_queue] <= flag_value;
-    end
-  end
-
-  function automatic logic flag_after(input logic [9:0] queue);
-    return (flag_write && flag_queue == queue) ? flag_value : flags[queue];
-  endfunction
-
-  // ==========================================================================
-  // Holders in s2 and s3
-  // ==========================================================================
-
-  logic              holder2_valid;
-  logic [2:0]        holder2_channel;
-  logic [3:0]        holder2_wq;
-  logic [NUM_WQ-1:0] holder2_select;
+  // A return decided in s3 is applied one cycle later from s4, so a queue
+  // is listed again for the pick four cycles after its own.
+  logic       holder2_valid;
+  logic [2:0] holder2_channel;
+  logic [3:0] holder2_wq;
   logic [9:0] holder2_queue;
-  logic       holder2_flag;
 
   logic       holder3_valid;
   logic [2:0] holder3_channel;
   logic [3:0] holder3_wq;
   logic [9:0] holder3_queue;
-  logic       holder3_flag;
 
-  logic       holder2_flag_next;
-  logic       holder3_flag_next;
-  logic       holder2_rising;
-  logic       picked_flag;
+  logic       holder4_return;
+  logic [2:0] holder4_channel;
+  logic [3:0] holder4_wq;
+  logic [9:0] holder4_queue;
 
-  assign holder2_flag_next = (flag_write && flag_queue == holder2_queue) ? flag_value : holder2_flag;
-  assign holder3_flag_next = (flag_write && flag_queue == holder3_queue) ? flag_value : holder3_flag;
-  assign holder2_rising = flag_write && flag_queue == holder2_queue && !holder2_flag;
+  logic       decide_taken;
+
+  assign decide_taken = decide_valid && decide_return && holder3_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       holder2_valid <= 1'b0;
       holder2_channel <= '0;
       holder2_wq <= '0;
-      holder2_select <= '0;
       holder2_queue <= '0;
-      holder2_flag <= 1'b0;
       holder3_valid <= 1'b0;
       holder3_channel <= '0;
       holder3_wq <= '0;
       holder3_queue <= '0;
-      holder3_flag <= 1'b0;
+      holder4_return <= 1'b0;
+      holder4_channel <= '0;
+      holder4_wq <= '0;
+      holder4_queue <= '0;
     end else begin
       holder2_valid <= pick_found;
       holder2_channel <= pick_channel;
       holder2_wq <= pick_wq;
-      holder2_select <= NUM_WQ'(1) << pick_wq;
       holder2_queue <= pick_queue;
-      holder2_flag <= picked_flag;
       holder3_valid <= holder2_valid;
       holder3_channel <= holder2_channel;
       holder3_wq <= holder2_wq;
       holder3_queue <= holder2_queue;
-      holder3_flag <= holder2_flag_next;
+      holder4_return <= decide_taken;
+      holder4_channel <= holder3_channel;
+      holder4_wq <= holder3_wq;
+      holder4_queue <= holder3_queue;
     end
   end
 
   // ==========================================================================
-  // Second arriving from the link macros
+  // Heads arriving from the link macros
   // ==========================================================================
 
-  logic       pending_valid;
-  logic [2:0] pending_channel;
-  logic [3:0] pending_wq;
+  // A head read in cycle t is in the link store register in cycle t + 2.
   logic       link_read;
   logic [9:0] link_read_queue;
   logic [9:0] link_value;
+  logic       read_side;
+
+  logic       flight_valid;
+  logic [2:0] flight_channel;
+  logic [3:0] flight_wq;
+  logic       flight_side;
+  logic       arrive_valid;
+  logic [2:0] arrive_channel;
+  logic [3:0] arrive_wq;
+  logic       arrive_side;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_valid <= 1'b0;
-      pending_channel <= '0;
-      pending_wq <= '0;
+      flight_valid <= 1'b0;
+      flight_channel <= '0;
+      flight_wq <= '0;
+      flight_side <= 1'b0;
+      arrive_valid <= 1'b0;
+      arrive_channel <= '0;
+      arrive_wq <= '0;
+      arrive_side <= 1'b0;
     end else begin
-      pending_valid <= link_read;
-      pending_channel <= pick_channel;
-      pending_wq <= pick_wq;
+      flight_valid <= link_read;
+      flight_channel <= pick_channel;
+      flight_wq <= pick_wq;
+      flight_side <= read_side;
+      arrive_valid <= flight_valid;
+      arrive_channel <= flight_channel;
+      arrive_wq <= flight_wq;
+      arrive_side <= flight_side;
     end
   end
 
@@ -148,27 +144,16 @@ module kauri_qm_scheduler #(
   // Channels
   // ==========================================================================
 
-  logic       return_slot;
-  logic       return_flag;
-  logic       append_flag;
-  logic       second_flag;
-
   logic [CHANNELS-1:0] found;
   logic [3:0]          winner_wq         [CHANNELS];
   logic [9:0]          winner_queue      [CHANNELS];
-  logic [CHANNELS-1:0] winner_flag;
-  logic [9:0]          winner_second     [CHANNELS];
+  logic [CHANNELS-1:0] winner_side;
   logic [CHANNELS-1:0] winner_read;
   logic [CHANNELS-1:0] append_link_valid;
   logic [9:0]          append_link       [CHANNELS];
   logic [CHANNELS-1:0] return_link_valid;
   logic [9:0]          return_link       [CHANNELS];
   logic [7:0]          weight_read       [CHANNELS];
-
-  assign return_slot = decide_valid && holder3_valid;
-  assign return_flag = holder3_flag_next;
-  assign append_flag = flag_after(append_queue);
-  assign second_flag = flag_after(link_read_queue);
 
   for (genvar c = 0; c < CHANNELS; c++) begin : channel
     kauri_qm_channel_scheduler #(
@@ -181,36 +166,28 @@ module kauri_qm_scheduler #(
       .winner_found      (found[c]),
       .winner_wq         (winner_wq[c]),
       .winner_queue      (winner_queue[c]),
-      .winner_flag       (winner_flag[c]),
-      .winner_second     (winner_second[c]),
+      .winner_side       (winner_side[c]),
       .winner_read       (winner_read[c]),
-      .second_flag       (second_flag),
       .eligible          (chan_eligible[c]),
       .holder_here       (holder2_valid && holder2_channel == 3'(c)),
-      .holder_select     (holder2_select),
-      .holder_flag       (holder2_flag),
-      .holder_flag_next  (holder2_flag_next),
-      .holder_rising     (holder2_rising),
+      .holder_wq         (holder2_wq),
+      .decide_here       (decide_taken && holder3_channel == 3'(c)),
+      .decide_wq         (holder3_wq),
       .append_here       (append_channel == 3'(c)),
       .append_valid      (append_valid),
       .append_wq         (append_wq),
       .append_queue      (append_queue),
-      .append_flag       (append_flag),
       .append_link_valid (append_link_valid[c]),
       .append_link       (append_link[c]),
-      .return_here       (return_slot && holder3_channel == 3'(c)),
-      .return_valid      (decide_return),
-      .return_wq         (holder3_wq),
-      .return_queue      (holder3_queue),
-      .return_flag       (return_flag),
+      .return_here       (holder4_return && holder4_channel == 3'(c)),
+      .return_wq         (holder4_wq),
+      .return_queue      (holder4_queue),
       .return_link_valid (return_link_valid[c]),
       .return_link       (return_link[c]),
-      .pending_here      (pending_valid && pending_channel == 3'(c)),
-      .pending_wq        (pending_wq),
+      .arrive_here       (arrive_valid && arrive_channel == 3'(c)),
+      .arrive_wq         (arrive_wq),
+      .arrive_side       (arrive_side),
       .link_value        (link_value),
-      .flag_write        (flag_write),
-      .flag_queue        (flag_queue),
-      .flag_value        (flag_value),
       .weight_write      (weight_write && weight_channel == 3'(c)),
       .weight_wq         (weight_wq),
       .weight_value      (weight_value),
@@ -226,9 +203,9 @@ module kauri_qm_scheduler #(
   assign pick_found = pick_valid && found[pick_channel];
   assign pick_queue = winner_queue[pick_channel];
   assign pick_wq = winner_wq[pick_channel];
-  assign picked_flag = winner_flag[pick_channel];
-  assign link_read = pick_valid && winner_read[pick_channel];
-  assign link_read_queue = winner_second[pick_channel];
+  assign link_read = pick_found && winner_read[pick_channel];
+  assign link_read_queue = pick_queue;
+  assign read_side = winner_side[pick_channel];
   assign weight_read_value = weight_read[weight_read_channel];
 
   // ==========================================================================
@@ -246,7 +223,7 @@ module kauri_qm_scheduler #(
     second_write = 1'b0;
     second_link = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      first_write = first_write | append_link_valid[c];
+      first_write = first_write | (append_valid && append_link_valid[c]);
       first_link = first_link | append_link[c];
       second_write = second_write | return_link_valid[c];
       second_link = second_link | return_link[c];
@@ -264,7 +241,7 @@ module kauri_qm_scheduler #(
     .first_data   (append_queue),
     .second_write (second_write),
     .second_link  (second_link),
-    .second_data  (holder3_queue)
+    .second_data  (holder4_queue)
   );
 
 endmodule

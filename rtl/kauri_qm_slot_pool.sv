@@ -16,17 +16,19 @@ module kauri_qm_slot_pool
   input  logic                 slot_reserve,
   input  logic                 slot_unreserve,
   output logic                 slot_ready,
-  output logic                 pool_room,
+  input  logic                 store_ready,
+  output logic                 pool_room_next,
 
   input  logic                 read_busy,
-  input  logic                 write_busy,
-  input  logic                 spill_room,
-  output logic                 spill_valid,
+  input  logic                 release_now,
+  input  logic                 release_next,
+  output logic                 spill_pending,
   output logic [SLOT_BITS-1:0] spill_slot,
   output logic [63:0]          spill_word,
+  input  logic                 spill_accept,
   output logic                 refill_issue,
   output logic [SLOT_BITS-1:0] refill_slot,
-  output logic                 refill_next,
+  output logic                 list_valid,
   input  logic                 refill_land,
   input  logic [63:0]          refill_word
 );
@@ -35,23 +37,24 @@ module kauri_qm_slot_pool
   // Sizes and levels
   // ==========================================================================
 
-  localparam int WORD_BITS     = 64;
-  localparam int POOL_SLOTS    = 16;
-  localparam int INDEX_BITS    = 4;
-  localparam int COUNT_BITS    = 5;
-  localparam int NODE_SLOTS    = 5;
-  localparam int NODE_BITS     = 10;
-  localparam int SUM_BITS      = 7;
+  localparam int WORD_BITS    = 64;
+  localparam int POOL_SLOTS   = 16;
+  localparam int INDEX_BITS   = 4;
+  localparam int COUNT_BITS   = 5;
+  localparam int NODE_SLOTS   = 5;
+  localparam int NODE_BITS    = 10;
+  localparam int SUM_BITS     = 7;
 
-  // A grant decided now commits six cycles later, so up to seven commits
-  // (six granted before it and its own) can release a slot before it.
-  localparam int COMMIT_WINDOW = 7;
+  // Commands granted in the last six cycles and a grant in the next cycle
+  // can each still release a slot. A grant in this cycle is added while
+  // store_ready allows one.
+  localparam int IN_FLIGHT    = 7;
 
-  // Spill at nine or more so that a stream of dequeues never meets the
-  // overflow guard. Refill at a supply of three or less so that a refill
-  // lands before back-to-back enqueues empty the pool.
-  localparam int SPILL_LEVEL   = 9;
-  localparam int REFILL_LEVEL  = 3;
+  // Refill when the supply is at most two above the slots owed. Spill
+  // only when releases are on their way and the pool would reach nine,
+  // so that a refill in an idle pool never triggers a spill.
+  localparam int REFILL_LEVEL = 2;
+  localparam int SPILL_LEVEL  = 9;
 
   // ==========================================================================
   // State
@@ -66,21 +69,26 @@ module kauri_qm_slot_pool
   logic [3:0]            reserved;
   logic [SLOT_BITS-1:0]  list_head;
   logic [NODE_BITS-1:0]  list_nodes;
+  logic                  refill_armed;
   logic                  refill_busy;
   logic [SLOT_BITS-1:0]  refill_node;
+  logic                  spill_now;
 
   assign counter_done = counter[SLOT_BITS];
+  assign list_valid   = list_nodes != '0;
 
   // ==========================================================================
-  // Supply and room
+  // Supply, demand and room
   // ==========================================================================
 
-  // Slots that reach the pool before a command granted now commits: the
-  // pool, a refill in flight and the never-used counter (capped at 16).
+  // Every flag below is taken from registers one cycle ahead of its use.
+  // A grant in this cycle shows up only as slot_reserve in the next one,
+  // so it is assumed whenever the arbiter could have made it.
   logic [COUNT_BITS-1:0] counter_left;
+  logic [SUM_BITS-1:0]   refill_supply;
+  logic [SUM_BITS-1:0]   spill_supply;
   logic [SUM_BITS-1:0]   supply;
-  logic [SUM_BITS-1:0]   demand;
-  logic                  list_empty;
+  logic [SUM_BITS-1:0]   owed;
   logic                  nothing_left;
 
   always_comb begin
@@ -93,61 +101,74 @@ module kauri_qm_slot_pool
     end
   end
 
-  assign supply       = SUM_BITS'(count) + SUM_BITS'(counter_left) + (refill_busy ? SUM_BITS'(NODE_SLOTS) : '0);
-  assign demand       = SUM_BITS'(reserved);
-  assign list_empty   = list_nodes == '0;
-  assign nothing_left = counter_done && list_empty && !refill_busy;
+  // An armed refill counts before it reads, although a dequeue read can
+  // hold it back. Every such read releases a slot at its commit two cycles
+  // later, so the pool is never short by more than it would have been.
+  assign refill_supply = (refill_armed || refill_busy) ? SUM_BITS'(NODE_SLOTS) : '0;
+  assign spill_supply  = spill_now ? SUM_BITS'(NODE_SLOTS) : '0;
+  assign supply        = SUM_BITS'(count) + SUM_BITS'(counter_left) + refill_supply;
 
-  assign slot_ready = (supply >= demand + SUM_BITS'(1)) || nothing_left;
+  // slots owed to commands up to the next grant
+  assign owed = SUM_BITS'(reserved) + SUM_BITS'(slot_reserve) + SUM_BITS'(slot_ready && store_ready) + SUM_BITS'(1);
+
+  assign nothing_left = counter_done && !list_valid && !refill_armed && !refill_busy && !spill_now;
+
+  logic slot_ready_next;
+
+  assign slot_ready_next = (supply >= owed + spill_supply) || nothing_left;
 
   // pool overflow guard
-  assign pool_room = SUM_BITS'(count) + (refill_busy ? SUM_BITS'(NODE_SLOTS) : '0) + SUM_BITS'(COMMIT_WINDOW)
-                     <= SUM_BITS'(POOL_SLOTS) + demand;
+  logic [SUM_BITS-1:0] release_bound;
+  logic [SUM_BITS-1:0] pool_limit;
+
+  assign release_bound  = SUM_BITS'(IN_FLIGHT) + SUM_BITS'(store_ready);
+  assign pool_limit     = SUM_BITS'(POOL_SLOTS) + SUM_BITS'(reserved) + SUM_BITS'(slot_reserve);
+  assign pool_room_next = SUM_BITS'(count) + refill_supply + release_bound <= pool_limit + spill_supply;
 
   // ==========================================================================
   // Refill and spill decisions
   // ==========================================================================
 
-  // A refill reads the store only in a cycle without a dequeue read, so it
-  // never delays one. Its decision is registered one cycle ahead to keep the
-  // supply arithmetic off the bank port. The room check therefore allows
-  // for one more release and one fewer reservation, and a refill is armed
-  // only from a state in which none is in flight.
+  // Refill and spill never overlap, because both move the list head.
+  logic list_idle;
   logic refill_wanted;
   logic refill_fits;
-  logic refill_armed;
+  logic refill_next;
+  logic spill_next;
+  logic [SUM_BITS-1:0] release_soon;
 
-  assign refill_wanted = supply <= demand + SUM_BITS'(REFILL_LEVEL);
-  assign refill_fits   = SUM_BITS'(count) + SUM_BITS'(1 + NODE_SLOTS + COMMIT_WINDOW + 1)
-                         <= SUM_BITS'(POOL_SLOTS) + demand;
-  assign refill_issue  = refill_armed && !read_busy;
-  assign refill_slot   = list_head;
+  assign list_idle     = !refill_armed && !refill_busy && !spill_now && !spill_pending;
+  assign refill_wanted = supply <= owed + SUM_BITS'(REFILL_LEVEL);
+  assign refill_fits   = SUM_BITS'(count) + SUM_BITS'(NODE_SLOTS) + release_bound <= pool_limit;
+  assign refill_next   = list_idle && list_valid && refill_wanted && refill_fits;
 
-  // A refill armed now reads the list head in the next cycle, so the write
-  // buffer can keep that bank out of its drain candidates.
-  assign refill_next = !refill_busy && !refill_issue && !list_empty && refill_wanted && refill_fits;
+  assign release_soon = SUM_BITS'(count) + SUM_BITS'(release_now) + SUM_BITS'(release_next);
+  assign spill_next   = list_idle
+                     && (release_soon >= SUM_BITS'(SPILL_LEVEL))
+                     && (SUM_BITS'(count) >= owed + SUM_BITS'(NODE_SLOTS));
+
+  // An armed refill waits for a cycle without a dequeue read.
+  assign refill_issue = refill_armed && !read_busy;
+  assign refill_slot  = list_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      slot_ready   <= 1'b0;
       refill_armed <= 1'b0;
+      spill_now    <= 1'b0;
     end else begin
-      refill_armed <= refill_next;
+      slot_ready   <= slot_ready_next;
+      refill_armed <= refill_next || (refill_armed && read_busy);
+      spill_now    <= spill_next;
     end
   end
 
-  // A spill leaves one slot for every reservation and one for a grant now.
-  // It needs the list head, so it waits while a refill is in flight.
-  assign spill_valid = (count >= COUNT_BITS'(SPILL_LEVEL))
-                    && (SUM_BITS'(count) >= demand + SUM_BITS'(NODE_SLOTS + 1))
-                    && !write_busy
-                    && spill_room
-                    && !refill_busy;
-
   // ==========================================================================
-  // Node words
+  // Spill register
   // ==========================================================================
 
-  // spill from the newest end
+  // The node is taken from the newest end of the pool and held here until
+  // the write buffer takes it, to keep the pool index off the merge compare.
   logic [SLOT_BITS-1:0] spill_member [NODE_SLOTS];
 
   always_comb begin
@@ -156,11 +177,34 @@ module kauri_qm_slot_pool
     end
   end
 
-  assign spill_slot = spill_member[0];
-  assign spill_word = {(WORD_BITS - NODE_SLOTS*SLOT_BITS)'(0), spill_member[4], spill_member[3], spill_member[2], spill_member[1], list_head};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_pending <= 1'b0;
+    end else if (spill_now) begin
+      spill_pending <= 1'b1;
+    end else if (spill_accept) begin
+      spill_pending <= 1'b0;
+    end
+  end
 
-  // refill members
-  logic [SLOT_BITS-1:0] land_member [NODE_SLOTS];
+  // Spill slot and word take no reset, because they are used only while
+  // spill_pending is set.
+  always_ff @(posedge clk) begin
+    if (spill_now) begin
+      spill_slot <= spill_member[0];
+      spill_word <= {(WORD_BITS - NODE_SLOTS*SLOT_BITS)'(0), spill_member[4], spill_member[3], spill_member[2], spill_member[1], list_head};
+    end
+  end
+
+  // ==========================================================================
+  // Pool
+  // ==========================================================================
+
+  logic [SLOT_BITS-1:0]  land_member [NODE_SLOTS];
+  logic                  pool_alloc;
+  logic [INDEX_BITS-1:0] put_base;
+  logic [INDEX_BITS-1:0] release_index;
+  logic [INDEX_BITS-1:0] land_offset [POOL_SLOTS];
 
   always_comb begin
     land_member[0] = refill_node;
@@ -169,17 +213,8 @@ module kauri_qm_slot_pool
     end
   end
 
-  // ==========================================================================
-  // Pool
-  // ==========================================================================
-
-  logic                  pool_alloc;
-  logic [INDEX_BITS-1:0] put_base;
-  logic [INDEX_BITS-1:0] release_index;
-  logic [INDEX_BITS-1:0] land_offset [POOL_SLOTS];
-
   assign pool_alloc     = slot_alloc && counter_done;
-  assign put_base       = spill_valid ? put_index - INDEX_BITS'(NODE_SLOTS) : put_index;
+  assign put_base       = spill_now ? put_index - INDEX_BITS'(NODE_SLOTS) : put_index;
   assign release_index  = refill_land ? put_index + INDEX_BITS'(NODE_SLOTS) : put_base;
   assign slot_available = !counter_done || (count != '0);
   assign slot_next      = counter_done ? pool_slot[take_index] : counter[SLOT_BITS-1:0];
@@ -214,7 +249,7 @@ module kauri_qm_slot_pool
                   + COUNT_BITS'(slot_release)
                   + (refill_land ? COUNT_BITS'(NODE_SLOTS) : '0)
                   - COUNT_BITS'(pool_alloc)
-                  - (spill_valid ? COUNT_BITS'(NODE_SLOTS) : '0);
+                  - (spill_now ? COUNT_BITS'(NODE_SLOTS) : '0);
     end
   end
 
@@ -243,13 +278,13 @@ module kauri_qm_slot_pool
       refill_busy <= 1'b0;
       refill_node <= '0;
     end else begin
-      if (spill_valid) begin
-        list_head <= spill_slot;
+      if (spill_now) begin
+        list_head <= spill_member[0];
       end else if (refill_land) begin
         list_head <= refill_word[SLOT_BITS-1:0];
       end
 
-      list_nodes <= list_nodes + NODE_BITS'(spill_valid) - NODE_BITS'(refill_issue);
+      list_nodes <= list_nodes + NODE_BITS'(spill_now) - NODE_BITS'(refill_issue);
 
       if (refill_issue) begin
         refill_busy <= 1'b1;

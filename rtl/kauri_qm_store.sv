@@ -44,14 +44,15 @@ module kauri_qm_store
   // Slot pool
   // ==========================================================================
 
-  logic                 pool_room;
-  logic                 spill_room;
-  logic                 spill_valid;
+  logic                 pool_room_next;
+  logic                 spill_pending;
   logic [SLOT_BITS-1:0] spill_slot;
   logic [WORD_BITS-1:0] spill_word;
+  logic                 spill_enter;
   logic                 refill_issue;
   logic [SLOT_BITS-1:0] refill_slot;
-  logic                 refill_next;
+  logic                 list_valid;
+  logic                 s5_dequeue;
   logic                 s6_refill;
 
   kauri_qm_slot_pool u_pool (
@@ -65,16 +66,18 @@ module kauri_qm_store
     .slot_reserve   (slot_reserve),
     .slot_unreserve (slot_unreserve),
     .slot_ready     (slot_ready),
-    .pool_room      (pool_room),
+    .store_ready    (store_ready),
+    .pool_room_next (pool_room_next),
     .read_busy      (read_valid),
-    .write_busy     (write_valid),
-    .spill_room     (spill_room),
-    .spill_valid    (spill_valid),
+    .release_now    (word_valid),
+    .release_next   (s5_dequeue),
+    .spill_pending  (spill_pending),
     .spill_slot     (spill_slot),
     .spill_word     (spill_word),
+    .spill_accept   (spill_enter),
     .refill_issue   (refill_issue),
     .refill_slot    (refill_slot),
-    .refill_next    (refill_next),
+    .list_valid     (list_valid),
     .refill_land    (s6_refill),
     .refill_word    (word)
   );
@@ -90,12 +93,14 @@ module kauri_qm_store
   assign access_valid = read_valid || refill_issue;
   assign access_slot  = read_valid ? read_slot : refill_slot;
 
-  // enqueue word or spilled node
+  // enqueue word, or else a waiting spilled node
+  logic                 spill_room;
   logic                 arrive_valid;
   logic [SLOT_BITS-1:0] arrive_slot;
   logic [WORD_BITS-1:0] arrive_word;
 
-  assign arrive_valid = write_valid || spill_valid;
+  assign spill_enter  = spill_pending && spill_room && !write_valid;
+  assign arrive_valid = write_valid || spill_enter;
   assign arrive_slot  = write_valid ? write_slot : spill_slot;
   assign arrive_word  = write_valid ? write_word : spill_word;
 
@@ -103,39 +108,47 @@ module kauri_qm_store
   // Write buffer
   // ==========================================================================
 
-  logic                 forward_hit;
+  logic                 forward_hit_next;
   logic [WORD_BITS-1:0] forward_word;
   logic                 drain_valid;
   logic [3:0]           drain_bank;
   logic [ROW_BITS-1:0]  drain_row;
   logic [WORD_BITS-1:0] drain_word;
-  logic                 grant_room;
+  logic                 grant_room_next;
 
   kauri_qm_store_write_buffer #(
     .ENTRIES (BUFFER_ENTRIES)
   ) u_write_buffer (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .arrive_valid  (arrive_valid),
-    .arrive_slot   (arrive_slot),
-    .arrive_word   (arrive_word),
-    .compare_slot  (access_slot),
-    .forward_hit   (forward_hit),
-    .forward_word  (forward_word),
-    .blocked_valid (access_valid),
-    .blocked_bank  (access_slot[3:0]),
-    .avoid_valid   (refill_next),
-    .avoid_bank    (refill_slot[3:0]),
-    .drain_valid   (drain_valid),
-    .drain_bank    (drain_bank),
-    .drain_row     (drain_row),
-    .drain_word    (drain_word),
-    .write_grant   (write_grant),
-    .grant_room    (grant_room),
-    .spill_room    (spill_room)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .arrive_valid     (arrive_valid),
+    .arrive_slot      (arrive_slot),
+    .arrive_word      (arrive_word),
+    .compare_slot     (access_slot),
+    .forward_hit_next (forward_hit_next),
+    .forward_word     (forward_word),
+    .blocked_valid    (access_valid),
+    .blocked_bank     (access_slot[3:0]),
+    .avoid_valid      (list_valid),
+    .avoid_bank       (refill_slot[3:0]),
+    .drain_valid      (drain_valid),
+    .drain_bank       (drain_bank),
+    .drain_row        (drain_row),
+    .drain_word       (drain_word),
+    .write_grant      (write_grant),
+    .grant_possible   (store_ready && slot_ready),
+    .grant_room_next  (grant_room_next),
+    .spill_room       (spill_room)
   );
 
-  assign store_ready = grant_room && pool_room;
+  // readiness for the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_ready <= 1'b0;
+    end else begin
+      store_ready <= grant_room_next && pool_room_next;
+    end
+  end
 
   // ==========================================================================
   // Banks
@@ -166,9 +179,9 @@ module kauri_qm_store
   // s5 registers
   // ==========================================================================
 
-  // The forwarding compare is made in s4 and registered, so s5 holds only
-  // the bank select behind the macro output. Selects are kept per bank
-  // group to bound their fanout.
+  // The forwarding compare is made in s4 and registered, and the buffered
+  // word is chosen in s5 in parallel with the macro read. Selects are kept
+  // per bank group to bound their fanout.
   logic [GROUP_BANKS-1:0] bank_select_next [BANK_GROUPS];
 
   always_comb begin
@@ -180,10 +193,8 @@ module kauri_qm_store
   end
 
   logic                   s5_refill;
-  logic                   s5_dequeue;
   logic [GROUP_BANKS-1:0] s5_bank_select [BANK_GROUPS];
   logic [BANK_GROUPS-1:0] s5_forward_hit;
-  logic [WORD_BITS-1:0]   s5_forward_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,7 +204,7 @@ module kauri_qm_store
     end else begin
       s5_refill      <= !read_valid && refill_issue;
       s5_dequeue     <= read_valid;
-      s5_forward_hit <= {BANK_GROUPS{forward_hit}};
+      s5_forward_hit <= {BANK_GROUPS{forward_hit_next}};
     end
   end
 
@@ -205,12 +216,6 @@ module kauri_qm_store
         s5_bank_select[g] <= bank_select_next[g];
       end
     end
-  end
-
-  // Forwarded and station words take no reset, because they are used only
-  // behind the bank selects and station_select, which are reset.
-  always_ff @(posedge clk) begin
-    s5_forward_word <= forward_word;
   end
 
   // ==========================================================================
@@ -232,10 +237,12 @@ module kauri_qm_store
     end
   end
 
+  // Station words take no reset, because they are used only behind
+  // station_select, which is reset.
   always_ff @(posedge clk) begin
     for (int g = 0; g < BANK_GROUPS; g++) begin
       if (group_read[g]) begin
-        station_word[g] <= s5_forward_hit[g] ? s5_forward_word : group_data[g];
+        station_word[g] <= s5_forward_hit[g] ? forward_word : group_data[g];
       end
     end
   end

@@ -16,7 +16,7 @@ module kauri_qm_store_write_buffer
   input  logic [63:0]          arrive_word,
 
   input  logic [SLOT_BITS-1:0] compare_slot,
-  output logic                 forward_hit,
+  output logic                 forward_hit_next,
   output logic [63:0]          forward_word,
 
   input  logic                 blocked_valid,
@@ -29,7 +29,8 @@ module kauri_qm_store_write_buffer
   output logic [63:0]          drain_word,
 
   input  logic                 write_grant,
-  output logic                 grant_room,
+  input  logic                 grant_possible,
+  output logic                 grant_room_next,
   output logic                 spill_room
 );
 
@@ -40,7 +41,7 @@ module kauri_qm_store_write_buffer
   localparam int WORD_BITS     = 64;
   localparam int ROW_BITS      = SLOT_BITS - 4;
   localparam int COUNT_BITS    = $clog2(ENTRIES + 1);
-  localparam int GRANT_LATENCY = 7;
+  localparam int GRANT_HISTORY = 5;
   localparam int SUM_BITS      = COUNT_BITS + 2;
 
   // ==========================================================================
@@ -73,23 +74,42 @@ module kauri_qm_store_write_buffer
   // Read forwarding
   // ==========================================================================
 
-  // An entry merges every later write to its slot, so at most one entry
-  // matches. The word arriving in this cycle is newer than any entry.
-  logic [ENTRIES-1:0]   compare_match;
-  logic                 arrive_hit;
-  logic [WORD_BITS-1:0] entry_forward;
+  // The slot of a store read is compared in s4 and only the matching entry
+  // is registered, so s5 holds just the word mux. That entry keeps the slot
+  // into s5, because a drain never writes the bank read in the same cycle.
+  // A word arriving with the read merges into the matching entry, or else
+  // takes the free entry chosen now, so it is found there in s5.
+  logic [ENTRIES-1:0] compare_match;
+  logic               compare_found;
+  logic               arrive_hit;
+  logic [ENTRIES-1:0] select_next;
+  logic [ENTRIES-1:0] s5_select;
 
   always_comb begin
-    entry_forward = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       compare_match[i] = entry_valid[i] && (entry_slot[i] == compare_slot);
-      entry_forward    = entry_forward | (entry_word[i] & {WORD_BITS{compare_match[i]}});
     end
   end
 
-  assign arrive_hit   = arrive_valid && (arrive_slot == compare_slot);
-  assign forward_hit  = arrive_hit || (|compare_match);
-  assign forward_word = arrive_hit ? arrive_word : entry_forward;
+  assign compare_found    = |compare_match;
+  assign arrive_hit       = arrive_valid && (arrive_slot == compare_slot);
+  assign select_next      = compare_match | (free_pick & {ENTRIES{arrive_hit && !compare_found}});
+  assign forward_hit_next = compare_found || arrive_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s5_select <= '0;
+    end else begin
+      s5_select <= select_next;
+    end
+  end
+
+  always_comb begin
+    forward_word = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      forward_word = forward_word | (entry_word[i] & {WORD_BITS{s5_select[i]}});
+    end
+  end
 
   // ==========================================================================
   // Drain to a bank that is not read
@@ -134,7 +154,8 @@ module kauri_qm_store_write_buffer
   end
 
   // Slot and word registers take no reset, to save a gate on every bit.
-  // Every use of them is gated by a valid bit or a candidate, which are reset.
+  // Every use of them is gated by a valid bit, a select or a candidate,
+  // which are reset.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (entry_load[i]) begin
@@ -145,9 +166,9 @@ module kauri_qm_store_write_buffer
   end
 
   // Next candidate, away from the bank read now (dequeues often repeat a
-  // bank) and from a bank that an armed refill reads next. A word that
-  // arrives now waits a cycle before it can be chosen, to keep the merge
-  // compare off this path.
+  // bank) and from the bank of the free-list head, which a refill reads.
+  // A word that arrives now waits a cycle before it can be chosen, to keep
+  // the merge compare off this path.
   logic [ENTRIES-1:0] staying;
   logic [ENTRIES-1:0] preferred;
   logic [ENTRIES-1:0] choice;
@@ -188,12 +209,14 @@ module kauri_qm_store_write_buffer
   // Room for granted writes
   // ==========================================================================
 
-  // Every enqueue granted in the last seven cycles may still bring a word,
-  // whatever its outcome at commit. The count of used entries takes every
-  // arriving word as new, to keep the merge compare off its path, so it can
-  // be one high for a cycle.
+  // An enqueue word arrives six cycles after its write_grant, whatever the
+  // outcome at commit. The room flags for the next cycle count the entries
+  // in use, one arrival now, the grants of the last five cycles and of this
+  // one, a grant that the arbiter may make now and one in the next cycle.
+  // The count of used entries takes every arriving word as new, to keep the
+  // merge compare off its path, so it can be one high for a cycle.
   logic [COUNT_BITS-1:0]    used;
-  logic [GRANT_LATENCY-1:0] grant_history;
+  logic [GRANT_HISTORY-1:0] grant_history;
   logic [2:0]               grant_count;
   logic [SUM_BITS-1:0]      promised;
 
@@ -204,16 +227,22 @@ module kauri_qm_store_write_buffer
       grant_count   <= '0;
     end else begin
       used          <= COUNT_BITS'($countones(staying)) + COUNT_BITS'(arrive_valid);
-      grant_history <= {grant_history[GRANT_LATENCY-2:0], write_grant};
-      grant_count   <= grant_count + 3'(write_grant) - 3'(grant_history[GRANT_LATENCY-1]);
+      grant_history <= {grant_history[GRANT_HISTORY-2:0], write_grant};
+      grant_count   <= grant_count + 3'(write_grant) - 3'(grant_history[GRANT_HISTORY-1]);
     end
   end
 
-  assign promised   = SUM_BITS'(used) + SUM_BITS'(grant_count);
+  assign promised        = SUM_BITS'(used) + SUM_BITS'(grant_count) + SUM_BITS'(write_grant) + SUM_BITS'(grant_possible) + SUM_BITS'(2);
+  assign grant_room_next = promised <= SUM_BITS'(ENTRIES);
 
-  // A spill leaves the last entry to a grant in the same cycle, because a
-  // spill can wait and a granted word cannot.
-  assign grant_room = promised + SUM_BITS'(1) <= SUM_BITS'(ENTRIES);
-  assign spill_room = promised + SUM_BITS'(2) <= SUM_BITS'(ENTRIES);
+  // A spill word may enter only with one entry to spare beyond every
+  // promised word, because a spill can wait and a granted word cannot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_room <= 1'b0;
+    end else begin
+      spill_room <= promised + SUM_BITS'(1) <= SUM_BITS'(ENTRIES);
+    end
+  end
 
 endmodule
