@@ -55,7 +55,7 @@ package kauri_qm_model_pkg;
 
   // visibility windows, in grant cycles
   localparam int COMMIT_DELAY  = 5;
-  localparam int RETURN_DELAY  = 2;
+  localparam int REPICK_DELAY  = 4;
   localparam int AVERAGE_LAG   = 3;
   localparam int CONFIG_LAG    = 4;
 
@@ -331,7 +331,7 @@ package kauri_qm_model_pkg;
         schedule_weight[change.channel][change.work_queue] = change.value;
       end
 
-      while (holders.size() > 0 && holders[0].grant + RETURN_DELAY + 1 <= grant)
+      while (holders.size() > 0 && holders[0].grant + REPICK_DELAY <= grant)
         void'(holders.pop_front());
     endfunction
 
@@ -462,9 +462,9 @@ package kauri_qm_model_pkg;
       frame = frames[q].pop_front();
 
       // return decision
-      if (visible_frames(q, grant + RETURN_DELAY + 1) > 0) begin
+      if (visible_frames(q, grant + REPICK_DELAY) > 0) begin
         returning[q] = 1;
-        add_list_event(grant + RETURN_DELAY, 1, q);
+        add_list_event(grant + REPICK_DELAY - 1, 1, q);
       end
       begin
         holder_t holder;

@@ -189,9 +189,18 @@ package kauri_qm_stimulus_pkg;
     function void read_group_state(int g);
       for (int select = 0; select < 3; select++)
         void'(send_read(0, REG_GROUP_CONFIG, g, select));
+      read_group_counts(g);
+    endfunction
+
+    function void read_group_counts(int g);
       void'(send_read(0, REG_GROUP_BYTES, g));
       void'(send_read(0, REG_GROUP_BYTES_HIGH, g));
       void'(send_read(0, REG_GROUP_AVERAGE, g));
+    endfunction
+
+    function void read_every_group();
+      for (int g = 0; g < GROUPS; g++)
+        read_group_counts(g);
     endfunction
 
   endclass

@@ -144,6 +144,7 @@ module kauri_qm_tb;
   expected_t   expected    [PORTS][$];
   arrival_t    arrivals    [longint];
   longint      grant_of    [int];
+  int          port_of     [int];
   longint      latency_of  [int];
   string       trace       [$];
 
@@ -469,6 +470,7 @@ module kauri_qm_tb;
 
     result = model.execute(sent.word, port, grant + time_offset, observed);
     grant_of[sent.id]   = grant;
+    port_of[sent.id]    = port;
     latency_of[sent.id] = arrival.load_edge - sent.transfer_edge;
     results_checked++;
 
@@ -657,6 +659,27 @@ module kauri_qm_tb;
       fail($sformatf("%s: granted %0d cycles apart, expected %0d", what, grant_of[second] - grant_of[first], spacing));
   endfunction
 
+  // Every port has a backlog of commands that can all proceed, so the grants
+  // must visit the ports in turn.
+  function automatic void check_rotation(int first_id, int last_id, int margin, string what);
+    int     port_at [longint];
+    longint grant;
+    int     previous = -1;
+    int     position = 0;
+    for (int id = first_id; id <= last_id; id++)
+      if (grant_of.exists(id))
+        port_at[grant_of[id]] = port_of[id];
+    if (port_at.first(grant))
+      do begin
+        if (position > margin && position < port_at.num() - margin && port_at[grant] != (previous + 1) % PORTS) begin
+          fail($sformatf("%s: port %0d granted in cycle %0d after port %0d", what, port_at[grant], grant, previous));
+          return;
+        end
+        previous = port_at[grant];
+        position++;
+      end while (port_at.next(grant));
+  endfunction
+
   // commands granted per cycle over a stream, leaving out its ends
   function automatic real stream_rate(int first_id, int last_id, int margin);
     longint grants [$];
@@ -705,6 +728,7 @@ module kauri_qm_tb;
     end
     for (int g = 0; g < GROUPS; g += 7)
       stimulus.read_group_state(g);
+    stimulus.read_every_group();
     void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 * 0 + 2));
     void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 * 7 + 7));
     quiesce();
@@ -785,14 +809,14 @@ module kauri_qm_tb;
     check_spacing(first, second, 1, "enqueue after enqueue");
     check_spacing(second, third, 1, "third enqueue");
 
-    // second dequeue from a queue waits two cycles
+    // second dequeue from a queue waits three cycles
     first  = stimulus.send_dequeue(0, 0);
     second = stimulus.send_dequeue(0, 0);
     third  = stimulus.send_dequeue(0, 0);
     void'(stimulus.send_dequeue(0, 0));
     quiesce();
-    check_spacing(first, second, 3, "second dequeue from one queue");
-    check_spacing(second, third, 3, "third dequeue from one queue");
+    check_spacing(first, second, REPICK_DELAY, "second dequeue from one queue");
+    check_spacing(second, third, REPICK_DELAY, "third dequeue from one queue");
 
     // enqueue into an empty queue, then dequeue at once
     first  = stimulus.send_enqueue(0, q);
@@ -844,7 +868,7 @@ module kauri_qm_tb;
       quiesce();
     end
 
-    // a queue of twenty frames read out at one per three cycles
+    // a queue of twenty frames read out at one per four cycles
     stimulus.fill_queue(1, q, 20);
     quiesce();
     ids.delete();
@@ -852,9 +876,9 @@ module kauri_qm_tb;
       ids.push_back(stimulus.send_dequeue(0, 0));
     quiesce();
     for (int i = 1; i < 20; i++)
-      check_spacing(ids[i - 1], ids[i], 3, $sformatf("dequeue %0d of one queue", i));
+      check_spacing(ids[i - 1], ids[i], REPICK_DELAY, $sformatf("dequeue %0d of one queue", i));
 
-    // a channel of three or more queues takes one dequeue per cycle
+    // a channel of four queues takes one dequeue per cycle
     for (int i = 0; i < 4; i++)
       stimulus.fill_queue(i, 64 + i, 6);
     quiesce();
@@ -864,6 +888,9 @@ module kauri_qm_tb;
     quiesce();
     for (int i = 1; i < 12; i++)
       check_spacing(ids[i - 1], ids[i], 1, $sformatf("dequeue %0d on a channel of four queues", i));
+
+    for (int c = 0; c < CHANNELS; c++)
+      full_rate_channel(c);
 
     // enqueues into empty queues with immediate dequeues, while two other
     // ports read the store on other channels
@@ -888,6 +915,43 @@ module kauri_qm_tb;
     end
     quiesce();
     drain_all();
+  endtask
+
+  // Four queues with frames in a work queue take one dequeue per cycle, in
+  // work queue 0 and in the weighted round-robin, also while an enqueue
+  // from the same port makes another queue join.
+  task automatic full_rate_channel(int c);
+    int ids [$];
+    int base = 500 + 16 * c;
+
+    for (int k = 0; k < 4; k++) begin
+      stimulus.enable_queue(base + k, c, 0, 3);
+      stimulus.enable_queue(base + 4 + k, c, 2, 3);
+      stimulus.enable_queue(base + 8 + k, c, 3, 3);
+    end
+    stimulus.enable_queue(base + 12, c, 3, 3);
+    quiesce();
+
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 4; k++)
+        if (round == 0)
+          stimulus.fill_queue(k, base + k, 5);
+        else begin
+          stimulus.fill_queue(k, base + 4 + k, 5);
+          stimulus.fill_queue(k + 4, base + 8 + k, 5);
+        end
+      quiesce();
+      ids.delete();
+      for (int i = 0; i < 16; i++) begin
+        ids.push_back(stimulus.send_dequeue(c, c));
+        if (i == 5 + 2 * round)
+          ids.push_back(stimulus.send_enqueue(c, base + 12));
+      end
+      quiesce();
+      for (int i = 1; i < ids.size(); i++)
+        check_spacing(ids[i - 1], ids[i], 1, $sformatf("command %0d of a burst on channel %0d", i, c));
+      drain_all();
+    end
   endtask
 
   // ===========================================================================
@@ -994,7 +1058,7 @@ module kauri_qm_tb;
       drain_all();
     end
 
-    // a priority queue at its last frame does not hold the next dequeue
+    // a priority queue at its last frame is held until its return point
     stimulus.enable_queue(120, 4, 0, 0);
     stimulus.enable_queue(121, 4, 2, 0);
     stimulus.enable_queue(122, 4, 2, 0);
@@ -1010,7 +1074,7 @@ module kauri_qm_tb;
       for (int i = 0; i < 6; i++)
         void'(stimulus.send_dequeue(0, 4));
       quiesce();
-      check_spacing(first, second, 1, "dequeue after the last frame of a priority queue");
+      check_spacing(first, second, REPICK_DELAY, "dequeue after the last frame of a priority queue");
       drain_all();
     end
 
@@ -1025,7 +1089,7 @@ module kauri_qm_tb;
     // round-robin on every channel, priority on channel 7
     for (int c = 0; c < CHANNELS; c++)
       for (int k = 0; k < 3; k++)
-        stimulus.enable_queue(160 + 3 * c + k, c, c == 7 ? k : 6, 0);
+        stimulus.enable_queue(160 + 3 * c + k, c, c == 7 ? k : NUM_WQ - 1, 0);
     quiesce();
     for (int c = 0; c < CHANNELS; c++)
       for (int k = 0; k < 3; k++)
@@ -1036,6 +1100,59 @@ module kauri_qm_tb;
         void'(stimulus.send_dequeue(c, c));
     quiesce();
     drain_all();
+
+    channel_bursts(192);
+  endtask
+
+  function automatic int burst_queue(int c, int w, int k);
+    return 600 + 20 * c + 5 * w + k;
+  endfunction
+
+  // Enqueues land during back-to-back dequeues on one channel, often on the
+  // head queue of the highest work queue that holds frames.
+  task automatic channel_bursts(int rounds);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int w = 0; w < NUM_WQ; w++)
+        for (int k = 0; k < 5; k++)
+          stimulus.enable_queue(burst_queue(c, w, k), c, w, 11);
+      stimulus.set_weight(c, 2, c % 4);
+      stimulus.set_weight(c, 3, 1 + (c + 1) % 3);
+    end
+    quiesce();
+
+    for (int round = 0; round < rounds; round++) begin
+      int c     = round % CHANNELS;
+      int top   = stimulus.random_below(NUM_WQ);
+      int lone  = stimulus.random_below(2);
+      int burst = 3 + stimulus.random_below(10);
+      int delay = stimulus.random_below(14);
+
+      for (int w = top; w < NUM_WQ; w++) begin
+        int filled = w == top && lone == 1 ? 1 : stimulus.random_below(6);
+        for (int k = 0; k < filled; k++)
+          stimulus.fill_queue((c + k) % PORTS, burst_queue(c, w, k), w == top ? 1 + stimulus.random_below(3) : 1 + stimulus.random_below(4));
+      end
+      quiesce();
+
+      for (int i = 0; i < burst; i++)
+        void'(stimulus.send_dequeue(c, c));
+      wait_edges(delay);
+      case (stimulus.random_below(4))
+        0:       void'(stimulus.send_enqueue((c + 1) % PORTS, burst_queue(c, top, 0)));
+        1:       begin
+                   void'(stimulus.send_enqueue((c + 1) % PORTS, burst_queue(c, top, 0)));
+                   void'(stimulus.send_enqueue((c + 1) % PORTS, burst_queue(c, top, 0)));
+                 end
+        2:       void'(stimulus.send_enqueue((c + 1) % PORTS, burst_queue(c, stimulus.random_below(NUM_WQ), stimulus.random_below(5))));
+        default: ;
+      endcase
+      if (stimulus.random_below(3) == 0) begin
+        wait_edges(stimulus.random_below(6));
+        void'(stimulus.send_enqueue((c + 2) % PORTS, burst_queue(c, top, 1 + stimulus.random_below(4))));
+      end
+      quiesce();
+      drain_all();
+    end
   endtask
 
   // ===========================================================================
@@ -1126,6 +1243,54 @@ module kauri_qm_tb;
     stimulus.read_group_state(6);
     stimulus.read_group_state(8);
     quiesce();
+
+    // random band with the average held still
+    wred_band(12, 206, 64, 65000, 1500);
+    wred_band(13, 207, 12, 20000, 1000);
+    drain_all();
+    stimulus.read_group_state(12);
+    stimulus.read_group_state(13);
+    quiesce();
+  endtask
+
+  // Every enqueue comes from port 0 with nothing else in flight, so the
+  // random number that decides it is known here. The group is rewritten
+  // before each enqueue to put the product within one slope step of that
+  // number. Enqueues of length 0 and a weight of 0 keep the average equal
+  // to the byte count.
+  task automatic wred_band(int g, int q, int frames, int length, int decisions);
+    logic [15:0] random;
+    int          units;
+    int          above = 0;
+
+    stimulus.enable_queue(q, 4, 0, g);
+    stimulus.configure_group(g, 0, 0, 0, 0);
+    quiesce();
+    stimulus.fill_queue(0, q, frames, length);
+    void'(stimulus.send_enqueue(0, q, 0));
+    quiesce();
+
+    units  = int'(model.group_average(g) >> 6);
+    random = model.lfsr;
+    for (int i = 0; i < decisions; i++) begin
+      int width  = 1 + stimulus.random_below(10);
+      int slope  = (1 << (width - 1)) | stimulus.random_below(1 << (width - 1));
+      int excess = int'(random) / slope + stimulus.random_below(2);
+      if (stimulus.random_below(8) == 0)
+        excess = stimulus.random_below(units + 1);
+      if (excess > units)
+        excess = units;
+      if (excess * slope > int'(random))
+        above++;
+      stimulus.configure_group(g, units - excess, 65535, slope, 0);
+      void'(stimulus.send_enqueue(0, q, 0));
+      random = lfsr_step(random);
+    end
+    quiesce();
+    $display("NOTE group %0d: %0d decisions in the random band, %0d products above the random number", g, decisions, above);
+    stimulus.read_group_state(g);
+    stimulus.read_queue_state(q);
+    quiesce();
   endtask
 
   // ===========================================================================
@@ -1140,6 +1305,15 @@ module kauri_qm_tb;
     for (int q = 0; q < 8; q++)
       stimulus.enable_queue(q, q, 0, 0);
     quiesce();
+
+    // every slot taken before any is released
+    begin
+      int free_slots = SLOTS - model.slots_used();
+      for (int i = 0; i < free_slots + 2; i++)
+        void'(stimulus.send_enqueue(i % PORTS, i % PORTS, 64));
+    end
+    quiesce();
+    drain_all();
 
     // free-list bypass
     for (int i = 0; i < 100; i++)
@@ -1184,6 +1358,7 @@ module kauri_qm_tb;
     last = stimulus.next_id - 1;
     quiesce();
     rate = stream_rate(first, last, 64);
+    check_rotation(first, last, 64, "enqueues from the free list");
     $display("NOTE enqueues per cycle after the free list was filled: %.3f", rate);
     if (rate < 0.9)
       fail($sformatf("enqueues from the free list ran at %.3f per cycle", rate));
@@ -1257,6 +1432,13 @@ module kauri_qm_tb;
     void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 + 7));
     void'(stimulus.send_read(0, REG_WQ_WEIGHT, 96 + 4));
     void'(stimulus.send_read(0, REG_WQ_WEIGHT, 96 + 5));
+    quiesce();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int w = 2; w < NUM_WQ; w++)
+        stimulus.set_weight(c, w, 2 + 32 * c + w);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int w = 2; w < NUM_WQ; w++)
+        void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 * c + w));
     quiesce();
 
     // changes refused on an enabled queue
@@ -1502,6 +1684,7 @@ module kauri_qm_tb;
   task automatic check_after_reset();
     stimulus.read_group_state(7);
     stimulus.read_group_state(9);
+    stimulus.read_every_group();
     stimulus.read_queue_state(907);
     void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 * 3 + 2));
     quiesce();
@@ -1519,8 +1702,10 @@ module kauri_qm_tb;
     quiesce();
     traffic_every_group(30);
     quiesce();
+    stimulus.read_every_group();
     drain_all();
     stimulus.read_group_state(7);
+    stimulus.read_every_group();
     quiesce();
   endtask
 
@@ -1561,6 +1746,47 @@ module kauri_qm_tb;
     wait_open();
     quiesce();
     check_after_reset();
+
+    // one-cycle reset while weight writes to one work queue commit
+    for (int c = 0; c < CHANNELS; c++)
+      for (int w = 2; w < NUM_WQ; w++) begin
+        for (int i = 0; i < 12; i++)
+          stimulus.set_weight(c, w, 3 + i);
+        wait_edges(8);
+        @(negedge clk);
+        rst_n = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          stimulus.flush_port(p);
+        wait_open();
+        for (int k = 2; k < NUM_WQ; k++)
+          void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 * c + k));
+        quiesce();
+      end
+
+    // reset of an idle block with weights set and frames queued
+    setup_every_group();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int w = 2; w < NUM_WQ; w++)
+        stimulus.set_weight(c, w, 5 + c);
+    for (int g = 0; g < GROUPS; g++)
+      stimulus.fill_queue(g % PORTS, 900 + g, 2);
+    quiesce();
+    wait_edges(20);
+    apply_reset(3);
+    wait_open();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int w = 2; w < NUM_WQ; w++)
+        void'(stimulus.send_read(0, REG_WQ_WEIGHT, 16 * c + w));
+    for (int c = 0; c < CHANNELS; c++)
+      void'(stimulus.send_dequeue(c, c));
+    quiesce();
+    setup_every_group();
+    for (int g = 0; g < GROUPS; g++)
+      stimulus.fill_queue(g % PORTS, 900 + g, 3);
+    quiesce();
+    drain_all();
   endtask
 
   // ===========================================================================
@@ -1658,7 +1884,75 @@ module kauri_qm_tb;
     last = stimulus.next_id - 1;
     quiesce();
     rate = stream_rate(first, last, 100);
+    check_rotation(first, last, 100, "stride stream");
     $display("FIGURE bank_stride_commands_per_cycle %.3f", rate);
+    drain_all();
+
+    // the other banks, the interleave queues and one lone queue per bank
+    for (int b = 1; b < 4; b++)
+      for (int k = 0; k < 32; k++)
+        stimulus.enable_queue(4 * k + b, k % CHANNELS, k % NUM_WQ, 1 + b);
+    for (int j = 0; j < 64; j++)
+      stimulus.enable_queue(256 + j, j % CHANNELS, (j / CHANNELS) % NUM_WQ, 6);
+    for (int b = 0; b < 4; b++)
+      stimulus.enable_queue(lone_queue(b), 2 * b, 0, 7);
+    quiesce();
+    for (int b = 0; b < 4; b++)
+      table_pressure(b);
+  endtask
+
+  function automatic int lone_queue(int b);
+    return 400 + 4 * b + (b + 1) % 4;
+  endfunction
+
+  // Every descriptor is read back only after the table has cycled through
+  // more queues than it holds, so stale store words are seen.
+  task automatic table_pressure(int b);
+    int x = lone_queue(b);
+
+    // stride stream beside a lone queue
+    for (int j = 0; j < 48; j++) begin
+      for (int p = 1; p < 4; p++)
+        void'(stimulus.send_enqueue(p, 4 * ((3 * j + p) % 32) + b, 64 + j));
+      case (j % 4)
+        0, 1:    void'(stimulus.send_enqueue(0, x, 100 + j));
+        2:       void'(stimulus.send_read(0, REG_QUEUE_FRAMES, x));
+        default: void'(stimulus.send_enqueue(0, 256 + (j + 16 * b) % 64, 200 + j));
+      endcase
+      if (j % 6 == 5)
+        void'(stimulus.send_dequeue(4, 2 * b));
+    end
+    quiesce();
+
+    // back-to-back pairs between distinct queues
+    for (int j = 0; j < 24; j++) begin
+      void'(stimulus.send_enqueue(0, x, 300 + j));
+      void'(stimulus.send_enqueue(0, x, 330 + j));
+      void'(stimulus.send_enqueue(0, 256 + (3 * j + b) % 64, 360 + j));
+      void'(stimulus.send_read(0, REG_QUEUE_BYTES, x));
+      if (j % 3 == 0)
+        void'(stimulus.send_dequeue(0, 2 * b));
+    end
+    quiesce();
+
+    // full-rate stride burst, then more distinct queues than the table holds
+    for (int j = 0; j < 24; j++)
+      for (int p = 0; p < PORTS; p++)
+        void'(stimulus.send_enqueue(p, 4 * ((p + PORTS * j + b) % 32) + b, 400 + p));
+    for (int j = 0; j < 20; j++) begin
+      int y = 256 + (5 * j + 7 * b) % 64;
+      stimulus.enable_queue(y, y % CHANNELS, ((y - 256) / CHANNELS) % NUM_WQ, 6);
+      void'(stimulus.send_enqueue(1 + j % 7, 256 + (j + 32 + 16 * b) % 64, 500 + j));
+    end
+    quiesce();
+
+    // read back and dequeue
+    for (int k = 0; k < 32; k++) begin
+      void'(stimulus.send_read(0, REG_QUEUE_FRAMES, 4 * k + b));
+      void'(stimulus.send_read(0, REG_QUEUE_BYTES, 4 * k + b));
+    end
+    stimulus.read_queue_state(x);
+    quiesce();
     drain_all();
   endtask
 
