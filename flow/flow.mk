@@ -1,0 +1,89 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan and placement of the flat block
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR   ?= $(PROJECT_DIR)/build/flow
+FLOW_HOME   ?= /opt/orfs/flow
+DESIGN      := kauri_qm
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the command
+# line. DFFHQx4 is left out because it has no scan twin.
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS        := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+               WORK_HOME=$(BUILD_DIR)/orfs \
+               FLOW_BUILD_DIR=$(BUILD_DIR) \
+               DONT_USE_CELLS="$(DONT_USE)"
+
+# One OpenROAD session of the project's own, with the ORFS settings exported
+run_stage   = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+RTL         := $(wildcard $(PROJECT_DIR)/rtl/*.sv)
+SDC         := $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc \
+               $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc
+SETTINGS    := $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/load.tcl
+
+.PHONY: synth floorplan place ci-place check-floorplan clean-flow
+
+synth:      $(BUILD_DIR)/synth/$(DESIGN).v
+floorplan:  $(BUILD_DIR)/grid/$(DESIGN).odb
+place:      $(BUILD_DIR)/place/$(DESIGN).odb
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/synth/$(DESIGN).v: $(RTL) $(SDC) $(PROJECT_DIR)/flow/config.mk
+	$(ORFS) synth
+	mkdir -p $(@D)
+	cp $(BUILD_DIR)/orfs/results/asap7/$(DESIGN)/base/1_2_yosys.v $@
+	cp $(BUILD_DIR)/orfs/reports/asap7/$(DESIGN)/base/synth_stat.txt $(@D)/
+
+# ----------------------------------------------------------------------------
+# Floorplan and power grid
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/synth/$(DESIGN).v $(PROJECT_DIR)/flow/floorplan.tcl $(SETTINGS)
+	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
+
+$(BUILD_DIR)/grid/$(DESIGN).odb: $(BUILD_DIR)/floorplan/$(DESIGN).odb $(PROJECT_DIR)/flow/grid.tcl $(SETTINGS)
+	$(call run_stage,flow/grid.tcl,2_2_grid)
+
+# ----------------------------------------------------------------------------
+# Scan and placement
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/scan/$(DESIGN).odb: $(BUILD_DIR)/grid/$(DESIGN).odb $(PROJECT_DIR)/flow/scan_swap.tcl $(SETTINGS)
+	$(call run_stage,flow/scan_swap.tcl,3_1_scan_swap)
+
+$(BUILD_DIR)/global_place/$(DESIGN).odb: $(BUILD_DIR)/scan/$(DESIGN).odb $(PROJECT_DIR)/flow/global_place.tcl $(SETTINGS)
+	$(call run_stage,flow/global_place.tcl,3_2_global_place)
+
+$(BUILD_DIR)/stitch/$(DESIGN).odb: $(BUILD_DIR)/global_place/$(DESIGN).odb $(PROJECT_DIR)/flow/scan_stitch.tcl $(SETTINGS)
+	$(call run_stage,flow/scan_stitch.tcl,3_3_scan_stitch)
+
+$(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/stitch/$(DESIGN).odb $(PROJECT_DIR)/flow/detail_place.tcl $(SETTINGS)
+	$(call run_stage,flow/detail_place.tcl,3_4_detail_place)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The constraints of both modes, the macros, the supplies and the floorplan
+# rules are checked on the globally placed design, whose chains are stitched.
+ci-place: $(BUILD_DIR)/stitch/$(DESIGN).odb
+	$(call run_stage,flow/ci_check.tcl,ci_check_func) \
+	    CHECK_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc CHECK_ENDPOINTS=1
+	$(call run_stage,flow/ci_check.tcl,ci_check_shift) \
+	    CHECK_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc CHECK_ENDPOINTS=0
+	$(call run_stage,scripts/check_floorplan.tcl,check_floorplan_global) \
+	    CHECK_ODB=$< CHECK_LEGALIZED=0
+
+check-floorplan: $(BUILD_DIR)/place/$(DESIGN).odb
+	$(call run_stage,scripts/check_floorplan.tcl,check_floorplan) \
+	    CHECK_ODB=$< CHECK_LEGALIZED=1
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
