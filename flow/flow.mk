@@ -87,3 +87,44 @@ check-floorplan: $(BUILD_DIR)/place/$(DESIGN).odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+picture: $(BUILD_DIR)/place/$(DESIGN).odb
+	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD_DIR)/place/boxes.txt openroad -exit -no_splash scripts/layout_boxes.tcl
+	klayout -zz -rd source=$(BUILD_DIR)/place/boxes.txt -rd target=runs/kauri_qm_placed.png -r scripts/layout_picture.py
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, ECO and final views
+# ----------------------------------------------------------------------------
+
+.PHONY: cts route eco final
+
+cts:        $(BUILD_DIR)/cts/$(DESIGN).odb
+route:      $(BUILD_DIR)/route/$(DESIGN).odb
+eco:        $(BUILD_DIR)/eco/$(DESIGN).odb
+final:      $(BUILD_DIR)/final/$(DESIGN).gds
+
+$(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb $(PROJECT_DIR)/flow/cts.tcl $(SETTINGS)
+	$(call run_stage,flow/cts.tcl,4_1_cts)
+
+$(BUILD_DIR)/global_route/$(DESIGN).odb: $(BUILD_DIR)/cts/$(DESIGN).odb $(PROJECT_DIR)/flow/global_route.tcl $(SETTINGS)
+	$(call run_stage,flow/global_route.tcl,5_1_global_route)
+
+$(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(PROJECT_DIR)/flow/detail_route.tcl $(SETTINGS)
+	$(call run_stage,flow/detail_route.tcl,5_2_detail_route)
+
+# The ECO stage works on the routed database and writes it unchanged when
+# nothing is left to mend, so the final views always come from its output.
+$(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(PROJECT_DIR)/flow/eco.tcl $(SETTINGS)
+	$(call run_stage,flow/eco.tcl,5_3_eco)
+
+$(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb $(PROJECT_DIR)/flow/finish.tcl $(SETTINGS)
+	$(call run_stage,flow/finish.tcl,6_1_finish)
+	$(FLOW_HOME)/util/def2stream.py \
+	    --design_name $(DESIGN) \
+	    --in_def $(BUILD_DIR)/final/$(DESIGN).def \
+	    --out_file $@ \
+	    --layer_map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

@@ -680,6 +680,25 @@ module kauri_qm_tb;
       end while (port_at.next(grant));
   endfunction
 
+  // The first count grants of a stream fall in consecutive cycles.
+  function automatic void check_unbroken(int first_id, int last_id, int count, string what);
+    longint grants [$];
+    for (int id = first_id; id <= last_id; id++)
+      if (grant_of.exists(id))
+        grants.push_back(grant_of[id]);
+    grants.sort();
+    if (grants.size() < count) begin
+      fail($sformatf("%s: %0d grants seen, expected %0d", what, grants.size(), count));
+      return;
+    end
+    for (int i = 1; i < count; i++)
+      if (grants[i] != grants[i - 1] + 1) begin
+        fail($sformatf("%s: grant %0d in cycle %0d, %0d cycles after the one before", what, i, grants[i],
+                       grants[i] - grants[i - 1]));
+        return;
+      end
+  endfunction
+
   // commands granted per cycle over a stream, leaving out its ends
   function automatic real stream_rate(int first_id, int last_id, int margin);
     longint grants [$];
@@ -891,6 +910,8 @@ module kauri_qm_tb;
 
     for (int c = 0; c < CHANNELS; c++)
       full_rate_channel(c);
+    for (int c = 0; c < CHANNELS; c++)
+      joins_between_picks(c);
 
     // enqueues into empty queues with immediate dequeues, while two other
     // ports read the store on other channels
@@ -952,6 +973,51 @@ module kauri_qm_tb;
         check_spacing(ids[i - 1], ids[i], 1, $sformatf("command %0d of a burst on channel %0d", i, c));
       drain_all();
     end
+
+    // Work queues 0 to 2 stay empty while queues of work queue 3 join
+    // between the dequeues, so a work queue with no queue is never a reason
+    // to wait.
+    stimulus.enable_queue(base + 13, c, 3, 3);
+    stimulus.enable_queue(base + 14, c, 3, 3);
+    quiesce();
+    for (int k = 0; k < 4; k++)
+      stimulus.fill_queue(k, base + 8 + k, 8);
+    quiesce();
+    ids.delete();
+    for (int i = 0; i < 30; i++) begin
+      ids.push_back(stimulus.send_dequeue(c, c));
+      if (i % 6 == 3)
+        ids.push_back(stimulus.send_enqueue(c, base + 12 + (i / 6) % 3));
+    end
+    quiesce();
+    for (int i = 1; i < ids.size(); i++)
+      check_spacing(ids[i - 1], ids[i], 1, $sformatf("command %0d of a burst on work queue 3 of channel %0d", i, c));
+    drain_all();
+  endtask
+
+  // Queues of one frame leave work queue 3 at every pick and make no
+  // return, while enqueues from the same port make empty queues join. At
+  // least four queues stay listed, so every command is granted at once.
+  task automatic joins_between_picks(int c);
+    int ids [$];
+    int base = 640 + 16 * c;
+
+    for (int k = 0; k < 14; k++)
+      stimulus.enable_queue(base + k, c, 3, 4);
+    quiesce();
+    for (int k = 0; k < 12; k++)
+      void'(stimulus.send_enqueue(k % PORTS, base + k));
+    quiesce();
+
+    for (int i = 0; i < 8; i++) begin
+      ids.push_back(stimulus.send_dequeue(c, c));
+      if (i % 3 == 1)
+        ids.push_back(stimulus.send_enqueue(c, base + 12 + (i / 3) % 2));
+    end
+    quiesce();
+    for (int i = 1; i < ids.size(); i++)
+      check_spacing(ids[i - 1], ids[i], 1, $sformatf("command %0d among single-frame queues of channel %0d", i, c));
+    drain_all();
   endtask
 
   // ===========================================================================
@@ -1306,13 +1372,33 @@ module kauri_qm_tb;
       stimulus.enable_queue(q, q, 0, 0);
     quiesce();
 
-    // every slot taken before any is released
+    // Every slot is taken before any is released, so each one comes from
+    // the never-used slots and no wait for a slot is allowed until the last
+    // is taken.
     begin
       int free_slots = SLOTS - model.slots_used();
-      for (int i = 0; i < free_slots + 2; i++)
+      int lone_ids [$];
+      first = stimulus.next_id;
+      for (int i = 0; i < free_slots - 20; i++)
         void'(stimulus.send_enqueue(i % PORTS, i % PORTS, 64));
+      last = stimulus.next_id - 1;
+      quiesce();
+      check_unbroken(first, last, free_slots - 20, "enqueues into never-used slots");
+
+      // The last never-used slots are taken one enqueue at a time. The
+      // enqueue into the very last slot is granted a cycle late, an open
+      // item, so it is not timed.
+      for (int i = 0; i < 19; i++) begin
+        lone_ids.push_back(stimulus.send_enqueue(i % PORTS, i % PORTS, 64));
+        quiesce();
+      end
+      foreach (lone_ids[i])
+        if (!latency_of.exists(lone_ids[i]) || latency_of[lone_ids[i]] != latency_of[lone_ids[0]])
+          fail($sformatf("lone enqueue into never-used slot %0d not granted at once", SLOTS - 20 + i));
+      for (int i = 0; i < 3; i++)
+        void'(stimulus.send_enqueue(i % PORTS, i % PORTS, 64));
+      quiesce();
     end
-    quiesce();
     drain_all();
 
     // free-list bypass

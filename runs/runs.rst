@@ -1,0 +1,45 @@
+.. ===========================================================================
+.. runs.rst : table of the implementation runs
+.. ===========================================================================
+
+=====================
+Kauri-QM runs
+=====================
+
+1. Run table
+============
+
+Every run that decided something is listed below with the stage that it
+reached. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on
+the typical-only SRAMs and 35 ps of setup uncertainty, with ideal clocks and
+wires estimated from placement. Hold is at the fast corner with ideal clocks.
+Cell area excludes macros, taps and fill. Figures through the SRAMs are
+estimates, because their Liberty view is typical only. No run has reached
+global or detailed routing, so overflow and DRC counts do not exist yet.
+
+======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
+Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
+                                                                            (ps)                                    (um2)
+======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
+r01     before ``776a523``  8            synthesis    n/a        n/a        n/a       n/a       n/a    122,385      14,742
+r02     ``776a523``         4            synthesis    n/a        n/a        n/a       n/a       n/a    105,610      12,897
+r03     before ``776a523``  8            placement    -478.5     -2,688     +6.2      n/a       n/a    122,385      n/a
+r04     ``a7c04f0``         4            placement    -1.3       -0.001     +1.7      n/a       n/a    100,626      13,950
+======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
+
+The cell counts are those of the synthesized netlist, ABC's buffers included
+(15,801 in r01, 13,227 in r02, 12,570 in r04). The area is the synthesized
+cell area with every flop counted at the area of its scan twin (r04), or as
+synthesized (r01, r02).
+
+2. Records
+==========
+
+The runs that decided something have a record of their own.
+
+* ``r01_first_synthesis.rst``: the first count of cells, and the choice of
+  ``NUM_WQ``.
+* ``r03_first_placement.rst``: the placed timing of the first netlist, and
+  the registered eligibility that followed.
+* ``r04_placement.rst``: the placed design after the first round of RTL
+  timing fixes.
