@@ -813,6 +813,7 @@ module kauri_qm_tb;
     int q = 20;
 
     stimulus.enable_queue(q, 0, 0, 1);
+    stimulus.enable_queue(q + 1, 0, 2, 1);
     for (int k = 0; k < 4; k++)
       for (int i = 0; i < 4; i++)
         stimulus.enable_queue(64 + 16 * k + i, k == 0 ? 1 : 2, k == 0 ? 2 : (i % 2 == 0 ? 0 : 3), 2);
@@ -885,6 +886,23 @@ module kauri_qm_tb;
       for (int i = 0; i < 3; i++)
         void'(stimulus.send_dequeue(round % 2 == 0 ? 0 : 5, 0));
       quiesce();
+    end
+
+    // two enqueues into an empty queue, then back-to-back dequeues on its
+    // channel around the second one's commit, alone and with a lower work
+    // queue holding frames (the pipeline model's counterexample)
+    for (int round = 0; round < 12; round++) begin
+      if (round >= 6)
+        stimulus.fill_queue(2, q + 1, 2);
+      quiesce();
+      void'(stimulus.send_enqueue(0, q));
+      void'(stimulus.send_enqueue(0, q));
+      wait_edges(2 + round % 6);
+      void'(stimulus.send_dequeue(1, 0));
+      void'(stimulus.send_dequeue(1, 0));
+      void'(stimulus.send_dequeue(1, 0));
+      quiesce();
+      drain_all();
     end
 
     // a queue of twenty frames read out at one per four cycles
