@@ -185,6 +185,9 @@ Kind  Name             Data
 ====  ===============  ======================================================
 
 Unused data bits are zero. The configuration error reasons are listed below.
+A command that meets several is answered with the first of ``NOT_PORT0``,
+``BAD_ADDRESS``, ``QUEUE_BUSY``, ``BAD_VALUE`` and ``NO_SLOT``, in that
+order.
 
 ======  ===============  ======================================================
 Reason  Name             Condition
@@ -214,7 +217,10 @@ from the edge that takes a dequeue into its west port register (the transfer
 on ``cmdP``) to the edge that takes the frame into the east port register of
 its channel (after which ``chanC_valid`` is high). It holds when the command
 is granted at once and the channel port is empty, and it is the same for
-every bank and every channel. A held east port adds its own wait.
+every bank and every channel. A held east port adds its own wait. A
+response is taken into the response port register one cycle later than a
+channel word of the same grant cycle would be, that is 8 edges after the load
+of the west port register when the command is granted at once.
 
 A port whose command cannot proceed is passed over by the arbiter, and
 commands from other ports are granted in the meantime. A command waits for

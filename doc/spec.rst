@@ -133,7 +133,8 @@ Edge   Load
 
 The requirement allows 10 cycles, so 3 cycles are left for stations that the
 bus plan may add. The bus plan (``doc/bus_plan.rst``) adds none, and the
-netlist testbench measures exactly 7.
+testbench measures exactly 7 on the RTL. It has not yet been run on a
+netlist.
 
 3.3 Waits before the grant
 --------------------------
@@ -316,9 +317,49 @@ the array and its 1R1W model has other ports than its views.
 6. Floorplan
 ============
 
-The floorplan follows the data flow from west to east. The outline is a 3:1
-rectangle. Its size follows from the synthesized cell area, the macros and
-the utilization of 52%, and is derived in the run records.
+6.1 Outline
+-----------
+
+The outline is a 3:1 rectangle, long axis west to east. The core area is the
+synthesized cell area, with every flop counted at the area of its scan twin,
+plus the macro area, divided by the utilization of 52%. For the netlist of
+run r04 this is (13,950 + 17,484) um2 / 0.52 = 60,450 um2, which gives a core
+of 425.63 x 142.02 um on the row and site grid, and a die of 429.95 x 146.34
+um with a margin of 2.16 um. The outline is recomputed by the floorplan script
+from each synthesis until the RTL is frozen.
+
+6.2 Zones
+---------
+
+The floorplan follows the data flow from west to east. Macros stand in a
+band 85.1 um tall in the middle of the core, with logic strips north and
+south. The logic width that the macro zones leave (138.6 um in r04) is shared
+30 : 40 : 40 between the port zone, the core logic and the east outputs. The
+zones of r04 are listed in the bus plan (``doc/bus_plan.rst``).
+
+Every macro has its pins on one short edge on M4 and is never rotated by 90
+degrees. The queue-descriptor macros stand as two facing pairs (``MY`` and
+``R0``) around a shared pin channel of 8 um, and the store banks in four
+groups of two stacked facing pairs. The link and group-configuration macros
+are stacked beside the queue-descriptor pairs with their pins toward the core
+logic. The station registers of each bank group are placed in that group's
+pin channel. Macro groups are 6 um apart, and every macro has a halo of
+1.08 um.
+
+6.3 Pins
+--------
+
+Command pins are on the west edge, port 0 at the north end, and channel and
+response pins on the east edge. ``clk`` is near the middle of the north edge,
+with ``rst_n``, ``scan_en`` and the scan pins beside it.
+
+6.4 Power grid and routing layers
+---------------------------------
+
+Signals route on M1 to M7. The grid has M1 rails doubled on M2, straps on M5
+to M7 and a mesh on M8 and M9, which carry no signals. The static drop must
+stay within 2% on each rail with the SRAM powers of the requirements. It has
+not been analysed yet.
 
 7. Verification
 ===============
