@@ -116,7 +116,8 @@ model checks by their model (section 7 of the specification).
      - medium
      - Partial products in stage 4, final add merged with the random compare
        in stage 5.
-     - ``test=congestion``; placed timing of the congestion path
+     - ``test=congestion``; placed timing of the congestion path, +109 ps at
+       worst (run r04)
    * - DR-14
      - A stream of commands to different queues of one queue-descriptor bank
        runs at 0.5 per cycle once the table is full.

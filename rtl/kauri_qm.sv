@@ -199,9 +199,6 @@ module kauri_qm
   logic [QUEUE_BITS-1:0]            append_queue;
   logic [CHANNEL_BITS-1:0]          append_channel;
   logic [WQ_BITS-1:0]               append_wq;
-  logic                             flag_write;
-  logic [QUEUE_BITS-1:0]            flag_queue;
-  logic                             flag_value;
   logic                             weight_write;
   logic [CHANNEL_BITS-1:0]          weight_channel;
   logic [WQ_BITS-1:0]               weight_wq;
@@ -271,9 +268,6 @@ module kauri_qm
     .append_queue          (append_queue),
     .append_channel        (append_channel),
     .append_wq             (append_wq),
-    .flag_write            (flag_write),
-    .flag_queue            (flag_queue),
-    .flag_value            (flag_value),
     .weight_write          (weight_write),
     .weight_channel        (weight_channel),
     .weight_wq             (weight_wq),
@@ -347,9 +341,6 @@ module kauri_qm
     .append_queue        (append_queue),
     .append_channel      (append_channel),
     .append_wq           (append_wq),
-    .flag_write          (flag_write),
-    .flag_queue          (flag_queue),
-    .flag_value          (flag_value),
     .weight_write        (weight_write),
     .weight_channel      (weight_channel),
     .weight_wq           (weight_wq),

@@ -34,9 +34,6 @@ module kauri_qm_qd_pipeline
   output logic [QUEUE_BITS-1:0]         append_queue,
   output logic [CHANNEL_BITS-1:0]       append_channel,
   output logic [WQ_BITS-1:0]            append_wq,
-  output logic                          flag_write,
-  output logic [QUEUE_BITS-1:0]         flag_queue,
-  output logic                          flag_value,
   output logic                          weight_write,
   output logic [CHANNEL_BITS-1:0]       weight_channel,
   output logic [WQ_BITS-1:0]            weight_wq,
@@ -687,11 +684,6 @@ module kauri_qm_qd_pipeline
   assign append_queue   = s6.frame_queue;
   assign append_channel = s6_merged.channel;
   assign append_wq      = s6_merged.wq;
-
-  // more than one frame after the commit
-  assign flag_write = s6_accept | s6_dequeue_commit;
-  assign flag_queue = s6.frame_queue;
-  assign flag_value = s6_dequeue_commit ? (s6_merged.frames >= FRAME_BITS'(3)) : (s6_merged.frames != '0);
 
   // weights
   assign weight_channel      = s6.frame_queue[6:4];

@@ -25,14 +25,6 @@ module kauri_qm_scheduler #(
   input  logic [2:0] append_channel,
   input  logic [3:0] append_wq,
 
-  // Eligibility takes every holder as holding more frames, so the queue
-  // flags are not needed.
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic       flag_write,
-  input  logic [9:0] flag_queue,
-  input  logic       flag_value,
-  // verilator lint_on UNUSEDSIGNAL
-
   input  logic       weight_write,
   input  logic [2:0] weight_channel,
   input  logic [3:0] weight_wq,

@@ -42,6 +42,11 @@ The next groups start at the commit-stage append register into the
 scheduler's staged link write (+0.9 ps) and at the store's station select
 into the table's descriptor entries (+2.0 ps, 161 endpoints).
 
+The congestion path of DR-13 has margin at placement. Its worst slacks are
++109 ps into stage 5 (``s4_group_select`` to ``s5_excess``), +172 ps into the
+verdict register (``s5_config_word`` to ``s6_verdict``) and +133 ps into the
+group state (``s7_enqueue`` to ``group_state[27].deviation``).
+
 The placed WNS is within 5% of the period (no worse than -56 ps), the target
 for placement. The clock tree, hold repair and routing will take part of this
 margin, since 1,940 endpoints lie within 56 ps.
