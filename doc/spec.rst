@@ -142,12 +142,12 @@ netlist.
 No command waits after its grant. A command at a port waits before its grant
 only for the reasons listed in section 3.3 of the interface document. The
 wait of a second dequeue on one frame queue follows from the stage-3 return.
-A dequeue in stage 1 in cycle g returns its queue to the tail of its work
-queue at the end of cycle g + 2. The arbiter decides from registered
-eligibility only, so a further dequeue of that queue is granted in cycle
-g + 3 at the earliest and picks it in cycle g + 4. That dequeue's stage-3
-cycle then comes after the first one's commit, so its head is the committed
-head.
+A dequeue in stage 1 in cycle g decides in stage 3 (cycle g + 2) whether its
+queue returns, and the queue goes back to the tail of its work queue at the
+end of cycle g + 3. The arbiter decides from registered eligibility only, so
+it chooses a further dequeue of that queue in cycle g + 3 at the earliest,
+and that dequeue picks the queue in stage 1 in cycle g + 4. Its stage-3 cycle
+then comes after the first one's commit, so its head is the committed head.
 
 4. Units
 ========

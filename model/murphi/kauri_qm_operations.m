@@ -66,7 +66,6 @@ var
   never_used      : 0..SLOTS;
 
   list            : array [wq_t] of list_t;
-  flag            : array [queue_t] of boolean;
   work_queue      : array [queue_t] of wq_t;
 
   enqueue_parity  : array [queue_t] of parity_t;
@@ -144,7 +143,7 @@ begin
   endif;
   for i: window_n do
     if i < count & window[i].opcode = DEQUEUE & window[i].found &
-       window[i].phase = HELD & work_queue[window[i].queue] = w & flag[window[i].queue] then
+       window[i].phase = HELD & work_queue[window[i].queue] = w then
       return true;
     endif;
   endfor;
@@ -301,7 +300,6 @@ begin
     descriptor[q].head := q;
     descriptor[q].tail := q;
     descriptor[q].frames := 0;
-    flag[q] := false;
     enqueue_parity[q] := 0;
     dequeue_parity[q] := 0;
     work_queue[q] := (layout = 0) ? 0 : q;
@@ -451,7 +449,6 @@ begin
   enqueue_parity[q] := 1 - enqueue_parity[q];
   descriptor[q].tail := s;
   descriptor[q].frames := before + 1;
-  flag[q] := descriptor[q].frames >= 2;
   Retire();
   if Held(q) = 0 & before - Taken(q, WINDOW) = 0 then
     Append(q);
@@ -493,8 +490,7 @@ begin
     Release(descriptor[q].head);
     descriptor[q].head := word.next;
     descriptor[q].frames := descriptor[q].frames - 1;
-    flag[q] := descriptor[q].frames >= 2;
-  endif;
+    endif;
   Retire();
 end;
 

@@ -8,7 +8,7 @@
 
 const
   QUEUES        : 2;
-  SLOTS         : 4;
+  SLOTS         : 5;
   STORE_BANKS   : 2;
   WORK_QUEUES   : 2;
   FRAME_LIMIT   : 2;
@@ -17,13 +17,14 @@ const
   LINK_DEPTH    : 2;
   STAGES        : 6;
   IN_FLIGHT     : 4;
-  WAIT_LIMIT    : 4;
+  WAIT_LIMIT    : 3;
 
 type
   queue_t    : 0..QUEUES-1;
   slot_t     : 0..SLOTS-1;
   frames_t   : 0..FRAME_LIMIT;
   wq_t       : 0..WORK_QUEUES-1;
+  side_t     : 0..1;
   parity_t   : 0..1;
   age_t      : 0..KEEP_COMMITS;
   stage_n    : 1..STAGES;
@@ -46,14 +47,14 @@ type
   end;
 
   stage_t : record
-    valid  : boolean;
-    opcode : opcode_t;
-    queue  : queue_t;
-    found  : boolean;
-    flag   : boolean;
-    copy   : descriptor_t;
-    head   : slot_t;
-    word   : word_t;
+    valid     : boolean;
+    opcode    : opcode_t;
+    queue     : queue_t;
+    found     : boolean;
+    copy      : descriptor_t;
+    give_back : boolean;
+    head      : slot_t;
+    word      : word_t;
   end;
 
   entry_t : record
@@ -75,12 +76,14 @@ type
     next  : queue_t;
   end;
 
+  -- two interleaved lists, popped and appended in turn
   list_t : record
-    head_valid   : boolean;
-    second_valid : boolean;
-    head         : queue_t;
-    second       : queue_t;
-    tail         : queue_t;
+    filled      : array [side_t] of boolean;
+    arriving    : array [side_t] of boolean;
+    head        : array [side_t] of queue_t;
+    tail        : array [side_t] of queue_t;
+    pop_side    : side_t;
+    append_side : side_t;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -98,9 +101,6 @@ var
 
   macro           : array [queue_t] of descriptor_t;
   table           : array [queue_t] of entry_t;
-  previous_valid  : boolean;
-  previous_queue  : queue_t;
-  previous        : descriptor_t;
 
   bank            : array [slot_t] of word_t;
   buffer          : array [buffer_n] of write_t;
@@ -111,8 +111,9 @@ var
   list            : array [wq_t] of list_t;
   link            : array [queue_t] of queue_t;
   link_write      : array [link_n] of link_write_t;
-  flag            : array [queue_t] of boolean;
   work_queue      : array [queue_t] of wq_t;
+  eligible_idle   : boolean;
+  eligible_pick   : boolean;
 
   enqueue_parity  : array [queue_t] of parity_t;
   dequeue_parity  : array [queue_t] of parity_t;
@@ -142,6 +143,12 @@ begin
   return stage[n].valid & stage[n].opcode = DEQUEUE & stage[n].found & stage[n].queue = q;
 end;
 
+function HolderAt(n: stage_n; w: wq_t): boolean;
+begin
+  return stage[n].valid & stage[n].opcode = DEQUEUE & stage[n].found &
+         work_queue[stage[n].queue] = w;
+end;
+
 function InFlight(q: queue_t): 0..STAGES;
 var count: 0..STAGES;
 begin
@@ -156,7 +163,7 @@ end;
 
 function Held(q: queue_t): 0..1;
 begin
-  return (FoundAt(2, q) | FoundAt(3, q)) ? 1 : 0;
+  return (FoundAt(2, q) | FoundAt(3, q) | FoundAt(4, q)) ? 1 : 0;
 end;
 
 -- Link as a read sees it, with the waiting link writes searched
@@ -178,45 +185,44 @@ begin
   return link[q];
 end;
 
-function Length(w: wq_t): 0..QUEUES;
+function SideLength(w: wq_t; s: side_t): 0..QUEUES;
 var
   count : 0..QUEUES;
   at    : queue_t;
 begin
-  if !list[w].head_valid then
+  if !list[w].filled[s] then
     return 0;
   endif;
-  if !list[w].second_valid then
-    return 1;
-  endif;
-  count := 2;
-  at := list[w].second;
-  while at != list[w].tail & count < QUEUES do
+  count := 1;
+  at := list[w].head[s];
+  while at != list[w].tail[s] & count < QUEUES do
     at := Link(at);
     count := count + 1;
   endwhile;
   return count;
 end;
 
-function Listed(q: queue_t): 0..QUEUES*WORK_QUEUES;
+function Length(w: wq_t): 0..QUEUES;
+begin
+  return SideLength(w, 0) + SideLength(w, 1);
+end;
+
+function Listed(q: queue_t): 0..QUEUES*WORK_QUEUES*2;
 var
-  count : 0..QUEUES*WORK_QUEUES;
+  count : 0..QUEUES*WORK_QUEUES*2;
   at    : queue_t;
   steps : 0..QUEUES;
 begin
   count := 0;
   for w: wq_t do
-    if list[w].head_valid then
-      if list[w].head = q then
-        count := count + 1;
-      endif;
-      if list[w].second_valid then
-        at := list[w].second;
-        steps := 2;
+    for s: side_t do
+      if list[w].filled[s] then
+        at := list[w].head[s];
+        steps := 1;
         if at = q then
           count := count + 1;
         endif;
-        while at != list[w].tail & steps < QUEUES do
+        while at != list[w].tail[s] & steps < QUEUES do
           at := Link(at);
           steps := steps + 1;
           if at = q then
@@ -224,35 +230,44 @@ begin
           endif;
         endwhile;
       endif;
-    endif;
+    endfor;
   endfor;
   return count;
 end;
 
+-- Each side ends at its tail, holds queues of its own work queue, and the
+-- side popped next is as long as the other or one longer.
 function ListWellFormed(w: wq_t): boolean;
 var
   at    : queue_t;
   steps : 0..QUEUES;
+  first : 0..QUEUES;
+  other : 0..QUEUES;
 begin
-  if !list[w].head_valid then
-    return !list[w].second_valid;
-  endif;
-  if work_queue[list[w].head] != w then
-    return false;
-  endif;
-  if !list[w].second_valid then
-    return list[w].tail = list[w].head;
-  endif;
-  at := list[w].second;
-  steps := 2;
-  while at != list[w].tail & steps < QUEUES do
-    if work_queue[at] != w then
+  for s: side_t do
+    if list[w].filled[s] then
+      at := list[w].head[s];
+      steps := 1;
+      while at != list[w].tail[s] & steps < QUEUES do
+        if work_queue[at] != w then
+          return false;
+        endif;
+        at := Link(at);
+        steps := steps + 1;
+      endwhile;
+      if at != list[w].tail[s] | work_queue[at] != w then
+        return false;
+      endif;
+    elsif list[w].arriving[s] then
       return false;
     endif;
-    at := Link(at);
-    steps := steps + 1;
-  endwhile;
-  return at = list[w].tail & work_queue[at] = w;
+  endfor;
+  first := SideLength(w, list[w].pop_side);
+  other := SideLength(w, 1 - list[w].pop_side);
+  if first != other & first != other + 1 then
+    return false;
+  endif;
+  return (list[w].pop_side + first + other) % 2 = list[w].append_side;
 end;
 
 -- Newest copy of a store word
@@ -325,53 +340,63 @@ end;
 -- Scheduler choice
 -- ----------------------------------------------------------------------------
 
-function HolderActive(w: wq_t): boolean;
-begin
-  for n: 2..3 do
-    if stage[n].valid & stage[n].opcode = DEQUEUE & stage[n].found then
-      if work_queue[stage[n].queue] = w & stage[n].flag then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
--- The commit in s6 may set the flag of its queue in this cycle
-function CommitsTo(q: queue_t): boolean;
-begin
-  return stage[6].valid & (stage[6].opcode = ENQUEUE | stage[6].found) & stage[6].queue = q;
-end;
-
-function HolderMayBeActive(w: wq_t): boolean;
-begin
-  for n: 2..3 do
-    if stage[n].valid & stage[n].opcode = DEQUEUE & stage[n].found then
-      if work_queue[stage[n].queue] = w & (stage[n].flag | CommitsTo(stage[n].queue)) then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
--- Winning work queue of a pick now, WORK_QUEUES when none is active
+-- Winning work queue of a pick now, WORK_QUEUES when none is active. A
+-- queue picked in s2 to s4 keeps its work queue active.
 function Winner(): 0..WORK_QUEUES;
 begin
   for w: wq_t do
-    if Length(w) > 0 | HolderActive(w) then
+    if Length(w) > 0 | HolderAt(2, w) | HolderAt(3, w) | HolderAt(4, w) then
       return w;
     endif;
   endfor;
   return WORK_QUEUES;
 end;
 
--- Channel eligibility, from registers and the pick in s1
-function Eligible(): boolean;
+function FirstListed(): 0..WORK_QUEUES;
+begin
+  for w: wq_t do
+    if Length(w) > 0 then
+      return w;
+    endif;
+  endfor;
+  return WORK_QUEUES;
+end;
+
+-- Answer registered at the end of a cycle for the dequeue that the arbiter
+-- grants in the next cycle, which picks in the cycle after. Its holders are
+-- the picks now in s2 and s3 and, with a pick in s1 next cycle, that pick.
+-- A work queue counts as holding a queue then when it holds two now, or
+-- one that the next pick leaves, or when s4 returns a queue to it next
+-- cycle. Appends of the next cycle are ignored.
+function NextEligible(pick: boolean): boolean;
 var
-  first  : 0..WORK_QUEUES;
-  popped : queue_t;
-  length : 0..QUEUES;
+  popped : 0..WORK_QUEUES;
+  sure   : array [wq_t] of boolean;
+  threat : array [wq_t] of boolean;
+  ahead  : boolean;
+begin
+  popped := WORK_QUEUES;
+  if pick then
+    popped := FirstListed();
+  endif;
+  for w: wq_t do
+    sure[w] := Length(w) >= 2 | (Length(w) = 1 & popped != w) |
+               (stage[4].valid & stage[4].opcode = DEQUEUE & stage[4].found &
+                stage[4].give_back & work_queue[stage[4].queue] = w);
+    threat[w] := popped = w | HolderAt(2, w) | HolderAt(3, w);
+  endfor;
+  ahead := false;
+  for w: wq_t do
+    if threat[w] & !sure[w] & !ahead then
+      return false;
+    endif;
+    ahead := ahead | sure[w];
+  endfor;
+  return true;
+end;
+
+-- Eligibility of the command at the port, from registers only
+function Eligible(): boolean;
 begin
   if !port_valid then
     return false;
@@ -379,34 +404,10 @@ begin
   if port_opcode = ENQUEUE then
     return WritesAhead() < BUFFER_DEPTH;
   endif;
-
-  first := WORK_QUEUES;
-  popped := 0;
   if stage[1].valid & stage[1].opcode = DEQUEUE then
-    first := Winner();
-    if first < WORK_QUEUES then
-      if Length(first) = 0 then
-        first := WORK_QUEUES;
-      else
-        popped := list[first].head;
-      endif;
-    endif;
+    return eligible_pick;
   endif;
-
-  for w: wq_t do
-    length := Length(w);
-    if w = first then
-      length := length - 1;
-    endif;
-    if length > 0 then
-      return true;
-    endif;
-    if HolderMayBeActive(w) |
-       (first < WORK_QUEUES & work_queue[popped] = w & (flag[popped] | CommitsTo(popped))) then
-      return false;
-    endif;
-  endfor;
-  return true;
+  return eligible_idle;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -431,41 +432,41 @@ begin
 end;
 
 procedure Append(w: wq_t; q: queue_t);
+var s: side_t;
 begin
   if Listed(q) > 0 then
     error "queue appended while listed";
   endif;
-  if !list[w].head_valid then
-    list[w].head_valid := true;
-    list[w].head := q;
-    list[w].tail := q;
-  elsif !list[w].second_valid then
-    WriteLink(list[w].head, q);
-    list[w].second_valid := true;
-    list[w].second := q;
-    list[w].tail := q;
+  s := list[w].append_side;
+  if list[w].filled[s] then
+    WriteLink(list[w].tail[s], q);
   else
-    WriteLink(list[w].tail, q);
-    list[w].tail := q;
+    list[w].filled[s] := true;
+    list[w].head[s] := q;
   endif;
+  list[w].tail[s] := q;
+  list[w].append_side := 1 - s;
 end;
 
+-- The next head of a popped side comes from the link macros two cycles
+-- later, so that side must not be popped in the next cycle.
 procedure Pop(w: wq_t);
+var
+  s : side_t;
+  q : queue_t;
 begin
-  undefine link[list[w].head];
-  if list[w].second_valid then
-    list[w].head := list[w].second;
-    if list[w].second != list[w].tail then
-      list[w].second := Link(list[w].second);
-    else
-      list[w].second_valid := false;
-      undefine list[w].second;
-    endif;
+  s := list[w].pop_side;
+  q := list[w].head[s];
+  if q = list[w].tail[s] then
+    list[w].filled[s] := false;
+    undefine list[w].head[s];
+    undefine list[w].tail[s];
   else
-    list[w].head_valid := false;
-    undefine list[w].head;
-    undefine list[w].tail;
+    list[w].head[s] := Link(q);
+    list[w].arriving[s] := true;
   endif;
+  undefine link[q];
+  list[w].pop_side := 1 - s;
 end;
 
 -- One write port, oldest waiting write first
@@ -490,8 +491,8 @@ begin
   undefine stage[n].opcode;
   undefine stage[n].queue;
   undefine stage[n].found;
-  undefine stage[n].flag;
   undefine stage[n].copy;
+  undefine stage[n].give_back;
   undefine stage[n].head;
   undefine stage[n].word;
 end;
@@ -566,7 +567,6 @@ invariant "queue listed or held exactly while it has a frame not yet taken"
     (Listed(q) + Held(q) = 1) = (Frames(q) + Held(q) > InFlight(q))
   endforall;
 
-
 -- ----------------------------------------------------------------------------
 -- Reset
 -- ----------------------------------------------------------------------------
@@ -594,7 +594,6 @@ begin
     table[q].dirty := false;
     undefine table[q].descriptor;
     table[q].age := KEEP_COMMITS;
-    flag[q] := false;
     enqueue_parity[q] := 0;
     dequeue_parity[q] := 0;
     undefine link[q];
@@ -604,9 +603,6 @@ begin
       work_queue[q] := (q = 0) ? 0 : 1;
     endif;
   endfor;
-  previous_valid := false;
-  undefine previous_queue;
-  undefine previous;
 
   for s: slot_t do
     undefine bank[s];
@@ -623,17 +619,22 @@ begin
   never_used := QUEUES;
 
   for w: wq_t do
-    list[w].head_valid := false;
-    list[w].second_valid := false;
-    undefine list[w].head;
-    undefine list[w].second;
-    undefine list[w].tail;
+    for s: side_t do
+      list[w].filled[s] := false;
+      list[w].arriving[s] := false;
+      undefine list[w].head[s];
+      undefine list[w].tail[s];
+    endfor;
+    list[w].pop_side := 0;
+    list[w].append_side := 0;
   endfor;
   for l: link_n do
     link_write[l].valid := false;
     undefine link_write[l].queue;
     undefine link_write[l].next;
   endfor;
+  eligible_idle := false;
+  eligible_pick := false;
 end;
 endruleset;
 
@@ -651,7 +652,6 @@ rule "cycle"
 var
   old           : array [stage_n] of stage_t;
   old_write     : write_t;
-  old_flag      : array [queue_t] of boolean;
   old_table     : array [queue_t] of entry_t;
   final         : descriptor_t;
   q             : queue_t;
@@ -661,13 +661,13 @@ var
   commit        : boolean;
   append_valid  : boolean;
   append_queue  : queue_t;
-  return_valid  : boolean;
-  return_queue  : queue_t;
+  give_back     : boolean;
   frames_before : 0..FRAME_LIMIT;
   avail         : -8..8;
   copy          : descriptor_t;
   read_valid    : boolean;
   read_bank     : 0..STORE_BANKS-1;
+  read_word     : word_t;
   qd_read       : boolean;
   done          : boolean;
   pick_found    : boolean;
@@ -677,15 +677,13 @@ var
 begin
   old := stage;
   old_write := store_write;
-  old_flag := flag;
   old_table := table;
   grant := Eligible();
   accepted := false;
   commit := false;
   append_valid := false;
-  return_valid := false;
+  give_back := false;
   append_queue := 0;
-  return_queue := 0;
   pick_queue := 0;
   read_bank := 0;
 
@@ -695,11 +693,19 @@ begin
   if old[1].valid & old[1].opcode = DEQUEUE then
     winner := Winner();
     if winner < WORK_QUEUES then
-      if !list[winner].head_valid then
+      if Length(winner) = 0 then
         error "pick met a wait that eligibility did not hold back";
       endif;
       pick_found := true;
-      pick_queue := list[winner].head;
+      pick_queue := list[winner].head[list[winner].pop_side];
+      if list[winner].arriving[list[winner].pop_side] then
+        error "pick of a side whose head has not arrived";
+      endif;
+      if FoundAt(2, pick_queue) | FoundAt(3, pick_queue) | FoundAt(4, pick_queue) then
+        error "queue picked again within three cycles";
+      endif;
+      cover "queue picked again four cycles after its last pick"
+        FoundAt(5, pick_queue);
     else
       for r: queue_t do
         if Frames(r) > InFlight(r) then
@@ -709,14 +715,17 @@ begin
     endif;
   endif;
 
-  -- s6 commit
+  -- A dequeue is held back only for a queue picked in s1 to s3, because
+  -- its own pick would meet that queue in s2 to s4.
+  if port_valid & port_opcode = DEQUEUE & !grant & !pick_found &
+     !(exists n: 2..3 do stage[n].valid & stage[n].opcode = DEQUEUE & stage[n].found endexists) then
+    error "dequeue held back with no queue held ahead of it";
+  endif;
+
+  -- s6 commit from the registered final merge
   if old[6].valid & (old[6].opcode = ENQUEUE | old[6].found) then
     q := old[6].queue;
-    if previous_valid & previous_queue = q then
-      final := previous;
-    else
-      final := old[6].copy;
-    endif;
+    final := old[6].copy;
     frames_before := final.frames;
 
     if old[6].opcode = ENQUEUE then
@@ -789,55 +798,43 @@ begin
     undefine store_write.word;
   endif;
 
-  -- s3 merge and return decision
-  if old[3].valid & (old[3].opcode = ENQUEUE | old[3].found) then
-    if old_table[old[3].queue].valid then
-      copy := old_table[old[3].queue].descriptor;
-    else
-      copy := old[3].copy;
+  -- s3 return decision, registered for s4
+  if old[3].valid & old[3].opcode = DEQUEUE & old[3].found then
+    q := old[3].queue;
+    avail := old[3].copy.frames;
+    if old[6].valid & old[6].opcode = ENQUEUE & old[6].queue = q & accepted then
+      avail := avail + 1;
     endif;
-    stage[3].copy := copy;
-    if old[3].opcode = DEQUEUE then
-      q := old[3].queue;
-      avail := copy.frames;
-      if old[6].valid & old[6].opcode = ENQUEUE & old[6].queue = q & accepted then
-        avail := avail + 1;
-      endif;
-      if FoundAt(6, q) then
-        avail := avail - 1;
-      endif;
-      if FoundAt(4, q) | FoundAt(5, q) then
-        error "queue picked again within three cycles";
-      endif;
-      if avail < 1 then
-        error "picked queue has no frame";
-      endif;
-      if avail >= 2 then
-        return_valid := true;
-        return_queue := q;
-      endif;
-      if FoundAt(6, q) then
-        stage[3].head := old[6].word.next;
-      else
-        stage[3].head := copy.head;
-      endif;
+    if FoundAt(6, q) then
+      avail := avail - 1;
     endif;
+    if FoundAt(4, q) then
+      avail := avail - 1;
+    endif;
+    if FoundAt(5, q) then
+      avail := avail - 1;
+    endif;
+    if avail < 1 then
+      error "picked queue has no frame";
+    endif;
+    give_back := avail >= 2;
+    cover "return decision counts an enqueue committing in its cycle"
+      give_back & old[6].valid & old[6].opcode = ENQUEUE & old[6].queue = q & accepted;
   endif;
 
   -- s4 store read against the buffer and the arriving write
   read_valid := old[4].valid & old[4].opcode = DEQUEUE & old[4].found;
   if read_valid then
     read_bank := old[4].head % STORE_BANKS;
-    word := bank[old[4].head];
+    read_word := bank[old[4].head];
     for b: buffer_n do
       if buffer[b].valid & buffer[b].slot = old[4].head then
-        word := buffer[b].word;
+        read_word := buffer[b].word;
       endif;
     endfor;
     if old_write.valid & old_write.slot = old[4].head then
-      word := old_write.word;
+      read_word := old_write.word;
     endif;
-    stage[4].word := word;
   endif;
 
   -- The drain may be skipped in any cycle. This stands for the free-list
@@ -905,13 +902,6 @@ begin
     table[q].valid := true;
     table[q].dirty := true;
     table[q].descriptor := final;
-    previous_valid := true;
-    previous_queue := q;
-    previous := final;
-  else
-    previous_valid := false;
-    undefine previous_queue;
-    undefine previous;
   endif;
 
   -- A clean entry outside the last commits is dropped at once. This is the
@@ -923,53 +913,75 @@ begin
     endif;
   endfor;
 
-  -- pop, s6 append, s3 return
+  -- pop, s6 append, s4 return
+  for w: wq_t do
+    for s: side_t do
+      list[w].arriving[s] := false;
+    endfor;
+  endfor;
   if pick_found then
     Pop(winner);
   endif;
   if append_valid then
     Append(work_queue[append_queue], append_queue);
   endif;
-  if return_valid then
-    Append(work_queue[return_queue], return_queue);
+  if old[4].valid & old[4].opcode = DEQUEUE & old[4].found then
+    if old[4].give_back then
+      Append(work_queue[old[4].queue], old[4].queue);
+    endif;
+    cover "pick and return on one work queue in one cycle"
+      old[4].give_back & pick_found & work_queue[old[4].queue] = winner;
+    cover "commit append and return on one work queue in one cycle"
+      old[4].give_back & append_valid & work_queue[old[4].queue] = work_queue[append_queue];
   endif;
   RetireLink();
 
-  -- flag write, holders follow it
-  if commit then
-    flag[q] := final.frames >= 2;
-    if old[2].valid & old[2].opcode = DEQUEUE & old[2].found & old[2].queue = q then
-      stage[2].flag := flag[q];
+  -- s6 from s5, final merge from this commit, else the table, else s3 copy
+  stage[6] := old[5];
+  if old[5].valid & (old[5].opcode = ENQUEUE | old[5].found) then
+    if commit & old[6].queue = old[5].queue then
+      stage[6].copy := final;
+    elsif old_table[old[5].queue].valid then
+      stage[6].copy := old_table[old[5].queue].descriptor;
     endif;
   endif;
 
-  -- advance
-  stage[6] := stage[5];
-  if stage[5].valid & (stage[5].opcode = ENQUEUE | stage[5].found) then
-    if old_table[stage[5].queue].valid then
-      stage[6].copy := old_table[stage[5].queue].descriptor;
+  -- s5 from s4 with the store word
+  stage[5] := old[4];
+  undefine stage[5].give_back;
+  if read_valid then
+    stage[5].word := read_word;
+  endif;
+
+  -- s4 from s3 with the decision and the head slot
+  stage[4] := old[3];
+  if old[3].valid & old[3].opcode = DEQUEUE & old[3].found then
+    stage[4].give_back := give_back;
+    stage[4].head := old[3].copy.head;
+  endif;
+
+  -- s3 from s2, lookup with this commit forwarded, else the table, else
+  -- the macro word
+  stage[3] := old[2];
+  if old[2].valid & (old[2].opcode = ENQUEUE | old[2].found) then
+    if commit & old[6].queue = old[2].queue then
+      stage[3].copy := final;
+    elsif old_table[old[2].queue].valid then
+      stage[3].copy := old_table[old[2].queue].descriptor;
+    else
+      stage[3].copy := macro[old[2].queue];
     endif;
   endif;
-  stage[5] := stage[4];
-  stage[4] := stage[3];
-  undefine stage[4].flag;
-  stage[3] := stage[2];
-  if stage[2].valid & (stage[2].opcode = ENQUEUE | stage[2].found) then
-    stage[3].copy := macro[stage[2].queue];
-  endif;
-  stage[2] := stage[1];
-  if stage[1].valid & stage[1].opcode = DEQUEUE then
+
+  -- s2 from s1 with the pick
+  stage[2] := old[1];
+  if old[1].valid & old[1].opcode = DEQUEUE then
     stage[2].found := pick_found;
     if pick_found then
       stage[2].queue := pick_queue;
-      -- the flag written by this cycle's commit wins over the array
-      if commit & q = pick_queue then
-        stage[2].flag := flag[q];
-      else
-        stage[2].flag := old_flag[pick_queue];
-      endif;
     endif;
   endif;
+
   ClearStage(1);
   if grant then
     stage[1].valid := true;
@@ -979,8 +991,14 @@ begin
     endif;
   endif;
 
+  -- eligibility for the next cycle
+  eligible_idle := NextEligible(false);
+  eligible_pick := NextEligible(true);
+
   -- A dequeue held back waits only for picks already made, so a longer wait
   -- is a deadlock.
+  cover "dequeue granted after the longest wait"
+    port_valid & grant & port_opcode = DEQUEUE & port_wait = WAIT_LIMIT;
   if port_valid & !grant & port_opcode = DEQUEUE then
     if port_wait = WAIT_LIMIT then
       error "dequeue waited too long";
