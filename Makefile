@@ -7,6 +7,7 @@ SIGNOFF := signoff run signoff/kauri_qm.toml
 
 include flow/flow.mk
 -include model/model.mk
+include scripts/checks.mk
 
 .PHONY: ci bench mutants early test
 
