@@ -123,8 +123,3 @@ $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(PROJECT_DIR)/
 
 $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb $(PROJECT_DIR)/flow/finish.tcl $(SETTINGS)
 	$(call run_stage,flow/finish.tcl,6_1_finish)
-	$(FLOW_HOME)/util/def2stream.py \
-	    --design_name $(DESIGN) \
-	    --in_def $(BUILD_DIR)/final/$(DESIGN).def \
-	    --out_file $@ \
-	    --layer_map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

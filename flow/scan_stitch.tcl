@@ -83,6 +83,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order  [concat [serpentine [lrange $flops $first $middle-1] $band 1] \
                        [serpentine [lrange $flops $middle $last] $band 0]]
 
+    # The chain ends on a flop with a synchronous reset, so that scan_out is
+    # known from the reset on in functional mode. Synthesis names such flops
+    # after their reset cell ($_SDFF_ and $_SDFFE_, whose reset wins over the
+    # enable), and the nearest one to the tail moves to the end.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set name [[lindex $order $index 2] getName]
+        if {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]} break
+    }
+    if {$index < 0} {
+        error "scan_stitch: chain $chain holds no flop with a reset"
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
     set scan_in  [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set head     [lindex $order 0 2]

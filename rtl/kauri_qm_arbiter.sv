@@ -161,7 +161,7 @@ module kauri_qm_arbiter
     for (int c = 0; c < CHANNELS; c++) begin
       chan_taken[c] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        chan_taken[c] = chan_taken[c] | (pop[p] & head_class[p].dequeue & head_class[p].channel[c]);
+        chan_taken[c] = chan_taken[c] | (pop[p] & head_class[p].dequeue & |(head_class[p].channel & (CHANNELS'(1) << c)));
       end
     end
   end
