@@ -14,8 +14,10 @@ reached. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on
 the typical-only SRAMs and 35 ps of setup uncertainty, with ideal clocks and
 wires estimated from placement. Hold is at the fast corner with ideal clocks.
 Cell area excludes macros, taps and fill. Figures through the SRAMs are
-estimates, because their Liberty view is typical only. No run has reached
-global or detailed routing, so overflow and DRC counts do not exist yet.
+estimates, because their Liberty view is typical only. Run r05 has
+propagated clocks and global-route parasitics, and its hold figure is the
+worse of the two corners. No run has finished detailed routing, so no DRC
+count exists yet.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -25,6 +27,8 @@ r01     before ``776a523``  8            synthesis    n/a        n/a        n/a 
 r02     ``776a523``         4            synthesis    n/a        n/a        n/a       n/a       n/a    105,610      12,897
 r03     before ``776a523``  8            placement    -478.5     -2,688     +6.2      n/a       n/a    122,385      n/a
 r04     ``a7c04f0``         4            placement    -1.3       -0.001     +1.7      n/a       n/a    100,626      13,950
+r05     ``4bc2e24``         4            global       +3.2       0          +8.8      0         n/a    100,626      n/a
+                                         route
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
 The cell counts are those of the synthesized netlist, ABC's buffers included
@@ -43,3 +47,5 @@ The runs that decided something have a record of their own.
   the registered eligibility that followed.
 * ``r04_placement.rst``: the placed design after the first round of RTL
   timing fixes.
+* ``r05_clock_tree_global_route.rst``: the first clock tree and global
+  route, and the detailed route that was stopped.
