@@ -174,3 +174,27 @@ Later cases found by reading the plan are listed below in the same form.
        registers by the stage-1 registers. Only the arbiter uses the grant.
        A queue is picked again from the fourth cycle after its dequeue.
      - placed timing in the run records; ``test=back_to_back``
+   * - DR-19
+     - Found by the four-state simulation on the placed netlist. Two scan
+       chains ended on east-buffer entries without reset, so ``scan_out[6]``
+       and ``scan_out[7]`` were unknown in functional mode until a word had
+       passed through channel 0.
+     - medium
+     - Stitching ends every chain on a flop with a synchronous reset.
+     - ``make four-state`` on the placed database
+   * - DR-20
+     - Found by the testbench. With every other slot in use, an enqueue that
+       takes the last never-used slot is granted one cycle late, a wait that
+       the interface does not list.
+     - low
+     - None yet. The slot pool's readiness is computed a cycle ahead and is
+       conservative at the last slot. Listed as open.
+     - ``test=slots`` leaves that one grant untimed
+   * - DR-21
+     - Found by reasoning, not run. A long burst of dequeues whose store reads
+       alternate between two banks keeps the words written to those banks in
+       the write buffer, which can fill and hold grants.
+     - low
+     - None yet. Listed as open.
+     - none yet
+

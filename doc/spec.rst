@@ -375,7 +375,22 @@ their results are described in ``doc/model_check.rst``.
 -------------
 
 The self-checking testbench (``tb/``) is written from the interface document.
-Its expected results come from the reference model (``model/``).
+Its expected results come from the reference model (``model/``). It has
+twelve runs, listed in ``design.json``. The run ``test=workload`` is the
+sustained even mix over 256 queues and prints the mix figure, and
+``test=latency`` prints the dequeue latency. ``test=bank_stride`` prints the
+rate of a stream to one queue-descriptor bank, which is an open item.
+
+7.3 Checks of the project
+-------------------------
+
+``signoff`` judges function, logic, timing and layout. The project's own
+scripts cover the rest. ``make scan-shift`` flushes every scan chain of a
+database's netlist in shift mode, and ``make four-state`` checks in a
+four-state simulation that no control output is unknown from the second edge
+after reset. ``make check-floorplan`` holds the placed design to the
+floorplan and scan rules of section 6. The bus-plan check of a routed
+database and the latency run on the final netlist are not written yet.
 
 8. Open items
 =============
