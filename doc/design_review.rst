@@ -71,7 +71,8 @@ model checks by their model (section 7 of the specification).
      - high
      - The internal reset enables every clock gate. The generator resets to
        ``16'hACE1``.
-     - ``test=reset``; four-state simulation after reset (not yet run)
+     - ``test=reset``; ``make four-state`` on the RTL and the placed netlist
+       (run r06)
    * - DR-07
      - A port accepts a transfer at the edge at which the reset clears its
        skid buffer.
@@ -181,7 +182,7 @@ Later cases found by reading the plan are listed below in the same form.
        passed through channel 0.
      - medium
      - Stitching ends every chain on a flop with a synchronous reset.
-     - ``make four-state`` on the placed database
+     - ``make four-state`` on the placed database (run r06)
    * - DR-20
      - Found by the testbench. With every other slot in use, an enqueue that
        takes the last never-used slot is granted one cycle late, a wait that

@@ -29,6 +29,8 @@ r03     before ``776a523``  8            placement    -478.5     -2,688     +6.2
 r04     ``a7c04f0``         4            placement    -1.3       -0.001     +1.7      n/a       n/a    100,626      13,950
 r05     ``4bc2e24``         4            global       +3.2       0          +8.8      0         n/a    100,626      n/a
                                          route
+r06     ``f3c6845``         4            global       -32.1      n/a        n/a       n/a       n/a    100,607      n/a
+                                         placement
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
 The cell counts are those of the synthesized netlist, ABC's buffers included
@@ -49,3 +51,5 @@ The runs that decided something have a record of their own.
   timing fixes.
 * ``r05_clock_tree_global_route.rst``: the first clock tree and global
   route, and the detailed route that was stopped.
+* ``r06_clean_checkout.rst``: continuous integration from a clean checkout,
+  with the scan shift and four-state simulations on its database.

@@ -34,7 +34,8 @@ typical-only model.
 | Utilization | 52% | 52.5% placed, 54% after hold repair | r04, r05 | open: hold buffers |
 | SLVT share | <= 25% | 9.8% placed | r04, `a7c04f0` | met at placement |
 | Static IR drop | <= 2% per rail | not run | | open |
-| Scan | 8 chains, full scan | 8 chains of 1,935 and 1,936 flops, each flushed in shift simulation | r05 database, `16b3ed0` | met at placement |
+| Scan | 8 chains, full scan | 8 chains of 1,935 and 1,936 flops, each flushed in shift simulation | r06, `f3c6845` | met at placement |
+| No control output unknown after reset | four-state simulation | pass on the RTL and the placed netlist | r06, `f3c6845` | met at placement |
 | Clock gates | scheduler and group state | 8 channel gates, 32 group gates | `f3c6845` | met |
 | Cell estimate | about 50,000 | 100,626 (88,056 without buffers), NUM_WQ = 4 | r02, r04 | off the estimate |
 | Macro area | 17,483.6 um2 | 17,483.6 um2 | r04 | met |
@@ -48,7 +49,9 @@ the model checks (`doc/model_check.rst`, `make model`), the full-size RTL
 with all 23 macros, the self-checking testbench with its reference model
 (twelve runs, lines and branches covered at 99%, 28 of 30 mutants caught),
 constraints by mode, and the flow through placement with WNS within 5% of
-the period, scan chains flushed by the project's own shift simulation.
+the period, scan chains flushed by the project's own shift simulation and no
+control output unknown after reset in its four-state simulation. `.ci/run`
+passes on a clean checkout in 16 minutes (run r06).
 
 Open, each with its figure in `signoff/pending`: detailed routing, GDS and
 every layout and timing check of `signoff`; the one-bank stream rate (DR-14);
