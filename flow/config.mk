@@ -46,8 +46,13 @@ export SYNTH_ARGS             = -noabc
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline was fixed at RTL freeze: 52% of the synthesized cells, flops
+# at the area of their scan twins, and macros, as a 3:1 rectangle on the row
+# and site grid. The floorplan check holds the placed block to all four.
 export CORE_UTILIZATION       = 52
 export CORE_ASPECT_RATIO      = 3
+export CORE_WIDTH             = 425.52
+export CORE_HEIGHT            = 142.02
 export CORE_MARGIN            = 2.16
 export MACRO_HALO             = 1.08
 export MACRO_GAP              = 6.0

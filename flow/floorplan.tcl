@@ -32,8 +32,9 @@ proc snap {value grid} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# Flops count at the area of their scan twins, which replace them before
-# placement.
+# The outline was fixed at RTL freeze from 52% of the synthesized cells and
+# macros. The utilization that the present netlist gives within it is
+# reported, with every flop counted at the area of its scan twin.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -54,12 +55,10 @@ foreach library [$db getLibs] {
     if {$site ne "NULL"} break
 }
 set row_height  [um [$site getHeight]]
-set site_width  [um [$site getWidth]]
-set margin      $::env(CORE_MARGIN)
 
-set core_area   [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_height [snap [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}] $row_height]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
+set margin      $::env(CORE_MARGIN)
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set core_left   $margin
 set core_bottom $margin
 set core_right  [expr {$margin + $core_width}]
@@ -70,8 +69,9 @@ initialize_floorplan -site $::env(PLACE_SITE) \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $::env(MAKE_TRACKS)
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -20,10 +20,25 @@ ORFS        := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # One OpenROAD session of the project's own, with the ORFS settings exported
 run_stage   = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-RTL         := $(wildcard $(PROJECT_DIR)/rtl/*.sv)
-SDC         := $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc \
-               $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc
-SETTINGS    := $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/load.tcl
+# ----------------------------------------------------------------------------
+# Stage inputs by content
+# ----------------------------------------------------------------------------
+
+# A stage depends on checksum stamps of its inputs, not on the files. A stamp
+# is rewritten only when its file's content changes, so a checkout or a touch
+# that leaves the content alone redoes nothing.
+STAMP_DIR   := $(BUILD_DIR)/inputs
+inputs       = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@cd $(PROJECT_DIR) && sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+FORCE:
+
+RTL         := $(call inputs,$(sort $(patsubst $(PROJECT_DIR)/%,%,$(wildcard $(PROJECT_DIR)/rtl/*.sv))))
+SDC         := $(call inputs,constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc)
+SETTINGS    := $(call inputs,flow/config.mk flow/load.tcl)
 
 .PHONY: synth floorplan place ci-place check-floorplan clean-flow
 
@@ -35,7 +50,7 @@ place:      $(BUILD_DIR)/place/$(DESIGN).odb
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(BUILD_DIR)/synth/$(DESIGN).v: $(RTL) $(SDC) $(PROJECT_DIR)/flow/config.mk
+$(BUILD_DIR)/synth/$(DESIGN).v: $(RTL) $(SDC) $(call inputs,flow/config.mk)
 	$(ORFS) synth
 	mkdir -p $(@D)
 	cp $(BUILD_DIR)/orfs/results/asap7/$(DESIGN)/base/1_2_yosys.v $@
@@ -45,26 +60,26 @@ $(BUILD_DIR)/synth/$(DESIGN).v: $(RTL) $(SDC) $(PROJECT_DIR)/flow/config.mk
 # Floorplan and power grid
 # ----------------------------------------------------------------------------
 
-$(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/synth/$(DESIGN).v $(PROJECT_DIR)/flow/floorplan.tcl $(SETTINGS)
+$(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/synth/$(DESIGN).v $(call inputs,flow/floorplan.tcl) $(SETTINGS)
 	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
 
-$(BUILD_DIR)/grid/$(DESIGN).odb: $(BUILD_DIR)/floorplan/$(DESIGN).odb $(PROJECT_DIR)/flow/grid.tcl $(SETTINGS)
+$(BUILD_DIR)/grid/$(DESIGN).odb: $(BUILD_DIR)/floorplan/$(DESIGN).odb $(call inputs,flow/grid.tcl) $(SETTINGS)
 	$(call run_stage,flow/grid.tcl,2_2_grid)
 
 # ----------------------------------------------------------------------------
 # Scan and placement
 # ----------------------------------------------------------------------------
 
-$(BUILD_DIR)/scan/$(DESIGN).odb: $(BUILD_DIR)/grid/$(DESIGN).odb $(PROJECT_DIR)/flow/scan_swap.tcl $(SETTINGS)
+$(BUILD_DIR)/scan/$(DESIGN).odb: $(BUILD_DIR)/grid/$(DESIGN).odb $(call inputs,flow/scan_swap.tcl) $(SETTINGS)
 	$(call run_stage,flow/scan_swap.tcl,3_1_scan_swap)
 
-$(BUILD_DIR)/global_place/$(DESIGN).odb: $(BUILD_DIR)/scan/$(DESIGN).odb $(PROJECT_DIR)/flow/global_place.tcl $(SETTINGS)
+$(BUILD_DIR)/global_place/$(DESIGN).odb: $(BUILD_DIR)/scan/$(DESIGN).odb $(call inputs,flow/global_place.tcl) $(SETTINGS)
 	$(call run_stage,flow/global_place.tcl,3_2_global_place)
 
-$(BUILD_DIR)/stitch/$(DESIGN).odb: $(BUILD_DIR)/global_place/$(DESIGN).odb $(PROJECT_DIR)/flow/scan_stitch.tcl $(SETTINGS)
+$(BUILD_DIR)/stitch/$(DESIGN).odb: $(BUILD_DIR)/global_place/$(DESIGN).odb $(call inputs,flow/scan_stitch.tcl) $(SETTINGS)
 	$(call run_stage,flow/scan_stitch.tcl,3_3_scan_stitch)
 
-$(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/stitch/$(DESIGN).odb $(PROJECT_DIR)/flow/detail_place.tcl $(SETTINGS)
+$(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/stitch/$(DESIGN).odb $(call inputs,flow/detail_place.tcl) $(SETTINGS)
 	$(call run_stage,flow/detail_place.tcl,3_4_detail_place)
 
 # ----------------------------------------------------------------------------
@@ -107,19 +122,19 @@ route:      $(BUILD_DIR)/route/$(DESIGN).odb
 eco:        $(BUILD_DIR)/eco/$(DESIGN).odb
 final:      $(BUILD_DIR)/final/$(DESIGN).gds
 
-$(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb $(PROJECT_DIR)/flow/cts.tcl $(SETTINGS)
+$(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb $(call inputs,flow/cts.tcl) $(SETTINGS)
 	$(call run_stage,flow/cts.tcl,4_1_cts)
 
-$(BUILD_DIR)/global_route/$(DESIGN).odb: $(BUILD_DIR)/cts/$(DESIGN).odb $(PROJECT_DIR)/flow/global_route.tcl $(SETTINGS)
+$(BUILD_DIR)/global_route/$(DESIGN).odb: $(BUILD_DIR)/cts/$(DESIGN).odb $(call inputs,flow/global_route.tcl) $(SETTINGS)
 	$(call run_stage,flow/global_route.tcl,5_1_global_route)
 
-$(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(PROJECT_DIR)/flow/detail_route.tcl $(SETTINGS)
+$(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(call inputs,flow/detail_route.tcl) $(SETTINGS)
 	$(call run_stage,flow/detail_route.tcl,5_2_detail_route)
 
 # The ECO stage works on the routed database and writes it unchanged when
 # nothing is left to mend, so the final views always come from its output.
-$(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(PROJECT_DIR)/flow/eco.tcl $(SETTINGS)
+$(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(call inputs,flow/eco.tcl) $(SETTINGS)
 	$(call run_stage,flow/eco.tcl,5_3_eco)
 
-$(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb $(PROJECT_DIR)/flow/finish.tcl $(SETTINGS)
+$(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb $(call inputs,flow/finish.tcl) $(SETTINGS)
 	$(call run_stage,flow/finish.tcl,6_1_finish)

@@ -63,6 +63,12 @@ if {$utilization < $target - 1.0 || $utilization > $ceiling} {
     fail [format "utilization %.1f%% is outside %.1f%% to %.1f%%" $utilization [expr {$target - 1.0}] $ceiling]
 }
 
+foreach {axis size} [list CORE_WIDTH [$core dx] CORE_HEIGHT [$core dy]] {
+    if {abs([um $size] - [setting $axis]) > 0.001} {
+        fail [format "core %s %.3f um, not the frozen %s um" [string tolower [string range $axis 5 end]] [um $size] [setting $axis]]
+    }
+}
+
 set ratio [expr {double([$core dx]) / [$core dy]}]
 if {abs($ratio - [setting CORE_ASPECT_RATIO]) > 0.05} {
     fail [format "core aspect ratio %.2f, not %s" $ratio [setting CORE_ASPECT_RATIO]]
