@@ -138,3 +138,39 @@ $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(call inputs,f
 
 $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb $(call inputs,flow/finish.tcl) $(SETTINGS)
 	$(call run_stage,flow/finish.tcl,6_1_finish)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff
+
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+FINAL_GDS   := $(BUILD_DIR)/final/$(DESIGN).gds
+HANDOFF     := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef .spef .sdc _slow.lib _fast.lib)
+
+handoff:    $(HANDOFF)
+
+# The finish stage writes the final database, DEF and netlist with the GDS,
+# so the GDS target stands for all of them.
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $(BUILD_DIR)/final/$(DESIGN).v $@
+
+$(HANDOFF_DIR)/$(DESIGN).sdc: $(call inputs,constraints/$(DESIGN)_func.sdc)
+	mkdir -p $(@D)
+	cp $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL_GDS) $(call inputs,flow/handoff.tcl) $(SETTINGS)
+	$(call run_stage,flow/handoff.tcl,7_1_handoff_abstract) HANDOFF_VIEW=abstract CORNERS=slow
+
+$(HANDOFF_DIR)/$(DESIGN).spef: $(FINAL_GDS) $(call inputs,flow/handoff.tcl) $(SETTINGS)
+	$(call run_stage,flow/handoff.tcl,7_2_handoff_parasitics) HANDOFF_VIEW=parasitics CORNERS=slow
+
+# Each corner's model is written in a session that loads that corner alone.
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).spef $(call inputs,flow/handoff.tcl) $(SDC) $(SETTINGS)
+	$(call run_stage,flow/handoff.tcl,7_3_handoff_$*) HANDOFF_VIEW=model CORNERS=$*
