@@ -27,3 +27,37 @@ bench:
 
 early: $(BUILD_DIR)/stitch/$(DESIGN).odb
 	$(SIGNOFF) --early $<
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The sources are built to GDS and the hand-off views, then the sign-off
+# command and the project's own checks run on the result. Every step runs
+# even when one before it fails, and build/signoff/summary.txt lists each.
+SUMMARY     := build/signoff/summary.txt
+PLACED_ODB  := $(BUILD_DIR)/place/$(DESIGN).odb
+FINAL_ODB   := $(BUILD_DIR)/final/$(DESIGN).odb
+OWN_CHECKS  := scan-shift four-state layout-targets-placed layout-targets bus-plan netlist-latency
+
+.PHONY: signoff own-checks
+
+signoff: final handoff
+	@mkdir -p build/signoff
+	@: > $(SUMMARY)
+	@$(SIGNOFF) > build/signoff/signoff.log 2>&1; \
+	    echo "signoff           exit $$?  $$(tail -n 1 build/signoff/signoff.log)" >> $(SUMMARY)
+	@$(MAKE) --no-print-directory own-checks
+	@cat $(SUMMARY)
+	@! grep -qv "exit 0" $(SUMMARY)
+
+own-checks:
+	@mkdir -p build/signoff
+	@for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECKS_ODB=$(FINAL_ODB) > build/signoff/$$check.log 2>&1; \
+	    printf "%-17s exit %s  %s\n" $$check $$? "$$(tail -n 1 build/signoff/$$check.log)" >> $(SUMMARY); \
+	done
+
+# The cell mix and utilization of the placed database too
+layout-targets-placed:
+	$(MAKE) --no-print-directory layout-targets CHECKS_ODB=$(PLACED_ODB)

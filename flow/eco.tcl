@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing ECO on the routed database
+# eco.tcl : timing and slew repair on the routed database
 # ============================================================================
 
 source $::env(PROJECT_DIR)/flow/load.tcl
@@ -41,7 +41,10 @@ annotate $reports/before.spef
 set before [corner_slacks]
 puts "eco: before $before"
 
-set failing 0
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance violations"
+
+set failing [expr {$electrical > 0}]
 dict for {corner slack} $before {
     if {[dict get $slack setup] < 0 || [dict get $slack hold] < 0} {
         set failing 1
@@ -58,10 +61,21 @@ if {$failing} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
-    # Only resizing and new buffers, so that a net's pins change only on the
-    # cells that the repair touched.
+    # A database read from disk has no global routes in the router, which
+    # the resizer needs for every net that it changes. They are made again
+    # first. The detailed wires stay, and only the nets that the repair
+    # touches are routed again.
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+    global_route -congestion_iterations 50
     global_route -start_incremental
-    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+
+    # Long nets that miss the slew limit once extracted are buffered first.
+    # Setup is then mended by threshold swaps and sizing alone, because
+    # rebuffering reads the global routes of whole nets and stops on a
+    # routed database (RSZ-0074).
+    repair_design -verbose
+    repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning \
+                  -skip_buffer_removal -skip_buffering -verbose
     repair_timing -hold  -hold_margin 5 -verbose
 
     # Cells that the repair did not touch are held in place while the new
@@ -102,44 +116,15 @@ if {$failing} {
         }
     }
     global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-
-    detailed_route -output_drc $reports/drc.rpt \
-                   -droute_end_iter 64 \
-                   -verbose 1
-    if {[check_antennas]} {
-        repair_antennas
-        detailed_route -output_drc $reports/drc.rpt \
-                       -droute_end_iter 64 \
-                       -verbose 1
-    }
-    global_connect
 } else {
     puts "eco: nothing to mend"
 }
 
-write_stage eco
+# The detailed route of the mended nets runs in a session of its own, because
+# the router's memory on top of this session's parasitics exceeded the
+# machine's 47 GB.
+write_db $reports/repaired.odb
 
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-if {$failing} {
-    annotate $reports/after.spef
-}
-set after [corner_slacks]
-
-utl::redirectFileBegin $reports/summary.rpt
-puts "corner  check  before (ps)  after (ps)"
-foreach corner $::env(CORNERS) {
-    foreach check {setup hold} {
-        puts [format "%-6s  %-5s  %11.1f  %10.1f" $corner $check \
-            [dict get $before $corner $check] [dict get $after $corner $check]]
-    }
-}
-report_design_area
-utl::redirectFileEnd
-
-utl::redirectFileBegin $reports/timing.rpt
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -digits 1
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -digits 1
-utl::redirectFileEnd
+set summary [open $reports/before.txt w]
+puts $summary $before
+close $summary
