@@ -55,7 +55,11 @@ dict for {corner slack} $before {
 # Repair
 # ----------------------------------------------------------------------------
 
-if {$failing} {
+# The repair is off unless ECO_REPAIR is set. Its detailed route reroutes the
+# whole block and outgrew the machine's 47 GB in run r07, so the routed
+# database goes on unchanged and its misses stay listed.
+set repair [expr {$failing && $::env(ECO_REPAIR)}]
+if {$repair} {
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -116,6 +120,8 @@ if {$failing} {
         }
     }
     global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+} elseif {$failing} {
+    puts "eco: repair off, the violations stay"
 } else {
     puts "eco: nothing to mend"
 }
@@ -126,5 +132,5 @@ if {$failing} {
 write_db $reports/repaired.odb
 
 set summary [open $reports/before.txt w]
-puts $summary $before
+puts $summary [list $repair $before]
 close $summary

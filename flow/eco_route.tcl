@@ -22,12 +22,18 @@ set_false_path -setup -from [get_ports scan_en]
 # Detailed route
 # ----------------------------------------------------------------------------
 
+set summary [open $reports/before.txt]
+lassign [read -nonewline $summary] repair before
+close $summary
+
 # Nets that kept their wires are left as they are, and the router completes
 # the ones whose wires the repair removed.
-detailed_route -output_drc $reports/drc.rpt \
-               -droute_end_iter 64 \
-               -verbose 1
-if {[check_antennas]} {
+if {$repair} {
+    detailed_route -output_drc $reports/drc.rpt \
+                   -droute_end_iter 64 \
+                   -verbose 1
+}
+if {$repair && [check_antennas]} {
     repair_antennas
     detailed_route -output_drc $reports/drc.rpt \
                    -droute_end_iter 64 \
@@ -51,10 +57,6 @@ write_spef $reports/after.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $reports/after.spef
 }
-
-set summary [open $reports/before.txt]
-set before  [read -nonewline $summary]
-close $summary
 
 utl::redirectFileBegin $reports/summary.rpt
 puts "corner  check  before (ps)  after (ps)"

@@ -133,8 +133,12 @@ $(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(call
 
 # The ECO stage works on the routed database and writes it unchanged when
 # nothing is left to mend, so the final views always come from its output.
+# Its repair runs only with ECO_REPAIR=1 (delete build/flow/eco first), because
+# its detailed route did not fit in memory.
+ECO_REPAIR  ?= 0
+
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(call inputs,flow/eco.tcl flow/eco_route.tcl) $(SETTINGS)
-	$(call run_stage,flow/eco.tcl,5_3_eco)
+	$(call run_stage,flow/eco.tcl,5_3_eco) ECO_REPAIR=$(ECO_REPAIR)
 	$(call run_stage,flow/eco_route.tcl,5_4_eco_route)
 
 $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb $(call inputs,flow/finish.tcl) $(SETTINGS)
