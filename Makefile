@@ -20,7 +20,7 @@ include scripts/checks.mk
 ci: bench-ci ci-place early
 
 bench-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
@@ -45,9 +45,9 @@ OWN_CHECKS  := scan-shift four-state layout-targets-placed layout-targets bus-pl
 signoff: final handoff
 	@mkdir -p build/signoff
 	@: > $(SUMMARY)
-	@$(SIGNOFF) > build/signoff/signoff.log 2>&1; \
-	    echo "signoff           exit $$?  $$(tail -n 1 build/signoff/signoff.log)" >> $(SUMMARY)
-	@$(MAKE) --no-print-directory own-checks
+	@$(MAKE) --no-print-directory own-checks & \
+	    $(SIGNOFF) > build/signoff/signoff.log 2>&1; status=$$?; wait; \
+	    printf "%-21s exit %s  %s\n" signoff $$status "$$(tail -n 1 build/signoff/signoff.log)" >> $(SUMMARY)
 	@cat $(SUMMARY)
 	@! grep -qv "exit 0" $(SUMMARY)
 
@@ -55,7 +55,7 @@ own-checks:
 	@mkdir -p build/signoff
 	@for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECKS_ODB=$(FINAL_ODB) > build/signoff/$$check.log 2>&1; \
-	    printf "%-17s exit %s  %s\n" $$check $$? "$$(tail -n 1 build/signoff/$$check.log)" >> $(SUMMARY); \
+	    printf "%-21s exit %s  %s\n" $$check $$? "$$(grep -v '^make' build/signoff/$$check.log | tail -n 1)" >> $(SUMMARY); \
 	done
 
 # The cell mix and utilization of the placed database too

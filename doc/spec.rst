@@ -320,13 +320,26 @@ the array and its 1R1W model has other ports than its views.
 6.1 Outline
 -----------
 
-The outline is a 3:1 rectangle, long axis west to east. The core area is the
+The outline is a 3:1 rectangle, long axis west to east. It was fixed at RTL
+freeze from the netlist of the frozen RTL (run r07). The core area is the
 synthesized cell area, with every flop counted at the area of its scan twin,
-plus the macro area, divided by the utilization of 52%. For the netlist of
-run r04 this is (13,950 + 17,484) um2 / 0.52 = 60,450 um2, which gives a core
-of 425.63 x 142.02 um on the row and site grid, and a die of 429.95 x 146.34
-um with a margin of 2.16 um. The outline is recomputed by the floorplan script
-from each synthesis until the RTL is frozen.
+plus the macro area, divided by the utilization of 52%. This is
+(13,943.1 + 17,483.6) um2 / 0.52 = 60,436 um2. A 3:1 core of that area is
+141.93 um tall, which rounds to 526 rows of 0.27 um (142.02 um), and the
+width that keeps the area, 425.55 um, rounds to 7,880 sites of 0.054 um
+(425.52 um). The margin of 2.16 um on every side gives the die.
+
+The outline is listed below.
+
+=======  ==========  ===========
+Box      Width (um)  Height (um)
+=======  ==========  ===========
+Core     425.52      142.02
+Die      429.84      146.34
+=======  ==========  ===========
+
+The floorplan script takes the core size from the flow settings, and the
+floorplan check fails on any other size.
 
 6.2 Zones
 ---------
@@ -385,12 +398,27 @@ rate of a stream to one queue-descriptor bank, which is an open item.
 -------------------------
 
 ``signoff`` judges function, logic, timing and layout. The project's own
-scripts cover the rest. ``make scan-shift`` flushes every scan chain of a
-database's netlist in shift mode, and ``make four-state`` checks in a
-four-state simulation that no control output is unknown from the second edge
-after reset. ``make check-floorplan`` holds the placed design to the
-floorplan and scan rules of section 6. The bus-plan check of a routed
-database and the latency run on the final netlist are not written yet.
+scripts cover the rest, and each of them fails when it cannot run. They are
+listed in the table below with the database that ``make signoff`` gives them.
+
+=========================  ==================  ==========================================
+Target                     Database            What it checks
+=========================  ==================  ==========================================
+``make scan-shift``        final               every scan chain flushed in shift mode
+``make four-state``        RTL and final       no control output unknown from the second
+                                               edge after reset, in Icarus
+``make layout-targets``    placed and final    SLVT share, utilization, east zone density
+``make bus-plan``          final               every station-to-station segment of the bus
+                                               plan meets setup and slew
+``make netlist-latency``   final               the testbench measures the planned dequeue
+                                               latency on the netlist
+``make check-floorplan``   placed              the outline, macros, pins, chains and
+                                               routing layers of section 6
+=========================  ==================  ==========================================
+
+``make signoff`` builds the block from the sources to GDS and the hand-off
+views, runs ``signoff`` on the result and then each script above, and lists
+the outcome of every step in ``build/signoff/summary.txt``.
 
 8. Open items
 =============
