@@ -128,8 +128,14 @@ if {$repair} {
 
 # The detailed route of the mended nets runs in a session of its own, because
 # the router's memory on top of this session's parasitics exceeded the
-# machine's 47 GB.
-write_db $reports/repaired.odb
+# machine's 47 GB. An unchanged database is copied as the route stage wrote
+# it, because one written back after extraction lost 22 wires in its GDS
+# (run r07).
+if {$repair} {
+    write_db $reports/repaired.odb
+} else {
+    file copy -force [stage_path route] $reports/repaired.odb
+}
 
 set summary [open $reports/before.txt w]
 puts $summary [list $repair $before]

@@ -43,9 +43,12 @@ check_antennas -report_file $reports/antennas.rpt
 if {![design_is_routed]} {
     error "eco_route: nets are left unrouted"
 }
-global_connect
-
-write_stage eco
+if {$repair} {
+    global_connect
+    write_stage eco
+} else {
+    file copy -force $reports/repaired.odb [stage_path eco]
+}
 
 # ----------------------------------------------------------------------------
 # Reports
