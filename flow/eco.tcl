@@ -135,6 +135,7 @@ if {$repair} {
     write_db $reports/repaired.odb
 } else {
     file copy -force [stage_path route] $reports/repaired.odb
+    file mtime $reports/repaired.odb [clock seconds]
 }
 
 set summary [open $reports/before.txt w]

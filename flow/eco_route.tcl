@@ -48,6 +48,7 @@ if {$repair} {
     write_stage eco
 } else {
     file copy -force $reports/repaired.odb [stage_path eco]
+    file mtime [stage_path eco] [clock seconds]
 }
 
 # ----------------------------------------------------------------------------
