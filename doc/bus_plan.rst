@@ -220,8 +220,9 @@ run as below.
 ==========
 
 The check was run on the routed database of run r07 (0 router violations),
-with parasitics extracted by OpenRCX, and again with the SPEF that the
-route stage wrote, which gives the same figures. Every path longer than a
+with parasitics extracted by OpenRCX, again with the SPEF that the route
+stage wrote, and by ``make signoff`` on the final database, which is the
+routed one with fill. All three give the same figures. Every path longer than a
 third of the core (9,042 endpoints) belongs to a segment, no slew is above
 its limit, every run lies on M2 to M7 and no hop is longer than 180 um. One
 segment fails. The scheduler appends (C1) miss setup by 31.2 ps, from the
@@ -261,6 +262,6 @@ The core pipeline (Q1, +0.2 ps), the eligibility to the command ports (A1,
 closest. At global route, with estimated parasitics, run r05 passed every
 segment, and run r07 failed one slew on the east outputs (G1, 321.1 ps
 against 320 ps), which is 297.0 ps once routed. The figures through the
-SRAMs rest on their typical-only models and are estimates. The ECO stage of
-run r07 stopped before it wrote a database, so no final database has been
-checked.
+SRAMs rest on their typical-only models and are estimates. The ECO of run
+r07 mends C1 by sizing (+10.2 ps in its first session), but its detailed
+route did not fit in memory, so the final database keeps the miss.

@@ -71,7 +71,8 @@ model checks by their model (section 7 of the specification).
      - high
      - The internal reset enables every clock gate. The generator resets to
        ``16'hACE1``.
-     - ``test=reset``; ``make four-state`` on the RTL and the placed netlist
+     - ``test=reset``; ``make four-state`` on the RTL and the final netlist
+       (run r07, pass)
        (run r06)
    * - DR-07
      - A port accepts a transfer at the edge at which the reset clears its
@@ -111,21 +112,23 @@ model checks by their model (section 7 of the specification).
      - The east buffers did not fit a 16 um zone.
      - high
      - East zone of 40 um, buffers written in place.
-     - ``test=hold``; placed density of the east zone (not yet run)
+     - ``test=hold``; ``make layout-targets``, east zone density 47.8%
+       placed and 50.5% final (run r07)
    * - DR-13
      - The WRED multiply, compare and select did not fit one cycle.
      - medium
      - Partial products in stage 4, final add merged with the random compare
        in stage 5.
-     - ``test=congestion``; placed timing of the congestion path, +109 ps at
-       worst (run r04)
+     - ``test=congestion``; routed timing of the congestion-group
+       endpoints, +34.0 ps at worst at SS (sign-off, run r07)
    * - DR-14
      - A stream of commands to different queues of one queue-descriptor bank
        runs at 0.5 per cycle once the table is full.
      - medium
      - None within the required macros. The requirement stays and the item is
        open.
-     - ``test=bank_stride`` prints the figure; listed in signoff/pending
+     - ``test=bank_stride`` prints the figure (0.572 per cycle); listed in
+       signoff/pending
 
 2. Findings of later reviews
 ============================

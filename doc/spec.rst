@@ -371,8 +371,9 @@ with ``rst_n``, ``scan_en`` and the scan pins beside it.
 
 Signals route on M1 to M7. The grid has M1 rails doubled on M2, straps on M5
 to M7 and a mesh on M8 and M9, which carry no signals. The static drop must
-stay within 2% on each rail with the SRAM powers of the requirements. It has
-not been analysed yet.
+stay within 2% on each rail with the SRAM powers of the requirements. In run
+r07 VDD dropped 2.54% at the power pins of the group-configuration and link
+macros, which is an open item.
 
 7. Verification
 ===============
@@ -420,7 +421,13 @@ Target                     Database            What it checks
 views, runs ``signoff`` on the result and then each script above, and lists
 the outcome of every step in ``build/signoff/summary.txt``.
 
-8. Open items
-=============
+8. RTL freeze and open items
+============================
+
+The RTL was frozen with commit ``e195597``. Its files are those of commit
+``f3c6845``, and the outline of section 6.1 was fixed with it. A later
+change to the RTL needs a reason from a report, a review or a failing test.
+Coverage of lines and branches is checked in continuous integration from
+the freeze on.
 
 The open items are listed in ``signoff/pending`` and in the README.

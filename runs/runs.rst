@@ -16,8 +16,9 @@ wires estimated from placement. Hold is at the fast corner with ideal clocks.
 Cell area excludes macros, taps and fill. Figures through the SRAMs are
 estimates, because their Liberty view is typical only. Run r05 has
 propagated clocks and global-route parasitics, and its hold figure is the
-worse of the two corners. No run has finished detailed routing, so no DRC
-count exists yet.
+worse of the two corners. Run r07 is timed by ``signoff`` with parasitics
+extracted from the routed layout, and its DRC count is the router's. Its
+area is the standard-cell area of the final database, taps included.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -31,6 +32,8 @@ r05     ``4bc2e24``         4            global       +3.2       0          +8.8
                                          route
 r06     ``f3c6845``         4            global       -32.1      n/a        n/a       n/a       n/a    100,607      n/a
                                          placement
+r07     ``f3c6845``         4            routed,      -31.2      -0.270     -2.0      0         0      100,626      32,793
+                                         sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
 The cell counts are those of the synthesized netlist, ABC's buffers included
@@ -53,3 +56,5 @@ The runs that decided something have a record of their own.
   route, and the detailed route that was stopped.
 * ``r06_clean_checkout.rst``: continuous integration from a clean checkout,
   with the scan shift and four-state simulations on its database.
+* ``r07_first_full_pass.rst``: the first routed block, its ECO, the whole
+  sign-off run and the project's own checks on the final database.
