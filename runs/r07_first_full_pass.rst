@@ -13,7 +13,7 @@ The RTL of commit ``f3c6845``, which is the frozen RTL, was taken from a
 clean checkout of ``51ea0be`` through every stage of ``flow/flow.mk`` with
 8 threads: synthesis, floorplan, grid, scan, placement, clock tree, global
 route and detailed route. The ECO and finish stages were then run with the
-scripts of ``5f4cec5``. The outline of ``d1a33e6`` was checked to give the
+scripts of ``b407345``. The outline of ``d1a33e6`` was checked to give the
 same floorplan, whose DEF was byte for byte that of this run, so the
 database also follows from the scripts of the later commits. The whole
 ``signoff`` run and the project's own checks were made by ``make signoff``

@@ -23,23 +23,23 @@ on the west edge and results on the east edge. The RTL is frozen at commit
 The table gives each target of the requirements against the latest measured
 figure, with the run and commit that made it. Runs are described in
 `runs/runs.rst`. Run r07 is the RTL of `f3c6845` routed with the stage
-scripts of `51ea0be` to `245937d`, and its sign-off figures come from
-`make signoff` at commit `e195597`. Every figure through an SRAM rests on
+scripts of `51ea0be` to `b407345`, and its sign-off figures come from
+`make signoff` at commit `b407345`. Every figure through an SRAM rests on
 its typical-only model and is an estimate.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | -31.2 ps, 26 endpoints (sign-off, extracted) | r07, `e195597` | open |
-| Hold, SS and FF | >= 0 | -2.0 ps at FF, -1.5 ps at TT, one scan input | r07, `e195597` | open |
-| Slew | Liberty, 320 ps | 36 pins over, worst 390 ps | r07, `e195597` | open |
-| Clock slew | 60 ps | 85.7 ps at TT on 21 pins behind the channel 2 clock gate | r07, `e195597` | open |
-| Dequeue latency | <= 10 cycles | 7 cycles on the RTL and on the final netlist (`make netlist-latency`) | r07, `e195597` | met |
-| Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `test=workload`, `e195597` | met |
-| One command per cycle, any stream | 1 per cycle | 0.572 for a stream to one queue-descriptor bank | `test=bank_stride`, `e195597` | open (DR-14) |
+| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | -31.2 ps, 26 endpoints (sign-off, extracted) | r07, `b407345` | open |
+| Hold, SS and FF | >= 0 | -2.0 ps at FF, -1.5 ps at TT, one scan input | r07, `b407345` | open |
+| Slew | Liberty, 320 ps | 36 pins over, worst 390 ps | r07, `b407345` | open |
+| Clock slew | 60 ps | 85.7 ps at TT on 21 pins behind the channel 2 clock gate | r07, `b407345` | open |
+| Dequeue latency | <= 10 cycles | 7 cycles on the RTL and on the final netlist (`make netlist-latency`) | r07, `b407345` | met |
+| Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `test=workload`, `b407345` | met |
+| One command per cycle, any stream | 1 per cycle | 0.572 for a stream to one queue-descriptor bank | `test=bank_stride`, `b407345` | open (DR-14) |
 | Utilization | 52% | outline at 52.0%; 52.5% placed, 54.3% final | r07 | open: hold buffers |
 | SLVT share | <= 25% | 10.5% placed, 10.3% final | r07 | met |
-| Static IR drop | <= 2% per rail | VDD 2.54% at the pins of the group-configuration and link macros (estimate, SRAM power as specified) | r07, `e195597` | open |
-| DRC and LVS | no error beyond a stock block's | DRC passes (129 of 645 windows, no rule beyond a stock block's); LVS traces every pin to its net | r07, `e195597` | met |
+| Static IR drop | <= 2% per rail | VDD 2.54%, VSS 2.49% at the pins of the group-configuration and link macros (estimate, SRAM power as specified) | r07, `b407345` | open |
+| DRC and LVS | no error beyond a stock block's | DRC passes (129 of 645 windows, no rule beyond a stock block's); LVS traces every pin to its net | r07, `b407345` | met |
 | Scan | 8 chains, full scan | 8 chains of 1,935 and 1,936 flops, each flushed on the final netlist | r07 | met |
 | No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | r07 | met |
 | Bus plan against routed database | every segment meets setup and slew | 17 of 18 segments; scheduler appends -31.2 ps | r07 | open |
@@ -58,7 +58,8 @@ caught), constraints by mode, and the flow from synthesis to GDS and the
 hand-off views in the project's own stages. `signoff` passes 24 checks on the routed
 block, among them every check of function and logic, DRC, LVS and routing,
 and fails or leaves open only those listed below (run r07, SIGNOFF FAIL,
-because the ir and clocks misses were listed only after it started). `.ci/run` passes on a clean checkout in 25 minutes (run r07, commit `e195597`, beside a sign-off run).
+because the ir and clocks misses were listed only after it started). `.ci/run` passes on a clean checkout of `d9055dc` with an
+empty home folder in 16 minutes.
 
 Open, each with its figure in `signoff/pending`: setup (-31.2 ps), hold
 (-2.0 ps) and slew (36 pins) on the routed block, because the ECO that mends
