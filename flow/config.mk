@@ -47,12 +47,12 @@ export SYNTH_ARGS             = -noabc
 # ----------------------------------------------------------------------------
 
 # The outline was fixed at RTL freeze: 52% of the synthesized cells, flops
-# at the area of their scan twins, and macros, as a 3:1 rectangle on the row
-# and site grid. The floorplan check holds the placed block to all four.
+# at the area of their scan twins, and macros, in a 3:1 die on the row and
+# site grid. The floorplan check holds the placed block to all of it.
 export CORE_UTILIZATION       = 52
-export CORE_ASPECT_RATIO      = 3
-export CORE_WIDTH             = 425.52
-export CORE_HEIGHT            = 142.02
+export DIE_ASPECT_RATIO       = 3
+export CORE_WIDTH             = 429.84
+export CORE_HEIGHT            = 140.40
 export CORE_MARGIN            = 2.16
 export MACRO_HALO             = 1.08
 export MACRO_GAP              = 6.0
@@ -63,7 +63,7 @@ export MAX_ROUTING_LAYER      = M7
 export MIN_CLK_ROUTING_LAYER  = M4
 
 # Repair buffers may raise the placed utilization this many points.
-export UTILIZATION_GROWTH     = 10
+export UTILIZATION_GROWTH     = 1
 
 # ----------------------------------------------------------------------------
 # Power grid and taps

@@ -69,9 +69,15 @@ foreach {axis size} [list CORE_WIDTH [$core dx] CORE_HEIGHT [$core dy]] {
     }
 }
 
-set ratio [expr {double([$core dx]) / [$core dy]}]
-if {abs($ratio - [setting CORE_ASPECT_RATIO]) > 0.05} {
-    fail [format "core aspect ratio %.2f, not %s" $ratio [setting CORE_ASPECT_RATIO]]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($ratio - [setting DIE_ASPECT_RATIO]) > 0.001} {
+    fail [format "die aspect ratio %.4f, not %s" $ratio [setting DIE_ASPECT_RATIO]]
+}
+foreach {axis size} [list width [$die dx] height [$die dy]] {
+    set frozen [expr {[setting CORE_[string toupper $axis]] + 2 * [setting CORE_MARGIN]}]
+    if {abs([um $size] - $frozen) > 0.001} {
+        fail [format "die %s %.3f um, not the frozen %.2f um" $axis [um $size] $frozen]
+    }
 }
 
 # ----------------------------------------------------------------------------

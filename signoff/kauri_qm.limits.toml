@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; the bound is twice that
+# planned size, corrected from about 50,000 after the first synthesis at
+# four work queues per channel, the low end of the allowed range
 cells = 100000
 
 [limits]
@@ -69,6 +70,13 @@ min = 0.9
 [[goal]]
 figure = "bench_dequeue_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: a 3:1 die of 434.16 x 144.72 um, whose core
+# of 429.84 x 140.40 um holds the first synthesis at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 62831.0
+max = 62832.5
 
 # 16 x 256x64, 4 x 256x128, 2 x 128x64 1R1W and 1 x 32x46
 [[goal]]
