@@ -49,13 +49,24 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
-# SRAM grid
+# SRAM grids
 # ----------------------------------------------------------------------------
 
-# The SRAM supply pins run along M4, under the M5 straps.
+# Every SRAM gets its own M5 straps across its M4 supply rows, and the core M5
+# straps stop at its halo. The two small macros draw several times the current
+# per area of the large ones, so their strap pitch is halved.
+define_pdn_grid -name sram_dense -voltage_domains CORE -macro \
+    -cells {fakeram_32x46 fakeregfile_128x64} \
+    -orient {R0 R180 MX MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_stripe -grid sram_dense -layer M5 -width 0.216 -spacing 0.168 -pitch 1.200 -offset 0.300
+add_pdn_connect -grid sram_dense -layers {M4 M5}
+add_pdn_connect -grid sram_dense -layers {M5 M6}
+
 define_pdn_grid -name sram -voltage_domains CORE -macro -default \
     -orient {R0 R180 MX MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.168 -pitch 2.400 -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
