@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock tree, post-tree timing repair
+# cts.tcl : planned clock tree, post-tree timing repair
 # ============================================================================
 
 source $::env(PROJECT_DIR)/flow/load.tcl
@@ -12,86 +12,20 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
-# ----------------------------------------------------------------------------
-
-# The tree builder gives macros a branch of their own and clocks them well
-# ahead of the registers around them. Their clock pins are taken off the clock
-# net here and joined to the register tree once it is built.
-set clock_net  [[$block findBTerm clk] getNet]
-set sram_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend sram_clock_pins $iterm
-    }
-}
-foreach iterm $sram_clock_pins {
-    $iterm disconnect
-}
-puts "cts: [llength $sram_clock_pins] SRAM clock pins held off the tree"
-
-# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable \
-                     -repair_clock_nets \
-                     -buf_list BUFx12_ASAP7_75t_L \
-                     -root_buf BUFx12_ASAP7_75t_L
+source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# Scan order by clock leaf
 # ----------------------------------------------------------------------------
 
-# Leaf nets of the ungated tree: nets reached from the clock port through
-# clock buffers alone that drive register clock pins.
-set leaf_drivers {}
-set pending [list $clock_net]
-while {[llength $pending]} {
-    set net     [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set has_register 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst   [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend pending $output
-            }
-        } elseif {[string match SDFH* $master]} {
-            set has_register 1
-        }
-    }
-    set driver [$net getFirstOutput]
-    if {$has_register && $driver ne "NULL"} {
-        lappend leaf_drivers $driver
-    }
-}
-puts "cts: [llength $leaf_drivers] ungated leaf nets"
-
-# Each SRAM clock pin joins the leaf net whose buffer stands nearest to it.
-foreach iterm $sram_clock_pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    foreach driver $leaf_drivers {
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best          $driver
-            set best_distance $distance
-        }
-    }
-    set leaf_net [$best getNet]
-    $iterm connect $leaf_net
-    puts [format "cts: %s/%s on %s, %.1f um from its buffer" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf_net getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
+# Flops that share a leaf see no skew between them, so chains that follow the
+# leaves need few hold buffers on their scan inputs.
+source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
+file mkdir $::env(FLOW_BUILD_DIR)/cts
+reorder_scan_chains $::env(FLOW_BUILD_DIR)/cts/scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # Legal placement of the tree
@@ -115,7 +49,15 @@ set_propagated_clock [all_clocks]
 # setup checks, which would otherwise take the repair at 900 MHz.
 set_false_path -setup -from [get_ports scan_en]
 
+# Early branches of the tree are delayed, and the delays placed. The port
+# budgets then follow the new mean arrival.
+set delays [tree_balance 4 8]
+puts "cts: $delays delay buffers in the tree"
+detailed_placement
 estimate_parasitics -placement
+read_constraints
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
 
 report_clock_skew -setup
 report_clock_skew -hold
@@ -127,9 +69,10 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 
 # Hold keeps 10 ps in hand, because the block's hold reads a few ps worse
-# in flat timing at the top than alone.
-repair_design
-repair_timing -setup -setup_margin  5 -repair_tns 100 -verbose
+# in flat timing at the top than alone. Setup keeps 20 ps, two thirds of what
+# run r07 lost between global route and extraction.
+repair_design -max_wire_length 180 -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin  10 -verbose
 
 detailed_placement

@@ -5,8 +5,11 @@
 source $::env(PROJECT_DIR)/flow/load.tcl
 read_stage stitch
 
+# Wires longer than the bus plan's repeater spacing get a buffer. Run r07
+# missed the slew limit on placement-buffer nets of fanout 19 to 24 over
+# 80 um once they were routed, so slew and load keep a fifth in hand.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 180 -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 
 detailed_placement

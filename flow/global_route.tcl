@@ -34,14 +34,19 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+# Wires longer than the bus plan's repeater spacing get a buffer, and slew
+# and load keep a fifth in hand: run r07 found 36 slew misses after routing
+# that the global-route estimate did not show.
+repair_design -max_wire_length 180 -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
+# Run r07 lost 30 ps of setup and 7.5 ps of hold at the fast corner between
+# this estimate and extraction, so the margins cover that.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin  5 -repair_tns 10 -verbose
-repair_timing -hold  -hold_margin  10 -verbose
+repair_timing -setup -setup_margin 30 -repair_tns 10 -verbose
+repair_timing -hold  -hold_margin  15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
