@@ -38,7 +38,7 @@ early: $(BUILD_DIR)/stitch/$(DESIGN).odb
 SUMMARY     := build/signoff/summary.txt
 PLACED_ODB  := $(BUILD_DIR)/place/$(DESIGN).odb
 FINAL_ODB   := $(BUILD_DIR)/final/$(DESIGN).odb
-OWN_CHECKS  := scan-shift four-state layout-targets-placed layout-targets bus-plan netlist-latency
+OWN_CHECKS  := scan-shift four-state layout-targets-placed layout-targets bus-plan clock-targets netlist-latency handoff-check
 
 .PHONY: signoff own-checks
 

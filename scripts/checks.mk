@@ -59,3 +59,40 @@ bus-plan:
 # Verilator, against the planned figure of doc/bus_plan.rst
 netlist-latency:
 	python3 scripts/netlist_latency.py --odb $(CHECKS_ODB) --out $(CHECKS_DIR)/netlist_latency
+
+# ----------------------------------------------------------------------------
+# Clock targets
+# ----------------------------------------------------------------------------
+
+# Skew, insertion delay, clock slew and hold buffers of a routed database
+# (the final one unless CHECKS_ODB is given), one corner a session. The slow
+# session extracts the parasitics, which the typical and fast sessions read,
+# unless CLOCK_TARGETS_SPEF names a file for every corner. The limits can be
+# set on the command line (CLOCK_TARGETS_SKEW, CLOCK_TARGETS_INSERTION,
+# CLOCK_TARGETS_SLEW and CLOCK_TARGETS_HOLD_BUFFERS).
+CLOCK_TARGETS_ODB      = $(if $(filter command line,$(origin CHECKS_ODB)),$(CHECKS_ODB),$(BUILD_DIR)/final/$(DESIGN).odb)
+CLOCK_TARGETS_OUT      = $(abspath $(CHECKS_DIR))/clock_targets
+CLOCK_TARGETS_SPEF    ?=
+CLOCK_TARGETS_CORNERS := slow typical fast
+
+clock_targets_session = $(call run_stage,scripts/clock_targets.tcl,clock_targets_$(1)) \
+    CORNERS=$(1) $(TYPICAL_LIBS) NUM_CORES=2 \
+    CLOCK_TARGETS_ODB=$(abspath $(CLOCK_TARGETS_ODB)) CLOCK_TARGETS_OUT=$(CLOCK_TARGETS_OUT) \
+    CLOCK_TARGETS_SPEF=$(2)
+
+.PHONY: clock-targets
+
+# Every session runs even when one before it fails. A corner passes only when
+# its report ends in a pass, so a session that stops early fails its corner.
+clock-targets:
+	rm -rf $(CLOCK_TARGETS_OUT)
+	mkdir -p $(CLOCK_TARGETS_OUT)
+	-$(call clock_targets_session,slow,$(if $(CLOCK_TARGETS_SPEF),$(abspath $(CLOCK_TARGETS_SPEF))))
+	-$(call clock_targets_session,typical,$(abspath $(or $(CLOCK_TARGETS_SPEF),$(CLOCK_TARGETS_OUT)/$(DESIGN).spef)))
+	-$(call clock_targets_session,fast,$(abspath $(or $(CLOCK_TARGETS_SPEF),$(CLOCK_TARGETS_OUT)/$(DESIGN).spef)))
+	@failed=""; \
+	for corner in $(CLOCK_TARGETS_CORNERS); do \
+	    grep -qx "clock targets $$corner: PASS" $(CLOCK_TARGETS_OUT)/$$corner.rpt 2>/dev/null || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock targets: FAIL at$$failed"; exit 1; fi; \
+	echo "clock targets: PASS"
