@@ -148,11 +148,18 @@ $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb $(call inputs,f
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-FINAL_GDS   := $(BUILD_DIR)/final/$(DESIGN).gds
-HANDOFF     := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef .spef .sdc _slow.lib _fast.lib)
+HANDOFF_DIR     := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow typical fast
+FINAL_GDS       := $(BUILD_DIR)/final/$(DESIGN).gds
+HANDOFF_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+HANDOFF_LIB     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF         := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef _func.sdc _shift.sdc) \
+                   $(HANDOFF_SPEF) $(HANDOFF_LIB)
+
+# The platform names no typical corner, so its libraries are given here.
+TYPICAL_LIBS    := TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 handoff:    $(HANDOFF)
 
@@ -166,16 +173,70 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(FINAL_GDS)
 	mkdir -p $(@D)
 	cp $(BUILD_DIR)/final/$(DESIGN).v $@
 
-$(HANDOFF_DIR)/$(DESIGN).sdc: $(call inputs,constraints/$(DESIGN)_func.sdc)
+# The constraints of both modes as signed off. They source the sign-off
+# command's port budget procedures.
+$(HANDOFF_DIR)/$(DESIGN)_func.sdc:  $(call inputs,constraints/$(DESIGN)_func.sdc)
+$(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(call inputs,constraints/$(DESIGN)_shift.sdc)
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc:
 	mkdir -p $(@D)
-	cp $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc $@
+	cp $(PROJECT_DIR)/constraints/$(DESIGN)_$*.sdc $@
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL_GDS) $(call inputs,flow/handoff.tcl) $(SETTINGS)
 	$(call run_stage,flow/handoff.tcl,7_1_handoff_abstract) HANDOFF_VIEW=abstract CORNERS=slow
 
-$(HANDOFF_DIR)/$(DESIGN).spef: $(FINAL_GDS) $(call inputs,flow/handoff.tcl) $(SETTINGS)
+# One extraction writes the parasitics of every corner.
+$(HANDOFF_SPEF) &: $(FINAL_GDS) $(call inputs,flow/handoff.tcl) $(SETTINGS)
 	$(call run_stage,flow/handoff.tcl,7_2_handoff_parasitics) HANDOFF_VIEW=parasitics CORNERS=slow
 
 # Each corner's model is written in a session that loads that corner alone.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).spef $(call inputs,flow/handoff.tcl) $(SDC) $(SETTINGS)
-	$(call run_stage,flow/handoff.tcl,7_3_handoff_$*) HANDOFF_VIEW=model CORNERS=$*
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(call inputs,flow/handoff.tcl) $(SDC) $(SETTINGS)
+	$(call run_stage,flow/handoff.tcl,7_3_handoff_$*) HANDOFF_VIEW=model CORNERS=$* $(TYPICAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views read back
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff-check-abstract handoff-check-netlist handoff-check-gds handoff-timing handoff-pins
+
+# Each view is read by the tool that the top reads it with. The views are
+# read as they stand in HANDOFF_CHECK_DIR and never rebuilt from here.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_OUT ?= $(BUILD_DIR)/handoff_check
+HANDOFF_ODB       ?= $(BUILD_DIR)/final/$(DESIGN).odb
+HANDOFF_VIEWS      = $(abspath $(HANDOFF_CHECK_DIR))/$(DESIGN)
+KIT_LIB_DIR       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+NETLIST_LIBS      := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_*VT_SS_nldm_*)) \
+                     $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeram_32x46,$(KIT_LIB_DIR)/$(macro).lib)
+
+handoff-check: handoff-check-abstract handoff-check-netlist handoff-check-gds handoff-timing
+
+handoff-check-abstract:
+	$(call run_stage,scripts/handoff_readback.tcl,handoff_readback) HANDOFF_CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR))
+
+handoff-check-netlist:
+	python3 $(PROJECT_DIR)/scripts/handoff_netlist.py --netlist $(HANDOFF_VIEWS).v --lef $(HANDOFF_VIEWS).lef \
+	    --liberty $(NETLIST_LIBS) --out $(abspath $(HANDOFF_CHECK_OUT))/netlist
+
+handoff-check-gds:
+	klayout -zz -rd gds=$(HANDOFF_VIEWS).gds -rd lef=$(HANDOFF_VIEWS).lef \
+	    -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -r $(PROJECT_DIR)/scripts/handoff_gds.py
+
+# The port times of the model against those of the final database with its
+# parasitics, one corner per session, within the limits of doc/integration.rst
+handoff-timing: $(addprefix handoff-timing-,$(HANDOFF_CORNERS))
+	python3 $(PROJECT_DIR)/scripts/handoff_compare.py --times $(abspath $(HANDOFF_CHECK_OUT))/timing \
+	    --corners $(HANDOFF_CORNERS) --limits $(PROJECT_DIR)/doc/integration.rst
+
+handoff-timing-%:
+	$(call run_stage,scripts/handoff_timing.tcl,handoff_timing_block_$*) TIMING_SIDE=block CORNERS=$* $(TYPICAL_LIBS) \
+	    HANDOFF_CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR)) TIMING_ODB=$(abspath $(HANDOFF_ODB)) \
+	    TIMING_OUT=$(abspath $(HANDOFF_CHECK_OUT))/timing
+	$(call run_stage,scripts/handoff_timing.tcl,handoff_timing_model_$*) TIMING_SIDE=model CORNERS=$* $(TYPICAL_LIBS) \
+	    HANDOFF_CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR)) TIMING_OUT=$(abspath $(HANDOFF_CHECK_OUT))/timing
+
+# Pin and strap tables of doc/integration.rst from the final database, with
+# the name of its run (PINS_RUN=r08)
+handoff-pins:
+	$(if $(PINS_RUN),,$(error PINS_RUN must name the run of the final database))
+	$(call run_stage,scripts/handoff_pins.tcl,handoff_pins) PINS_ODB=$(abspath $(HANDOFF_ODB)) \
+	    PINS_TABLE=$(PROJECT_DIR)/doc/integration_pins.rst PINS_RUN=$(PINS_RUN)

@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 
 set handoff $::env(FLOW_BUILD_DIR)/handoff
 set name    $::env(DESIGN_NAME)
-set spef    $handoff/$name.spef
 set view    $::env(HANDOFF_VIEW)
 if {$view ni {abstract parasitics model}} {
     error "handoff: unknown view $view"
@@ -20,15 +19,45 @@ read_db [stage_path final]
 # Abstract
 # ----------------------------------------------------------------------------
 
+# The writer obstructs every layer that holds a shape, M8 and M9 and the
+# implants included. Only M1 to M7 are kept, because the top's supply mesh
+# runs on M8 and M9 over the block and meets its M9 pins there.
 if {$view eq "abstract"} {
-    write_abstract_lef -bloat_occupied_layers $handoff/$name.lef
+    set bloated $handoff/$name.bloated.lef
+    write_abstract_lef -bloat_occupied_layers $bloated
+
+    set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+    set source [open $bloated r]
+    set target [open $handoff/$name.lef w]
+    set in_obstruction 0
+    set keep 1
+    while {[gets $source line] >= 0} {
+        set words [regexp -inline -all {\S+} $line]
+        if {[lindex $words 0] eq "OBS"} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [lindex $words 0] eq "END"} {
+            set in_obstruction 0
+            set keep 1
+        } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
+            set keep [expr {[lindex $words 1] in $signal_layers}]
+        }
+        if {$keep} {
+            puts $target $line
+        }
+    }
+    close $source
+    close $target
+    file delete $bloated
 }
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# The kit has one set of extraction rules, so every corner gets the same
+# extraction under its own name, as a hard link to save 220 MB each.
 if {$view eq "parasitics"} {
+    set spef $handoff/${name}_slow.spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     file delete $spef
@@ -38,6 +67,10 @@ if {$view eq "parasitics"} {
     # no file at all.
     if {![file exists $spef]} {
         error "handoff: no parasitics were extracted from [stage_path final]"
+    }
+    foreach corner {typical fast} {
+        file delete $handoff/${name}_$corner.spef
+        file link -hard $handoff/${name}_$corner.spef $spef
     }
 }
 
@@ -56,26 +89,39 @@ if {$view eq "model"} {
     # Parasitics go in before the constraints, because the port budgets take
     # their reference register from the clock arrivals at the time the SDC is
     # read.
-    read_spef $spef
+    read_spef $handoff/${name}_$corner.spef
 
-    # The functional constraints drive every input through a buffer, the clock
-    # included. The model would add that buffer's delay to each of its arcs,
-    # so here the clock port is left out of set_driving_cell.
-    rename set_driving_cell set_driving_cell_all
-    proc set_driving_cell {args} {
-        set data_inputs [all_inputs -no_clocks]
-        set ports {}
-        foreach port [lindex $args end] {
-            if {$port in $data_inputs} {
-                lappend ports $port
-            }
-        }
-        set_driving_cell_all {*}[lrange $args 0 end-1] $ports
-    }
+    # With block_view set the constraints put no driver on the clock port,
+    # which the top's tree drives.
+    set ::block_view 1
     read_sdc $::env(PROJECT_DIR)/constraints/${name}_func.sdc
-    rename set_driving_cell {}
-    rename set_driving_cell_all set_driving_cell
 
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name ${name}_$corner -cell_name $name $handoff/${name}_$corner.lib
+    set model $handoff/${name}_$corner.lib
+    write_timing_model -library_name ${name}_$corner -cell_name $name $model
+
+    # The writer lists the supply ports as plain inputs, which the netlist
+    # does not have. They become supply pins at the corner's voltage.
+    set file [open $model r]
+    set text [read $file]
+    close $file
+    if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+        error "handoff: $model states no nominal voltage"
+    }
+    set supplies 0
+    foreach {supply kind} {VDD primary_power VSS primary_ground} {
+        set plain [format {pin\("%s"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}} $supply]
+        set pg    [format {pg_pin("%s") {
+      voltage_name : %s;
+      pg_type : %s;
+    }} $supply $supply $kind]
+        incr supplies [regsub $plain $text $pg text]
+    }
+    if {$supplies != 2} {
+        error "handoff: $model has $supplies of the two supply pins in the expected form"
+    }
+    regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
+    set file [open $model w]
+    puts -nonewline $file $text
+    close $file
 }

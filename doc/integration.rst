@@ -1,0 +1,341 @@
+.. ===========================================================================
+.. integration.rst : placing and timing the block in the chip
+.. ===========================================================================
+
+=============================
+Kauri-QM integration notes
+=============================
+
+Kauri-QM is one flat hard block between the portal network on the west and
+the dispatch network on the east. It takes commands on eight west ports and
+delivers results on eight east channel ports and one response port, runs from
+one clock at 900 MHz, and has its own clock tree and power grid up to M9.
+This document gives what the top needs to place, supply, clock and time it.
+The figures come from run r07, the first routed block (die 429.84 x 146.34
+um), and are refreshed from the final run. The locked outline of the next run
+is a die of 434.16 x 144.72 um, so positions will move with it.
+
+1. Views
+========
+
+``make handoff`` writes the views below into ``build/flow/handoff/`` from the
+final database, and ``make handoff-check`` reads each of them back with the
+tool that the top uses and fails on any fault. Its parts are
+``handoff-check-abstract``, ``handoff-check-netlist``, ``handoff-check-gds``
+and ``handoff-timing``.
+
+=====================  ================================  ==========================================  =====================
+View                   File                              Content                                     Read back by
+=====================  ================================  ==========================================  =====================
+Layout                 ``kauri_qm.gds``                  the final layout; the SRAMs are empty       KLayout
+                                                         cells, because the kit's fake SRAMs have
+                                                         no layout
+Netlist                ``kauri_qm.v``                    final netlist without taps and fillers      Yosys
+Abstract               ``kauri_qm.lef``                  pins, obstructions on M1 to M7, supply      OpenROAD
+                                                         pins on M9
+Timing models          ``kauri_qm_slow.lib``,            one model per corner (section 8)            OpenROAD
+                       ``kauri_qm_typical.lib``,
+                       ``kauri_qm_fast.lib``
+Parasitics             ``kauri_qm_slow.spef``,           extracted from the final layout             OpenROAD, with the
+                       ``kauri_qm_typical.spef``,                                                    final database
+                       ``kauri_qm_fast.spef``
+Constraints            ``kauri_qm_func.sdc``,            the constraints of both modes as signed     OpenROAD, ``func``
+                       ``kauri_qm_shift.sdc``            off                                         with the final
+                                                                                                     database, ``shift``
+                                                                                                     with the model
+=====================  ================================  ==========================================  =====================
+
+The read-back checks the following. The abstract is a block whose every pin
+of the interface lies on its planned edge and layer, in the planned order,
+with the M1 to M7 obstructions over the whole block and the supply pins on M9
+only. Each timing model holds every pin with its direction, a setup and a
+hold arc from ``clk`` on every input but ``scan_en``, a clock-to-output arc
+on every output, the insertion delay arcs of ``clk``, and its corner's
+voltage. The netlist passes Yosys's hierarchy check against the kit's
+Liberty, has the abstract's ports and holds the 23 macros. The GDS has one
+top cell of the abstract's size, a label on a pin shape inside every pin of
+the abstract, no empty cell but the SRAMs, and the 23 macros. The parasitics
+and the functional constraints are read with the final database, which then
+gives the sign-off figures again (run r07 at SS: setup -31.24 ps, hold
++2.10 ps). ``tests/cases/handoff_broken_views.py`` writes views with faults,
+on which the first three parts fail, and ``tests/cases/handoff_timing_optimistic``
+holds port times on which the comparison of section 8.2 fails.
+
+The kit has one set of extraction rules, so the three parasitics files hold
+one extraction under three names.
+
+2. Outline and pins
+===================
+
+2.1 Outline and layers
+----------------------
+
+The block's origin is the south-west corner of its die, and every edge is
+flush with the die. Signals route on M1 to M7 inside the block, and the
+abstract obstructs M1 to M7 over the whole block, so the top routes no signal
+across it. M8 and M9 carry the block's power mesh and are left to the top's
+mesh (section 3).
+
+2.2 Pins
+--------
+
+Command pins are on the west edge, port 0 at the north end. Channel pins are
+on the east edge, channel 0 at the north end, with the response port south of
+channel 7. Within a port the pins run from valid and ready down to data bit
+0, alternating between M4 and M6. ``clk``, ``rst_n``, ``scan_en`` and the
+scan pins are on the north edge, ``clk`` on M7 near the middle, and each
+chain's ``scan_in`` and ``scan_out`` above the eighth of the core that the
+chain serves. Every pin is 0.2 um deep and as wide as its layer's wire. The
+step in the table below is the distance between neighbouring pins of a port,
+which alternate between two layers, so the pitch on each layer is twice the
+step.
+
+.. include:: integration_pins.rst
+
+3. Supply
+=========
+
+VDD and VSS enter on M9 only. Their pins are the block's own M9 straps, which
+run north to south over the height of the core, and the top's M9 straps must
+lie on them, on the same net. The block's M8 straps run west to east under
+them. A top mesh on M8 or M9 across the block must therefore keep the
+block's pitch of 21.6 um on both layers and the offsets of the strap table in
+section 2.2.
+
+The static drop of the block is limited to 2% of the supply on each rail,
+measured from its M9 pins with ideal supplies there, at the workload's power.
+This 2% is the block's share of the chip's drop budget, and the top's grid
+must deliver the supply to the M9 pins within the rest of it. Run r07
+dropped 2.54% (17.8 mV) on VDD and 2.49% on VSS at the power pin of the
+group-configuration macro, which is an open item. The workload's power is
+171.1 mW at TT (run r07, an estimate, because most of it is the SRAMs').
+
+4. Clock
+========
+
+4.1 Insertion delay and skew
+----------------------------
+
+The top's tree drives ``clk`` at the pin, and the block's tree takes it to
+every register and SRAM clock pin. The block's own timing puts a
+``BUFx2_ASAP7_75t_R`` on the pin, and the views for the top leave it out.
+The insertion delay of the block is given below, as the timing models state
+it (from the pin to the registers, without on-chip variation) and as
+sign-off measured the mean arrival at the registers (with 5% variation).
+
+======  ======================  ======================  ===================
+Corner  Model, least (ps)       Model, most (ps)        Sign-off mean (ps)
+======  ======================  ======================  ===================
+SS      286.9                   408.7                   397.6
+TT      219.1                   323.7                   292.4
+FF      178.7                   273.3                   232.8
+======  ======================  ======================  ===================
+
+The model's figures are for a rising edge at the pin. Across all registers
+the skew is 109 ps at SS (sign-off, run r07), and with the SRAM clock pins
+185 ps, with insertion up to 541 ps at the SRAMs. Both are open items of the
+clock tree.
+
+The registers at the ports, whose clock the top balances against its own,
+are reached as listed below, from the earliest arrival to the latest with
+the 5% derate (run r07, printed by ``make handoff-timing`` for each port
+group).
+
+======  ==================================
+Corner  Clock at the port registers (ps)
+======  ==================================
+SS      277.4 to 384.7
+TT      212.7 to 296.9
+FF      173.9 to 246.2
+======  ==================================
+
+4.2 What the top balances
+-------------------------
+
+The port budgets of section 5 are measured from the clock arrival at the
+block's register nearest its mean arrival, and not from the clock pin. The
+registers outside the block that talk to its ports must therefore be clocked
+at the block's mean arrival, which the top's tree achieves by reaching the
+block's pin earlier than those registers by that mean (397.6 ps at SS in run
+r07). The registers at the ports themselves spread as section 4.1 gives, and the
+top must leave that spread in its own skew budget.
+
+5. Port budgets
+===============
+
+The budgets below are those of the constraints, in ps of the 1.111 ns period
+in ``func`` and of the 10 ns period in ``shift``. An input budget is the
+latest (max) and earliest (min) arrival at the pin that the block accepts,
+and an output budget is the part of the cycle that the top keeps after the
+pin, both from the reference of section 4.2. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output loads 5 fF in both modes.
+
+============================================  =====  ==============  ===============
+Ports                                         Dir    func max / min  shift max / min
+============================================  =====  ==============  ===============
+``cmdP_valid``, ``cmdP_data``                 in     500 / 0         500 / 0
+``cmdP_ready``                                out    450 / 0         450 / 0
+``chanC_ready``, ``rsp_ready``                in     390 / 0         390 / 0
+``chanC_valid``, ``chanC_data``,              out    555 / 0         555 / 0
+``rsp_valid``, ``rsp_data``
+``rst_n``, ``scan_in``                        in     500 / 0         500 / 0
+``scan_out``                                  out    450 / 0         450 / 0
+``scan_en``                                   in     held low        held high
+============================================  =====  ==============  ===============
+
+The setup uncertainty is 35 ps and the hold uncertainty 8 ps in both modes.
+The north ports have no budget of their own in the requirements and take
+those of the command ports. The constraint files find the reference register
+with the port budget procedures of the sign-off command
+(``/opt/signoff/sdc.tcl``), so a tool that reads them needs that file too.
+
+6. Reset and initialization
+===========================
+
+``rst_n`` is synchronous, active low and sampled on the rising edge of
+``clk``. It is timed like a command input and needs no synchronizer in the
+block. The sequence below is counted in edges from the first edge at which
+``rst_n`` is sampled low, and after reset from the first edge at which it is
+sampled high (interface document, section 1.2).
+
+=====================================  ===========================================
+Edge                                   Event
+=====================================  ===========================================
+first edge with ``rst_n`` low          every ``cmdP_ready`` low
+second edge with ``rst_n`` low         the logic is in reset, east valids low
+first edge with ``rst_n`` high         the logic leaves reset one edge later
+following 256 cycles                   sweep of the queue-descriptor and
+                                       group-configuration memories, no port ready
+within 260 edges                       every ``cmdP_ready`` high
+first edge with ``cmdP_ready`` high    a command with ``cmdP_valid`` high is taken
+=====================================  ===========================================
+
+A command port never takes a transfer at an edge at which the logic behind
+it is in reset. The block has one clock and one reset, so no part of it is
+reset alone, and every command and result in flight is lost at a reset.
+
+7. Scan
+=======
+
+The block has full scan in eight chains of 1,935 and 1,936 flops (run r07).
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In ``shift`` mode
+``scan_en`` is high and ``clk`` is the shift clock at 10 ns (100 MHz). In
+``func`` mode ``scan_en`` must be held low. The chains are stitched in the
+layout, so the RTL ties ``scan_out`` low and only the netlist shifts. Each
+chain is flushed on the final netlist by ``make scan-shift``. The clock
+gates of the schedulers and congestion groups are enabled by ``scan_en``, so
+every flop shifts.
+
+8. Timing models
+================
+
+8.1 Corners
+-----------
+
+The models are written from the final database with its parasitics and the
+functional constraints, one corner per session, with the clock pin left
+undriven. They are listed below.
+
+========================  ======  ===========  ===============  =====================
+File                      Corner  Voltage (V)  Temperature (C)  Kit libraries
+========================  ======  ===========  ===============  =====================
+``kauri_qm_slow.lib``     SS      0.63         100              SS, LVT, RVT and SLVT
+``kauri_qm_typical.lib``  TT      0.70         25               TT, LVT, RVT and SLVT
+``kauri_qm_fast.lib``     FF      0.77         0                FF, LVT, RVT and SLVT
+========================  ======  ===========  ===============  =====================
+
+Each model has one cell, ``kauri_qm``, with a scalar setup and hold
+constraint for each input, a clock-to-output table against the load for each
+output, the capacitance of each pin, and the least and most insertion delay
+of ``clk``. VDD and VSS are supply pins at the corner's voltage. The models
+are of the functional mode, in which ``scan_en`` is a constant, so
+``scan_en`` has no arc. The SRAMs' Liberty is a typical view only, which
+every corner reads. Every figure through an SRAM is therefore an estimate,
+and so are the power and the static drop.
+
+8.2 Accuracy
+------------
+
+``make handoff-timing`` times the block and its model under the same
+constraints at each corner: the clock at 1.111 ns with its uncertainty and
+5% derate, ``scan_en`` low, a 5 fF load and no driver, the clock entering
+both at time 0. The block is the final database with its parasitics, and
+the model sits in an empty top, read with the abstract as the top reads it.
+For every port the difference is taken between what the model promises and
+what the block gives: a later input arrival or an earlier output for setup,
+an earlier input arrival or a later output for hold. The limits below hold
+for every port.
+
+=========================  ==========
+Limit                      Value (ps)
+=========================  ==========
+Model setup optimism       5
+Model hold optimism        5
+=========================  ==========
+
+8.3 Results
+-----------
+
+The comparison of run r07 is summarized below, as ``make handoff-timing``
+prints it, with the most optimism of the model over the group's ports at
+each corner. It fails at every corner, so the models of run r07 are not
+within their limits.
+
+============  =====  =================================  =================================
+Group         Ports  Setup optimism, SS / TT / FF (ps)  Hold optimism, SS / TT / FF (ps)
+============  =====  =================================  =================================
+cmd inputs    584    27.5 / 23.9 / 20.2                 58.7 / 38.5 / 27.8
+cmd outputs   8      -13.4 / -8.7 / -6.1                31.1 / 22.1 / 17.3
+chan inputs   8      22.4 / 15.9 / 14.5                 68.0 / 43.4 / 30.6
+chan outputs  592    -12.5 / -8.7 / -6.1                36.4 / 25.3 / 18.9
+rsp inputs    1      -13.2 / -4.0 / 0.5                 76.9 / 48.4 / 33.1
+rsp outputs   33     -12.6 / -8.7 / -6.1                29.7 / 20.6 / 15.0
+rst_n         1      30.0 / 22.6 / 18.6                 27.7 / 20.8 / 16.8
+scan_in       8      17.0 / 13.2 / 10.9                 39.8 / 27.2 / 20.3
+scan_out      8      -12.2 / -8.7 / -6.1                30.9 / 20.9 / 15.7
+============  =====  =================================  =================================
+
+Three causes were found on run r07. The model writer leaves the 5% derate
+out. A model written at SS with the derate set and no input drivers states a
+hold of 233.4 ps at ``rsp_ready``, which is its worst path without the derate
+(331.1 ps of clock, 3.9 ps of hold time, 101.6 ps of data), while the block
+needs 255.1 ps with it. The functional constraints drive every data input
+through a ``BUFx2_ASAP7_75t_R`` also when the model is written, and the model
+counts that driver's delay into its input figures, where the top adds its own
+driver once more. This makes the setup figure of ``rsp_ready`` at SS 46.8 ps
+larger and its hold figure 55.2 ps smaller than those of the model written
+without drivers. Each output has one clock-to-output arc, which the top uses
+for setup and hold alike, while the block's earliest output comes through
+other paths than its latest.
+
+A model written without the drivers, compared in the same way at SS (run
+r07), is within 3.2 ps in setup at every output, and keeps up to 39.0 ps of
+setup optimism at the inputs and up to 25.8 ps of hold optimism at every port
+group, which the derate accounts for.
+
+No port path passes through an SRAM (run r07: no timed path from an input to
+an SRAM pin or from an SRAM to an output), so the model's figures do not rest
+on the SRAMs' typical-only view.
+
+Until the models are within their limits, the top must take the most
+optimism of the table as margin at each port group: the setup optimism at
+the inputs and the hold optimism at every port. The functional constraints
+with the final database and its parasitics give the block's own timing at
+the ports exactly, and are the reference for the top's budgets.
+
+9. Open items
+=============
+
+The open items of the hand-off are listed below. Every figure is of run r07.
+
+* The timing models are optimistic by up to 30.0 ps in setup and 76.9 ps in
+  hold at SS (section 8.3), against a limit of 5 ps, so
+  ``make handoff-timing`` fails.
+* The routed block misses setup by 31.2 ps at SS and hold by 2.0 ps at FF,
+  36 pins break the slew limit, and 21 register clock pins behind the
+  channel-2 clock gate have 85.7 ps of clock slew at TT.
+* The static drop is 2.54% on VDD and 2.49% on VSS against 2%.
+* The outline changes to the locked die of 434.16 x 144.72 um, which moves
+  every pin and strap of section 2.2.
+* The SRAMs are empty cells in the GDS, since the kit has no layout of its
+  fake SRAMs, and their timing and power are estimates.
