@@ -34,13 +34,12 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-
-# The clock port has the same driver in the block's own timing. The timing
-# views for the top are written with block_view set and leave it out, since
-# the top's tree drives the port and a driver here would enter every arc.
+# Every input, the clock included, is driven by the portal's buffer in the
+# block's own timing. The timing views for the top are written with
+# block_view set and leave the drivers out, because the top drives the ports
+# with its own cells and a driver here would enter every arc of the model.
 if {![info exists ::block_view]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 
 set_load 5 [all_outputs]
