@@ -51,16 +51,16 @@
     "seconds": 5,
     "plusargs": [
       "+test=basic",
-      "+test=back_to_back",
-      "+test=scheduling",
+      "+test=back_to_back,double_append",
+      "+test=scheduling,held_queue_wait",
       "+test=congestion",
       "+test=slots",
-      "+test=configuration",
+      "+test=configuration,group_change",
       "+test=hold",
-      "+test=reset",
+      "+test=reset,short_reset",
       "+test=latency",
       "+test=workload +seed=1",
-      "+test=bank_stride",
+      "+test=bank_stride,store_bursts",
       "+test=random +seed=1"
     ]
   },

@@ -77,8 +77,8 @@ Core reset        retimed core reset                        reset register, ever
 ================  ========================================  ===================================  =====
 
 The dequeue path uses none of the three spare cycles that the latency budget
-allows, so the planned dequeue latency is 7 cycles, and the testbench
-measures 7 on the RTL.
+allows, so the planned dequeue latency is 7 cycles (section 3.2 of the
+specification), and the testbench measures 7 on the RTL.
 
 3. Segments
 ===========

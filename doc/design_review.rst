@@ -63,8 +63,12 @@ model checks by their model (section 7 of the specification).
        be used, because eligibility is registered (DR-18) and cannot see an
        enqueue that commits in the cycle before the pick (DR-16). A held queue
        keeps its work queue active for at most three cycles, against five
-       before the fix. The remaining wait is an open item.
-     - ``test=scheduling`` (wait measured)
+       before the fix. The wait spans the first dequeue's descriptor read,
+       its count decision and the return, one cycle longer than the
+       descriptor read alone, and stays an open item.
+     - ``test=held_queue_wait`` asserts the bound of three cycles (waits of
+       3, 2 and 1 cycles for dequeues 1 to 3 cycles after the pick, none
+       from 4); ``test=scheduling``
    * - DR-06
      - Reset in mid-traffic leaves gated group and scheduler state out of
        reset. A random generator reset to zero locks.
@@ -193,12 +197,59 @@ Later cases found by reading the plan are listed below in the same form.
      - low
      - None yet. The slot pool's readiness is computed a cycle ahead and is
        conservative at the last slot. Listed as open.
-     - ``test=slots`` leaves that one grant untimed
+     - ``test=slots`` times that grant and fails by one cycle
    * - DR-21
-     - Found by reasoning, not run. A long burst of dequeues whose store reads
+     - Found by reasoning. A long burst of dequeues whose store reads
        alternate between two banks keeps the words written to those banks in
        the write buffer, which can fill and hold grants.
      - low
-     - None yet. Listed as open.
-     - none yet
-
+     - Bursts on two banks run at one command per cycle. A burst on one bank
+       does not: free-list words spilled into that bank cannot be written
+       while it is read every cycle, the write buffer fills, and grants are
+       held five cycles at a time (0.918 commands per cycle over 90
+       dequeues). Listed as open.
+     - ``test=store_bursts``: two banks 1.000, one bank fails at grant 72
+   * - DR-22
+     - Found at layout. The outline of run r07 made the core 3:1 (425.52 x
+       142.02 um), which left the die at 2.94 : 1 once the margins were
+       added, while the plan asks for a 3:1 block.
+     - low
+     - The die is 3:1 (434.16 x 144.72 um, core 429.84 x 140.40 um at
+       52.1%), fixed before the outline was locked.
+     - ``make check-floorplan`` (die ratio and size); sign-off goal
+       ``die_area_um2``
+   * - DR-23
+     - Second review, case 2. An enqueue's commit append and the return of a
+       dequeue granted two cycles later write two links in one cycle, to one
+       work-queue list or to two lists whose old tails lie in one link macro.
+       A lost link would strand the queues behind it.
+     - high
+     - The pick and both appends are applied together, the commit append
+       first, and a link write that cannot go to its macro waits in a buffer
+       that link reads search (section 4.4 of the specification).
+     - ``test=double_append``: gaps of 0 to 5 cycles over four layouts of the
+       old tails and a burst that queues link writes; every frame is
+       dequeued once and in order
+   * - DR-24
+     - Second review, case 3. A group change, an enable and an enqueue from
+       port 0 back to back could judge the enqueue by the old group.
+     - medium
+     - No change. Section 5.2 of the interface makes an enqueue granted one
+       to three cycles after a queue-configuration write see the old enable
+       and group, and from the fourth cycle both new values. A group changes
+       only while the queue is disabled, so no enqueue is judged by one
+       group and charged to another.
+     - ``test=group_change``: enqueues 1 to 5 cycles after the enable, between
+       a full and an open group; DISABLED at 1 to 3 cycles, the new group's
+       decision from 4
+   * - DR-25
+     - Second review, case 4. After a one-cycle reset the command ports could
+       accept transfers during the initialization sweep.
+     - high
+     - The ready registers of the command ports take the raw reset, so each
+       is low at every edge at which the retimed core reset acts, and the
+       ports stay not ready until the sweep ends (section 2.2 of the
+       specification).
+     - ``test=short_reset`` (one-cycle resets at four points in traffic, one
+       during the sweep) and the testbench's check at every reset that no
+       ready is high in the 256 cycles of the sweep

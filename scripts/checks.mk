@@ -56,7 +56,7 @@ bus-plan:
 .PHONY: netlist-latency
 
 # The latency test of the testbench on the netlist of CHECKS_ODB, in
-# Verilator, against the planned figure of doc/bus_plan.rst
+# Verilator, against the planned figure that the testbench holds
 netlist-latency:
 	python3 scripts/netlist_latency.py --odb $(CHECKS_ODB) --out $(CHECKS_DIR)/netlist_latency
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# netlist_latency.py : netlist dequeue latency against the bus plan
+# netlist_latency.py : netlist dequeue latency against the planned figure
 # ============================================================================
 
 import argparse
@@ -17,8 +17,8 @@ from scan_shift import (ROOT, CheckError, cell_models, macro_models, need_file, 
                         netlist_masters)
 
 BENCH_TOP = "kauri_qm_tb"
-PLAN = os.path.join(ROOT, "doc/bus_plan.rst")
-PLANNED = re.compile(r"planned dequeue latency is (\d+) cycles")
+SOURCE = os.path.join(ROOT, "tb/kauri_qm_tb.sv")
+PLANNED = re.compile(r"^\s*localparam\s+int\s+DEQUEUE_LATENCY\s*=\s*(\d+)\s*;", re.M)
 FIGURE = re.compile(r"^FIGURE dequeue_latency_cycles (-?\d+)\s*$")
 
 # Icarus cannot read the testbench (classes, unpacked structs, queues), so
@@ -58,14 +58,13 @@ def run(command, log, limit):
 # Planned figure
 # ----------------------------------------------------------------------------
 
-def planned_latency(plan):
-    with open(need_file(plan)) as stream:
-        text = " ".join(stream.read().split())
-    figures = set(PLANNED.findall(text))
+def planned_latency(source):
+    with open(need_file(source)) as stream:
+        figures = PLANNED.findall(stream.read())
     if len(figures) != 1:
-        raise CheckError(f"{plan} states {len(figures)} planned dequeue latencies, expected one "
-                         f"sentence 'the planned dequeue latency is N cycles'")
-    return int(figures.pop())
+        raise CheckError(f"{source} states {len(figures)} planned dequeue latencies, expected one "
+                         f"line 'localparam int DEQUEUE_LATENCY = N;'")
+    return int(figures[0])
 
 
 # ----------------------------------------------------------------------------
@@ -232,11 +231,11 @@ def problems_of(lines, planned, log):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Dequeue latency of the netlist against the bus plan")
+    parser = argparse.ArgumentParser(description="Dequeue latency of the netlist against the planned figure")
     parser.add_argument("--odb", default=os.path.join(ROOT, "build/flow/final/kauri_qm.odb"))
     parser.add_argument("--netlist", help="simulate this netlist in place of one written from --odb")
-    parser.add_argument("--plan", default=PLAN, help="document that states the planned latency")
-    parser.add_argument("--planned", type=int, help="planned latency in cycles, in place of the one in --plan")
+    parser.add_argument("--source", default=SOURCE, help="testbench file that holds the planned latency")
+    parser.add_argument("--planned", type=int, help="planned latency in cycles, in place of the one in --source")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/checks/netlist_latency"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
@@ -252,8 +251,8 @@ def main():
             planned = options.planned
             source = "given"
         else:
-            planned = planned_latency(os.path.abspath(options.plan))
-            source = os.path.relpath(os.path.abspath(options.plan), ROOT)
+            planned = planned_latency(os.path.abspath(options.source))
+            source = os.path.relpath(os.path.abspath(options.source), ROOT)
         print(f"netlist_latency: planned dequeue latency {planned} cycles ({source})")
 
         if options.netlist:

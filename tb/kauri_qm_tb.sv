@@ -9,14 +9,16 @@ module kauri_qm_tb;
   import kauri_qm_model_pkg::*;
   import kauri_qm_stimulus_pkg::*;
 
-  localparam int NUM_WQ         = 4;
-  localparam int CHANNEL_OFFSET = 6;
-  localparam int ARRIVAL_LAG    = 12;
-  localparam int OPEN_LIMIT     = 260;
-  localparam int RESULT_TIMEOUT = 4000;
-  localparam int EDGE_LIMIT     = 400000;
-  localparam int ERROR_LIMIT    = 20;
-  localparam int TRACE_DEPTH    = 40;
+  localparam int NUM_WQ          = 4;
+  localparam int DEQUEUE_LATENCY = 7;
+  localparam int CHANNEL_OFFSET  = DEQUEUE_LATENCY - 1;
+  localparam int ARRIVAL_LAG     = 12;
+  localparam int SWEEP_CYCLES    = 256;
+  localparam int OPEN_LIMIT      = 260;
+  localparam int RESULT_TIMEOUT  = 4000;
+  localparam int EDGE_LIMIT      = 400000;
+  localparam int ERROR_LIMIT     = 20;
+  localparam int TRACE_DEPTH     = 40;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_NEVER  = 1;
@@ -146,6 +148,8 @@ module kauri_qm_tb;
   longint      grant_of    [int];
   int          port_of     [int];
   longint      latency_of  [int];
+  longint      transfer_of [int];
+  string       outcome_of  [int];
   string       trace       [$];
 
   longint      edge_count      = 0;
@@ -164,6 +168,8 @@ module kauri_qm_tb;
   bit          opening          = 0;
   bit          opened [PORTS]   = '{default: 0};
   bit          opening_reported = 0;
+  bit          sweep_reported   = 0;
+  longint      open_edge        = 0;
 
   // checking mode
   bit          flush_request   = 0;
@@ -250,6 +256,7 @@ module kauri_qm_tb;
       release_edge     = edge_count;
       opening          = 1;
       opening_reported = 0;
+      sweep_reported   = 0;
       foreach (opened[p])
         opened[p] = 0;
     end
@@ -282,6 +289,8 @@ module kauri_qm_tb;
   function automatic void check_outputs();
     bit in_reset_window = reset_seen && edge_count >= reset_edge + 1 && (in_reset || edge_count <= release_edge + 1);
     bit east_quiet      = reset_seen && edge_count >= reset_edge + 2 && (in_reset || edge_count <= release_edge + 1);
+    bit in_sweep        = reset_seen && !in_reset && edge_count > release_edge + 1 &&
+                          edge_count <= release_edge + 1 + SWEEP_CYCLES;
 
     if (!reset_seen || edge_count < reset_edge + 2)
       return;
@@ -291,6 +300,11 @@ module kauri_qm_tb;
         fail($sformatf("cmd%0d_ready is unknown", p));
       if (in_reset_window && command_ready[p] !== 1'b0)
         fail($sformatf("cmd%0d_ready is high at an edge at which the block is in reset", p));
+      if (in_sweep && command_ready[p] !== 1'b0 && !sweep_reported) begin
+        fail($sformatf("cmd%0d_ready is high at edge %0d, cycle %0d of the %0d-cycle initialization sweep",
+                       p, edge_count, edge_count - release_edge - 1, SWEEP_CYCLES));
+        sweep_reported = 1;
+      end
     end
 
     for (int c = 0; c < CHANNELS; c++) begin
@@ -316,8 +330,10 @@ module kauri_qm_tb;
           opened[p] = 1;
         all_open &= opened[p];
       end
-      if (all_open)
-        opening = 0;
+      if (all_open) begin
+        opening   = 0;
+        open_edge = edge_count;
+      end
       else if (edge_count > release_edge + OPEN_LIMIT + 1 && !opening_reported) begin
         fail($sformatf("command ports not ready %0d cycles after reset", OPEN_LIMIT));
         opening_reported = 1;
@@ -469,9 +485,11 @@ module kauri_qm_tb;
     last_grant = grant;
 
     result = model.execute(sent.word, port, grant + time_offset, observed);
-    grant_of[sent.id]   = grant;
-    port_of[sent.id]    = port;
-    latency_of[sent.id] = arrival.load_edge - sent.transfer_edge;
+    grant_of[sent.id]    = grant;
+    port_of[sent.id]     = port;
+    latency_of[sent.id]  = arrival.load_edge - sent.transfer_edge;
+    transfer_of[sent.id] = sent.transfer_edge;
+    outcome_of[sent.id]  = describe_arrival(arrival);
     results_checked++;
 
     line = $sformatf("grant %0d port %0d id %0d: %s -> %s", grant, port, sent.id, kauri_qm_text::command(sent.word),
@@ -1403,17 +1421,22 @@ module kauri_qm_tb;
       quiesce();
       check_unbroken(first, last, free_slots - 20, "enqueues into never-used slots");
 
-      // The last never-used slots are taken one enqueue at a time. The
-      // enqueue into the very last slot is granted a cycle late, an open
-      // item, so it is not timed.
-      for (int i = 0; i < 19; i++) begin
+      // The last never-used slots are taken one enqueue at a time, the
+      // very last one included, and each is granted at once.
+      for (int i = 0; i < 20; i++) begin
         lone_ids.push_back(stimulus.send_enqueue(i % PORTS, i % PORTS, 64));
         quiesce();
       end
+      if (model.slots_used() != SLOTS)
+        fail($sformatf("bench error: %0d slots in use after the last never-used slot", model.slots_used()));
       foreach (lone_ids[i])
-        if (!latency_of.exists(lone_ids[i]) || latency_of[lone_ids[i]] != latency_of[lone_ids[0]])
-          fail($sformatf("lone enqueue into never-used slot %0d not granted at once", SLOTS - 20 + i));
-      for (int i = 0; i < 3; i++)
+        if (!latency_of.exists(lone_ids[i]))
+          fail($sformatf("lone enqueue into never-used slot %0d has no result", SLOTS - 20 + i));
+        else if (grant_of[lone_ids[i]] != transfer_of[lone_ids[i]] + 1)
+          fail($sformatf("lone enqueue into never-used slot %0d taken at edge %0d, granted in cycle %0d, %0d cycles late",
+                         SLOTS - 20 + i, transfer_of[lone_ids[i]], grant_of[lone_ids[i]],
+                         grant_of[lone_ids[i]] - transfer_of[lone_ids[i]] - 1));
+      for (int i = 0; i < 2; i++)
         void'(stimulus.send_enqueue(i % PORTS, i % PORTS, 64));
       quiesce();
     end
@@ -1899,7 +1922,8 @@ module kauri_qm_tb;
 
   task automatic test_latency();
     int ids [$];
-    longint worst = 0;
+    longint least = 0;
+    longint most  = 0;
 
     for (int c = 0; c < CHANNELS; c++)
       for (int k = 0; k < 4; k++)
@@ -1923,13 +1947,16 @@ module kauri_qm_tb;
       if (!latency_of.exists(ids[i]))
         fail("latency not measured");
       else begin
-        if (latency_of[ids[i]] > worst)
-          worst = latency_of[ids[i]];
-        if (latency_of[ids[i]] != 7)
-          fail($sformatf("dequeue latency %0d cycles, specified 7", latency_of[ids[i]]));
+        if (least == 0 || latency_of[ids[i]] < least)
+          least = latency_of[ids[i]];
+        if (latency_of[ids[i]] > most)
+          most = latency_of[ids[i]];
+        if (latency_of[ids[i]] != DEQUEUE_LATENCY)
+          fail($sformatf("dequeue latency %0d cycles, specified %0d", latency_of[ids[i]], DEQUEUE_LATENCY));
       end
     end
-    $display("FIGURE dequeue_latency_cycles %0d", worst);
+    $display("NOTE dequeue latency over %0d dequeues: least %0d, most %0d cycles", ids.size(), least, most);
+    $display("FIGURE dequeue_latency_cycles %0d", most);
     drain_all();
   endtask
 
@@ -2122,31 +2149,422 @@ module kauri_qm_tb;
   endtask
 
   // ===========================================================================
+  // Test: two work-queue appends in one cycle
+  // ===========================================================================
+
+  // A dequeue granted two cycles after an enqueue into an empty queue
+  // returns its queue at the end of its stage 4, in the cycle of the
+  // enqueue's commit append, and both write a link behind an old tail. The
+  // gap is swept around that point for four layouts of the two old tails.
+  task automatic test_double_append();
+    int met [4] = '{default: 0};
+
+    for (int layout = 0; layout < 4; layout++) begin
+      int listed [3];
+      int tails  [2];
+      int joiner;
+      int channel_listed;
+      int channel_joined;
+
+      double_append_layout(layout, listed, tails, joiner, channel_listed, channel_joined);
+      for (int k = 0; k < 3; k++)
+        stimulus.enable_queue(listed[k], channel_listed, layout, 14);
+      if (layout == 0)
+        stimulus.enable_queue(joiner, channel_listed, layout, 14);
+      else begin
+        foreach (tails[k])
+          stimulus.enable_queue(tails[k], channel_joined, 0, 15);
+        stimulus.enable_queue(joiner, channel_joined, 0, 15);
+      end
+      quiesce();
+
+      for (int gap = 0; gap < 6; gap++) begin
+        int enqueue_id;
+        int dequeue_id;
+
+        for (int k = 0; k < 3; k++)
+          stimulus.fill_queue(1, listed[k], 3);
+        if (layout != 0)
+          foreach (tails[k])
+            stimulus.fill_queue(1, tails[k], 2);
+        quiesce();
+
+        enqueue_id = stimulus.send_enqueue(2, joiner);
+        wait_edges(gap);
+        dequeue_id = stimulus.send_dequeue(3, channel_listed);
+        quiesce();
+        if (grant_of.exists(enqueue_id) && grant_of.exists(dequeue_id) && grant_of[dequeue_id] - grant_of[enqueue_id] == 2)
+          met[layout]++;
+        drain_all();
+      end
+    end
+
+    $display("NOTE return and commit append in one cycle: %0d, %0d, %0d and %0d rounds for one work queue, one macro, one word and two macros",
+             met[0], met[1], met[2], met[3]);
+    foreach (met[layout])
+      if (met[layout] == 0)
+        fail($sformatf("bench error: no round of layout %0d met the return with the commit append", layout));
+    double_append_burst();
+  endtask
+
+  // Port 2 sends two enqueues into empty queues of channel 2 and then two
+  // dequeues, on channel 1 and on channel 2 in turn, so appends and returns
+  // meet two by two in one link macro and its writes queue up. Refused
+  // configuration reads from port 2 shift the dequeues on channel 2 by a
+  // cycle per round, so that a pick reads a link still waiting for the
+  // write port.
+  task automatic double_append_burst();
+    for (int k = 0; k < 6; k++)
+      stimulus.enable_queue(460 + k, 1, 0, 14);
+    for (int k = 0; k < 18; k++)
+      stimulus.enable_queue(470 + k, 2, 0, 15);
+    quiesce();
+
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 6; k++)
+        stimulus.fill_queue(1, 460 + k, 4);
+      stimulus.fill_queue(1, 470, 1);
+      stimulus.fill_queue(1, 471, 1);
+      quiesce();
+      for (int k = 0; k < 8; k++) begin
+        void'(stimulus.send_enqueue(2, 472 + 2 * k));
+        void'(stimulus.send_enqueue(2, 473 + 2 * k));
+        if (k % 2 == 1)
+          for (int i = 0; i < round; i++)
+            void'(stimulus.send_read(2, REG_QUEUE_FRAMES, 470));
+        for (int i = 0; i < 2; i++)
+          void'(stimulus.send_dequeue(2, k % 2 == 0 ? 1 : 2));
+      end
+      quiesce();
+      drain_all();
+    end
+  endtask
+
+  // Layout 0 appends both queues to one work queue, whose old tails
+  // (listed[1] and listed[2]) share a link word. Layouts 1 to 3 append to
+  // two work queues, and the old tails listed[1] and tails[0] lie in one
+  // link macro, in one link word, and in the two macros.
+  task automatic double_append_layout(int layout, output int listed [3], output int tails [2], output int joiner,
+                                      output int channel_listed, output int channel_joined);
+    channel_listed = 3 + layout;
+    channel_joined = (channel_listed + 4) % CHANNELS;
+    case (layout)
+      0: begin
+        listed = '{300, 301, 302};
+        tails  = '{0, 0};
+        joiner = 299;
+      end
+      1: begin
+        listed = '{320, 321, 322};
+        tails  = '{330, 333};
+        joiner = 340;
+      end
+      2: begin
+        listed = '{350, 351, 352};
+        tails  = '{349, 360};
+        joiner = 370;
+      end
+      default: begin
+        listed = '{380, 381, 382};
+        tails  = '{900, 901};
+        joiner = 902;
+      end
+    endcase
+  endtask
+
+  // ===========================================================================
+  // Test: enqueue after a group change and an enable
+  // ===========================================================================
+
+  // Port 0 moves a disabled empty queue to another group, enables it and
+  // enqueues to it, back to back and with the enqueue later. Group 20 and
+  // group 22 are above their maximum threshold, and groups 21 and 23 take
+  // every frame, so the decision shows which group judged the enqueue.
+  task automatic test_group_change();
+    stimulus.enable_queue(16, 1, 0, 20);
+    stimulus.enable_queue(17, 1, 0, 21);
+    stimulus.enable_queue(18, 1, 0, 22);
+    stimulus.configure_group(20, 0, 1, 0, 0);
+    stimulus.configure_group(21, 0, 0, 0, 0);
+    stimulus.configure_group(22, 0, 1, 0, 0);
+    stimulus.configure_group(23, 0, 0, 0, 0);
+    quiesce();
+    for (int k = 0; k < 3; k++) begin
+      stimulus.fill_queue(1, 16 + k, 3, 1000);
+      quiesce();
+    end
+    for (int g = 20; g < 24; g++)
+      stimulus.read_group_state(g);
+    quiesce();
+
+    for (int gap = 0; gap < 7; gap++) begin
+      group_change_round(5 + 32 * gap, 20, 23, gap);
+      group_change_round(6 + 32 * gap, 21, 22, gap);
+    end
+    for (int g = 20; g < 24; g++)
+      stimulus.read_group_state(g);
+    quiesce();
+    drain_all();
+  endtask
+
+  task automatic group_change_round(int q, int old_group, int new_group, int gap);
+    int move_id;
+    int enable_id;
+    int enqueue_id;
+
+    stimulus.write_queue(q, 0, 2, 0, old_group);
+    quiesce();
+    move_id   = stimulus.send_write(0, REG_QUEUE_CONFIG, q, stimulus.queue_config_data(0, 2, 0, new_group));
+    enable_id = stimulus.send_write(0, REG_QUEUE_CONFIG, q, stimulus.queue_config_data(1, 2, 0, new_group));
+    wait_edges(gap);
+    enqueue_id = stimulus.send_enqueue(0, q, 500);
+    quiesce();
+    stimulus.read_group_counts(old_group);
+    stimulus.read_group_counts(new_group);
+    stimulus.read_queue_state(q);
+    quiesce();
+
+    check_spacing(move_id, enable_id, 1, "enable after a group change on port 0");
+    if (gap == 0)
+      check_spacing(enable_id, enqueue_id, 1, "enqueue after an enable on port 0");
+    if (grant_of.exists(enable_id) && grant_of.exists(enqueue_id))
+      $display("NOTE queue %0d moved from group %0d to %0d and enabled, enqueue granted %0d cycles after the enable: %s",
+               q, old_group, new_group, grant_of[enqueue_id] - grant_of[enable_id], outcome_of[enqueue_id]);
+  endtask
+
+  // ===========================================================================
+  // Test: one-cycle reset in mid-traffic
+  // ===========================================================================
+
+  // rst_n is low at exactly one edge while every port holds commands, and
+  // every port keeps a command waiting through the initialization sweep.
+  // The last round resets once more in the middle of the sweep.
+  task automatic one_cycle_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_short_reset();
+    for (int round = 0; round < 4; round++) begin
+      setup_every_group();
+      for (int g = 0; g < GROUPS; g++)
+        stimulus.fill_queue(g % PORTS, 900 + g, 2);
+      quiesce();
+      traffic_every_group(60);
+      wait_edges(30 + 11 * round);
+      for (int p = 0; p < PORTS; p++)
+        if (stimulus.issue_queue[p].size() == 0)
+          fail("bench error: port idle when reset is asserted");
+      one_cycle_reset();
+      first_access_after_reset();
+      if (round == 3) begin
+        wait_edges(SWEEP_CYCLES / 2);
+        one_cycle_reset();
+        first_access_after_reset();
+      end
+      wait_open();
+      $display("NOTE one-cycle reset %0d: every port ready %0d edges after rst_n was sampled high", round,
+               open_edge - release_edge);
+      quiesce();
+      check_after_reset();
+    end
+  endtask
+
+  // ===========================================================================
+  // Test: wait after the last frame of a higher work queue
+  // ===========================================================================
+
+  // A dequeue takes the last frame of a queue in a higher work queue, and a
+  // second dequeue on the channel follows 0 to 6 cycles later, while four
+  // queues of a lower work queue hold frames. The second dequeue may wait
+  // only while the first one's queue is held, so it is granted by the
+  // fourth cycle after the first and at once when it comes later.
+  task automatic test_held_queue_wait();
+    int most = 0;
+    int seen = 0;
+    int upper [3] = '{0, 0, 2};
+    int lower [3] = '{1, 2, 3};
+
+    for (int layout = 0; layout < 3; layout++) begin
+      int c    = 4 + layout;
+      int held = 440 + 8 * layout;
+
+      stimulus.enable_queue(held, c, upper[layout], 0);
+      for (int k = 1; k <= 4; k++)
+        stimulus.enable_queue(held + k, c, lower[layout], 0);
+      stimulus.set_weight(c, 2, 4);
+      quiesce();
+
+      for (int delay = 0; delay < 7; delay++) begin
+        int     first_id;
+        int     second_id;
+        int     waited;
+        int     spacing;
+        longint earliest;
+
+        void'(stimulus.send_enqueue(1, held));
+        for (int k = 1; k <= 4; k++)
+          void'(stimulus.send_enqueue(2, held + k));
+        quiesce();
+        first_id = stimulus.send_dequeue(3, c);
+        wait_edges(delay);
+        second_id = stimulus.send_dequeue(4, c);
+        quiesce();
+
+        if (!grant_of.exists(first_id) || !grant_of.exists(second_id)) begin
+          fail("held-queue wait: grant cycle not known");
+          continue;
+        end
+        // The second dequeue could be granted from the cycle after its
+        // transfer, and never in the first one's grant cycle.
+        earliest = transfer_of[second_id] + 1;
+        if (earliest <= grant_of[first_id])
+          earliest = grant_of[first_id] + 1;
+        waited  = int'(grant_of[second_id] - earliest);
+        spacing = int'(grant_of[second_id] - grant_of[first_id]);
+        $display("NOTE held-queue wait, work queue %0d over %0d: second dequeue could be granted %0d cycles after the first, was granted %0d after it, waited %0d",
+                 upper[layout], lower[layout], int'(earliest - grant_of[first_id]), spacing, waited);
+        if (waited > 0)
+          seen++;
+        if (waited > most)
+          most = waited;
+        if (waited > REPICK_DELAY - 1 || (waited > 0 && spacing > REPICK_DELAY))
+          fail($sformatf("dequeue after the last frame of work queue %0d granted in cycle %0d, %0d cycles after the first, waited %0d cycles",
+                         upper[layout], grant_of[second_id], spacing, waited));
+        drain_all();
+      end
+    end
+    $display("NOTE held-queue wait: %0d of 21 second dequeues waited, at most %0d cycles", seen, most);
+    $display("FIGURE held_queue_wait_cycles %0d", most);
+  endtask
+
+  // ===========================================================================
+  // Test: dequeue bursts on few store banks
+  // ===========================================================================
+
+  // After a reset queue i takes slot i for its tail, and enqueues that
+  // visit the 64 queues in turn put every frame of queue i in store bank
+  // i mod 16. Four queues in work queue 0 of channel 5 hold their frames in
+  // banks 0, 1, 0 and 1, and four on channel 6 all in bank 2. A burst on
+  // one of these channels reads its banks in turn at one dequeue per cycle.
+  localparam int STORE_QUEUES = 64;
+
+  function automatic int store_queue(int i);
+    return 640 + 4 * (i % 16) + i / 16;
+  endfunction
+
+  function automatic int store_channel(int i);
+    case (i)
+      0, 17, 32, 49: return 5;
+      2, 18, 34, 50: return 6;
+      default:       return i % 5;
+    endcase
+  endfunction
+
+  // Dequeues on channel c, with an enqueue every mix dequeues (none for 0)
+  // from two more ports to queues of other channels whose tails lie in
+  // banks 0 and 1, one in each queue-descriptor bank. Their later tails are
+  // slots that the burst has just released, in the same two banks.
+  task automatic store_burst(int c, int count, int mix, string what, output real rate);
+    int first = stimulus.next_id;
+    int last;
+    int commands = 0;
+    int writers [4] = '{1, 16, 33, 48};
+
+    for (int i = 0; i < count; i++) begin
+      void'(stimulus.send_dequeue(i % (PORTS - 2), c));
+      commands++;
+      if (mix > 0 && i % mix == 0) begin
+        void'(stimulus.send_enqueue(PORTS - 2 + i % 2, store_queue(writers[(i / mix) % 4]), 64));
+        commands++;
+      end
+    end
+    last = stimulus.next_id - 1;
+    quiesce();
+    rate = stream_rate(first, last, 0);
+    $display("NOTE %s: %0d commands at %.3f per cycle", what, commands, rate);
+    check_unbroken(first, last, commands, what);
+  endtask
+
+  task automatic test_store_bursts();
+    real rate;
+
+    apply_reset(3);
+    wait_open();
+    for (int i = 0; i < STORE_QUEUES; i++)
+      stimulus.enable_queue(store_queue(i), store_channel(i), 0, 12);
+    quiesce();
+    for (int round = 0; round < 60; round++)
+      for (int i = 0; i < STORE_QUEUES; i++)
+        void'(stimulus.send_enqueue(0, store_queue(i), 64));
+    quiesce();
+
+    store_burst(5, 128, 0, "dequeue burst on store banks 0 and 1", rate);
+    $display("FIGURE store_burst_commands_per_cycle %.3f", rate);
+    for (int mix = 1; mix <= 3; mix++)
+      store_burst(5, 32, mix, $sformatf("dequeue burst on store banks 0 and 1, one enqueue every %0d dequeues", mix), rate);
+
+    // Every fifth dequeue spills a free-list node into bank 2, where it
+    // waits while the burst reads that bank. From this state the spills
+    // fill the write buffer and hold the grants from grant 72, so the first
+    // 70 dequeues run at one per cycle. A write buffer that counts one
+    // entry too many holds them from grant 67.
+    store_burst(6, 70, 0, "dequeue burst of 70 on store bank 2", rate);
+    store_burst(6, 90, 0, "dequeue burst of 90 on store bank 2", rate);
+    drain_all();
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
+  // A run may name several tests, separated by commas, which run in turn.
+  function automatic void split_names(string text, ref string names [$]);
+    int start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "basic":           test_basic();
+      "back_to_back":    test_back_to_back();
+      "scheduling":      test_scheduling();
+      "congestion":      test_congestion();
+      "slots":           test_slots();
+      "configuration":   test_configuration();
+      "hold":            test_hold();
+      "reset":           test_reset();
+      "latency":         test_latency();
+      "workload":        test_workload();
+      "bank_stride":     test_bank_stride();
+      "random":          test_random();
+      "double_append":   test_double_append();
+      "group_change":    test_group_change();
+      "short_reset":     test_short_reset();
+      "held_queue_wait": test_held_queue_wait();
+      "store_bursts":    test_store_bursts();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    string names [$];
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     model    = new(NUM_WQ);
     stimulus = new(seed);
 
     start_run();
-    case (test_name)
-      "basic":         test_basic();
-      "back_to_back":  test_back_to_back();
-      "scheduling":    test_scheduling();
-      "congestion":    test_congestion();
-      "slots":         test_slots();
-      "configuration": test_configuration();
-      "hold":          test_hold();
-      "reset":         test_reset();
-      "latency":       test_latency();
-      "workload":      test_workload();
-      "bank_stride":   test_bank_stride();
-      "random":        test_random();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_names(test_name, names);
+    foreach (names[i])
+      run_test(names[i]);
     quiesce();
     finish_run();
   end
