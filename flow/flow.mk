@@ -131,10 +131,12 @@ $(BUILD_DIR)/global_route/$(DESIGN).odb: $(BUILD_DIR)/cts/$(DESIGN).odb $(call i
 $(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(call inputs,flow/detail_route.tcl) $(SETTINGS)
 	$(call run_stage,flow/detail_route.tcl,5_2_detail_route)
 
-# The ECO stage works on the routed database and writes it unchanged when
-# nothing is left to mend, so the final views always come from its output.
-# Its repair runs only with ECO_REPAIR=1 (delete build/flow/eco first), because
-# its detailed route did not fit in memory.
+# The ECO stage reads the routed database with the route stage's extracted
+# parasitics and passes it on as a file copy when nothing is left to mend, so
+# the final views always come from its output. Its repair runs only with
+# ECO_REPAIR=1 (delete build/flow/eco first), because its detailed route has
+# not yet written a database (a crash at the end of the route of run r07's
+# repair).
 ECO_REPAIR  ?= 0
 
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(call inputs,flow/eco.tcl flow/eco_route.tcl) $(SETTINGS)
