@@ -97,11 +97,13 @@ proc tree_centre {loads} {
 
 # Places a new buffer at the centre of its loads, or at the given x or y,
 # joins the loads to its output and returns its input as a load of the level
-# above.
+# above. Its net is named apart from it (clknet_ for clk_), because a reader
+# of SPEF takes a node name that starts with an instance's name for a pin of
+# that instance and drops the node.
 proc tree_drive {loads cell name {x ""} {y ""}} {
     set master [[ord::get_db] findMaster $cell]
     set inst   [odb::dbInst_create $::tree_block $master $name]
-    set net    [odb::dbNet_create $::tree_block $name]
+    set net    [odb::dbNet_create $::tree_block clknet[string range $name 3 end]]
     $net setSigType CLOCK
     foreach load $loads {
         [lindex $load 0] connect $net
@@ -341,9 +343,8 @@ proc tree_balance {rounds tolerance} {
             lassign [$inst getLocation] x y
             set location [list [expr {$x / double($::tree_dbu)}] [expr {$y / double($::tree_dbu)}]]
             for {set index 0} {$index < $count} {incr index} {
-                set name clk_delay_$added
                 insert_buffer -buffer_cell $::tree_delay_cell -load_pins [get_pins [$inst getName]/$input] \
-                    -location $location -buffer_name $name -net_name $name
+                    -location $location -buffer_name clk_delay_$added -net_name clknet_delay_$added
                 [[$inst findITerm $input] getNet] setSigType CLOCK
                 incr added
             }

@@ -111,6 +111,10 @@ picture: $(BUILD_DIR)/place/$(DESIGN).odb
 	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD_DIR)/place/boxes.txt openroad -exit -no_splash scripts/layout_boxes.tcl
 	klayout -zz -rd source=$(BUILD_DIR)/place/boxes.txt -rd target=runs/kauri_qm_placed.png -r scripts/layout_picture.py
 
+# The routed block, M4 to M7, from the final GDS
+picture-routed: $(BUILD_DIR)/final/$(DESIGN).gds
+	klayout -zz -rd gds=$< -rd target=runs/kauri_qm_routed.png -r scripts/layout_routed_picture.py
+
 # ----------------------------------------------------------------------------
 # Clock tree, routing, ECO and final views
 # ----------------------------------------------------------------------------
@@ -132,12 +136,11 @@ $(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(call
 	$(call run_stage,flow/detail_route.tcl,5_2_detail_route)
 
 # The ECO stage reads the routed database with the route stage's extracted
-# parasitics and passes it on as a file copy when nothing is left to mend, so
-# the final views always come from its output. Its repair runs only with
-# ECO_REPAIR=1 (delete build/flow/eco first), because its detailed route has
-# not yet written a database (a crash at the end of the route of run r07's
-# repair).
-ECO_REPAIR  ?= 0
+# parasitics, mends what is left of setup, hold, slew and load, and routes
+# the changed nets with every other net held (flow/eco_route.tcl). With
+# nothing to mend, or with ECO_REPAIR=0, it passes the routed database on as
+# a file copy, so the final views always come from its output.
+ECO_REPAIR  ?= 1
 
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(call inputs,flow/eco.tcl flow/eco_route.tcl) $(SETTINGS)
 	$(call run_stage,flow/eco.tcl,5_3_eco) ECO_REPAIR=$(ECO_REPAIR)
