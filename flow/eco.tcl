@@ -152,6 +152,10 @@ dict for {net_name net} $nets {
 }
 puts "eco: [llength $touched] cells new or resized, [dict size $nets] nets on them, $rerouted wires destroyed"
 
+set listing [open $reports/touched.txt w]
+puts $listing [join [lmap inst $touched {$inst getName}] \n]
+close $listing
+
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 write_db $reports/repaired.odb

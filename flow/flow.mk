@@ -126,7 +126,7 @@ route:      $(BUILD_DIR)/route/$(DESIGN).odb
 eco:        $(BUILD_DIR)/eco/$(DESIGN).odb
 final:      $(BUILD_DIR)/final/$(DESIGN).gds
 
-$(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb $(call inputs,flow/cts.tcl) $(SETTINGS)
+$(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb $(call inputs,flow/cts.tcl flow/clock_tree.tcl flow/scan_reorder.tcl) $(SETTINGS)
 	$(call run_stage,flow/cts.tcl,4_1_cts)
 
 $(BUILD_DIR)/global_route/$(DESIGN).odb: $(BUILD_DIR)/cts/$(DESIGN).odb $(call inputs,flow/global_route.tcl) $(SETTINGS)
