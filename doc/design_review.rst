@@ -195,19 +195,28 @@ Later cases found by reading the plan are listed below in the same form.
        takes the last never-used slot is granted one cycle late, a wait that
        the interface does not list.
      - low
-     - None yet. The slot pool's readiness is computed a cycle ahead and is
-       conservative at the last slot. Listed as open.
-     - ``test=slots`` times that grant and fails by one cycle
+     - The readiness for slot-taking commands assumed a grant in every
+       cycle in which one was possible, so at the last free slot it fell
+       after every idle cycle. It is now registered for a cycle with and
+       for a cycle without a slot-taking grant, and the stage-1 register
+       selects between them.
+     - ``test=slots`` (each of the last 20 never-used slots granted in the
+       cycle after its transfer)
    * - DR-21
-     - Found by reasoning. A long burst of dequeues whose store reads
-       alternate between two banks keeps the words written to those banks in
-       the write buffer, which can fill and hold grants.
-     - low
-     - Bursts on two banks run at one command per cycle. A burst on one bank
-       does not: free-list words spilled into that bank cannot be written
-       while it is read every cycle, the write buffer fills, and grants are
-       held five cycles at a time (0.918 commands per cycle over 90
-       dequeues). Listed as open.
+     - Found by reasoning, then run. A long burst of dequeues whose store
+       reads fall in one or two banks keeps the words written to those banks
+       in the write buffer, which can fill and hold grants.
+     - medium
+     - None within the required macros. Bursts on two banks run at one
+       command per cycle. In a burst on one bank every released slot lies
+       in the read bank, and a free-list node must be written into a slot
+       that it names, so no node can be written until the burst ends. The
+       pool, the spill register and the write buffer hold the slots of 71
+       dequeues, and grants are then held 5 cycles at a time (0.918 commands
+       per cycle over 90 dequeues). A bank can hold 256 frames, and keeping
+       the nodes of such a burst in flops needs about 37 more write-buffer
+       entries, about 2,900 flops and 2,000 um2, which the outline at 52%
+       cannot take. Listed as open.
      - ``test=store_bursts``: two banks 1.000, one bank fails at grant 72
    * - DR-22
      - Found at layout. The outline of run r07 made the core 3:1 (425.52 x

@@ -83,7 +83,7 @@ module kauri_qm_slot_pool
 
   // Every flag below is taken from registers one cycle ahead of its use.
   // A grant in this cycle shows up only as slot_reserve in the next one,
-  // so it is assumed whenever the arbiter could have made it.
+  // so refill and spill assume it whenever the arbiter could have made it.
   logic [COUNT_BITS-1:0] counter_left;
   logic [SUM_BITS-1:0]   refill_supply;
   logic [SUM_BITS-1:0]   spill_supply;
@@ -113,9 +113,20 @@ module kauri_qm_slot_pool
 
   assign nothing_left = counter_done && !list_valid && !refill_armed && !refill_busy && !spill_now;
 
-  logic slot_ready_next;
+  // Readiness is registered twice, for a cycle with and without a
+  // slot-taking grant, and slot_reserve selects it in the next cycle. A
+  // single flag would have to assume the grant and turn off after every
+  // idle cycle at the last free slot.
+  logic [SUM_BITS-1:0] owed_before;
+  logic                ready_idle_next;
+  logic                ready_taken_next;
+  logic                ready_idle;
+  logic                ready_taken;
 
-  assign slot_ready_next = (supply >= owed + spill_supply) || nothing_left;
+  assign owed_before      = SUM_BITS'(reserved) + SUM_BITS'(slot_reserve) + SUM_BITS'(1);
+  assign ready_idle_next  = (supply >= owed_before + spill_supply) || nothing_left;
+  assign ready_taken_next = (supply >= owed_before + spill_supply + SUM_BITS'(1)) || nothing_left;
+  assign slot_ready       = slot_reserve ? ready_taken : ready_idle;
 
   // pool overflow guard
   logic [SUM_BITS-1:0] release_bound;
@@ -153,11 +164,13 @@ module kauri_qm_slot_pool
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_ready   <= 1'b0;
+      ready_idle   <= 1'b0;
+      ready_taken  <= 1'b0;
       refill_armed <= 1'b0;
       spill_now    <= 1'b0;
     end else begin
-      slot_ready   <= slot_ready_next;
+      ready_idle   <= ready_idle_next;
+      ready_taken  <= ready_taken_next;
       refill_armed <= refill_next || (refill_armed && read_busy);
       spill_now    <= spill_next;
     end
