@@ -10,9 +10,9 @@ Kauri-QM bus plan
 ========
 
 Commands enter on the west edge and results leave on the east edge, so the
-dequeue path crosses the core from west to east and back. The core is 425.52
-um long from west to east (run r07), and every bus that spans more than a
-third of it (141.84 um) is planned here. A bus is a set of register-to-
+dequeue path crosses the core from west to east and back. The core is 429.84
+um long from west to east, and every bus that spans more than a third of it
+(143.28 um) is planned here. A bus is a set of register-to-
 register paths between units, and its stations split it into the segments of
 section 3. The span of a path is the x distance between its launching pin
 and its capturing pin on the placed database. Positions below are x
@@ -131,33 +131,35 @@ east-west run there can only take M6. The layer rule of a segment applies
 to its runs, which are straight pieces of wire of at least 10 um, so pin
 access and jogs are left out.
 
-In run r07 (routed) the runs of every segment lie on M2 to M7, the wires
+In run r08 (routed) the runs of every segment lie on M2 to M7, the wires
 that cross macros are on M5, M6 and M7, and no wire of any segment is on M1.
-The wire on the worst paths of each segment is divided between the layers as
-below (per cent of length, run r07, routed wires).
+The layers of the plan are therefore M2 to M7 for every segment, as the
+routed database shows them. The wire on the worst paths of each segment is
+divided between the layers as below (per cent of length, run r08, routed
+wires).
 
 =======  ========  ====  ====  ====  ====  ====  ====
 Segment  Wire      M2    M3    M4    M5    M6    M7
          (um)
 =======  ========  ====  ====  ====  ====  ====  ====
-A1       14565     28.5  45.1  10.2  5.7   10.0  0.5
-B1       21689     22.6  29.3  24.1  5.1   18.3  0.6
-B2       542       4.9   23.0  10.6  6.5   53.6  1.3
-C1       20425     29.0  32.6  26.1  4.6   7.1   0.5
-C2       6767      18.2  28.1  28.3  6.6   18.7  0.2
-C3       864       21.6  34.9  39.5  2.1   2.0   0.0
-D1       8984      26.2  24.5  13.2  7.8   27.0  1.3
-D2       11382     9.7   57.7  6.2   22.7  0.4   3.4
-D3       43266     19.7  36.1  23.2  5.2   15.4  0.4
-D4       22960     16.6  25.3  24.1  7.8   25.7  0.5
-E1       8901      30.7  48.0  12.2  3.2   5.8   0.0
-E2       62809     11.6  19.1  14.7  9.8   42.6  2.2
-F1       2034      17.4  27.9  14.0  8.0   32.6  0.1
-G1       46348     34.8  41.5  16.6  3.0   3.8   0.2
-G2       2739      44.4  41.7  13.9  0.0   0.0   0.0
-H1       3605      10.5  5.5   35.0  8.6   39.9  0.6
-Q1       6859      10.4  20.2  30.4  9.2   29.5  0.2
-R1       37045     24.9  36.3  19.3  4.0   15.1  0.4
+A1       16041     30.3  43.2  10.7  5.3   10.1  0.3
+B1       22189     20.7  26.2  27.3  4.1   20.4  1.2
+B2       513       15.9  16.9  15.7  0.3   51.1  0.0
+C1       19465     28.4  31.5  26.3  4.3   9.2   0.4
+C2       6633      13.9  26.1  28.9  5.3   25.8  0.1
+C3       365       25.4  31.9  35.0  7.7   0.0   0.0
+D1       7820      27.5  25.2  12.5  7.1   27.0  0.8
+D2       13377     7.9   51.7  5.2   29.1  0.5   5.6
+D3       40953     22.6  36.6  20.4  4.4   15.6  0.4
+D4       24140     15.6  24.2  24.5  7.0   27.9  0.8
+E1       8710      31.6  46.5  13.0  3.3   5.5   0.0
+E2       60623     11.3  18.2  13.3  11.6  43.2  2.4
+F1       2228      17.7  26.6  13.1  10.7  31.1  0.7
+G1       44128     35.4  40.6  17.7  2.2   3.8   0.2
+G2       2842      47.7  40.1  12.1  0.0   0.0   0.0
+H1       3260      3.4   3.5   34.3  10.4  47.9  0.5
+Q1       7649      13.6  15.8  37.7  3.8   28.8  0.2
+R1       38269     23.2  34.8  19.2  4.5   17.9  0.4
 =======  ========  ====  ====  ====  ====  ====  ====
 
 The segments that run along the macro band (B2, D1, D4, E2, F1, H1, Q1)
@@ -169,13 +171,13 @@ logic strips north and south of the band, on M2 to M4.
 
 The spacing of a segment is the longest distance, in x plus y, from a driver
 pin to a load pin of one net on the worst paths of the segment. It is the
-longest unbuffered wire of the segment. The flow places repeaters only where
-``repair_design`` needs them for slew, capacitance and fanout, and holds no
-spacing of its own. The longest hop was 169.5 um in run r05 (bank write, E2,
-global route) and 176.0 um in run r07 (eligibility to the command ports, A1,
-routed), so every segment is planned at 180 um. Because the flow does not
-hold this figure, a later placement can exceed it, and the check then fails
-even where slew is met.
+longest unbuffered wire of the segment. Every segment is planned at 180 um,
+from the longest hops of runs r05 (169.5 um, bank write, E2, global route)
+and r07 (176.0 um, eligibility to the command ports, A1, routed). The flow
+holds this spacing from run r08 on: the repair after placement, after the
+clock tree and after global route buffers every wire longer than 180 um
+(``repair_design -max_wire_length 180``), with a fifth of the slew and load
+limits in hand.
 
 6. Check
 ========
@@ -219,49 +221,43 @@ run as below.
 7. Results
 ==========
 
-The check was run on the routed database of run r07 (0 router violations),
-with parasitics extracted by OpenRCX, again with the SPEF that the route
-stage wrote, and by ``make signoff`` on the final database, which is the
-routed one with fill. All three give the same figures. Every path longer than a
-third of the core (9,042 endpoints) belongs to a segment, no slew is above
-its limit, every run lies on M2 to M7 and no hop is longer than 180 um. One
-segment fails. The scheduler appends (C1) miss setup by 31.2 ps, from the
-commit register (``u_qd/s6_merged``) to the staged links of the link store
-(``u_sched/u_link_store/staged_second_link``), which is also the worst path
-of the block. The check ends with ``bus plan: FAIL (1 of 18 segments off the
-plan)``. The table below gives the figures at the slow corner (run r07,
-routed, extracted).
+The check was run by ``make signoff`` on the final database of run r08 (0
+router violations), the routed database before ECO with fill, with
+parasitics extracted by OpenRCX. Every path longer than a third of the core
+belongs to a segment, every segment meets setup, every run lies on M2 to M7
+and no hop is longer than 180 um (148.9 um at most). One segment fails: the
+core pipeline (Q1) has one pin at 321.4 ps against the slew limit of 320 ps,
+the pin that the sign-off's electrical check also names. The check ends
+with ``bus plan: FAIL (1 of 18 segments off the plan)``. The table below
+gives the figures at the slow corner (run r08, routed, extracted).
 
-=======  =====  ==========  ===========  ==========  ========  ======
+=======  =====  ==========  ===========  ==========  ========  ==========
 Segment  Paths  Setup       Worst slew   West-east   Longest   Result
                 slack (ps)  / limit      span (um)   hop (um)
                             (ps)
-=======  =====  ==========  ===========  ==========  ========  ======
-A1        4217        +3.1  266.5 / 320       259.5     176.0  pass
-B1        1134       +31.2  273.6 / 320       165.1     158.2  pass
-B2           2      +287.1  168.4 / 320       192.3     176.0  pass
-C1        4606       -31.2  217.3 / 320       243.3     147.6  FAIL setup
-C2          78      +129.8  251.6 / 320       119.9     122.9  pass
-C3           3      +430.2  219.4 / 320       146.3      71.1  pass
-D1         160      +180.4  223.0 / 320       212.6     124.2  pass
-D2         256      +516.5   12.2 / 227         6.4      48.6  pass
-D3        3744      +100.8  287.8 / 320       213.6     152.0  pass
-D4        1719        +6.6  280.4 / 320       336.9     146.5  pass
-E1        1155       +15.9  268.8 / 320        89.5      97.3  pass
-E2        1440       +59.5  285.1 / 320       184.3     141.9  pass
-F1          32       +50.6  223.0 / 320       209.5      97.3  pass
-G1        5332      +160.4  297.0 / 320       328.2     149.7  pass
-G2         404      +446.3  207.9 / 320        93.9      99.8  pass
-H1           9      +464.6  291.6 / 320       369.6     144.8  pass
-Q1          91        +0.2  265.6 / 320       238.7     125.6  pass
-R1        8879       +80.5  291.6 / 320       299.3     176.0  pass
-=======  =====  ==========  ===========  ==========  ========  ======
+=======  =====  ==========  ===========  ==========  ========  ==========
+A1        4221       +37.7  238.9 / 320       250.8     133.7  pass
+B1        1138       +75.8  228.0 / 320       151.2     143.5  pass
+B2           2      +332.3  112.1 / 320       223.5     129.9  pass
+C1        4579        +8.4  234.6 / 320       242.8      98.6  pass
+C2          51      +164.5  228.0 / 320       121.4     132.2  pass
+C3           1      +476.7  183.0 / 320       145.9      63.5  pass
+D1         160      +103.7  204.7 / 320       213.3     138.6  pass
+D2         256      +648.8   12.3 / 227         6.4      48.4  pass
+D3        3744      +147.9  272.5 / 320       215.1     142.0  pass
+D4        1695       +37.9  269.1 / 320       294.1     148.9  pass
+E1        1153       +24.4  234.7 / 320        90.6     138.6  pass
+E2        1442       +65.2  294.7 / 320       181.0     148.0  pass
+F1          30      +114.5  214.2 / 320       209.4     138.6  pass
+G1        5329       +77.4  252.3 / 320       333.8     132.0  pass
+G2         399      +427.8  240.1 / 320        48.6      47.2  pass
+H1          10      +507.2  153.4 / 320       372.1     137.4  pass
+Q1          44       +13.1  321.4 / 320       238.6     136.6  FAIL slew
+R1        8879      +130.2  293.7 / 320       334.6     137.4  pass
+=======  =====  ==========  ===========  ==========  ========  ==========
 
-The core pipeline (Q1, +0.2 ps), the eligibility to the command ports (A1,
-+3.1 ps) and the store word returned to the core (D4, +6.6 ps) are the next
-closest. At global route, with estimated parasitics, run r05 passed every
-segment, and run r07 failed one slew on the east outputs (G1, 321.1 ps
-against 320 ps), which is 297.0 ps once routed. The figures through the
-SRAMs rest on their typical-only models and are estimates. The ECO of run
-r07 mends C1 by sizing (+10.2 ps in its first session), but its detailed
-route did not fit in memory, so the final database keeps the miss.
+Against run r07, the scheduler appends (C1) went from -31.2 ps to +8.4 ps,
+and the longest hop from 176.0 um to 148.9 um, since repair now buffers
+every wire longer than the plan's spacing. The figures through the SRAMs
+rest on their typical-only models and are estimates. The ECO stage mends the
+slew pin of Q1 on the same routed database (section 4 of run record r08).

@@ -11,9 +11,10 @@ the dispatch network on the east. It takes commands on eight west ports and
 delivers results on eight east channel ports and one response port, runs from
 one clock at 900 MHz, and has its own clock tree and power grid up to M9.
 This document gives what the top needs to place, supply, clock and time it.
-The figures come from run r07, the first routed block (die 429.84 x 146.34
-um), and are refreshed from the final run. The locked outline of the next run
-is a die of 434.16 x 144.72 um, so positions will move with it.
+The die is 434.16 x 144.72 um. The pin and strap tables
+(``doc/integration_pins.rst``) are generated from the final database of run
+r08. The other figures come from run r07, the first routed block, unless a
+run is named, and are refreshed from the final run.
 
 1. Views
 ========
@@ -326,16 +327,20 @@ the ports exactly, and are the reference for the top's budgets.
 9. Open items
 =============
 
-The open items of the hand-off are listed below. Every figure is of run r07.
+The open items of the hand-off are listed below. The figures of run r07
+stand where no later run has replaced them.
+
+* Since run r07 the constraints leave every input driver out when the views
+  are written (``block_view``), which removes the driver cause of section
+  8.3. The comparison has not been run again on run r08, because the
+  abstract read-back of that run counted 7 faults without printing them.
 
 * The timing models are optimistic by up to 30.0 ps in setup and 76.9 ps in
   hold at SS (section 8.3), against a limit of 5 ps, so
   ``make handoff-timing`` fails.
-* The routed block misses setup by 31.2 ps at SS and hold by 2.0 ps at FF,
-  36 pins break the slew limit, and 21 register clock pins behind the
-  channel-2 clock gate have 85.7 ps of clock slew at TT.
-* The static drop is 2.54% on VDD and 2.49% on VSS against 2%.
-* The outline changes to the locked die of 434.16 x 144.72 um, which moves
-  every pin and strap of section 2.2.
+* The routed block of run r08 misses setup by 1.8 ps at SS before its ECO,
+  11 pins break the slew limit by up to 1.4 ps, and 2 register clock pins
+  have 60.1 ps of clock slew at TT.
+* The static drop of run r08 is 1.99% on VDD and 2.09% on VSS against 2%.
 * The SRAMs are empty cells in the GDS, since the kit has no layout of its
   fake SRAMs, and their timing and power are estimates.

@@ -132,9 +132,12 @@ Edge   Load
 =====  =================================================================
 
 The requirement allows 10 cycles, so 3 cycles are left for stations that the
-bus plan may add. The bus plan (``doc/bus_plan.rst``) adds none, and the
-testbench measures exactly 7 on the RTL. It has not yet been run on a
-netlist.
+bus plan may add. The bus plan (``doc/bus_plan.rst``) adds none, so the
+planned dequeue latency is 7 cycles. The testbench holds this figure once
+(``DEQUEUE_LATENCY``), and ``test=latency`` prints the least and the most
+latency that it sees and fails on any other. ``make netlist-latency`` reads
+the same figure and runs the test on the final netlist, which measured 7 in
+run r07.
 
 3.3 Waits before the grant
 --------------------------
@@ -266,7 +269,19 @@ kept in a pool of 16 in flops. A released slot goes straight back to the pool
 one free-list node (a slot whose word holds four more slot numbers and the
 link to the next node). When it runs low, one read of a node refills five.
 The arbiter holds slot-taking commands while the pool could run dry, so the
-pool is empty at a commit only when all 4,096 slots are in use.
+pool is empty at a commit only when all 4,096 slots are in use. The
+readiness flag is registered twice, once for a cycle with a slot-taking
+grant and once for a cycle without one, and the stage-1 register selects
+between them in the next cycle. The last free slot is therefore granted
+without a wait (DR-20).
+
+A burst of dequeues whose reads all fall in one bank releases slots of that
+bank only. Their free-list nodes must be written into that bank, which is
+read in every cycle of the burst, so the nodes wait in the write buffer
+until the burst ends. The write buffer, the spill register and the pool hold
+the slots of about 70 such dequeues. After that the pool overflow guard
+holds every grant, and grants resume 5 cycles later once some nodes have
+drained (DR-21, an open item).
 
 4.6 Congestion groups
 ---------------------
@@ -292,6 +307,48 @@ entries that are written in place. A word goes straight into the port register
 when it is empty or being emptied. The response output holds 12 words in the
 same way.
 
+4.8 Cells by unit
+-----------------
+
+The cells of the synthesized netlist are listed below by unit (run r08,
+``NUM_WQ`` = 4). Flops, clock gates and macros carry their unit in their
+instance names. Every other cell is counted with the unit whose registers,
+clock gates, macros or output ports it feeds through logic, and a cell that
+feeds more than one unit is counted on a row of its own. Flops are counted
+at their synthesized area, before the scan swap. The table is printed by
+``scripts/unit_cells.py`` from ``build/flow/synth/kauri_qm.v``.
+
+===========================  =======  ======  ======  =====  ======  ===============
+Unit                         Cells    Flops   Logic   Gates  Macros  Cell area (um2)
+===========================  =======  ======  ======  =====  ======  ===============
+Command ports (x8)           6,314    1,257   5,057   0      0       838.8
+Command arbiter              1,100    139     961     0      0       145.6
+Schedulers and link store    16,627   2,000   14,617  8      2       2,051.0
+Queue-descriptor pipeline    21,467   2,450   19,013  0      4       2,689.3
+Frame-descriptor store       12,154   1,738   10,400  0      16      1,560.7
+Congestion groups            7,011    2,133   4,845   32     1       1,172.3
+Channel outputs (x8)         29,352   5,368   23,984  0      0       3,672.0
+Response output              2,175    401     1,774   0      0       278.5
+Reset retiming               1        1       0       0      0       0.3
+Scan outputs                 8        0       8       0      0       0.6
+Feeding several units        4,398    0       4,398   0      0       404.9
+Total                        100,607  15,487  85,057  40     23      12,814.1
+===========================  =======  ======  ======  =====  ======  ===============
+
+The channel outputs take the largest share, 29% of the cells, because each
+of the eight channels holds nine 73-bit words written in place, with the
+write and select logic of every entry. The queue-descriptor pipeline follows
+with its table of 16 descriptors and the merge at commit, then the eight
+schedulers with their work-queue lists and the store with its write buffer
+and slot pool. The 23 macros are counted as cells of their units.
+
+The table is printed by the following command, with the kit's SS libraries
+of the three flavours and the four SRAM libraries::
+
+    python3 scripts/unit_cells.py --netlist build/flow/synth/kauri_qm.v \
+        --liberty $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{L,R,SL}VT_SS_nldm_* \
+                  $FLOW_HOME/platforms/asap7/lib/NLDM/{fakeram_256x64,fakeram_256x128,fakeregfile_128x64,fakeram_32x46}.lib
+
 5. Memories
 ===========
 
@@ -314,32 +371,73 @@ The testbench and sign-off use the project's own behavioural model of each
 macro (``tb/macros``), because the kit's single-port models OR a write into
 the array and its 1R1W model has other ports than its views.
 
+5.1 Power
+---------
+
+The power of the block is taken by sign-off on the final netlist with its
+extracted parasitics, at TT and the functional period of 1.111 ns. The
+activity comes from the testbench's workload run (``test=workload``, seed 1),
+the sustained even mix of enqueues and dequeues over 256 frame queues, which
+lasts 9,745.6 ns (8,772 cycles). It is simulated without cell delays, so
+glitches are left out. The power of run r07 is split below.
+
+=====================================  ==========  =====  ==========================
+Part                                   Power (mW)  Share  Basis
+=====================================  ==========  =====  ==========================
+SRAM macros, the kit's Liberty         63.5        37.1%  estimate, typical-only view
+SRAM macros, figures of the            73.0        42.7%  estimate, 3, 5, 2 and 1 mW
+requirements                                              per macro
+Clock tree (buffers and clock gates)   12.8        7.5%   Liberty, TT
+Registers                              14.6        8.6%   Liberty, TT
+Logic                                  7.1         4.2%   Liberty, TT
+Total                                  171.1       100%   estimate
+=====================================  ==========  =====  ==========================
+
+Four fifths of the total are the SRAMs', so the total is an estimate. Note
+that sign-off adds the figures that the requirements give for the IR
+analysis (3 mW per 256x64, 5 mW per 256x128, 2 mW per 128x64 and 1 mW for
+the 32x46) to the power that the kit's fake SRAM views state themselves,
+about 2.4 mW per macro in this workload. Of the cells and the macros'
+Liberty power, 83.6 mW is internal, 11.3 mW switching and 3.2 mW leakage.
+
+The split is printed from a sign-off run folder by the following command::
+
+    python3 scripts/handoff_power.py --run build/signoff/kauri_qm \
+        --limits signoff/kauri_qm.limits.toml
+
 6. Floorplan
 ============
 
 6.1 Outline
 -----------
 
-The outline is a 3:1 rectangle, long axis west to east. It was fixed at RTL
-freeze from the netlist of the frozen RTL (run r07). The core area is the
-synthesized cell area, with every flop counted at the area of its scan twin,
-plus the macro area, divided by the utilization of 52%. This is
-(13,943.1 + 17,483.6) um2 / 0.52 = 60,436 um2. A 3:1 core of that area is
-141.93 um tall, which rounds to 526 rows of 0.27 um (142.02 um), and the
-width that keeps the area, 425.55 um, rounds to 7,880 sites of 0.054 um
-(425.52 um). The margin of 2.16 um on every side gives the die.
+The die is a 3:1 rectangle, long axis west to east, and it is fixed in the
+locked limits of the specification as a die area of 62,831.0 to 62,832.5 um2.
+The outline was drawn at RTL freeze from the netlist of the frozen RTL (run
+r07). The cell area is the synthesized cell area with every flop counted at
+the area of its scan twin (13,943.1 um2), and the macro area is 17,483.6 um2.
+A die of 434.16 x 144.72 um (3.000 : 1) leaves, inside margins of 2.16 um, a
+core of 7,960 sites of 0.054 um by 520 rows of 0.27 um, which is
+429.84 x 140.40 um = 60,350 um2. It holds cells and macros at
+(13,943.1 + 17,483.6) / 60,350 = 52.07%.
 
 The outline is listed below.
 
-=======  ==========  ===========
-Box      Width (um)  Height (um)
-=======  ==========  ===========
-Core     425.52      142.02
-Die      429.84      146.34
-=======  ==========  ===========
+=======  ==========  ===========  ==========
+Box      Width (um)  Height (um)  Area (um2)
+=======  ==========  ===========  ==========
+Core     429.84      140.40       60,350.5
+Die      434.16      144.72       62,831.6
+=======  ==========  ===========  ==========
 
-The floorplan script takes the core size from the flow settings, and the
-floorplan check fails on any other size.
+Utilization is the area of cells and macros over the core area. The outline
+is drawn at 52%, with the synthesized cells counted as above. The placed and
+the final databases must stay within one point of it (at most 53%), so that
+repair, the clock tree and hold buffers take at most 1% of the core. The
+floorplan script takes the core size from the flow settings, the floorplan
+check fails on any other core or die size and on a die ratio other than 3,
+and the layout-targets check judges the utilization of the placed and final
+databases.
 
 6.2 Zones
 ---------
@@ -371,9 +469,83 @@ with ``rst_n``, ``scan_en`` and the scan pins beside it.
 
 Signals route on M1 to M7. The grid has M1 rails doubled on M2, straps on M5
 to M7 and a mesh on M8 and M9, which carry no signals. The static drop must
-stay within 2% on each rail with the SRAM powers of the requirements. In run
-r07 VDD dropped 2.54% at the power pins of the group-configuration and link
-macros, which is an open item.
+stay within 2% on each rail at the workload's power, and the grid aims at
+1.8%, because the SRAM power is an estimate.
+
+Every SRAM has M5 straps of its own across its M4 supply rows, joined to the
+core M6 straps, and the core M5 straps stop at its halo. The straps are
+0.216 um wide, the next legal M5 width above the core's 0.12 um, at a pitch
+of 2.4 um over the large macros and 1.2 um over the group-configuration and
+link macros, which draw several times the current per area of the others.
+The supply rows of a macro are 0.096 um M4 at a 0.768 um pitch, so every row
+meets several straps (five across the group-configuration macro), and each
+strap carries about 1 mA to an M6 crossing every 5.4 um. In run r07 a single
+0.12 um core strap fed the group-configuration macro and the two link macros
+above it, and the drop there was 2.54%. On the placed database of r07 the
+new macro grid gave 1.51% (VDD) and 1.46% (VSS) in OpenROAD's analysis
+under the sign-off's sources and powers.
+
+6.5 Clock tree
+--------------
+
+The clock tree is planned (``flow/clock_tree.tcl``) and built after
+placement in place of the stock tree builder. Its levels are derived from
+the sinks: 15,487 register clock pins, 25 SRAM clock pins and 40 clock
+gates. A leaf buffer (BUFx12) drives at most 24 registers, about 30 fF at
+the slow corner, and every buffer above it drives at most eight loads. Nine
+cuts by count give 512 leaves of 23 or 24 registers, and a group whose
+half perimeter exceeds 30 um (leaves) or 90 um (zone branches) is cut again,
+so a buffer in a sparse region drives fewer and nearer loads. The levels
+are listed below.
+
+=============  ======  ===========  ==========================================
+Level          Cell    Count        Position
+=============  ======  ===========  ==========================================
+Root           BUFx24  1            beside the clock pin, north edge
+Spine          BUFx24  1            trunk line, under the clock pin
+Repeater       BUFx24  2            trunk line, halfway to each branch
+Branch         BUFx24  2            trunk line, west and east halves
+Trunk          BUFx24  4            trunk line, quarters
+Zone tap       BUFx24  8            trunk line, one per eighth of the sinks
+Zone branch    BUFx16f about 80     centre of its group, up to eight leaves
+Leaf           BUFx12  about 680    centre of its group, up to 24 registers
+=============  ======  ===========  ==========================================
+
+The first three cuts are west to east, so the trunk runs along the middle of
+the core (y = 72.4 um) with a tap for each zone of an eighth of the
+registers. Every register path passes the same eight buffers. Each clock
+gate is placed at the centre of its registers, replaces a zone branch and
+drives leaves of its own (eight for a scheduler channel, four for a
+congestion group). The gates are fed in groups of four by gate branches
+from a trunk of their own at the root, because a gate delays the clock by
+about two buffers.
+
+The SRAM clock pins are fed one by one from an SRAM trunk at the root and
+lead the registers by 90 ps at the slow corner. The macros' view asks for
+50 ps of hold on every input, and a flop that drives a macro pin directly
+delivers its data about 30 ps after its clock at the fast corner, so a
+balanced SRAM clock needs two or more hold buffers on each of about 2,000
+macro inputs. The lead is about 45 ps at the fast corner, which covers that
+hold, and it costs the paths into the macros 90 ps of a period that they do
+not need.
+
+After legalization a balance step measures the mean clock arrival of every
+zone branch, clock gate and SRAM driver with placement parasitics, and
+delays the early ones toward the latest (less the SRAM lead) with chains of
+BUFx2 in front of their inputs, in up to four rounds. The tree cells are
+SLVT, which shortened the insertion delay by a tenth in trial runs. The
+scan chains are then reordered so that consecutive flops share a clock leaf
+where they can (``flow/scan_reorder.tcl``), which leaves about 1,070 scan
+links between leaves out of 15,487.
+
+The targets of the tree are a skew of at most 50 ps and an insertion delay
+of at most 350 ps at SS over every register and SRAM clock pin, a clock
+slew of at most 60 ps at SS, TT and FF, and at most 1,500 hold buffers
+(``make clock-targets``). In run r08 (routed, extracted, SS) the registers
+see 340.3 to 416.7 ps (76.4 ps of skew) and the SRAM pins 266.8 to 294.4 ps,
+the clock slew reaches 65.9 ps at SS and 60.1 ps at TT, and hold repair
+added 2,496 buffers (7,509 in r07 with the stock tree). The SRAM lead puts
+the skew over both kinds of pin at 149.9 ps by design. These are open items.
 
 7. Verification
 ===============
@@ -390,10 +562,18 @@ their results are described in ``doc/model_check.rst``.
 
 The self-checking testbench (``tb/``) is written from the interface document.
 Its expected results come from the reference model (``model/``). It has
-twelve runs, listed in ``design.json``. The run ``test=workload`` is the
-sustained even mix over 256 queues and prints the mix figure, and
-``test=latency`` prints the dequeue latency. ``test=bank_stride`` prints the
-rate of a stream to one queue-descriptor bank, which is an open item.
+twelve runs, listed in ``design.json``, and a run may carry several tests.
+The run ``test=workload`` is the sustained even mix over 256 queues and
+prints the mix figure, and ``test=latency`` prints the dequeue latency.
+``test=bank_stride`` prints the rate of a stream to one queue-descriptor
+bank, which is an open item. The directed tests of the second review of
+the plan are ``test=double_append``, ``test=group_change`` and
+``test=short_reset`` (DR-23 to DR-25). ``test=held_queue_wait`` asserts the
+bound of the wait of DR-05, ``test=slots`` times the grant of the last
+never-used slot (DR-20), and ``test=store_bursts`` measures the grant rate of
+dequeue bursts on one and on two store banks (DR-21). ``test=slots`` failed
+on the frozen RTL and passes since the fix of the slot pool, and the
+one-bank burst of ``test=store_bursts`` fails and stands as an open item.
 
 7.3 Checks of the project
 -------------------------
@@ -427,6 +607,9 @@ the outcome of every step in ``build/signoff/summary.txt``.
 The RTL was frozen with commit ``e195597``. Its files are those of commit
 ``f3c6845``, and the outline of section 6.1 was fixed with it. A later
 change to the RTL needs a reason from a report, a review or a failing test.
+One change has been made since, to the slot pool's readiness flag, because
+``test=slots`` found the last never-used slot granted one cycle late
+(DR-20). Run r08 was built from the RTL before that change.
 Coverage of lines and branches is checked in continuous integration from
 the freeze on.
 
