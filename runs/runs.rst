@@ -16,9 +16,11 @@ wires estimated from placement. Hold is at the fast corner with ideal clocks.
 Cell area excludes macros, taps and fill. Figures through the SRAMs are
 estimates, because their Liberty view is typical only. Run r05 has
 propagated clocks and global-route parasitics, and its hold figure is the
-worse of the two corners. Run r07 is timed by ``signoff`` with parasitics
-extracted from the routed layout, and its DRC count is the router's. Its
-area is the standard-cell area of the final database, taps included.
+worse of the two corners. Runs r07 and r08 are timed by ``signoff`` with
+parasitics extracted from the routed layout (r08's hold is the flow's
+figure at FF, since every hold check of the sign-off passes), and their DRC
+count is the router's. Their area is what ``report_design_area`` gives for
+the final database, macros and taps included.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -33,6 +35,8 @@ r05     ``4bc2e24``         4            global       +3.2       0          +8.8
 r06     ``f3c6845``         4            global       -32.1      n/a        n/a       n/a       n/a    100,607      n/a
                                          placement
 r07     ``f3c6845``         4            routed,      -31.2      -0.270     -2.0      0         0      100,626      32,793
+                                         sign-off
+r08     ``f3c6845``         4            routed,      -1.8       -0.003     +9.3      0         0      100,607      32,268
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -58,3 +62,6 @@ The runs that decided something have a record of their own.
   with the scan shift and four-state simulations on its database.
 * ``r07_first_full_pass.rst``: the first routed block, its ECO, the whole
   sign-off run and the project's own checks on the final database.
+* ``r08_planned_clock_tree.rst``: the locked 3:1 outline, the macro grid,
+  the planned clock tree with scan chains ordered by clock leaf, the
+  incremental ECO stage, and the whole sign-off run of the routed block.
