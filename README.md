@@ -9,8 +9,8 @@ groups, and delivers dequeued descriptors on eight east channel ports. It is
 one flat ASAP7 block at 900 MHz with 23 SRAM macros, in a 3:1 die of
 434.16 x 144.72 um.
 
-The block is **not signed off**. Run r08 routed it in the locked outline with a planned
-clock tree and ran the whole sign-off on the routed database before its
+The block is **not signed off**. Run r08 routed it in the locked outline
+with a planned clock tree and ran the whole sign-off on the routed database before its
 ECO: SIGNOFF FAIL, with 20 checks passed, gate simulation failed on the two
 directed tests that also fail in the testbench, and setup (-1.8 ps), slew,
 clock slew, the VSS drop, bench, coverage and mutants open. The open items
@@ -30,7 +30,7 @@ The table gives each target of the requirements and of the closure work
 against the latest measured figure, with the run and commit that made it.
 Runs are described in `runs/runs.rst`. Run r08 is the frozen RTL (files of
 `f3c6845`) built with the stage scripts of `4adea4c`, and its sign-off
-figures come from ``make signoff ECO_REPAIR=0` (with `--record`)` on that build. The RTL has changed once
+figures come from `make signoff ECO_REPAIR=0` with `--record` on that build. The RTL has changed once
 since (DR-20, the slot pool's readiness), which run r08 does not contain.
 Every figure through an SRAM rests on its typical-only model and is an
 estimate.
@@ -74,18 +74,21 @@ an incremental ECO stage, and the hand-off views with their read-backs.
 `signoff` passes 20 checks on the routed block of run r08, among them DRC,
 LVS, routing, equivalence, crossings, every hold check, power and the
 goals, and fails gate simulation on the two bench runs that fail on the
-frozen RTL (run r08, SIGNOFF FAIL). `.ci/run` passes on a clean checkout with an empty home
-folder, checked at `4adea4c` with the DR-20 change in 15 min 36 s.
+frozen RTL (run r08, SIGNOFF FAIL). `.ci/run` passes on a clean checkout
+with an empty home folder, checked at `4adea4c` with the DR-20 change in
+15 min 36 s.
 
 Open, each with its figure in `signoff/pending`: setup (-1.8 ps at SS on
 two endpoints) and slew (11 pins, worst 321.4 ps) on the routed block before
 the ECO, which mends both but leaves one other slew pin; the clock-tree
 targets (skew, insertion delay, clock slew, hold buffers); utilization after
 the tree and hold repair (53.47% against 53%); bus-plan segment Q1 (the same
-slew pin); the static drop of VSS (2.09%); the one-bank stream rates (DR-14, 0.572; DR-21, 0.918);
+slew pin); the static drop of VSS (2.09%); the one-bank stream rates
+(DR-14, 0.572; DR-21, 0.918);
 the three-cycle wait after the last frame of a higher work queue (DR-05);
-coverage and mutants, which cannot run while the DR-21 test fails; the
-timing models' optimism against the block (`make handoff-check`). The RTL
+coverage and mutants, which cannot run while the DR-21 test fails, and gate
+simulation of the same test; the hand-off read-back, whose 7 faults on run
+r08 are counted but not printed (`make handoff-check`). The RTL
 change for DR-20 (the last never-used slot granted one cycle late) has
 passed the testbench and CI but has not been through the back end.
 
