@@ -485,6 +485,21 @@ above it, and the drop there was 2.54%. On the placed database of r07 the
 new macro grid gave 1.51% (VDD) and 1.46% (VSS) in OpenROAD's analysis
 under the sign-off's sources and powers.
 
+In run r08 the sign-off still read 1.99% (VDD) and 2.09% (VSS) at the
+group-configuration macro. That macro lies between two core M7 straps and
+under no M8 strap, so its current ran along M6 to the next M7 strap and
+climbed about 10 um on M7 before it reached M8. Two changes take that path
+out. M8 runs at 10.8 um, half the M9 pitch, which costs no signal tracks.
+The group-configuration macro has a grid of its own with short M7 straps
+(0.288 um at a 2.16 um pitch) over its M6 crossings, joined to the M8
+straps above, and the core M7 strap that enters its halo is cut there. The
+new straps take 36 of the 129 M7 tracks over the macro, across 7.7 um of
+height. On r08's final database with the grid rebuilt, OpenROAD's own
+analysis (typical corner, uniform activity) put the worst drop at 1.16%
+(VDD) and 1.08% (VSS), against 2.54% and 2.70% for the old grid under the
+same method, which reads the macro about a quarter higher than the
+sign-off does.
+
 6.5 Clock tree
 --------------
 
