@@ -213,7 +213,17 @@ KIT_LIB_DIR       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 NETLIST_LIBS      := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_*VT_SS_nldm_*)) \
                      $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeram_32x46,$(KIT_LIB_DIR)/$(macro).lib)
 
-handoff-check: handoff-check-abstract handoff-check-netlist handoff-check-gds handoff-timing
+# Every part runs even when an earlier one fails, so that one pass gives the
+# verdict of each view.
+HANDOFF_PARTS     := handoff-check-abstract handoff-check-netlist handoff-check-gds handoff-timing
+
+handoff-check:
+	@failed=""; \
+	for part in $(HANDOFF_PARTS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff check: FAIL in$$failed"; exit 1; fi; \
+	echo "handoff check: PASS"
 
 handoff-check-abstract:
 	$(call run_stage,scripts/handoff_readback.tcl,handoff_readback) HANDOFF_CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR))

@@ -22,15 +22,26 @@ read_db [stage_path final]
 # The writer obstructs every layer that holds a shape, M8 and M9 and the
 # implants included. Only M1 to M7 are kept, because the top's supply mesh
 # runs on M8 and M9 over the block and meets its M9 pins there.
+#
+# The writer's box on each layer is the extent of the shapes, which left the
+# south 1.876 um of run r08 open on M1 to M7. Each kept layer therefore gets
+# one box over the whole die instead.
 if {$view eq "abstract"} {
     set bloated $handoff/$name.bloated.lef
     write_abstract_lef -bloat_occupied_layers $bloated
+
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set outline [lmap corner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+        format %.3f [expr {double($corner) / $dbu}]
+    }]
 
     set signal_layers {M1 M2 M3 M4 M5 M6 M7}
     set source [open $bloated r]
     set target [open $handoff/$name.lef w]
     set in_obstruction 0
     set keep 1
+    set covered {}
     while {[gets $source line] >= 0} {
         set words [regexp -inline -all {\S+} $line]
         if {[lindex $words 0] eq "OBS"} {
@@ -40,6 +51,14 @@ if {$view eq "abstract"} {
             set keep 1
         } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
             set keep [expr {[lindex $words 1] in $signal_layers}]
+            if {$keep} {
+                puts $target $line
+                puts $target "     RECT  [join $outline] ;"
+                lappend covered [lindex $words 1]
+            }
+            continue
+        } elseif {$in_obstruction} {
+            continue
         }
         if {$keep} {
             puts $target $line
@@ -48,6 +67,8 @@ if {$view eq "abstract"} {
     close $source
     close $target
     file delete $bloated
+
+    puts "handoff: abstract obstructs [lsort -unique $covered] over the die, [join $outline]"
 }
 
 # ----------------------------------------------------------------------------
@@ -86,17 +107,47 @@ if {$view eq "model"} {
     }
     set corner $::env(CORNERS)
 
+    # Only the corner's own libraries may be loaded, besides the SRAMs'
+    # typical view, which has no corner in its name.
+    set process [dict get {slow SS typical TT fast FF} $corner]
+    set libraries 0
+    set iterator [sta::liberty_library_iterator]
+    while {[$iterator has_next]} {
+        set library [[$iterator next] name]
+        incr libraries
+        if {[regexp {_(SS|TT|FF)_} $library -> found] && $found ne $process} {
+            error "handoff: the $corner model's session has the $found library $library loaded"
+        }
+    }
+    $iterator finish
+    if {[sta::scenes] ne $corner} {
+        error "handoff: the $corner model's session has the corners [sta::scenes]"
+    }
+    puts "handoff: $corner model, corner [sta::scenes] alone, $libraries libraries of $process or without corner"
+
     # Parasitics go in before the constraints, because the port budgets take
     # their reference register from the clock arrivals at the time the SDC is
     # read.
     read_spef $handoff/${name}_$corner.spef
 
-    # With block_view set the constraints put no driver on the clock port,
-    # which the top's tree drives.
+    # With block_view set the constraints put no driver on any input,
+    # because the model would count it into every arc and the top adds its
+    # own. The constraints as read are written out to prove it.
     set ::block_view 1
     read_sdc $::env(PROJECT_DIR)/constraints/${name}_func.sdc
-
     set_propagated_clock [all_clocks]
+
+    set applied $handoff/${name}_$corner.model.sdc
+    write_sdc $applied
+    set file [open $applied r]
+    set drivers [regexp -all -line {^\s*set_driving_cell} [read $file]]
+    close $file
+    file delete $applied
+    if {$drivers > 0} {
+        error "handoff: the $corner model's constraints drive inputs by $drivers set_driving_cell commands"
+    }
+    puts "handoff: $corner model, no set_driving_cell in the constraints"
+
     set model $handoff/${name}_$corner.lib
     write_timing_model -library_name ${name}_$corner -cell_name $name $model
 

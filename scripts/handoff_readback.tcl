@@ -4,11 +4,12 @@
 
 set views $::env(HANDOFF_CHECK_DIR)
 set name  $::env(DESIGN_NAME)
-set failures 0
+set failures {}
 
+# Each fault is printed as found and counted in the verdict.
 proc fail {message} {
-    puts "handoff readback: $message"
-    incr ::failures
+    puts "handoff readback: fault: $message"
+    lappend ::failures $message
 }
 
 proc view_file {suffix} {
@@ -128,7 +129,8 @@ foreach mterm [$master getMTerms] {
         dict lappend north_of $group [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     if {$port eq "clk" && abs(([$box xMin] + [$box xMax]) / 2.0 - $width / 2.0) > 0.05 * $width} {
-        fail "clk is not near the middle of the north edge"
+        fail [format "clk is at x %.2f um, more than 5%% of the width from the middle of the north edge" \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
     }
 }
 dict for {port direction} $expected {
@@ -173,21 +175,40 @@ foreach {supply kind} {VDD POWER VSS GROUND} {
     }
 }
 
-# Obstructions over the whole block on M1 to M7 and on no other layer
-set covered {}
+# Obstructions over the whole block on M1 to M7 and on no other layer. A
+# layer counts as covered only by one box over the whole outline, because
+# the top's router may cross any strip that is left open.
+set spans {}
 foreach box [$master getObstructions] {
     set layer [[$box getTechLayer] getName]
     if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} {
-        fail "the abstract obstructs $layer"
+        fail "the abstract obstructs $layer, which the top's supply mesh must cross"
         continue
     }
-    dict set covered $layer [expr {([dict exists $covered $layer] ? [dict get $covered $layer] : 0.0) + double([$box getDX]) * [$box getDY]}]
+    dict lappend spans $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    if {![dict exists $covered $layer]} {
+    if {![dict exists $spans $layer]} {
         fail "the abstract does not obstruct $layer"
-    } elseif {[dict get $covered $layer] < 0.99 * double($width) * $height} {
-        fail [format "the obstruction on %s covers %.1f%% of the block" $layer [expr {100.0 * [dict get $covered $layer] / (double($width) * $height)}]]
+        continue
+    }
+    set whole 0
+    set area 0.0
+    foreach span [dict get $spans $layer] {
+        lassign $span x0 y0 x1 y1
+        if {$x0 <= 0 && $y0 <= 0 && $x1 >= $width && $y1 >= $height} {
+            set whole 1
+        }
+        set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+    }
+    if {!$whole} {
+        set x0 [tcl::mathfunc::min {*}[lmap span [dict get $spans $layer] {lindex $span 0}]]
+        set y0 [tcl::mathfunc::min {*}[lmap span [dict get $spans $layer] {lindex $span 1}]]
+        set x1 [tcl::mathfunc::max {*}[lmap span [dict get $spans $layer] {lindex $span 2}]]
+        set y1 [tcl::mathfunc::max {*}[lmap span [dict get $spans $layer] {lindex $span 3}]]
+        fail [format "the obstruction on %s spans (%.3f %.3f) to (%.3f %.3f) um with %.1f%% of the block's area, not the whole block, so the top can route across the rest" \
+            $layer [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+            [expr {100.0 * $area / (double($width) * $height)}]]
     }
 }
 
@@ -202,8 +223,10 @@ dict for {corner voltage} $voltages {
     set file [open $path r]
     set text [read $file]
     close $file
-    if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> nominal] || abs($nominal - $voltage) > 0.001} {
-        fail "the $corner model is not at $voltage V"
+    if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> nominal]} {
+        fail "the $corner model states no nominal voltage"
+    } elseif {abs($nominal - $voltage) > 0.001} {
+        fail "the $corner model is at $nominal V, not at its corner's $voltage V"
     }
 
     read_liberty $path
@@ -252,7 +275,7 @@ dict for {corner voltage} $voltages {
         }
         set direction [get_property [get_lib_pins "${name}_$corner/$name/$port"] direction]
         if {$direction ne [dict get $expected $port]} {
-            fail "pin $port of the $corner model is $direction"
+            fail "pin $port of the $corner model is $direction, not [dict get $expected $port]"
         }
         set roles {}
         if {[dict exists $arcs $port]} {
@@ -302,8 +325,8 @@ dict for {corner voltage} $voltages {
 # Verdict
 # ----------------------------------------------------------------------------
 
-if {$failures > 0} {
-    puts "handoff readback: FAIL ($failures faults in the abstract and the models)"
+if {[llength $failures] > 0} {
+    puts "handoff readback: FAIL ([llength $failures] faults in the abstract and the models, the first: [lindex $failures 0])"
     exit 1
 }
 puts "handoff readback: PASS"

@@ -13,10 +13,10 @@
 # Each of the three must stop with exit status 1 and print these lines,
 # among others:
 #
-#   handoff readback: pin cmd3_valid is on the south edge, not the west edge
-#   handoff readback: the abstract obstructs M8
-#   handoff readback: pin rst_n of the slow model has no setup arc from clk
-#   handoff readback: FAIL (4 faults in the abstract and the models)
+#   handoff readback: fault: pin cmd3_valid is on the south edge, not the west edge
+#   handoff readback: fault: the abstract obstructs M8, which the top's supply mesh must cross
+#   handoff readback: fault: pin rst_n of the slow model has no setup arc from clk
+#   handoff readback: FAIL (4 faults in the abstract and the models, the first: pin cmd3_valid is on the south edge, not the west edge)
 #   handoff netlist: the netlist has no port scan_en
 #   handoff netlist: the netlist has a port scan_enable that the abstract does not
 #   handoff netlist: FAIL (2 faults)
@@ -24,7 +24,9 @@
 #   handoff gds: FAIL (2 faults)
 #
 # The GDS check also finds that the label of cmd3_valid is not where the
-# faulty abstract puts its pin.
+# faulty abstract puts its pin. The source views must come from a hand-off
+# stage whose abstract obstructs the whole outline; the abstract of run r08
+# left the south 1.876 um open and adds 7 faults of its own.
 
 import os
 import re
