@@ -4,7 +4,35 @@
 
 source $::env(PROJECT_DIR)/flow/load.tcl
 set ::clock_tree_built 1
-read_stage route
+
+# The stage runs at most two rounds. The first repairs the route stage's
+# database, the second the first round's result, and only when that still
+# misses setup, hold, slew or load after its own extraction.
+set round   $::env(ECO_ROUND)
+set eco     $::env(FLOW_BUILD_DIR)/eco
+set reports $eco/round$round
+file mkdir $reports
+
+if {$round == 1} {
+    file delete -force $eco/round2
+    set source_stage route
+    set spef [file rootname [stage_path route]].spef
+} else {
+    set summary [open $eco/round1/before.txt]
+    set first_repair [lindex [read -nonewline $summary] 0]
+    close $summary
+    if {!$first_repair} {
+        set summary [open $reports/before.txt w]
+        puts $summary [list 0 {} 0]
+        close $summary
+        puts "eco: round 1 changed nothing, no second round"
+        exit
+    }
+    set source_stage eco
+    set spef $eco/round1/after.spef
+}
+
+read_stage $source_stage
 set_propagated_clock [all_clocks]
 
 # Scan enable is held constant in both sign-off modes, so its paths are never
@@ -12,19 +40,18 @@ set_propagated_clock [all_clocks]
 # setup checks, which would otherwise take the repair at 900 MHz.
 set_false_path -setup -from [get_ports scan_en]
 
-set block   [ord::get_db_block]
-set reports $::env(FLOW_BUILD_DIR)/eco
-file mkdir $reports
+set block [ord::get_db_block]
 
-# Extracted parasitics of the route stage
+# Extracted parasitics of the input database
 # ----------------------------------------------------------------------------
 
-# The route stage extracts after it has written its database. Reading that
-# SPEF here keeps extraction out of this session, which writes a database
-# (one written after extraction lost 22 wires in its GDS in run r07). The kit
-# has one set of extraction rules, so both corners read the same file.
+# The route stage and each round's route session extract after they have
+# written their database. Reading that SPEF here keeps extraction out of this
+# session, which writes a database (one written after extraction lost 22
+# wires in its GDS in run r07). The kit has one set of extraction rules, so
+# both corners read the same file.
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file rootname [stage_path route]].spef
+    read_spef -corner $corner $spef
 }
 
 proc corner_slacks {} {
@@ -39,7 +66,7 @@ proc corner_slacks {} {
 
 set before [corner_slacks]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: before $before"
+puts "eco: round $round, before $before"
 puts "eco: $electrical slew and capacitance violations"
 
 set failing [expr {$electrical > 0}]
@@ -54,15 +81,18 @@ set summary [open $reports/before.txt w]
 puts $summary [list $repair $before $electrical]
 close $summary
 
-# An unchanged database goes on as the route stage wrote it.
+# An unchanged database goes on as the route stage wrote it. In the second
+# round it is the first round's database, which stays where it is.
 if {!$repair} {
     if {$failing} {
         puts "eco: repair off, the violations stay"
     } else {
         puts "eco: nothing to mend"
     }
-    file copy -force [stage_path route] [stage_path eco]
-    file mtime [stage_path eco] [clock seconds]
+    if {$round == 1} {
+        file copy -force [stage_path route] [stage_path eco]
+        file mtime [stage_path eco] [clock seconds]
+    }
     exit
 }
 
@@ -98,7 +128,96 @@ global_route -start_incremental
 # rebuffering reads the global routes of whole nets and stops on a routed
 # database (RSZ-0074). New nets carry no parasitics until they are routed,
 # hence the margins.
-repair_design -verbose
+#
+# The flow's extraction gave every net of run r08 the same capacitance as
+# sign-off's, and the same slew at every pin. The slew and load margins are
+# therefore for the incremental route, which can lengthen nets beside the
+# changed cells (one pin went from 298.8 to 332.2 ps in r08).
+set margin 5
+repair_design -slew_margin $margin -cap_margin $margin -verbose
+
+# Long wires left over the limit
+# ----------------------------------------------------------------------------
+
+# repair_design judges its fixes by wire load models on this database
+# (EST-0027), so it can leave a long wire over the limit. In a second round
+# on run r08, a load 90 um from its driver kept 331.6 ps. Load pins whose
+# extracted slew is still above the margin get a buffer halfway along their
+# net.
+proc slew_misses {margin} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_count 200
+    set text [utl::redirectStringEnd]
+    set misses {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> name limit slew]} {
+            if {$slew > $limit * (1 - $margin / 100.0)} {
+                lappend misses $name
+            }
+        } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
+            error "eco: unread line in the slew report: $line"
+        }
+    }
+    return $misses
+}
+
+set loads [dict create]
+foreach name [slew_misses $margin] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net   [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    dict lappend loads [$net getName] $iterm
+}
+
+# The buffer is built in the database, because insert_buffer crashed on a
+# routed net here (signal 11 in dbInsertBuffer).
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set buffered 0
+dict for {net_name iterms} $loads {
+    set net    [$block findNet $net_name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} {
+        puts "eco: $net_name has no cell driver and is not buffered"
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    lassign [$driver getAvgXY] found x y
+    set x [expr {($x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+    set y [expr {($y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+
+    incr buffered
+    while {[$block findInst eco_slew$buffered] ne "NULL" || [$block findNet eco_slew_net$buffered] ne "NULL"} {
+        incr buffered
+    }
+    set buffer  [odb::dbInst_create $block $buffer_master eco_slew$buffered]
+    set new_net [odb::dbNet_create $block eco_slew_net$buffered]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    puts "eco: $net_name buffered by [$buffer getName] for [llength $iterms] loads"
+}
+
+# Setup and hold
+# ----------------------------------------------------------------------------
+
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning \
               -skip_buffer_removal -skip_buffering -verbose
 repair_timing -hold  -hold_margin 5 -verbose

@@ -5,10 +5,18 @@
 source $::env(PROJECT_DIR)/flow/load.tcl
 set ::clock_tree_built 1
 
-set reports $::env(FLOW_BUILD_DIR)/eco
+set round   $::env(ECO_ROUND)
+set reports $::env(FLOW_BUILD_DIR)/eco/round$round
 set summary [open $reports/before.txt]
 lassign [read -nonewline $summary] repair before electrical_before
 close $summary
+
+# A second round that has nothing to mend leaves the first round's database
+# and reports as they are.
+if {!$repair && $round > 1} {
+    puts "eco_route: no second round"
+    exit
+}
 
 if {$repair} {
     read_db $reports/repaired.odb
@@ -267,8 +275,10 @@ if {$repair} {
 # Reports
 # ----------------------------------------------------------------------------
 
-# Extraction drops the router's patches, so it follows the database write. An
-# unchanged database reads the route stage's parasitics.
+# Extraction drops the router's patches, so it follows the database write.
+# The next round reads this SPEF, because a database written after extraction
+# lost wires (run r07). An unchanged database reads the route stage's
+# parasitics.
 if {$repair} {
     set spef $reports/after.spef
     define_process_corner -ext_model_index 0 X
@@ -294,7 +304,7 @@ if {$repair} {
 set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
 utl::redirectFileBegin $reports/summary.rpt
-puts "repair: [expr {$repair ? {on} : {off}}]"
+puts "round $round, repair: [expr {$repair ? {on} : {off}}]"
 puts "router violations: $violations"
 puts ""
 puts "corner  check  before (ps)  after (ps)"

@@ -137,14 +137,18 @@ $(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(call
 
 # The ECO stage reads the routed database with the route stage's extracted
 # parasitics, mends what is left of setup, hold, slew and load, and routes
-# the changed nets with every other net held (flow/eco_route.tcl). With
-# nothing to mend, or with ECO_REPAIR=0, it passes the routed database on as
-# a file copy, so the final views always come from its output.
+# the changed nets with every other net held (flow/eco_route.tcl). A second
+# round repairs and routes again when the first round's own extraction still
+# shows a miss, and does nothing otherwise. With nothing to mend, or with
+# ECO_REPAIR=0, the stage passes the routed database on as a file copy, so
+# the final views always come from its output.
 ECO_REPAIR  ?= 1
 
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(call inputs,flow/eco.tcl flow/eco_route.tcl) $(SETTINGS)
-	$(call run_stage,flow/eco.tcl,5_3_eco) ECO_REPAIR=$(ECO_REPAIR)
-	$(call run_stage,flow/eco_route.tcl,5_4_eco_route)
+	$(call run_stage,flow/eco.tcl,5_3_eco) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=1
+	$(call run_stage,flow/eco_route.tcl,5_4_eco_route) ECO_ROUND=1
+	$(call run_stage,flow/eco.tcl,5_5_eco_second) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=2
+	$(call run_stage,flow/eco_route.tcl,5_6_eco_route_second) ECO_ROUND=2
 
 $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb $(call inputs,flow/finish.tcl) $(SETTINGS)
 	$(call run_stage,flow/finish.tcl,6_1_finish)
