@@ -530,8 +530,9 @@ The first three cuts are west to east, so the trunk runs along the middle of
 the core (y = 72.4 um) with a tap for each zone of an eighth of the
 registers. Every register path passes the same eight buffers. Each clock
 gate is placed at the centre of its registers, replaces a zone branch and
-drives leaves of its own (eight for a scheduler channel, four for a
-congestion group). The gates are fed in groups of four by gate branches
+drives leaves of its own of at most 20 registers. In run r08 the gated
+leaves held up to 28 registers, and every clock pin over 60 ps of slew sat
+behind one of them (a BUFx12 with 27 registers of scheduler channel 0). The gates are fed in groups of four by gate branches
 from a trunk of their own at the root, because a gate delays the clock by
 about two buffers.
 
@@ -561,6 +562,22 @@ see 340.3 to 416.7 ps (76.4 ps of skew) and the SRAM pins 266.8 to 294.4 ps,
 the clock slew reaches 65.9 ps at SS and 60.1 ps at TT, and hold repair
 added 2,496 buffers (7,509 in r07 with the stock tree). The SRAM lead puts
 the skew over both kinds of pin at 149.9 ps by design. These are open items.
+
+The hold buffers of r08 were traced to their worst hold endpoint. About
+1,600 sit on paths from input ports to register data, which the ports' hold
+budgets set, and about 1,060 on scan inputs, 780 of them on links whose
+capture clock is no later than the launch clock, so that the hold time and
+uncertainty alone ask for a buffer. About 16 sit between registers and none
+on SRAM inputs. Clock skew therefore causes at most about 120 of them, and
+no tree reaches 1,500 hold buffers while the port budgets and the hold
+uncertainty stand. Trial trees on the placed database of run r09 (one
+repeater level less, the spine between the branches, balance by resizing,
+an SRAM lead of 60 ps) cut the register skew from 56.5 to 47.2 ps and the
+latest register by 13.7 ps, but added 30 to 390 hold buffers or moved the
+worst setup path into a queue-descriptor macro, and none was taken. With
+the 50 ps of macro input hold, a lead of about 60 ps at SS is needed, so
+the skew over registers and SRAM pins together stays near 110 ps, about
+60 ps over its target, whatever the tree.
 
 7. Verification
 ===============

@@ -28,7 +28,7 @@ set tree_leaf_cell   BUFx12_ASAP7_75t_SL
 set tree_delay_cell  BUFx2_ASAP7_75t_SL
 set tree_delay_step  15.0
 set tree_gate_cell   ICGx8DC_ASAP7_75t_L
-set tree_gate_leaf   28
+set tree_gate_leaf   20
 set tree_gate_group  4
 set tree_sram_group  1
 set tree_sram_lead   90
