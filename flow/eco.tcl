@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(PROJECT_DIR)/flow/load.tcl
+source $::env(PROJECT_DIR)/flow/eco_areas.tcl
 set ::clock_tree_built 1
 
 # The stage runs at most two rounds. The first repairs the route stage's
@@ -69,6 +70,44 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "eco: round $round, before $before"
 puts "eco: $electrical slew and capacitance violations"
 
+# The load pins whose extracted slew lies within a margin of the limit
+proc slew_misses {margin {count 200}} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_count $count
+    set text [utl::redirectStringEnd]
+    set misses {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> name limit slew]} {
+            if {$slew > $limit * (1 - $margin / 100.0)} {
+                lappend misses $name
+            }
+        } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
+            error "eco: unread line in the slew report: $line"
+        }
+    }
+    return $misses
+}
+
+
+# Load pins near the slew limit before the repair
+# ----------------------------------------------------------------------------
+
+# A net that loses its wires is routed again around the cells that stay, and
+# its detour can raise the slew at its loads: by 11.2% on one pin in run r08
+# (298.8 to 332.2 ps), and past the limit on four pins of one net in the
+# second round of run r09 (to 320.65 ps). The loads within that much of the
+# limit are noted now, from the extracted parasitics, so that a net of them
+# that has to be routed again is buffered halfway first.
+set detour_margin 12
+set near_limit [dict create]
+foreach name [slew_misses $detour_margin 2000] {
+    dict set near_limit $name 1
+}
+if {[dict size $near_limit] >= 2000} {
+    error "eco: 2000 or more load pins lie within $detour_margin% of the slew limit, more than the report reads"
+}
+puts "eco: [dict size $near_limit] pins within $detour_margin% of the slew limit"
+
 set failing [expr {$electrical > 0}]
 dict for {corner slack} $before {
     if {[dict get $slack setup] < 0 || [dict get $slack hold] < 0} {
@@ -114,6 +153,10 @@ set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set old_nets [dict create]
+foreach net [$block getNets] {
+    dict set old_nets [$net getName] 1
+}
 
 # The global router's routes are loaded from the guides in the database, so
 # every untouched net keeps the guides of its wires, and only the changed
@@ -144,39 +187,14 @@ repair_design -slew_margin $margin -cap_margin $margin -verbose
 # on run r08, a load 90 um from its driver kept 331.6 ps. Load pins whose
 # extracted slew is still above the margin get a buffer halfway along their
 # net.
-proc slew_misses {margin} {
-    utl::redirectStringBegin
-    report_check_types -max_slew -max_count 200
-    set text [utl::redirectStringEnd]
-    set misses {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> name limit slew]} {
-            if {$slew > $limit * (1 - $margin / 100.0)} {
-                lappend misses $name
-            }
-        } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
-            error "eco: unread line in the slew report: $line"
-        }
-    }
-    return $misses
-}
-
-set loads [dict create]
-foreach name [slew_misses $margin] {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    set net   [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-        continue
-    }
-    dict lappend loads [$net getName] $iterm
-}
-
-# The buffer is built in the database, because insert_buffer crashed on a
-# routed net here (signal 11 in dbInsertBuffer).
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set buffered 0
-dict for {net_name iterms} $loads {
-    set net    [$block findNet $net_name]
+
+# The buffer is built in the database, because insert_buffer crashed on a
+# routed net here (signal 11 in dbInsertBuffer). It stands halfway between
+# the driver and the centre of the loads that it takes over.
+proc buffer_halfway {net_name iterms} {
+    set net    [$::block findNet $net_name]
     set driver NULL
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -185,7 +203,7 @@ dict for {net_name iterms} $loads {
     }
     if {$driver eq "NULL"} {
         puts "eco: $net_name has no cell driver and is not buffered"
-        continue
+        return ""
     }
     set xs {}
     set ys {}
@@ -198,12 +216,12 @@ dict for {net_name iterms} $loads {
     set x [expr {($x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
     set y [expr {($y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
 
-    incr buffered
-    while {[$block findInst eco_slew$buffered] ne "NULL" || [$block findNet eco_slew_net$buffered] ne "NULL"} {
-        incr buffered
+    incr ::buffered
+    while {[$::block findInst eco_slew$::buffered] ne "NULL" || [$::block findNet eco_slew_net$::buffered] ne "NULL"} {
+        incr ::buffered
     }
-    set buffer  [odb::dbInst_create $block $buffer_master eco_slew$buffered]
-    set new_net [odb::dbNet_create $block eco_slew_net$buffered]
+    set buffer  [odb::dbInst_create $::block $::buffer_master eco_slew$::buffered]
+    set new_net [odb::dbNet_create $::block eco_slew_net$::buffered]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     foreach iterm $iterms {
@@ -212,7 +230,32 @@ dict for {net_name iterms} $loads {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $new_net
-    puts "eco: $net_name buffered by [$buffer getName] for [llength $iterms] loads"
+    return $buffer
+}
+
+# The signal loads among a list of pin names, by net
+proc loads_by_net {names} {
+    set loads [dict create]
+    foreach name $names {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set net   [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        dict lappend loads [$net getName] $iterm
+    }
+    return $loads
+}
+
+set slew_nets {}
+set slew_buffers 0
+dict for {net_name iterms} [loads_by_net [slew_misses $margin]] {
+    set buffer [buffer_halfway $net_name $iterms]
+    if {$buffer ne ""} {
+        lappend slew_nets $net_name
+        incr slew_buffers
+        puts "eco: $net_name buffered by [$buffer getName] for [llength $iterms] loads"
+    }
 }
 
 # Setup and hold
@@ -222,45 +265,126 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning \
               -skip_buffer_removal -skip_buffering -verbose
 repair_timing -hold  -hold_margin 5 -verbose
 
-# Legalization
+# Threshold swaps
 # ----------------------------------------------------------------------------
 
-# Cells that the repair did not touch are locked while the new and resized
-# ones are legalized, and placed again after it.
-set touched {}
-set held    {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+# The kit's LVT, RVT and SLVT cells of one function have the same outline and
+# the same pins, and differ only in their implant layers. A cell that only
+# changed its threshold therefore keeps its place, and its nets keep their
+# wires, as those of unchanged cells do. Only a new or resized cell is
+# touched: legalized and its nets routed again.
+proc function_of {master_name} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
+    return $base
+}
+
+proc touched_cells {} {
+    set touched {}
+    set swapped 0
+    foreach inst [$::block getInsts] {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::masters $name]} {
+            lappend touched $inst
+        } elseif {[dict get $::masters $name] ne $master} {
+            if {[function_of [dict get $::masters $name]] eq [function_of $master]} {
+                incr swapped
+            } else {
+                lappend touched $inst
+            }
+        }
+    }
+    return [list $touched $swapped]
+}
+
+proc nets_of {insts} {
+    set nets [dict create]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
+
+# Near-limit nets that are routed again
+# ----------------------------------------------------------------------------
+
+# A net on a touched cell is routed again, and so is a net whose M1 to M3
+# wire passes over a touched cell (flow/eco_route.tcl). Where one of such a
+# net's loads was within the detour margin of the slew limit before the
+# repair, the net is buffered halfway. The new buffers are legalized and
+# may bring more nets over them, so the search repeats up to three times.
+# Nets that this round made are left out, because they are shorter than the
+# nets that they were cut from. A buffer adds its own delay to the paths
+# through it, so setup is repaired again, by the same means, after each pass
+# that buffered a net.
+proc legalize_touched {} {
+    lassign [touched_cells] touched swapped
+    set touched_names [dict create]
+    foreach inst $touched {
+        dict set touched_names [$inst getName] 1
+    }
+    set held {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $touched_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
-    } else {
-        lappend touched $inst
     }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    return $touched
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+
+set detour_buffers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set touched [legalize_touched]
+    set on_touched [nets_of $touched]
+    set areas [work_areas [lmap inst $touched {$inst getName}]]
+    set found 0
+    dict for {net_name iterms} [loads_by_net [dict keys $near_limit]] {
+        if {![dict exists $old_nets $net_name] || $net_name in $slew_nets} {
+            continue
+        }
+        set net [$block findNet $net_name]
+        if {[dict exists $on_touched $net_name] || [crosses_work_area $net $areas]} {
+            set buffer [buffer_halfway $net_name $iterms]
+            if {$buffer ne ""} {
+                lappend slew_nets $net_name
+                incr found
+                puts "eco: $net_name is routed again with [llength $iterms] loads near the slew limit, buffered by [$buffer getName]"
+            }
+        }
+    }
+    incr detour_buffers $found
+    puts "eco: pass $pass, $found near-limit nets routed again buffered halfway"
+    if {$found == 0} {
+        break
+    }
+    repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning \
+                  -skip_buffer_removal -skip_buffering -verbose
 }
+if {$found > 0} {
+    set touched [legalize_touched]
+    puts "eco: near-limit nets may remain over the buffers of the last pass"
+}
+puts "eco: $slew_buffers buffers on slew misses, $detour_buffers on near-limit nets routed again"
 check_placement -verbose
 
 # Wires of the changed nets
 # ----------------------------------------------------------------------------
 
-# Only the nets on new, resized or moved cells lose their wires. Every other
-# net keeps its wires and guides, and is held while the changed nets are
-# routed.
-set nets [dict create]
-foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
+# Only the nets on new or resized cells lose their wires. Every other net,
+# those of threshold swaps included, keeps its wires and guides, and is held
+# while the changed nets are routed.
+lassign [touched_cells] touched swapped
+set nets [nets_of $touched]
 set rerouted 0
 dict for {net_name net} $nets {
     set wire [$net getWire]
@@ -269,7 +393,7 @@ dict for {net_name net} $nets {
         incr rerouted
     }
 }
-puts "eco: [llength $touched] cells new or resized, [dict size $nets] nets on them, $rerouted wires destroyed"
+puts "eco: [llength $touched] cells new or resized, $swapped threshold swaps in place, [dict size $nets] nets on the new or resized, $rerouted wires destroyed"
 
 set listing [open $reports/touched.txt w]
 puts $listing [join [lmap inst $touched {$inst getName}] \n]

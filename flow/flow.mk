@@ -144,7 +144,7 @@ $(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(call
 # the final views always come from its output.
 ECO_REPAIR  ?= 1
 
-$(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(call inputs,flow/eco.tcl flow/eco_route.tcl) $(SETTINGS)
+$(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(call inputs,flow/eco.tcl flow/eco_route.tcl flow/eco_areas.tcl) $(SETTINGS)
 	$(call run_stage,flow/eco.tcl,5_3_eco) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=1
 	$(call run_stage,flow/eco_route.tcl,5_4_eco_route) ECO_ROUND=1
 	$(call run_stage,flow/eco.tcl,5_5_eco_second) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=2
