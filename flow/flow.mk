@@ -132,8 +132,13 @@ $(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb $(call inputs,f
 $(BUILD_DIR)/global_route/$(DESIGN).odb: $(BUILD_DIR)/cts/$(DESIGN).odb $(call inputs,flow/global_route.tcl) $(SETTINGS)
 	$(call run_stage,flow/global_route.tcl,5_1_global_route)
 
+# Detailed routing is most of the run time and scales with threads, and
+# nothing else of the flow runs beside it, so it and the ECO routes take more
+# threads than the other stages.
+ROUTE_CORES ?= 12
+
 $(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(call inputs,flow/detail_route.tcl) $(SETTINGS)
-	$(call run_stage,flow/detail_route.tcl,5_2_detail_route)
+	$(call run_stage,flow/detail_route.tcl,5_2_detail_route) NUM_CORES=$(ROUTE_CORES)
 
 # The ECO stage reads the routed database with the route stage's extracted
 # parasitics, mends what is left of setup, hold, slew and load, and routes
@@ -146,9 +151,9 @@ ECO_REPAIR  ?= 1
 
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(call inputs,flow/eco.tcl flow/eco_route.tcl flow/eco_areas.tcl) $(SETTINGS)
 	$(call run_stage,flow/eco.tcl,5_3_eco) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=1
-	$(call run_stage,flow/eco_route.tcl,5_4_eco_route) ECO_ROUND=1
+	$(call run_stage,flow/eco_route.tcl,5_4_eco_route) ECO_ROUND=1 NUM_CORES=$(ROUTE_CORES)
 	$(call run_stage,flow/eco.tcl,5_5_eco_second) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=2
-	$(call run_stage,flow/eco_route.tcl,5_6_eco_route_second) ECO_ROUND=2
+	$(call run_stage,flow/eco_route.tcl,5_6_eco_route_second) ECO_ROUND=2 NUM_CORES=$(ROUTE_CORES)
 
 $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb $(call inputs,flow/finish.tcl) $(SETTINGS)
 	$(call run_stage,flow/finish.tcl,6_1_finish)
