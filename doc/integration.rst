@@ -34,9 +34,12 @@ Layout                 ``kauri_qm.gds``                  the final layout; the S
 Netlist                ``kauri_qm.v``                    final netlist without taps and fillers      Yosys
 Abstract               ``kauri_qm.lef``                  pins, obstructions on M1 to M7, supply      OpenROAD
                                                          pins on M9
-Timing models          ``kauri_qm_slow.lib``,            one model per corner (section 8)            OpenROAD
-                       ``kauri_qm_typical.lib``,
+Timing models          ``kauri_qm_slow.lib``,            the late view of each corner, for max       OpenROAD
+                       ``kauri_qm_typical.lib``,         analysis (section 8)
                        ``kauri_qm_fast.lib``
+Early timing models    ``kauri_qm_slow_early.lib``,      the early view of each corner, for min      OpenROAD, with the
+                       ``kauri_qm_typical_early.lib``,   analysis, read beside the late one          late view
+                       ``kauri_qm_fast_early.lib``
 Parasitics             ``kauri_qm_slow.spef``,           extracted from the final layout             OpenROAD, with the
                        ``kauri_qm_typical.spef``,                                                    final database
                        ``kauri_qm_fast.spef``
@@ -58,9 +61,11 @@ top cell of the abstract's size, a label on a pin shape inside every pin of
 the abstract, no empty cell but the SRAMs, and the 23 macros. The parasitics
 and the functional constraints are read with the final database, which then
 gives the sign-off figures again (run r07 at SS: setup -31.24 ps, hold
-+2.10 ps). ``tests/cases/handoff_broken_views.py`` writes views with faults,
-on which the first three parts fail, and ``tests/cases/handoff_timing_optimistic``
-holds port times on which the comparison of section 8.2 fails.
++2.10 ps). The early views are read, together with the late ones, by the
+timing comparison of section 8.2 only. ``tests/cases/handoff_broken_views.py``
+writes views with faults, on which the first three parts fail, and
+``tests/cases/handoff_timing_optimistic`` holds port times on which the
+comparison of section 8.2 fails.
 
 The kit has one set of extraction rules, so the three parasitics files hold
 one extraction under three names.
@@ -230,22 +235,23 @@ every flop shifts.
 8. Timing models
 ================
 
-8.1 Corners
------------
+8.1 Views and corners
+---------------------
 
-The models are written from the final database with its parasitics and the
-functional constraints, one corner per session, with the clock pin left
+Each corner has a late and an early view of the block. Both are written from
+the final database with its parasitics and the functional constraints, one
+corner per session, with no driver on any input and the clock pin left
 undriven. They are listed below.
 
-========================  ======  ===========  ===============  =====================
-File                      Corner  Voltage (V)  Temperature (C)  Kit libraries
-========================  ======  ===========  ===============  =====================
-``kauri_qm_slow.lib``     SS      0.63         100              SS, LVT, RVT and SLVT
-``kauri_qm_typical.lib``  TT      0.70         25               TT, LVT, RVT and SLVT
-``kauri_qm_fast.lib``     FF      0.77         0                FF, LVT, RVT and SLVT
-========================  ======  ===========  ===============  =====================
+==========================  ================================  ======  ===========  ===============  =====================
+Late view                   Early view                        Corner  Voltage (V)  Temperature (C)  Kit libraries
+==========================  ================================  ======  ===========  ===============  =====================
+``kauri_qm_slow.lib``       ``kauri_qm_slow_early.lib``       SS      0.63         100              SS, LVT, RVT and SLVT
+``kauri_qm_typical.lib``    ``kauri_qm_typical_early.lib``    TT      0.70         25               TT, LVT, RVT and SLVT
+``kauri_qm_fast.lib``       ``kauri_qm_fast_early.lib``       FF      0.77         0                FF, LVT, RVT and SLVT
+==========================  ================================  ======  ===========  ===============  =====================
 
-Each model has one cell, ``kauri_qm``, with a scalar setup and hold
+Each view has one cell, ``kauri_qm``, with a scalar setup and hold
 constraint for each input, a clock-to-output table against the load for each
 output, the capacitance of each pin, and the least and most insertion delay
 of ``clk``. VDD and VSS are supply pins at the corner's voltage. The models
@@ -254,18 +260,43 @@ are of the functional mode, in which ``scan_en`` is a constant, so
 every corner reads. Every figure through an SRAM is therefore an estimate,
 and so are the power and the static drop.
 
+The setup and hold of each input are the block's own, with its 5% derate,
+measured from the clock pin to the capturing register. They replace the
+figures of OpenROAD's model writer (``write_timing_model``), which leaves the
+derate out. The two views of a corner differ only in their clock-to-output
+tables. The late view has the writer's table, which follows each output's
+latest path. In the early view the same table is moved down until it gives
+the block's earliest path at the 5 fF load of the constraints, and it is
+exact at that load only. Neither table carries a derate.
+
+The top reads both views of each corner, the late one for max analysis and
+the early one for min analysis, for example at SS:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max kauri_qm_slow.lib
+   read_liberty -corner slow -min kauri_qm_slow_early.lib
+
+The top must derate the block's arcs as it derates its own cells
+(``set_timing_derate -early 0.95 -late 1.05 -cell_delay``), because the
+clock-to-output tables carry no derate. The input setup and hold figures
+already hold the block's derate, and a ``-cell_delay`` derate does not
+reach check arcs, so the top must not add a ``-cell_check`` derate on the
+block. A top that reads the late view alone takes the latest path of each
+output for hold too, and is optimistic there by the gap of section 8.3.
+
 8.2 Accuracy
 ------------
 
 ``make handoff-timing`` times the block and its model under the same
 constraints at each corner: the clock at 1.111 ns with its uncertainty and
 5% derate, ``scan_en`` low, a 5 fF load and no driver, the clock entering
-both at time 0. The block is the final database with its parasitics, and
-the model sits in an empty top, read with the abstract as the top reads it.
-For every port the difference is taken between what the model promises and
-what the block gives: a later input arrival or an earlier output for setup,
-an earlier input arrival or a later output for hold. The limits below hold
-for every port.
+both at time 0. The block is the final database with its parasitics. The
+model sits in an empty top, read with the abstract and both views exactly
+as section 8.1 tells a top. For every port the difference is taken between
+what the model promises and what the block gives: a later input arrival or
+an earlier output for setup, an earlier input arrival or a later output for
+hold. The limits below hold for every port.
 
 =========================  ==========
 Limit                      Value (ps)

@@ -168,7 +168,7 @@ HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow typical fast
 FINAL_GDS       := $(BUILD_DIR)/final/$(DESIGN).gds
 HANDOFF_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
-HANDOFF_LIB     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_LIB     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner)_early.lib)
 HANDOFF         := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef _func.sdc _shift.sdc) \
                    $(HANDOFF_SPEF) $(HANDOFF_LIB)
 
@@ -202,8 +202,9 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL_GDS) $(call inputs,flow/handoff.tcl) $(SET
 $(HANDOFF_SPEF) &: $(FINAL_GDS) $(call inputs,flow/handoff.tcl) $(SETTINGS)
 	$(call run_stage,flow/handoff.tcl,7_2_handoff_parasitics) HANDOFF_VIEW=parasitics CORNERS=slow
 
-# Each corner's model is written in a session that loads that corner alone.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(call inputs,flow/handoff.tcl) $(SDC) $(SETTINGS)
+# Each corner's late and early views are written in a session that loads
+# that corner alone.
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%_early.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(call inputs,flow/handoff.tcl) $(SDC) $(SETTINGS)
 	$(call run_stage,flow/handoff.tcl,7_3_handoff_$*) HANDOFF_VIEW=model CORNERS=$* $(TYPICAL_LIBS)
 
 # ----------------------------------------------------------------------------

@@ -99,6 +99,64 @@ if {$view eq "parasitics"} {
 # Timing model
 # ----------------------------------------------------------------------------
 
+# The model with the tables named in replacements given new values, and the
+# values and index of each table, all as {pin {timing_type {group list}}}. The writer puts one attribute on a line, which is all
+# that is read here.
+proc model_tables {text {replacements {}}} {
+    set tables {}
+    set indexes {}
+    set lines {}
+    set pin ""
+    set type ""
+    set group ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+        } elseif {[regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> group]} {
+            if {$group eq "timing"} {
+                set type ""
+            }
+        } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> numbers]} {
+            dict set indexes $pin $type $group [split [string map {" " ""} $numbers] ,]
+        } elseif {[regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head numbers tail]} {
+            if {[dict exists $tables $pin $type $group]} {
+                error "handoff: the model has two $group tables of $type at $pin"
+            }
+            dict set tables $pin $type $group [split [string map {" " ""} $numbers] ,]
+            if {[dict exists $replacements $pin $type $group]} {
+                set values [lmap value [dict get $replacements $pin $type $group] {format %.5f $value}]
+                set line $head[join $values ,]$tail
+            }
+        }
+        lappend lines $line
+    }
+    dict for {pin types} $replacements {
+        dict for {type groups} $types {
+            dict for {group values} $groups {
+                if {![dict exists $tables $pin $type $group]} {
+                    error "handoff: the model has no $group table of $type at $pin"
+                }
+            }
+        }
+    }
+    return [list [join $lines \n] $tables $indexes]
+}
+
+# Arrival of an edge at an output in ps, from the clock at the clock pin,
+# along the latest (max) or earliest (min) path
+proc output_arrival {port delay edge} {
+    set path_end [lindex [find_timing_paths -to $port -path_delay ${delay}_$edge] 0]
+    if {$path_end eq ""} {
+        error "handoff: no $delay path to a $edge at [get_full_name $port]"
+    }
+    set start [[[$path_end path] start_path] pin]
+    if {[$start is_top_level_port]} {
+        error "handoff: the $delay path to [get_full_name $port] starts at the input [get_full_name $start]"
+    }
+    return [expr {[$path_end data_arrival_time] * 1e12}]
+}
+
 # One corner per session, because with several loaded every model takes the
 # clock-to-output of the slowest.
 if {$view eq "model"} {
@@ -172,7 +230,105 @@ if {$view eq "model"} {
         error "handoff: $model has $supplies of the two supply pins in the expected form"
     }
     regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
+    lassign [model_tables $text] text tables indexes
+
+    # The writer leaves the derate out of the setup and hold of the inputs,
+    # and a top's cell derate does not reach check arcs. Each of them is
+    # therefore measured again on the block's derated paths, as the slack at
+    # the pin with the clock at the clock pin, no input delay and no
+    # uncertainty.
+    set clock [all_clocks]
+    if {[llength $clock] != 1} {
+        error "handoff: the $corner model's constraints have the clocks [get_full_name $clock]"
+    }
+    set period [get_property $clock period]
+    set inputs [all_inputs -no_clocks]
+    unset_input_delay $inputs
+    set_input_delay -clock $clock 0 $inputs
+    set_clock_uncertainty -setup 0 $clock
+    set_clock_uncertainty -hold  0 $clock
+
+    set checks {}
+    set most 0.0
+    foreach port $inputs {
+        set pin [get_full_name $port]
+        foreach {type slack_name} {setup_rising slack_max hold_rising slack_min} {
+            if {![dict exists $tables $pin $type]} {
+                continue
+            }
+            foreach {group edge} {rise_constraint rise fall_constraint fall} {
+                set slack [get_property $port ${slack_name}_$edge]
+                if {![string is double -strict $slack] || abs($slack) > 1e6} {
+                    error "handoff: [get_full_name $port] has the $type slack $slack at a $edge"
+                }
+                set value [expr {$type eq "setup_rising" ? $period - $slack : -$slack}]
+                dict set checks $pin $type $group [list $value]
+                set added [expr {$value - [dict get $tables $pin $type $group]}]
+                set most [expr {max($most, $added)}]
+            }
+        }
+    }
+    foreach type {setup_rising hold_rising setup_falling hold_falling} {
+        set count [regexp -all "timing_type : $type;" $text]
+        set measured [dict size [dict filter $checks script {pin types} {dict exists $types $type}]]
+        if {$count != $measured} {
+            error "handoff: $model has $count $type arcs, of which $measured are measured"
+        }
+    }
+    set late [lindex [model_tables $text $checks] 0]
+
+    # The writer gives each output one clock-to-output table, from its
+    # latest path, which a top would use for hold as well. In the early view
+    # each table is moved down until it gives the block's earliest path at
+    # the constraints' load of 5 fF. The writer's own table can stand up to
+    # 16 ps off the block's latest path there, so the move is taken from the
+    # table and not from that path. Like the writer's, these tables carry no
+    # derate, because the top derates the model's arcs as it does its own
+    # cells.
+    unset_timing_derate
+    set load 5.0
+    set outputs {}
+    foreach port [all_outputs] {
+        dict set outputs [get_full_name $port] $port
+    }
+    set early_tables {}
+    set widest 0.0
+    dict for {pin types} $tables {
+        if {![dict exists $types rising_edge]} {
+            continue
+        }
+        foreach {group edge} {cell_rise rise cell_fall fall} {
+            set values [dict get $types rising_edge $group]
+            set index  [dict get $indexes $pin rising_edge $group]
+            set point 1
+            while {$point < [llength $index] - 1 && [lindex $index $point] < $load} {
+                incr point
+            }
+            set x0 [lindex $index [expr {$point - 1}]]
+            set x1 [lindex $index $point]
+            set y0 [lindex $values [expr {$point - 1}]]
+            set y1 [lindex $values $point]
+            set at_load [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+            set gap [expr {$at_load - [output_arrival [dict get $outputs $pin] min $edge]}]
+            set widest [expr {max($widest, $gap)}]
+            dict set early_tables $pin rising_edge $group [lmap value $values {expr {$value - $gap}}]
+        }
+    }
+    set arcs [regexp -all {timing_type : (rising|falling)_edge;} $text]
+    if {$arcs != [dict size $early_tables]} {
+        error "handoff: $model has $arcs clock-to-output arcs, of which [dict size $early_tables] are measured"
+    }
+    set early [lindex [model_tables $late $early_tables] 0]
+    if {[regsub "library \\(${name}_$corner\\)" $early "library (${name}_${corner}_early)" early] != 1} {
+        error "handoff: $model names no library ${name}_$corner"
+    }
+
     set file [open $model w]
-    puts -nonewline $file $text
+    puts -nonewline $file $late
     close $file
+    set file [open $handoff/${name}_${corner}_early.lib w]
+    puts -nonewline $file $early
+    close $file
+    puts [format "handoff: %s model, %d inputs up to %.1f ps stricter in setup or hold, %d outputs up to %.1f ps earlier in the early view" \
+        $corner [dict size $checks] $most [dict size $early_tables] $widest]
 }

@@ -18,7 +18,7 @@ if {[llength $corner] != 1} {
 }
 file mkdir $out
 
-foreach suffix [list _$corner.spef _$corner.lib .lef _func.sdc _shift.sdc] {
+foreach suffix [list _$corner.spef _$corner.lib _${corner}_early.lib .lef _func.sdc _shift.sdc] {
     if {![file isfile $views/$name$suffix]} {
         error "handoff timing: no view at $views/$name$suffix"
     }
@@ -64,12 +64,14 @@ if {$side eq "block"} {
 # Model in an empty top
 # ----------------------------------------------------------------------------
 
-# The model is read with the abstract, as the top reads it, and every port
-# of an empty top drives or loads one pin of it.
+# The model is read with the abstract, as the top reads it, the late view
+# for max and the early view for min analysis, and every port of an empty
+# top drives or loads one pin of it.
 if {$side eq "model"} {
     read_lef $::env(TECH_LEF)
     read_lef $views/$name.lef
-    read_liberty $views/${name}_$corner.lib
+    read_liberty -corner $corner -max $views/${name}_$corner.lib
+    read_liberty -corner $corner -min $views/${name}_${corner}_early.lib
 
     set cell [[sta::find_liberty ${name}_$corner] find_liberty_cell $name]
     set declarations {}
