@@ -308,52 +308,51 @@ Model hold optimism        5
 8.3 Results
 -----------
 
-The comparison of run r07 is summarized below, as ``make handoff-timing``
-prints it, with the most optimism of the model over the group's ports at
-each corner. It fails at every corner, so the models of run r07 are not
-within their limits.
+The routed database was not ready in time for the comparison, so the
+figures below come from the global-route database of the build of
+``8b6deb6``. Its parasitics were estimated from the placement
+(``estimate_parasitics -placement``) in the model sessions and on the block
+side alike, in place of the extracted ones, and the sessions were otherwise
+those of ``make handoff`` and ``make handoff-timing``. The table gives the
+most optimism of the model over each group's ports at SS / TT, before the
+change (the writer's model, read alone) and after it (both views, read as
+section 8.1 tells a top). FF was not compared.
 
-============  =====  =================================  =================================
-Group         Ports  Setup optimism, SS / TT / FF (ps)  Hold optimism, SS / TT / FF (ps)
-============  =====  =================================  =================================
-cmd inputs    584    27.5 / 23.9 / 20.2                 58.7 / 38.5 / 27.8
-cmd outputs   8      -13.4 / -8.7 / -6.1                31.1 / 22.1 / 17.3
-chan inputs   8      22.4 / 15.9 / 14.5                 68.0 / 43.4 / 30.6
-chan outputs  592    -12.5 / -8.7 / -6.1                36.4 / 25.3 / 18.9
-rsp inputs    1      -13.2 / -4.0 / 0.5                 76.9 / 48.4 / 33.1
-rsp outputs   33     -12.6 / -8.7 / -6.1                29.7 / 20.6 / 15.0
-rst_n         1      30.0 / 22.6 / 18.6                 27.7 / 20.8 / 16.8
-scan_in       8      17.0 / 13.2 / 10.9                 39.8 / 27.2 / 20.3
-scan_out      8      -12.2 / -8.7 / -6.1                30.9 / 20.9 / 15.7
-============  =====  =================================  =================================
+============  =====  ====================  ====================  ====================  ====================
+Group         Ports  Setup, before         Setup, after          Hold, before          Hold, after
+============  =====  ====================  ====================  ====================  ====================
+cmd inputs    584    40.9 / 32.5           0.0 / 0.0             31.0 / 25.0           0.0 / 0.0
+cmd outputs   8      -4.5 / -3.0           -4.5 / -3.0           36.5 / 27.7           0.0 / 0.0
+chan inputs   8      42.4 / 33.2           0.0 / 0.0             29.1 / 24.0           0.0 / 0.0
+chan outputs  592    -1.2 / -0.9           -1.2 / -0.9           30.7 / 23.5           0.0 / 0.0
+rsp inputs    1      41.2 / 31.5           0.0 / 0.0             29.1 / 24.5           0.0 / 0.0
+rsp outputs   33     -1.3 / -0.9           -1.3 / -0.9           37.0 / 27.9           0.0 / 0.0
+rst_n         1      41.7 / 31.4           0.0 / 0.0             26.3 / 21.4           0.0 / 0.0
+scan_in       8      29.4 / 23.9           0.0 / 0.0             30.4 / 25.0           0.0 / 0.0
+scan_out      8      -2.1 / -1.6           -2.1 / -1.6           42.2 / 31.7           0.0 / 0.0
+============  =====  ====================  ====================  ====================  ====================
 
-Three causes were found on run r07. The model writer leaves the 5% derate
-out. A model written at SS with the derate set and no input drivers states a
-hold of 233.4 ps at ``rsp_ready``, which is its worst path without the derate
-(331.1 ps of clock, 3.9 ps of hold time, 101.6 ps of data), while the block
-needs 255.1 ps with it. The functional constraints drive every data input
-through a ``BUFx2_ASAP7_75t_R`` also when the model is written, and the model
-counts that driver's delay into its input figures, where the top adds its own
-driver once more. This makes the setup figure of ``rsp_ready`` at SS 46.8 ps
-larger and its hold figure 55.2 ps smaller than those of the model written
-without drivers. Each output has one clock-to-output arc, which the top uses
-for setup and hold alike, while the block's earliest output comes through
-other paths than its latest.
+Two causes were found. The writer leaves the derate out of the input setup
+and hold, and a top's cell derate does not reach check arcs, so every input
+was optimistic by about 5% of its paths in both checks. The inputs now take
+their figures from the block's own derated slack and match it within
+0.1 ps. Each output had one clock-to-output arc, which a top uses for hold
+as well, while the block's earliest output comes through other paths than
+its latest. The early view now gives the earliest path at the 5 fF load.
 
-A model written without the drivers, compared in the same way at SS (run
-r07), is within 3.2 ps in setup at every output, and keeps up to 39.0 ps of
-setup optimism at the inputs and up to 25.8 ps of hold optimism at every port
-group, which the derate accounts for.
+The writer's late table of an output stands up to 16.0 ps later than the
+block at SS (``cmd0_ready``), so the late view is pessimistic in setup at
+the outputs by that much. This is not corrected.
 
 No port path passes through an SRAM (run r07: no timed path from an input to
 an SRAM pin or from an SRAM to an output), so the model's figures do not rest
 on the SRAMs' typical-only view.
 
-Until the models are within their limits, the top must take the most
-optimism of the table as margin at each port group: the setup optimism at
-the inputs and the hold optimism at every port. The functional constraints
-with the final database and its parasitics give the block's own timing at
-the ports exactly, and are the reference for the top's budgets.
+Until the comparison has passed on the routed database at every corner, the
+top should keep the margins of the table's "before" columns at the port
+groups that it has not checked. The functional constraints with the final
+database and its parasitics give the block's own timing at the ports
+exactly, and are the reference for the top's budgets.
 
 9. Open items
 =============
