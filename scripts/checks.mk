@@ -69,16 +69,19 @@ netlist-latency:
 # session extracts the parasitics, which the typical and fast sessions read,
 # unless CLOCK_TARGETS_SPEF names a file for every corner. The limits can be
 # set on the command line (CLOCK_TARGETS_SKEW, CLOCK_TARGETS_INSERTION,
-# CLOCK_TARGETS_SLEW and CLOCK_TARGETS_HOLD_BUFFERS).
-CLOCK_TARGETS_ODB      = $(if $(filter command line,$(origin CHECKS_ODB)),$(CHECKS_ODB),$(BUILD_DIR)/final/$(DESIGN).odb)
-CLOCK_TARGETS_OUT      = $(abspath $(CHECKS_DIR))/clock_targets
-CLOCK_TARGETS_SPEF    ?=
-CLOCK_TARGETS_CORNERS := slow typical fast
+# CLOCK_TARGETS_SLEW and CLOCK_TARGETS_HOLD_BUFFERS). A clock-tree stage
+# database, which has no wires, is measured with CLOCK_TARGETS_PARASITICS set
+# to placement, and each session then estimates its own parasitics.
+CLOCK_TARGETS_ODB         = $(if $(filter command line,$(origin CHECKS_ODB)),$(CHECKS_ODB),$(BUILD_DIR)/final/$(DESIGN).odb)
+CLOCK_TARGETS_OUT         = $(abspath $(CHECKS_DIR))/clock_targets
+CLOCK_TARGETS_SPEF       ?=
+CLOCK_TARGETS_PARASITICS ?= extracted
+CLOCK_TARGETS_CORNERS    := slow typical fast
 
 clock_targets_session = $(call run_stage,scripts/clock_targets.tcl,clock_targets_$(1)) \
     CORNERS=$(1) $(TYPICAL_LIBS) NUM_CORES=2 \
     CLOCK_TARGETS_ODB=$(abspath $(CLOCK_TARGETS_ODB)) CLOCK_TARGETS_OUT=$(CLOCK_TARGETS_OUT) \
-    CLOCK_TARGETS_SPEF=$(2)
+    CLOCK_TARGETS_SPEF=$(2) CLOCK_TARGETS_PARASITICS=$(CLOCK_TARGETS_PARASITICS)
 
 .PHONY: clock-targets
 

@@ -40,6 +40,14 @@ if {[info exists ::env(CLOCK_TARGETS_SPEF)]} {
 if {![file readable $odb_file]} {
     stop "cannot read $odb_file"
 }
+
+# A clock-tree stage database has no wires, so it can be measured with
+# placement parasitics instead, with clock wires on M5 as that stage
+# estimates them. Such figures compare trees and do not judge the targets.
+set parasitics_mode [setting CLOCK_TARGETS_PARASITICS extracted]
+if {$parasitics_mode ni {extracted placement}} {
+    stop "CLOCK_TARGETS_PARASITICS '$parasitics_mode' is neither extracted nor placement"
+}
 file mkdir $out_dir
 
 # Limits in ps
@@ -75,8 +83,17 @@ foreach net [$block getNets] {
         incr routed
     }
 }
-if {$signal_nets == 0 || $routed < $signal_nets} {
+if {$parasitics_mode eq "extracted" && ($signal_nets == 0 || $routed < $signal_nets)} {
     stop "$routed of $signal_nets signal nets of $odb_file are routed"
+}
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+if {$unplaced > 0} {
+    stop "$unplaced instances of $odb_file are not placed"
 }
 
 # Functional mode with the tree built, so that the port delays follow the
@@ -92,23 +109,30 @@ set_propagated_clock [all_clocks]
 
 # The extractor only warns when it finds no wire and then writes no file, so
 # the file is checked before it is read.
-if {$spef eq ""} {
-    set spef $out_dir/[setting DESIGN_NAME].spef
-    file delete $spef
-    define_process_corner -ext_model_index 0 X
-    if {[catch {extract_parasitics -ext_model_file [setting RCX_RULES]} message]} {
-        stop "extraction failed: $message"
-    }
-    write_spef $spef
-    set parasitics "extracted (OpenRCX, [file tail [setting RCX_RULES]])"
+if {$parasitics_mode eq "placement"} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "estimated from placement, clock wires on M5"
 } else {
-    set parasitics "read from SPEF"
-}
-if {![file readable $spef]} {
-    stop "no parasitics in $spef"
-}
-if {[catch {read_spef -corner $corner $spef} message]} {
-    stop "SPEF not read: $message"
+    if {$spef eq ""} {
+        set spef $out_dir/[setting DESIGN_NAME].spef
+        file delete $spef
+        define_process_corner -ext_model_index 0 X
+        if {[catch {extract_parasitics -ext_model_file [setting RCX_RULES]} message]} {
+            stop "extraction failed: $message"
+        }
+        write_spef $spef
+        set parasitics "extracted (OpenRCX, [file tail [setting RCX_RULES]])"
+    } else {
+        set parasitics "read from SPEF"
+    }
+    if {![file readable $spef]} {
+        stop "no parasitics in $spef"
+    }
+    if {[catch {read_spef -corner $corner $spef} message]} {
+        stop "SPEF not read: $message"
+    }
+    set parasitics "$parasitics, [file normalize $spef]"
 }
 
 # ----------------------------------------------------------------------------
@@ -198,7 +222,7 @@ proc worst {entries} {
 }
 
 say "Clock targets of [file normalize $odb_file] at the $corner corner"
-say "Parasitics: $parasitics, [file normalize $spef]"
+say "Parasitics: $parasitics"
 say [format "Clock pins: %d register and %d SRAM, functional mode, propagated clock" $registers $srams]
 say ""
 
