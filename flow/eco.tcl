@@ -100,11 +100,11 @@ proc slew_misses {margin {count 200}} {
 # that has to be routed again is buffered halfway first.
 set detour_margin 12
 set near_limit [dict create]
-foreach name [slew_misses $detour_margin 2000] {
+foreach name [slew_misses $detour_margin 20000] {
     dict set near_limit $name 1
 }
-if {[dict size $near_limit] >= 2000} {
-    error "eco: 2000 or more load pins lie within $detour_margin% of the slew limit, more than the report reads"
+if {[dict size $near_limit] >= 20000} {
+    error "eco: 20000 or more load pins lie within $detour_margin% of the slew limit, more than the report reads"
 }
 puts "eco: [dict size $near_limit] pins within $detour_margin% of the slew limit"
 
