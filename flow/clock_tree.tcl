@@ -298,11 +298,16 @@ proc tree_arrival {inst} {
 
 # Zone branches, clock gates and SRAM branches (less their lead) that arrive
 # early are delayed towards the latest one by a chain of small buffers in
-# front of their input. Each round adds as many as the remaining gap over
-# the measured step allows, at least one while the branch is more than the
-# tolerance early. The target is fixed in the first round, so that a branch
-# that overshoots does not pull the others along. The tree is measured with
-# placement parasitics after legalization.
+# front of their input. The first round puts one delay in front of every
+# early branch. From then on the step of a branch is the delay of the buffer
+# in front of it, which drives a short net as every later one in the chain
+# will, and each round fills the rest of the gap with that step, rounded to
+# the nearest whole delay. A single assumed step of 15 ps had overshot the
+# congestion-group gates, whose chains are seven delays long, by up to
+# 40 ps. The shift that the first delay gives is no measure of the step,
+# because it also sharpens the slew at the branch. The target is fixed in
+# the first round, so that a branch that overshoots does not pull the others
+# along. The tree is measured with placement parasitics after legalization.
 proc tree_balance {rounds tolerance} {
     set branches {}
     set leads    {}
@@ -316,30 +321,29 @@ proc tree_balance {rounds tolerance} {
         }
     }
     set added 0
-    set step  $::tree_delay_step
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
         set arrivals [lmap inst $branches {tree_arrival $inst}]
         if {$round == 1} {
             set target [tcl::mathfunc::max {*}[lmap arrival $arrivals lead $leads {expr {$arrival + $lead}}]]
-        } elseif {$inserted > 0} {
-            set shift 0.0
-            foreach before $previous after $arrivals count $counts {
-                set shift [expr {$shift + ($count > 0 ? ($after - $before) / $count : 0)}]
-            }
-            set step [expr {$shift / [llength [lsearch -all -not $counts 0]]}]
         }
-        set previous $arrivals
-        set counts   {}
+        set steps    {}
         set inserted 0
         foreach inst $branches arrival $arrivals lead $leads {
-            set gap [expr {$target - $lead - $arrival}]
-            if {$gap <= $tolerance} {
-                lappend counts 0
-                continue
-            }
-            set count [expr {max(1, int(($gap - $tolerance) / $step))}]
             set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+            set step  $::tree_delay_step
+            set driver [[[$inst findITerm $input] getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match clk_delay_* [[$driver getInst] getName]]} {
+                set delay [[$driver getInst] getName]
+                set step  [expr {[get_property [get_pins $delay/Y] arrival_max_rise] - \
+                                 [get_property [get_pins $delay/A] arrival_max_rise]}]
+            }
+            lappend steps $step
+            set gap   [expr {$target - $lead - $arrival}]
+            set count [expr {$gap <= $tolerance ? 0 : int(floor($gap / $step + 0.5))}]
+            if {$round == 1} {
+                set count [expr {min($count, 1)}]
+            }
             lassign [$inst getLocation] x y
             set location [list [expr {$x / double($::tree_dbu)}] [expr {$y / double($::tree_dbu)}]]
             for {set index 0} {$index < $count} {incr index} {
@@ -348,12 +352,12 @@ proc tree_balance {rounds tolerance} {
                 [[$inst findITerm $input] getNet] setSigType CLOCK
                 incr added
             }
-            lappend counts $count
             incr inserted $count
         }
-        puts [format "clock tree: balance round %d, branches %.1f to %.1f ps against %.1f, step %.1f ps, %d delays" \
-            $round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $step $inserted]
-        if {$inserted == 0} {
+        puts [format "clock tree: balance round %d, branches %.1f to %.1f ps against %.1f, steps %.1f to %.1f ps, %d delays" \
+            $round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target \
+            [tcl::mathfunc::min {*}$steps] [tcl::mathfunc::max {*}$steps] $inserted]
+        if {$inserted == 0 && $round > 1} {
             break
         }
     }
