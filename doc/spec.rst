@@ -579,6 +579,18 @@ the 50 ps of macro input hold, a lead of about 60 ps at SS is needed, so
 the skew over registers and SRAM pins together stays near 110 ps, about
 60 ps over its target, whatever the tree.
 
+A third attempt (run r11) read the tree on the placed database of run r10.
+The balance had sized its chains with an assumed step of 15 ps a delay,
+while a BUFx2 in a chain gives about 20 ps, so the congestion-group gates,
+with chains of six or seven, overshot to 423.0 ps against a target of
+384.2 ps. The balance now places one delay on every early branch in the
+first round and then takes each branch's step from the measured delay of
+the buffer in front of it. At the clock-tree stage, with placement
+parasitics, this cut the register skew from 59.6 to 42.7 ps and the latest
+register from 426.3 to 401.3 ps, and raised the hold buffers from 1,806 to
+1,982. Putting the registers that capture input ports on earlier zones, or
+taking the gate trunk off the root net, did not help the targets.
+
 7. Verification
 ===============
 
