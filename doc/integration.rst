@@ -357,20 +357,25 @@ exactly, and are the reference for the top's budgets.
 9. Open items
 =============
 
-The open items of the hand-off are listed below. The figures of run r07
-stand where no later run has replaced them.
+The open items of the hand-off are listed below, with the figures of run
+r10.
 
-* Since run r07 the constraints leave every input driver out when the views
-  are written (``block_view``), which removes the driver cause of section
-  8.3. The comparison has not been run again on run r08, because the
-  abstract read-back of that run counted 7 faults without printing them.
-
-* The timing models are optimistic by up to 30.0 ps in setup and 76.9 ps in
-  hold at SS (section 8.3), against a limit of 5 ps, so
-  ``make handoff-timing`` fails.
-* The routed block of run r08 misses setup by 1.8 ps at SS before its ECO,
-  11 pins break the slew limit by up to 1.4 ps, and 2 register clock pins
-  have 60.1 ps of clock slew at TT.
-* The static drop of run r08 is 1.99% on VDD and 2.09% on VSS against 2%.
+* On the routed database of run r10 at SS the read-backs of the abstract,
+  netlist and GDS pass, every input of the timing views matches the block,
+  and the early views leave the outputs optimistic in hold by up to 29.6 ps
+  (``rsp_valid``; ``cmd7_ready`` 28.5 ps, ``scan_out[5]`` 19.2 ps,
+  ``chan1_data[45]`` 5.2 ps) against 5 ps. The late views are pessimistic
+  in setup at the outputs by 12.6 to 15.8 ps. TT and FF were not compared
+  in that run. Until the early views are within their limit, the top should
+  keep 30 ps of hold margin at the block's outputs.
+* The ECO database of run r10 has one short between two nets at the A1 and
+  A2 pins of one cell, so its GDS fails LVS. The routed database before the
+  ECO passes DRC, LVS and routing, and misses setup by 12.5 ps at SS on 11
+  endpoints and the slew limit on 17 pins, by up to 31.2 ps.
+* The clock reaches the registers from 366.7 to 438.5 ps at SS and the
+  SRAM pins from 259.6 ps, and the clock slew is 64.6 ps at SS on 5 pins of
+  congestion group 19, against 60 ps.
+* The static drop of run r10 is 0.99% on VDD and 1.14% on VSS at the
+  workload's power, within the block's limit of 2%.
 * The SRAMs are empty cells in the GDS, since the kit has no layout of its
   fake SRAMs, and their timing and power are estimates.

@@ -20,7 +20,10 @@ worse of the two corners. Runs r07 and r08 are timed by ``signoff`` with
 parasitics extracted from the routed layout (r08's hold is the flow's
 figure at FF, since every hold check of the sign-off passes), and their DRC
 count is the router's. Their area is what ``report_design_area`` gives for
-the final database, macros and taps included.
+the final database, macros and taps included. Run r09 gives the flow's
+figures of the routed database before its ECO, because its sign-off was cut
+off. Run r10 gives the sign-off's figures of its routed database before the
+ECO, as in r08 (section 5 of its record).
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -37,6 +40,10 @@ r06     ``f3c6845``         4            global       -32.1      n/a        n/a 
 r07     ``f3c6845``         4            routed,      -31.2      -0.270     -2.0      0         0      100,626      32,793
                                          sign-off
 r08     ``f3c6845``         4            routed,      -1.8       -0.003     +9.3      0         0      100,607      32,268
+                                         sign-off
+r09     ``c9c5339``         4            routed,      -12.5      -0.054     +1.9      0         0      100,183      n/a
+                                         ECO, cut
+r10     ``c9c5339``         4            routed,      -12.5      -0.054     +1.9      0         0      100,183      32,355
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -65,3 +72,10 @@ The runs that decided something have a record of their own.
 * ``r08_planned_clock_tree.rst``: the locked 3:1 outline, the macro grid,
   the planned clock tree with scan chains ordered by clock leaf, the
   incremental ECO stage, and the whole sign-off run of the routed block.
+* ``r09_release_cut.rst``: the first release build, its two ECO rounds,
+  and the sign-off that the machine's shutdown cut off.
+* ``r10_release.rst``: the release build on slower hosts, the ECO with
+  threshold swaps in place and near-limit nets buffered, and the sign-off
+  of the routed block.
+* ``r11_clock_tree_attempt3.rst``: the third attempt at the clock-tree
+  targets, measured at the clock-tree stage.

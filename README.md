@@ -9,14 +9,16 @@ groups, and delivers dequeued descriptors on eight east channel ports. It is
 one flat ASAP7 block at 900 MHz with 23 SRAM macros, in a 3:1 die of
 434.16 x 144.72 um.
 
-The block is **not signed off**. Run r08 routed it in the locked outline
-with a planned clock tree and ran the whole sign-off on the routed database before its
-ECO: SIGNOFF FAIL, with 20 checks passed, gate simulation failed on the two
-directed tests that also fail in the testbench, and setup (-1.8 ps), slew,
-clock slew, the VSS drop, bench, coverage and mutants open. The open items
-are listed below.
+The block is **not signed off**, and release 1.0 is not cut: no whole sign-off
+run of the final database has been made at one commit. The latest build,
+run r10, routed the block with no router violation, and its ECO stage took
+the routed database from -12.5 ps of setup and 17 slew misses to +1.4 ps and
+none (flow extraction). The sign-off of the ECO database found one short
+between a rerouted and a held net, so it fails LVS; the routed database
+before it passes DRC, LVS, routing and the static drop and misses setup and
+slew. The open items are listed below.
 
-![Routed block, run r08, M4 to M7](runs/kauri_qm_routed.png)
+![Routed block, run r10, M4 to M7](runs/kauri_qm_routed.png)
 
 The four queue-descriptor macros stand in the west half, the sixteen store
 banks in the east half, commands enter on the west edge and results leave
@@ -27,37 +29,54 @@ registers, and SRAM clock pins 90 ps ahead of the registers.
 ## Targets and results
 
 The table gives each target of the requirements and of the closure work
-against the latest measured figure, with the run and commit that made it.
-Runs are described in `runs/runs.rst`. Run r08 is the frozen RTL (files of
-`f3c6845`) built with the stage scripts of `4adea4c`, and its sign-off
-figures come from `make signoff ECO_REPAIR=0` with `--record` on that build. The RTL has changed once
-since (DR-20, the slot pool's readiness), which run r08 does not contain.
-Every figure through an SRAM rests on its typical-only model and is an
-estimate.
+against the latest measured figure, with the run that made it. Run r10 is
+the RTL of `c9c5339` built by the flow of `8b6deb6` through detailed
+routing and of `1a96ff4` from the ECO on (the two differ only in the ECO
+stage, the hand-off views and the thread count of routing). Runs are
+described in `runs/runs.rst`. Every figure through an SRAM rests on its
+typical-only model and is an estimate.
 
-| Target | Required | Measured | Run, commit | State |
+| Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | -1.8 ps, 2 endpoints into a queue-descriptor macro (sign-off, before ECO); +6.2 ps after the ECO stage (flow extraction) | r08, `4adea4c` | open |
-| Hold, SS and FF, both modes | >= 0 | every check met (sign-off, before ECO) | r08, `4adea4c` | met |
-| Slew | Liberty, 320 ps | 11 pins over, worst 321.4 ps (sign-off, before ECO); after the ECO 1 other pin at 332.2 ps | r08, `4adea4c` | open |
-| Clock slew | 60 ps at SS, TT and FF | 65.9 ps SS (5 pins), 60.1 ps TT (2 pins, also sign-off), 58.7 ps FF (`make clock-targets`) | r08, `4adea4c` | open |
-| Clock skew | 50 ps | 76.4 ps over the registers; SRAM pins 90 ps ahead by design, 149.9 ps over both | r08, `4adea4c` | open |
-| Clock insertion | 350 ps | 416.7 ps at SS | r08, `4adea4c` | open |
-| Hold buffers | 1,500 | 2,496 | r08, `4adea4c` | open |
-| Dequeue latency | <= 10 cycles | 7 cycles on the RTL and on the final netlist (`make netlist-latency`) | r08, `4adea4c` | met |
-| Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `test=workload`, r08 | met |
-| One command per cycle, any stream | 1 per cycle | 0.572 for a stream to one queue-descriptor bank (DR-14); 0.918 for a burst of 90 dequeues on one store bank (DR-21) | `test=bank_stride`, `test=store_bursts`, r08 | open |
-| Utilization | outline at 52%, at most 53% placed and final | 52.1% outline, 52.6% placed, 53.47% final | r08, `4adea4c` | open |
-| SLVT share | <= 25% | 14.5% final | r08 | met |
-| Static IR drop | <= 2% per rail | VDD 1.99%, VSS 2.09% at the group-configuration macro (estimate, SRAM power as specified) | r08, `4adea4c` | open (VSS) |
-| DRC and LVS | no error beyond a stock block's | DRC and LVS pass | r08, `4adea4c` | met |
-| Scan | 8 chains, full scan | 8 chains of 1,935 and 1,936 flops, ordered by clock leaf, each flushed on the final netlist | r08 | met |
-| No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | r08 | met |
-| Bus plan against routed database | every segment meets setup, slew and spacing | every segment meets setup, longest hop 148.9 um; Q1 slew 321.4 ps | r08, `4adea4c` | open |
-| Die | 3:1, 62,831.0 to 62,832.5 um2 | 434.16 x 144.72 um, 62,831.6 um2 | r08 | met |
-| Clock gates | scheduler and group state | 8 channel gates, 32 group gates | `f3c6845` | met |
-| Cell count | planned 100,000 at NUM_WQ = 4 | 100,607 synthesized | r08 | met |
-| Macro area | 17,483.6 um2 | 17,483.6 um2 | r08 | met |
+| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | -12.5 ps on 11 endpoints (sign-off, routed database); +1.4 ps after the ECO (flow extraction) | r10 | open |
+| Hold, SS and FF, both modes | >= 0 | every check met (sign-off, routed database); +33.2 ps SS and +7.0 ps FF after the ECO (flow) | r10 | met |
+| Slew, capacitance, fanout | Liberty, 320 ps | 17 pins over, worst 351.2 ps (sign-off, routed database); none after the ECO (flow) | r10 | open |
+| Clock slew | 60 ps at SS, TT and FF | 64.6 ps SS (5 pins), 60.1 ps TT (1 pin), 59.2 ps FF, behind the gate of congestion group 19 (`make clock-targets`, routed database) | r10 | open |
+| Clock skew | 50 ps | 178.9 ps over registers and SRAM pins (259.6 to 438.5 ps); the SRAM pins lead by design, and the group-19 gated registers are the latest | r10 | open |
+| Clock insertion | 350 ps | 438.5 ps at SS | r10 | open |
+| Hold buffers | 1,500 | 2,249 | r10 | open |
+| Dequeue latency | <= 10 cycles | 7 cycles on the RTL (`signoff`) and on the final netlist (`make netlist-latency`) | r10 | met |
+| Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | r10, `test=workload` | met |
+| One command per cycle, any stream | 1 per cycle | 0.572 for a stream to one queue-descriptor bank (DR-14); 0.918 for a burst of 90 dequeues on one store bank (DR-21) | r10, `test=bank_stride`, `test=store_bursts` | open |
+| Utilization | outline at 52%, at most 53% placed and final | 52.1% outline, 52.68% placed, 53.62% final (`make layout-targets`) | r10 | open |
+| SLVT share | <= 25% | 11.8% final | r10 | met |
+| Static IR drop | <= 2% per rail | VDD 0.99%, VSS 1.14% at the workload's power (routed database; estimate, SRAM power as specified) | r10 | met |
+| DRC and LVS | no error beyond a stock block's | DRC and LVS pass (routed database) | r10 | met |
+| Scan | 8 chains, full scan | 8 chains of 1,936 flops, ordered by clock leaf, each flushed on the final netlist | r10 | met |
+| No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | r10 | met |
+| Bus plan against routed database | every segment meets setup, slew and spacing | 17 of 18 segments pass on the routed database; D4 has the 351.2 ps slew pin (`make bus-plan`) | r10 | open |
+| Hand-off timing models | 5 ps of optimism | read-backs pass; inputs within 0.0 ps at SS; outputs up to 29.6 ps optimistic in hold at SS (`rsp_valid`), 15.8 ps pessimistic in setup (routed database, `make handoff-check`; TT and FF not finished at landing) | r10 | open |
+| Die | 3:1, 62,831.0 to 62,832.5 um2 | 434.16 x 144.72 um, 62,831.6 um2 | r10 | met |
+| Clock gates | scheduler and group state | 8 channel gates, 32 group gates | r10 | met |
+| Cell count | planned 100,000 at NUM_WQ = 4 | 100,160 synthesized (`signoff`) | r10 | met |
+| Macro area | 17,483.6 um2 | 17,483.6 um2 | r10 | met |
+
+## Release notes
+
+Release 1.0 has not been cut, because the block is not signed off. The
+candidate is the flow of `1a96ff4` (run r10), which delivers:
+
+* the frozen RTL with all 23 macros, its specification, interface, design
+  review (DR-01 to DR-25), Murphi models and self-checking testbench;
+* the flow from the sources to GDS in the project's own stages, with the
+  locked 3:1 outline, a macro grid, a planned clock tree, scan chains
+  ordered by clock leaf, an ECO stage on the routed database and the
+  hand-off views (GDS, netlist, abstract, SPEF, a late and an early timing
+  view per corner, SDC of both modes) with their read-backs;
+* the integration notes (`doc/integration.rst`, `doc/integration_pins.rst`)
+  and the bus plan (`doc/bus_plan.rst`).
+
+What stays open is listed under Status and in `signoff/pending`.
 
 ## Status
 
@@ -67,30 +86,38 @@ review table (`doc/design_review.rst`, DR-01 to DR-25), the bus plan
 model checks (`doc/model_check.rst`, `make model`), the full-size RTL with
 all 23 macros, frozen, the self-checking testbench with its reference model
 and the directed tests of the second review of the plan, constraints by
-mode, and the flow from synthesis to GDS in the project's own stages: the
-locked 3:1 outline, a macro grid, a planned clock tree with scan chains
-ordered by clock leaf, repair that holds the bus plan's repeater spacing,
-an incremental ECO stage, and the hand-off views with their read-backs.
-`signoff` passes 20 checks on the routed block of run r08, among them DRC,
-LVS, routing, equivalence, crossings, every hold check, power and the
-goals, and fails gate simulation on the two bench runs that fail on the
-frozen RTL (run r08, SIGNOFF FAIL). `.ci/run` passes on a clean checkout
-with an empty home folder, checked at `4adea4c` with the DR-20 change in
-15 min 36 s.
+mode, and the flow from synthesis to GDS in the project's own stages. In
+run r10 the routed database passes DRC, LVS, routing, the grid and the
+static drop (VDD 0.99%, VSS 1.14%, where r08 had 2.09%), equivalence,
+crossings, structure, power (170.8 mW, 136.5 mW of it the SRAMs' estimate)
+and every hold check, and the ECO stage takes its setup and slew misses
+away in one round. `.ci/run` passes on a clean checkout with an empty home
+folder, checked at `183180f` in 46 min 35 s while three sign-off runs shared the host (34 min 46 s at `1ef77c8`).
 
-Open, each with its figure in `signoff/pending`: setup (-1.8 ps at SS on
-two endpoints) and slew (11 pins, worst 321.4 ps) on the routed block before
-the ECO, which mends both but leaves one other slew pin; the clock-tree
-targets (skew, insertion delay, clock slew, hold buffers); utilization after
-the tree and hold repair (53.47% against 53%); bus-plan segment Q1 (the same
-slew pin); the static drop of VSS (2.09%); the one-bank stream rates
-(DR-14, 0.572; DR-21, 0.918);
-the three-cycle wait after the last frame of a higher work queue (DR-05);
-coverage and mutants, which cannot run while the DR-21 test fails, and gate
-simulation of the same test; the hand-off read-back, whose 7 faults on run
-r08 are counted but not printed (`make handoff-check`). The RTL
-change for DR-20 (the last never-used slot granted one cycle late) has
-passed the testbench and CI but has not been through the back end.
+Open, each with its figure in `signoff/pending`:
+
+* the ECO database of run r10 has one short between a net that the ECO
+  routed again and a net that it held, at two pins of one cell, so it
+  fails LVS, and the routed database before it misses setup by 12.5 ps and
+  the slew limit on 17 pins (the ECO route must keep the pins of held nets
+  visible to the router);
+* the early timing views, which leave the outputs up to 29.6 ps optimistic
+  in hold at SS on the routed database, against 5 ps (the inputs match the
+  block);
+* the clock-tree targets (skew 178.9 ps with the SRAM pins, insertion
+  438.5 ps, clock slew 64.6 ps at SS, 2,249 hold buffers), after three
+  attempts; the third, a balance by measured step, is in the flow from
+  `5135e8a` and has been measured at the clock-tree stage only (run r11);
+* utilization after the tree and hold repair (53.62% against 53%);
+* the one-bank stream rates (DR-14, 0.572; DR-21, 0.918) and the
+  three-cycle wait after the last frame of a higher work queue (DR-05);
+* coverage and mutants, which cannot run while the DR-21 test fails, and
+  gate simulation of the same test.
+
+Run r10's sign-off was made in three partial runs side by side (`--only`
+with its own `--out`), because a whole run on the present hosts would not
+have ended within the session, and `record` was not run. The block is not
+signed off.
 
 ## Tools
 
@@ -117,7 +144,7 @@ targets:
 | `make bench` | design and bench checks of `signoff` |
 | `make synth`, `make floorplan`, `make place` | flow stages, databases under `build/flow/<stage>/` |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, ECO, and the final database, netlist, DEF and GDS |
-| `make handoff` | GDS, netlist, abstract LEF, SPEF and a Liberty model per corner (SS, TT, FF), and the SDC of both modes, in `build/flow/handoff/` |
+| `make handoff` | GDS, netlist, abstract LEF, SPEF, a late and an early Liberty view per corner (SS, TT, FF), and the SDC of both modes, in `build/flow/handoff/` |
 | `make handoff-check` | each hand-off view read back by OpenROAD, Yosys or KLayout, and the timing models against the block (`doc/integration.rst`) |
 | `make handoff-pins PINS_RUN=rNN` | the pin and strap tables of `doc/integration_pins.rst` from the final database |
 | `make check-floorplan` | outline, floorplan and scan rules on the placed database |
@@ -131,9 +158,13 @@ targets:
 | `make model` | the two Murphi models |
 
 A stage is redone when the content of one of its inputs changes. The ECO
-stage mends the routed database and routes only the changed nets and the
-nets over the changed cells, with every other net held (`ECO_REPAIR=0`
-passes the routed database on unchanged).
+stage mends the routed database in up to two rounds and routes only the nets
+of new and resized cells and the nets over them, with every other net held.
+Threshold swaps keep their wires, and a net that is routed again with a load
+near the slew limit is buffered halfway first (`ECO_REPAIR=0` passes the
+routed database on unchanged). The stages run on 8 threads
+(`NUM_CORES`), and detailed routing and the ECO routes on 12
+(`ROUTE_CORES`); a build repeats exactly only at the same thread counts.
 
 ## Repository
 
