@@ -221,43 +221,42 @@ run as below.
 7. Results
 ==========
 
-The check was run by ``make signoff`` on the final database of run r08 (0
-router violations), the routed database before ECO with fill, with
-parasitics extracted by OpenRCX. Every path longer than a third of the core
-belongs to a segment, every segment meets setup, every run lies on M2 to M7
-and no hop is longer than 180 um (148.9 um at most). One segment fails: the
-core pipeline (Q1) has one pin at 321.4 ps against the slew limit of 320 ps,
-the pin that the sign-off's electrical check also names. The check ends
-with ``bus plan: FAIL (1 of 18 segments off the plan)``. The table below
-gives the figures at the slow corner (run r08, routed, extracted).
+The check was run by ``make own-checks`` on the final database of run r10,
+the first ECO round's (0 router violations), with parasitics extracted by
+OpenRCX. Every path longer than a third of the core belongs to a segment,
+every segment meets setup and slew, every run lies on M2 to M7 and no hop
+is longer than 180 um (150.8 um at most). The check ends with
+``bus plan: PASS``. The table below gives the figures at the slow corner
+(run r10, ECO database, extracted).
 
 =======  =====  ==========  ===========  ==========  ========  ==========
 Segment  Paths  Setup       Worst slew   West-east   Longest   Result
                 slack (ps)  / limit      span (um)   hop (um)
                             (ps)
 =======  =====  ==========  ===========  ==========  ========  ==========
-A1        4221       +37.7  238.9 / 320       250.8     133.7  pass
-B1        1138       +75.8  228.0 / 320       151.2     143.5  pass
-B2           2      +332.3  112.1 / 320       223.5     129.9  pass
-C1        4579        +8.4  234.6 / 320       242.8      98.6  pass
-C2          51      +164.5  228.0 / 320       121.4     132.2  pass
-C3           1      +476.7  183.0 / 320       145.9      63.5  pass
-D1         160      +103.7  204.7 / 320       213.3     138.6  pass
-D2         256      +648.8   12.3 / 227         6.4      48.4  pass
-D3        3744      +147.9  272.5 / 320       215.1     142.0  pass
-D4        1695       +37.9  269.1 / 320       294.1     148.9  pass
-E1        1153       +24.4  234.7 / 320        90.6     138.6  pass
-E2        1442       +65.2  294.7 / 320       181.0     148.0  pass
-F1          30      +114.5  214.2 / 320       209.4     138.6  pass
-G1        5329       +77.4  252.3 / 320       333.8     132.0  pass
-G2         399      +427.8  240.1 / 320        48.6      47.2  pass
-H1          10      +507.2  153.4 / 320       372.1     137.4  pass
-Q1          44       +13.1  321.4 / 320       238.6     136.6  FAIL slew
-R1        8879      +130.2  293.7 / 320       334.6     137.4  pass
+A1        4213       +44.2  259.6 / 320       221.2     141.2  pass
+B1        1131       +66.9  235.0 / 320       159.1     143.7  pass
+B2           6      +239.8  143.0 / 320       149.5     132.8  pass
+C1        4572        +9.1  201.5 / 320       191.2     122.2  pass
+C2          45      +201.2  168.2 / 320       105.6      79.9  pass
+C3           0         n/a  n/a                 n/a       n/a  no path
+D1         160       +49.5  211.6 / 320       209.2     120.5  pass
+D2         256      +633.0  11.9 / 227          6.4      48.1  pass
+D3        3744      +144.3  253.4 / 320       215.2     150.8  pass
+D4        1709       +74.8  253.4 / 320       344.2     141.4  pass
+E1        1159       +37.3  241.6 / 320        94.7     103.7  pass
+E2        1442       +47.4  269.2 / 320       182.9     143.9  pass
+F1          27      +175.7  190.1 / 320       205.8     106.3  pass
+G1        5333      +106.6  256.8 / 320       340.4     135.1  pass
+G2         399      +448.4  203.2 / 320        96.4      93.4  pass
+H1           9      +508.9  188.1 / 320       383.0     128.6  pass
+Q1          32       +25.7  236.7 / 320       239.9     147.3  pass
+R1        8880      +198.2  273.2 / 320       214.2     138.3  pass
 =======  =====  ==========  ===========  ==========  ========  ==========
 
-Against run r07, the scheduler appends (C1) went from -31.2 ps to +8.4 ps,
-and the longest hop from 176.0 um to 148.9 um, since repair now buffers
-every wire longer than the plan's spacing. The figures through the SRAMs
-rest on their typical-only models and are estimates. The ECO stage mends the
-slew pin of Q1 on the same routed database (section 4 of run record r08).
+On the routed database before the ECO, segment D4 failed with one pin at
+351.2 ps, which the ECO buffered. In run r08 segment Q1 failed by 1.4 ps
+of slew. The figures through the SRAMs rest on their typical-only models
+and are estimates. The ECO database of run r10 has one short, which the
+LVS check finds (section 5 of run record r10), so these figures are those
+of a database that is not yet clean.

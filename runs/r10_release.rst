@@ -193,7 +193,9 @@ net on a cell that a rerouted net reaches.
 
 The own checks on the ECO database gave: ``scan-shift`` pass (331 s),
 ``four-state`` pass, ``layout-targets`` 52.68% placed and 53.62% final
-(SLVT 11.8%).
+(SLVT 11.8%), and ``bus-plan`` pass on every segment, with the worst slew of
+D4 down from 351.2 ps to 253.4 ps and the longest hop 150.8 um (the table
+is in the bus plan, section 7).
 
 6. Not run, open
 ================
@@ -201,8 +203,8 @@ The own checks on the ECO database gave: ``scan-shift`` pass (331 s),
 The sign-off was split into partial runs and ``record`` was not run, so
 no verdict of a whole run exists for r10, and ``runs/signoff.csv`` keeps
 the figures of r08. The timing checks of the ECO database, its DRC, static
-drop and routing checks, and its bus-plan, clock-targets, netlist-latency
-and hand-off checks had not ended when this record was written. The
+drop and routing checks, and its clock-targets, netlist-latency and
+hand-off checks had not ended when this record was written. The
 stages took two to three times as long as in r09, because the hosts'
 cores run at 2.0 GHz. The DRC deck ran on 132 of the 660 windows that
 ``signoff`` draws. No second seed of the netlist latency run was made.
