@@ -126,8 +126,10 @@ ir                       pass    VDD 0.99% (6.95 mV), VSS 1.14% (7.97 mV);   VDD
 corners, parasitics      pass    SS, TT and FF, extracted                    pass
 slack                    open    setup -12.5 ps at SS, 11 endpoints          -1.8 ps, 2 endpoints
 electrical               open    17 slew pins, worst 351.2 ps                11 pins, 321.4 ps
-clocks, sdc,             n/a     not ended when this record was written      open, pass
-constrained, exceptions
+clocks                   open    clock slew 60.09 ps at TT on 1 pin of       60.1 ps, 2 pins
+                                 congestion group 19
+sdc, constrained,        pass    hold met everywhere, worst +0.99 ps         pass
+exceptions
 =======================  ======  ==========================================  =======================
 
 The worst setup path of the routed database runs inside the
