@@ -368,10 +368,11 @@ r10.
   in setup at the outputs by 12.6 to 15.8 ps. TT and FF were not compared
   in that run. Until the early views are within their limit, the top should
   keep 30 ps of hold margin at the block's outputs.
-* The ECO database of run r10 has one short between two nets at the A1 and
-  A2 pins of one cell, so its GDS fails LVS. The routed database before the
-  ECO passes DRC, LVS and routing, and misses setup by 12.5 ps at SS on 11
-  endpoints and the slew limit on 17 pins, by up to 31.2 ps.
+* The ECO database of run r10 meets setup (+1.4 ps at SS), hold (+5.6 ps
+  at FF) and the slew and load limits, but has one short between two nets
+  at the A1 and A2 pins of one cell, so its GDS fails LVS. The routed
+  database before the ECO passes DRC, LVS and routing, and misses setup by
+  12.5 ps at SS on 11 endpoints and the slew limit on 17 pins.
 * The clock reaches the registers from 366.7 to 438.5 ps at SS and the
   SRAM pins from 259.6 ps, and the clock slew is 64.6 ps at SS on 5 pins of
   congestion group 19, against 60 ps.

@@ -180,8 +180,15 @@ structure, crossings,
 equiv
 bench, coverage,         open    as on the routed database
 mutants, gatesim
-placement, grid          pass
+placement, grid,         pass
+macros, power
 lvs                      fail    one short, ``net21249`` to ``net27744``
+corners, parasitics      pass
+slack                    pass    setup +1.4 ps at SS, hold +5.6 ps at FF,
+                                 both modes; the pending row fails as no
+                                 longer needed
+electrical               pass    no slew or load miss; the pending row fails
+                                 as no longer needed
 =======================  ======  ==========================================
 
 The short lies at the A1 and A2 pins of ``_139653_`` (AOI211x1), which the
@@ -204,8 +211,8 @@ is in the bus plan, section 7).
 
 The sign-off was split into partial runs and ``record`` was not run, so
 no verdict of a whole run exists for r10, and ``runs/signoff.csv`` keeps
-the figures of r08. The timing checks of the ECO database, its DRC, static
-drop and routing checks, and its clock-targets, netlist-latency and
+the figures of r08. The clocks, sdc, constrained and exceptions checks of
+the ECO database, its DRC, static drop and routing checks, and its clock-targets, netlist-latency and
 hand-off checks had not ended when this record was written. The
 stages took two to three times as long as in r09, because the hosts'
 cores run at 2.0 GHz. The DRC deck ran on 132 of the 660 windows that

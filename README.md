@@ -9,14 +9,15 @@ groups, and delivers dequeued descriptors on eight east channel ports. It is
 one flat ASAP7 block at 900 MHz with 23 SRAM macros, in a 3:1 die of
 434.16 x 144.72 um.
 
-The block is **not signed off**, and release 1.0 is not cut: no whole sign-off
-run of the final database has been made at one commit. The latest build,
-run r10, routed the block with no router violation, and its ECO stage took
-the routed database from -12.5 ps of setup and 17 slew misses to +1.4 ps and
-none (flow extraction). The sign-off of the ECO database found one short
-between a rerouted and a held net, so it fails LVS; the routed database
-before it passes DRC, LVS, routing and the static drop and misses setup and
-slew. The open items are listed below.
+The block is **not signed off**, and release 1.0 is not cut: no whole
+sign-off run of the final database has been made at one commit. The latest
+build, run r10, routed the block with no router violation, and its ECO stage
+took the routed database from -12.5 ps of setup and 17 slew misses to +1.4
+ps and none in one round. On the ECO database the sign-off finds every
+setup, hold, slew and load check met, and one short between a net that the
+ECO routed again and a net that it held, so LVS fails there. The routed
+database before the ECO passes DRC, LVS, routing and the static drop. The
+open items are listed below.
 
 ![Routed block, run r10, M4 to M7](runs/kauri_qm_routed.png)
 
@@ -38,9 +39,9 @@ typical-only model and is an estimate.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | -12.5 ps on 11 endpoints (sign-off, routed database); +1.4 ps after the ECO (flow extraction) | r10 | open |
-| Hold, SS and FF, both modes | >= 0 | every check met (sign-off, routed database); +33.2 ps SS and +7.0 ps FF after the ECO (flow) | r10 | met |
-| Slew, capacitance, fanout | Liberty, 320 ps | 17 pins over, worst 351.2 ps (sign-off, routed database); none after the ECO (flow) | r10 | open |
+| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +1.4 ps on the ECO database (sign-off); -12.5 ps on 11 endpoints on the routed database before it | r10 | met, on a database with one short |
+| Hold, SS and FF, both modes | >= 0 | every check met on the ECO database (sign-off), worst +5.6 ps at FF | r10 | met, on a database with one short |
+| Slew, capacitance, fanout | Liberty, 320 ps | no pin over on the ECO database (sign-off); 17 pins, worst 351.2 ps, on the routed database before it | r10 | met, on a database with one short |
 | Clock slew | 60 ps at SS, TT and FF | 64.6 ps SS (5 pins), 60.1 ps TT (1 pin), 59.2 ps FF, behind the gate of congestion group 19 (`make clock-targets`, routed database) | r10 | open |
 | Clock skew | 50 ps | 178.9 ps over registers and SRAM pins (259.6 to 438.5 ps); the SRAM pins lead by design, and the group-19 gated registers are the latest | r10 | open |
 | Clock insertion | 350 ps | 438.5 ps at SS | r10 | open |
@@ -98,9 +99,9 @@ Open, each with its figure in `signoff/pending`:
 
 * the ECO database of run r10 has one short between a net that the ECO
   routed again and a net that it held, at two pins of one cell, so it
-  fails LVS, and the routed database before it misses setup by 12.5 ps and
-  the slew limit on 17 pins (the ECO route must keep the pins of held nets
-  visible to the router);
+  fails LVS (the ECO route must keep the pins of held nets visible to the
+  router); its timing and electrical checks pass;
+* clock slew 60.09 ps at TT on one register pin (sign-off `clocks`);
 * the early timing views, which leave the outputs up to 29.6 ps optimistic
   in hold at SS on the routed database, against 5 ps (the inputs match the
   block);
