@@ -13,8 +13,10 @@ one clock at 900 MHz, and has its own clock tree and power grid up to M9.
 This document gives what the top needs to place, supply, clock and time it.
 The die is 434.16 x 144.72 um. The pin and strap tables
 (``doc/integration_pins.rst``) are generated from the final database of run
-r08. The other figures come from run r07, the first routed block, unless a
-run is named, and are refreshed from the final run.
+r10, which is its ECO database. The other figures also come from run r10
+and name the database that gave them. That is the ECO database, or the
+routed database before the ECO where the sign-off of the ECO database did
+not finish.
 
 1. Views
 ========
@@ -60,10 +62,11 @@ Liberty, has the abstract's ports and holds the 23 macros. The GDS has one
 top cell of the abstract's size, a label on a pin shape inside every pin of
 the abstract, no empty cell but the SRAMs, and the 23 macros. The parasitics
 and the functional constraints are read with the final database, which then
-gives the sign-off figures again (run r07 at SS: setup -31.24 ps, hold
-+2.10 ps). The early views are read, together with the late ones, by the
-timing comparison of section 8.2 only. ``tests/cases/handoff_broken_views.py``
-writes views with faults, on which the first three parts fail, and
+gives the sign-off figures again (on the ECO database of run r10, setup
++1.42 ps and hold +33.16 ps at SS, and hold +5.58 ps at FF). The early
+views are read, together with the late ones, by the timing comparison of
+section 8.2 only. ``tests/cases/handoff_broken_views.py`` writes views with
+faults, on which the first three parts fail, and
 ``tests/cases/handoff_timing_optimistic`` holds port times on which the
 comparison of section 8.2 fails.
 
@@ -105,16 +108,28 @@ VDD and VSS enter on M9 only. Their pins are the block's own M9 straps, which
 run north to south over the height of the core, and the top's M9 straps must
 lie on them, on the same net. The block's M8 straps run west to east under
 them. A top mesh on M8 or M9 across the block must therefore keep the
-block's pitch of 21.6 um on both layers and the offsets of the strap table in
-section 2.2.
+block's pitches and the offsets of the strap table in section 2.2. In run
+r10 the pitch of each net is 21.6 um on M9 and 10.8 um on M8.
 
 The static drop of the block is limited to 2% of the supply on each rail,
 measured from its M9 pins with ideal supplies there, at the workload's power.
 This 2% is the block's share of the chip's drop budget, and the top's grid
-must deliver the supply to the M9 pins within the rest of it. Run r07
-dropped 2.54% (17.8 mV) on VDD and 2.49% on VSS at the power pin of the
-group-configuration macro, which is an open item. The workload's power is
-171.1 mW at TT (run r07, an estimate, because most of it is the SRAMs').
+must deliver the supply to the M9 pins within the rest of it. The drops of
+run r10 are given below, from the sign-off of the routed database before
+the ECO. The analysis of the ECO database gave the same VDD drop, and its
+VSS analysis did not finish.
+
+====  ==========  ==========  ==================================================
+Rail  Drop (%)    Drop (mV)   Worst point
+====  ==========  ==========  ==================================================
+VDD   0.99        6.95        ``clk_sram_18`` at (312.93, 71.55) um
+VSS   1.14        7.97        ``clk_tap_0_0_1_1`` at (215.95, 72.36) um
+====  ==========  ==========  ==================================================
+
+The workload's power is 170.8 mW at TT, 136.5 mW of it in the SRAMs (run
+r10, routed database before the ECO). It is an estimate, because the SRAM
+share comes from the kit's typical-only Liberty and the per-macro powers of
+the requirements.
 
 4. Clock
 ========
@@ -125,34 +140,41 @@ group-configuration macro, which is an open item. The workload's power is
 The top's tree drives ``clk`` at the pin, and the block's tree takes it to
 every register and SRAM clock pin. The block's own timing puts a
 ``BUFx2_ASAP7_75t_R`` on the pin, and the views for the top leave it out.
-The insertion delay of the block is given below, as the timing models state
-it (from the pin to the registers, without on-chip variation) and as
-sign-off measured the mean arrival at the registers (with 5% variation).
+The insertion delay of the block is given below, as the timing models of
+run r10 state it (from the pin to the clock pins of the registers and
+SRAMs, without on-chip variation) and as sign-off measured the mean arrival
+at the registers (with 5% variation). The models are those of the ECO
+database. The sign-off mean is that of the routed database before the ECO,
+because the clock check of the ECO database did not finish.
 
 ======  ======================  ======================  ===================
 Corner  Model, least (ps)       Model, most (ps)        Sign-off mean (ps)
 ======  ======================  ======================  ===================
-SS      286.9                   408.7                   397.6
-TT      219.1                   323.7                   292.4
-FF      178.7                   273.3                   232.8
+SS      224.0                   402.5                   352.1
+TT      184.3                   320.7                   284.7
+FF      163.3                   283.0                   249.0
 ======  ======================  ======================  ===================
 
-The model's figures are for a rising edge at the pin. Across all registers
-the skew is 109 ps at SS (sign-off, run r07), and with the SRAM clock pins
-185 ps, with insertion up to 541 ps at the SRAMs. Both are open items of the
-clock tree.
+The model's figures are for a rising edge at the pin. Across the registers
+the skew is 76.0 ps at its worst corner (sign-off, run r10, routed database
+before the ECO). With the SRAM clock pins the clock arrives from 259.3 to
+439.0 ps at SS, a skew of 179.7 ps (``make clock-targets``, run r10, ECO
+database). The SRAM clock pins are the earliest, because the tree is built
+to bring them 90 ps ahead of the registers at SS, and the gated registers of
+congestion group 19 are the latest. Both skews are open items of the clock
+tree.
 
 The registers at the ports, whose clock the top balances against its own,
 are reached as listed below, from the earliest arrival to the latest with
-the 5% derate (run r07, printed by ``make handoff-timing`` for each port
-group).
+the 5% derate (run r10, ECO database, printed by ``make handoff-timing`` for
+each port group).
 
 ======  ==================================
 Corner  Clock at the port registers (ps)
 ======  ==================================
-SS      277.4 to 384.7
-TT      212.7 to 296.9
-FF      173.9 to 246.2
+SS      293.5 to 375.3
+TT      240.7 to 309.3
+FF      213.9 to 274.8
 ======  ==================================
 
 4.2 What the top balances
@@ -162,9 +184,10 @@ The port budgets of section 5 are measured from the clock arrival at the
 block's register nearest its mean arrival, and not from the clock pin. The
 registers outside the block that talk to its ports must therefore be clocked
 at the block's mean arrival, which the top's tree achieves by reaching the
-block's pin earlier than those registers by that mean (397.6 ps at SS in run
-r07). The registers at the ports themselves spread as section 4.1 gives, and the
-top must leave that spread in its own skew budget.
+block's pin earlier than those registers by that mean (352.1 ps at SS in run
+r10, routed database before the ECO). The registers at the ports themselves
+spread as section 4.1 gives, and the top must leave that spread in its own
+skew budget.
 
 5. Port budgets
 ===============
@@ -218,17 +241,21 @@ first edge with ``cmdP_ready`` high    a command with ``cmdP_valid`` high is tak
 
 A command port never takes a transfer at an edge at which the logic behind
 it is in reset. The block has one clock and one reset, so no part of it is
-reset alone, and every command and result in flight is lost at a reset.
+reset alone, and every command and result in flight is lost at a reset. In
+run r10 the four-state simulation (``make four-state``) saw every
+``cmdP_ready`` high 259 edges after the release of each of its two resets,
+on the RTL and on the netlist of the ECO database.
 
 7. Scan
 =======
 
-The block has full scan in eight chains of 1,935 and 1,936 flops (run r07).
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In ``shift`` mode
-``scan_en`` is high and ``clk`` is the shift clock at 10 ns (100 MHz). In
-``func`` mode ``scan_en`` must be held low. The chains are stitched in the
-layout, so the RTL ties ``scan_out`` low and only the netlist shifts. Each
-chain is flushed on the final netlist by ``make scan-shift``. The clock
+The block has full scan in eight chains of 1,936 flops each, 15,488 in all
+(run r10, ECO database). Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. In ``shift`` mode ``scan_en`` is high and ``clk`` is the
+shift clock at 10 ns (100 MHz). In ``func`` mode ``scan_en`` must be held
+low. The chains are stitched in the layout, so the RTL ties ``scan_out`` low
+and only the netlist shifts. Each chain is flushed on the final netlist by
+``make scan-shift``, which passed on every chain in run r10. The clock
 gates of the schedulers and congestion groups are enabled by ``scan_en``, so
 every flop shifts.
 
