@@ -381,8 +381,8 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 # Only the nets on new or resized cells lose their wires. Every other net,
-# those of threshold swaps included, keeps its wires and guides, and is held
-# while the changed nets are routed.
+# those of threshold swaps included, keeps its wires and guides while the
+# changed nets are routed.
 lassign [touched_cells] touched swapped
 set nets [nets_of $touched]
 set rerouted 0

@@ -26,8 +26,8 @@ proc overlaps {x1 y1 x2 y2 areas} {
 }
 
 # A net whose wire on M1 to M3 passes over a work area could block the pins
-# of the cells there, as a held net, so it is routed again instead. Its
-# pins' box, widened by 5 um, picks the nets whose shapes are looked at.
+# of the cells there, so it is routed again too. Its pins' box, widened by
+# 5 um, picks the nets whose shapes are looked at.
 proc crosses_work_area {net areas} {
     set margin [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set xs {}

@@ -38,101 +38,35 @@ set_false_path -setup -from [get_ports scan_en]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Held nets
+# Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 
-# On a database with wires, the router's first pass rips up and routes every
-# regular net again, with the memory of a full route (run r07). Every net
-# that keeps its wires is therefore held as a special net while the router
-# runs. Its wire is detached and kept, and a copy of its shapes as special
-# wires is what the router sees as fixed metal. The held nets get their own
-# wires back after the route.
-set held      [dict create]
-set held_pins [dict create]
+# Only the changed nets and the nets over the work areas lose their wires, and
+# every net keeps its guides. The router still assigns tracks to every net and
+# works over the whole die, with the memory of the route stage (21 GB in run
+# r12), but it starts from the kept wires: its first pass left 7,865
+# violations, where the route stage's left 37,087. Run r10 held the other nets
+# as special wires instead, and sign-off found what the router had missed
+# against them: 312 corner and edge spacing errors on M2 to M5 beside the held
+# shapes, and a short to the pin of a held net (_139653_ A1/A2), whose cell
+# pins had been disconnected for the route.
 
-proc hold_net {net} {
-    set wire  [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
-    set paths [odb::new_dbWirePathItr]
-    set path  [odb::new_dbWirePath]
-    set piece [odb::new_dbWirePathShape]
-    odb::dbWirePathItr_begin $paths $wire
-    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
-        while {[odb::dbWirePathItr_getNextShape $paths $piece]} {
-            set shape [odb::dbWirePathShape_shape_get $piece]
-            if {[$shape isVia]} {
-                set point [odb::dbWirePathShape_point_get $piece]
-                set via   [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-            } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-            }
-        }
+# A net's wire is destroyed, so that the router routes the net again.
+proc open_net {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
     }
-    odb::dbWire_detach $wire
-
-    # The router checks the guides of special nets against their pins and
-    # stops (DRT-0218), so the guides are kept aside too.
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-
-    # The router writes no valid access point for a cell pin on a special
-    # net and crashed on it (dbITerm::setAccessPoint). The held net's cell
-    # pins are therefore disconnected during the route and reconnected after
-    # it. Its ports stay, because a port without a net crashes the router too.
-    set iterms [$net getITerms]
-    foreach iterm $iterms {
-        dict set ::held_pins [$iterm getName] [$net getName]
-        $iterm disconnect
-    }
-    $net setSpecial
-    dict set ::held [$net getName] [list $net $wire $guides $iterms]
+    odb::dbWire_destroy $wire
+    return 1
 }
-
-# With reroute set, the net loses its old wire and is routed with the rest.
-proc release_net {name reroute} {
-    lassign [dict get $::held $name] net wire guides iterms
-    foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-
-    # A new guide goes to the head of the net's list, hence the reverse order.
-    foreach guide [lreverse $guides] {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
-        set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-        $copy setIsJumper $jumper
-        $copy setIsConnectedToTerm $connected
-    }
-    if {$reroute} {
-        odb::dbWire_destroy $wire
-    } else {
-        odb::dbWire_attach $wire $net
-    }
-    dict unset ::held $name
-}
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
 
 # A routed database can stop the router with DRT-1231 (a pin without an
-# access point) on nets that the repair did not touch. Those nets are
-# released, lose their wires and are routed again.
+# access point) on nets that the repair did not touch. Those nets lose their
+# wires and are routed again. The message names a net, or a pin as
+# instance/pin.
 proc route_changed_nets {reports} {
+    set block [ord::get_db_block]
     for {set attempt 0} {$attempt < 3} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
@@ -147,27 +81,28 @@ proc route_changed_nets {reports} {
         if {![string match "*DRT-1231*" $message]} {
             error $message
         }
-        set names {}
-        set words {}
+        set opened 0
         foreach line [split $output \n] {
-            if {[string match "*DRT-1231*" $line]} {
-                lappend words {*}[regexp -all -inline {[^\s,'"()]+} $line]
+            if {![string match "*DRT-1231*" $line]} {
+                continue
+            }
+            foreach word [regexp -all -inline {[^\s,'"()]+} $line] {
+                set net [$block findNet $word]
+                if {$net eq "NULL"} {
+                    set iterm [$block findITerm $word]
+                    if {$iterm ne "NULL"} {
+                        set net [$iterm getNet]
+                    }
+                }
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    incr opened [open_net $net]
+                }
             }
         }
-        foreach word $words {
-            if {[dict exists $::held $word]} {
-                lappend names $word
-            } elseif {[dict exists $::held_pins $word]} {
-                lappend names [dict get $::held_pins $word]
-            }
-        }
-        if {[llength $names] == 0} {
+        if {$opened == 0} {
             error $message
         }
-        foreach name [lsort -unique $names] {
-            release_net $name 1
-        }
-        puts "eco_route: DRT-1231, [llength [lsort -unique $names]] more nets routed again"
+        puts "eco_route: DRT-1231, $opened more nets routed again"
     }
     error "eco_route: DRT-1231 after $attempt rounds"
 }
@@ -176,34 +111,34 @@ if {$repair} {
     set listing [open $reports/touched.txt]
     set areas   [work_areas [split [read -nonewline $listing] \n]]
     close $listing
+
+    # A net whose M1 to M3 wire passes over a work area could block the pins
+    # of the new or resized cells there, so it is routed again too.
     set opened 0
+    set kept   0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} {
             continue
         }
         if {[crosses_work_area $net $areas]} {
-            odb::dbWire_destroy [$net getWire]
-            incr opened
+            incr opened [open_net $net]
         } else {
-            hold_net $net
+            incr kept
         }
     }
-    puts "eco_route: [llength $areas] work areas, $opened nets over them routed again"
     set routed 0
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" \
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             incr routed
         }
     }
-    puts "eco_route: [dict size $held] nets held, $routed nets to route"
+    puts "eco_route: [llength $areas] work areas, $opened nets over them opened, $routed nets to route, $kept keep their wires"
 
     route_changed_nets $reports
     if {[check_antennas]} {
         repair_antennas
         route_changed_nets $reports
-    }
-    foreach name [dict keys $held] {
-        release_net $name 0
     }
     check_antennas -report_file $reports/antennas.rpt
     if {![design_is_routed]} {

@@ -142,7 +142,7 @@ $(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(call
 
 # The ECO stage reads the routed database with the route stage's extracted
 # parasitics, mends what is left of setup, hold, slew and load, and routes
-# the changed nets with every other net held (flow/eco_route.tcl). A second
+# the changed nets while every other net keeps its wires (flow/eco_route.tcl). A second
 # round repairs and routes again when the first round's own extraction still
 # shows a miss, and does nothing otherwise. With nothing to mend, or with
 # ECO_REPAIR=0, the stage passes the routed database on as a file copy, so
