@@ -99,12 +99,14 @@ if {$view eq "parasitics"} {
 # Timing model
 # ----------------------------------------------------------------------------
 
-# The model with the tables named in replacements given new values, and the
-# values and index of each table, all as {pin {timing_type {group list}}}. The writer puts one attribute on a line, which is all
-# that is read here.
+# The model with the tables named in replacements given new values, the
+# values and index of each table, all as {pin {timing_type {group list}}},
+# and the capacitance of each pin. The writer puts one attribute on a line,
+# which is all that is read here.
 proc model_tables {text {replacements {}}} {
     set tables {}
     set indexes {}
+    set capacitances {}
     set lines {}
     set pin ""
     set type ""
@@ -112,6 +114,10 @@ proc model_tables {text {replacements {}}} {
     foreach line [split $text \n] {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set type ""
+        } elseif {[regexp {^\s*capacitance\s*:\s*([0-9.]+)\s*;} $line -> capacitance]} {
+            if {$pin ne "" && ![dict exists $capacitances $pin]} {
+                dict set capacitances $pin $capacitance
+            }
         } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
         } elseif {[regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> group]} {
             if {$group eq "timing"} {
@@ -140,7 +146,7 @@ proc model_tables {text {replacements {}}} {
             }
         }
     }
-    return [list [join $lines \n] $tables $indexes]
+    return [list [join $lines \n] $tables $indexes $capacitances]
 }
 
 # Arrival of an edge at an output in ps, from the clock at the clock pin,
@@ -198,13 +204,27 @@ if {$view eq "model"} {
     set applied $handoff/${name}_$corner.model.sdc
     write_sdc $applied
     set file [open $applied r]
-    set drivers [regexp -all -line {^\s*set_driving_cell} [read $file]]
+    set constraints [read $file]
     close $file
     file delete $applied
+    set drivers [regexp -all -line {^\s*set_driving_cell} $constraints]
     if {$drivers > 0} {
         error "handoff: the $corner model's constraints drive inputs by $drivers set_driving_cell commands"
     }
     puts "handoff: $corner model, no set_driving_cell in the constraints"
+
+    # The load that the constraints put on each output, which the early and
+    # late tables are matched at below
+    set loads {}
+    foreach {all port_load port} [regexp -all -inline -line \
+            {^\s*set_load\s+-pin_load\s+([0-9.]+)\s+\[get_ports\s+\{?([^\s\}]+)\}?\]\s*$} $constraints] {
+        dict set loads $port $port_load
+    }
+    foreach port [all_outputs] {
+        if {![dict exists $loads [get_full_name $port]]} {
+            error "handoff: the $corner model's constraints put no load on the output [get_full_name $port]"
+        }
+    }
 
     set model $handoff/${name}_$corner.lib
     write_timing_model -library_name ${name}_$corner -cell_name $name $model
@@ -230,7 +250,7 @@ if {$view eq "model"} {
         error "handoff: $model has $supplies of the two supply pins in the expected form"
     }
     regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
-    lassign [model_tables $text] text tables indexes
+    lassign [model_tables $text] text tables indexes capacitances
 
     # The writer leaves the derate out of the setup and hold of the inputs,
     # and a top's cell derate does not reach check arcs. Each of them is
@@ -275,28 +295,37 @@ if {$view eq "model"} {
             error "handoff: $model has $count $type arcs, of which $measured are measured"
         }
     }
-    set late [lindex [model_tables $text $checks] 0]
 
-    # The writer gives each output one clock-to-output table, from its
-    # latest path, which a top would use for hold as well. In the early view
-    # each table is moved down until it gives the block's earliest path at
-    # the constraints' load of 5 fF. The writer's own table can stand up to
-    # 16 ps off the block's latest path there, so the move is taken from the
-    # table and not from that path. Like the writer's, these tables carry no
-    # derate, because the top derates the model's arcs as it does its own
-    # cells.
+    # A top reads a clock-to-output table at its own load plus the pin's
+    # capacitance in the model, which is the block's wire to the pin. The
+    # writer's table gives the block's latest path under the constraints'
+    # load at the pin's capacitance alone, so that load would count twice.
+    # Each table is therefore moved until it gives, at the constraints' load
+    # plus the pin's capacitance, the block's latest path in the late view and
+    # its earliest path in the early view. Like the writer's, these tables
+    # carry no derate, because the top derates the model's arcs as it does
+    # its own cells.
+    #
+    # The loads must stay as the constraints set them. With parasitics read,
+    # OpenSTA keeps the load that a net had at its first delay calculation,
+    # which the port budgets of the constraints have made, and a later
+    # set_load does not reach the net.
     unset_timing_derate
-    set load 5.0
     set outputs {}
     foreach port [all_outputs] {
         dict set outputs [get_full_name $port] $port
     }
+    set late_tables {}
     set early_tables {}
-    set widest 0.0
+    set moves {late {} early {}}
     dict for {pin types} $tables {
         if {![dict exists $types rising_edge]} {
             continue
         }
+        if {![dict exists $capacitances $pin]} {
+            error "handoff: $model states no capacitance of the output $pin"
+        }
+        set load [expr {[dict get $capacitances $pin] + [dict get $loads $pin]}]
         foreach {group edge} {cell_rise rise cell_fall fall} {
             set values [dict get $types rising_edge $group]
             set index  [dict get $indexes $pin rising_edge $group]
@@ -309,8 +338,13 @@ if {$view eq "model"} {
             set y0 [lindex $values [expr {$point - 1}]]
             set y1 [lindex $values $point]
             set at_load [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+
+            set gap [expr {$at_load - [output_arrival [dict get $outputs $pin] max $edge]}]
+            dict lappend moves late $gap
+            dict set late_tables $pin rising_edge $group [lmap value $values {expr {$value - $gap}}]
+
             set gap [expr {$at_load - [output_arrival [dict get $outputs $pin] min $edge]}]
-            set widest [expr {max($widest, $gap)}]
+            dict lappend moves early $gap
             dict set early_tables $pin rising_edge $group [lmap value $values {expr {$value - $gap}}]
         }
     }
@@ -318,6 +352,7 @@ if {$view eq "model"} {
     if {$arcs != [dict size $early_tables]} {
         error "handoff: $model has $arcs clock-to-output arcs, of which [dict size $early_tables] are measured"
     }
+    set late [lindex [model_tables $text [dict merge $checks $late_tables]] 0]
     set early [lindex [model_tables $late $early_tables] 0]
     if {[regsub "library \\(${name}_$corner\\)" $early "library (${name}_${corner}_early)" early] != 1} {
         error "handoff: $model names no library ${name}_$corner"
@@ -329,6 +364,10 @@ if {$view eq "model"} {
     set file [open $handoff/${name}_${corner}_early.lib w]
     puts -nonewline $file $early
     close $file
-    puts [format "handoff: %s model, %d inputs up to %.1f ps stricter in setup or hold, %d outputs up to %.1f ps earlier in the early view" \
-        $corner [dict size $checks] $most [dict size $early_tables] $widest]
+    puts [format "handoff: %s model, %d inputs up to %.1f ps stricter in setup or hold" $corner [dict size $checks] $most]
+    foreach side {late early} {
+        set gaps [lsort -real [dict get $moves $side]]
+        puts [format "handoff: %s model, %d output tables of the %s view moved %.1f to %.1f ps earlier" \
+            $corner [llength $gaps] $side [lindex $gaps 0] [lindex $gaps end]]
+    }
 }
