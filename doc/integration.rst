@@ -289,12 +289,16 @@ and so are the power and the static drop.
 
 The setup and hold of each input are the block's own, with its 5% derate,
 measured from the clock pin to the capturing register. They replace the
-figures of OpenROAD's model writer (``write_timing_model``), which leaves the
-derate out. The two views of a corner differ only in their clock-to-output
-tables. The late view has the writer's table, which follows each output's
-latest path. In the early view the same table is moved down until it gives
-the block's earliest path at the 5 fF load of the constraints, and it is
-exact at that load only. Neither table carries a derate.
+figures of OpenROAD's model writer (``write_timing_model``), which leaves
+the derate out. The two views of a corner differ only in their
+clock-to-output tables. Each table is indexed by the whole load on the
+output net, which is the top's load plus the capacitance that the view gives
+the pin. That capacitance is the block's own wire from its output buffer to
+the pin (0.2 to 15.7 fF in run r10). Both tables keep the slope of the
+writer's table and are moved so that, at a top load of 5 fF as in the
+constraints, the late view gives the block's latest path and the early view
+its earliest path. They are exact at that load only. Neither table carries a
+derate.
 
 The top reads both views of each corner, the late one for max analysis and
 the early one for min analysis, for example at SS:
@@ -309,8 +313,12 @@ The top must derate the block's arcs as it derates its own cells
 clock-to-output tables carry no derate. The input setup and hold figures
 already hold the block's derate, and a ``-cell_delay`` derate does not
 reach check arcs, so the top must not add a ``-cell_check`` derate on the
-block. A top that reads the late view alone takes the latest path of each
-output for hold too, and is optimistic there by the gap of section 8.3.
+block. The top's timer must count the pin capacitance of the view into the
+load of each output net, as OpenSTA does. A timer that leaves it out reads
+every output too early, by up to 42 ps at SS with the late derate
+(``rsp_valid``, run r10), which is optimistic in setup. A top that reads the
+late view alone takes the latest path of each output for hold too, and is
+then optimistic in hold by 15.1 to 24.0 ps at SS (run r10).
 
 8.2 Accuracy
 ------------
@@ -335,51 +343,63 @@ Model hold optimism        5
 8.3 Results
 -----------
 
-The routed database was not ready in time for the comparison, so the
-figures below come from the global-route database of the build of
-``8b6deb6``. Its parasitics were estimated from the placement
-(``estimate_parasitics -placement``) in the model sessions and on the block
-side alike, in place of the extracted ones, and the sessions were otherwise
-those of ``make handoff`` and ``make handoff-timing``. The table gives the
-most optimism of the model over each group's ports at SS / TT, before the
-change (the writer's model, read alone) and after it (both views, read as
-section 8.1 tells a top). FF was not compared.
+The figures below come from the final database of run r10, the first ECO
+round's, with its extracted parasitics, and were printed by ``make
+handoff-timing``, the timing part of ``make handoff-check``. "Before" reads
+the views that run r10 wrote with the flow of ``1a96ff4``, and "after" the
+views written from the same database by the present flow. The table gives
+the most optimism of the model over each group's ports at SS / TT / FF,
+negative where the model is pessimistic at every port of the group.
 
-============  =====  ====================  ====================  ====================  ====================
-Group         Ports  Setup, before         Setup, after          Hold, before          Hold, after
-============  =====  ====================  ====================  ====================  ====================
-cmd inputs    584    40.9 / 32.5           0.0 / 0.0             31.0 / 25.0           0.0 / 0.0
-cmd outputs   8      -4.5 / -3.0           -4.5 / -3.0           36.5 / 27.7           0.0 / 0.0
-chan inputs   8      42.4 / 33.2           0.0 / 0.0             29.1 / 24.0           0.0 / 0.0
-chan outputs  592    -1.2 / -0.9           -1.2 / -0.9           30.7 / 23.5           0.0 / 0.0
-rsp inputs    1      41.2 / 31.5           0.0 / 0.0             29.1 / 24.5           0.0 / 0.0
-rsp outputs   33     -1.3 / -0.9           -1.3 / -0.9           37.0 / 27.9           0.0 / 0.0
-rst_n         1      41.7 / 31.4           0.0 / 0.0             26.3 / 21.4           0.0 / 0.0
-scan_in       8      29.4 / 23.9           0.0 / 0.0             30.4 / 25.0           0.0 / 0.0
-scan_out      8      -2.1 / -1.6           -2.1 / -1.6           42.2 / 31.7           0.0 / 0.0
-============  =====  ====================  ====================  ====================  ====================
+============  =====  ======================  ======================  ======================  ======================
+Group         Ports  Setup, before           Setup, after            Hold, before            Hold, after
+============  =====  ======================  ======================  ======================  ======================
+cmd inputs    584    0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+cmd outputs   8      -13.4 / -8.7 / -6.1     0.0 / 0.0 / 0.0         28.5 / 20.2 / 15.1      0.0 / 0.0 / 0.0
+chan inputs   8      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+chan outputs  592    -12.6 / -8.8 / -6.4     0.0 / 0.0 / 0.0         5.2 / 3.6 / 2.7         0.0 / 0.0 / 0.0
+rsp inputs    1      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+rsp outputs   33     -12.6 / -8.7 / -6.1     0.0 / 0.0 / 0.0         29.6 / 21.0 / 15.7      0.0 / 0.0 / 0.0
+rst_n         1      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+scan_in       8      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+scan_out      8      -13.4 / -8.7 / -6.1     0.0 / 0.0 / 0.0         19.2 / 13.6 / 10.2      0.0 / 0.0 / 0.0
+============  =====  ======================  ======================  ======================  ======================
 
-Two causes were found. The writer leaves the derate out of the input setup
-and hold, and a top's cell derate does not reach check arcs, so every input
-was optimistic by about 5% of its paths in both checks. The inputs now take
-their figures from the block's own derated slack and match it within
-0.1 ps. Each output had one clock-to-output arc, which a top uses for hold
-as well, while the block's earliest output comes through other paths than
-its latest. The early view now gives the earliest path at the 5 fF load.
+With the views of the present flow every port matches the block within
+0.01 ps at all three corners, and ``make handoff-check`` passes. The early
+views of run r10 were matched to the block at the wrong index of their
+tables. OpenSTA reads a clock-to-output table at the whole load on the
+output net, which is the top's load plus the pin capacitance of the view
+(15.73 fF at ``rsp_valid``, the block's wire from ``output1480`` to the
+pin), so a top with 5 fF reads it at 20.73 fF. The early tables had been
+moved to the block's earliest path at an index of 5 fF, and the top read
+them later by the table's rise between the two indexes. At ``rsp_valid`` the
+early view gave a falling edge at 511.57 ps against the block's 481.97 ps at
+SS. At ``chan1_data[45]``, with 2.63 fF of wire, the gap was 5.2 ps. The
+early tables are now matched at 5 fF plus the pin capacitance.
 
-The writer's late table of an output stands up to 16.0 ps later than the
-block at SS (``cmd0_ready``), so the late view is pessimistic in setup at
-the outputs by that much. This is not corrected.
+The writer's own table gives the block's latest path under the
+constraints' 5 fF already at the pin capacitance alone, so the late view
+counted that load twice and was 12.6 to 15.8 ps pessimistic in setup at SS.
+The late tables are now matched to the block's latest path at the same
+index as the early ones. Taking the load off while the model is written
+does not work, because with parasitics read OpenSTA keeps the load that a
+net had at its first delay calculation, and the port budgets of the
+constraints make that calculation as the SDC is read.
+
+The inputs had been fixed earlier, on the global-route database of the
+build of ``8b6deb6`` with placement parasitics. The writer leaves the derate
+out of the input setup and hold, and a top's cell derate does not reach
+check arcs, so every input was optimistic by about 5% of its paths (up to
+42.4 ps in setup and 31.0 ps in hold at SS there). The inputs take their
+figures from the block's own derated slack since then.
 
 No port path passes through an SRAM (run r07: no timed path from an input to
 an SRAM pin or from an SRAM to an output), so the model's figures do not rest
-on the SRAMs' typical-only view.
-
-Until the comparison has passed on the routed database at every corner, the
-top should keep the margins of the table's "before" columns at the port
-groups that it has not checked. The functional constraints with the final
-database and its parasitics give the block's own timing at the ports
-exactly, and are the reference for the top's budgets.
+on the SRAMs' typical-only view. The comparison was not made away from the
+5 fF load, where the tables follow the slope of the writer's. The functional
+constraints with the final database and its parasitics give the block's own
+timing at the ports exactly, and are the reference for the top's budgets.
 
 9. Open items
 =============
@@ -387,14 +407,6 @@ exactly, and are the reference for the top's budgets.
 The open items of the hand-off are listed below, with the figures of run
 r10.
 
-* On the routed database of run r10 at SS the read-backs of the abstract,
-  netlist and GDS pass, every input of the timing views matches the block,
-  and the early views leave the outputs optimistic in hold by up to 29.6 ps
-  (``rsp_valid``; ``cmd7_ready`` 28.5 ps, ``scan_out[5]`` 19.2 ps,
-  ``chan1_data[45]`` 5.2 ps) against 5 ps. The late views are pessimistic
-  in setup at the outputs by 12.6 to 15.8 ps. TT and FF were not compared
-  in that run. Until the early views are within their limit, the top should
-  keep 30 ps of hold margin at the block's outputs.
 * The ECO database of run r10 meets setup (+1.4 ps at SS), hold (+5.6 ps
   at FF) and the slew and load limits, but has one short between two nets
   at the A1 and A2 pins of one cell, so its GDS fails LVS. The routed
