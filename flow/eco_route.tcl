@@ -45,11 +45,12 @@ set block [ord::get_db_block]
 # every net keeps its guides. The router still assigns tracks to every net and
 # works over the whole die, with the memory of the route stage (21 GB in run
 # r12), but it starts from the kept wires: its first pass left 7,865
-# violations, where the route stage's left 37,087. Run r10 held the other nets
-# as special wires instead, and sign-off found what the router had missed
-# against them: 312 corner and edge spacing errors on M2 to M5 beside the held
-# shapes, and a short to the pin of a held net (_139653_ A1/A2), whose cell
-# pins had been disconnected for the route.
+# violations, where the route stage's left 37,087, and in the end 1,500 nets
+# had new wires, 115 of them neighbours that had kept theirs. Run r10 held the
+# other nets as special wires instead, and sign-off found what the router had
+# missed against them: 312 corner and edge spacing errors on M2 to M5 beside
+# the held shapes, and a short to the pin of a held net (_139653_ A1/A2),
+# whose cell pins had been disconnected for the route.
 
 # A net's wire is destroyed, so that the router routes the net again.
 proc open_net {net} {

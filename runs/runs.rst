@@ -23,7 +23,8 @@ count is the router's. Their area is what ``report_design_area`` gives for
 the final database, macros and taps included. Run r09 gives the flow's
 figures of the routed database before its ECO, because its sign-off was cut
 off. Run r10 gives the sign-off's figures of its routed database before the
-ECO, as in r08 (section 5 of its record).
+ECO, as in r08 (section 5 of its record). Run r12 gives the sign-off's
+figures of its ECO database, whose area is the ECO route's report.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -44,6 +45,8 @@ r08     ``f3c6845``         4            routed,      -1.8       -0.003     +9.3
 r09     ``c9c5339``         4            routed,      -12.5      -0.054     +1.9      0         0      100,183      n/a
                                          ECO, cut
 r10     ``c9c5339``         4            routed,      -12.5      -0.054     +1.9      0         0      100,183      32,355
+                                         sign-off
+r12     ``c9c5339``         4            ECO route,   +9.0       0          +3.0      0         0      100,183      32,357
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -79,3 +82,7 @@ The runs that decided something have a record of their own.
   of the routed block.
 * ``r11_clock_tree_attempt3.rst``: the third attempt at the clock-tree
   targets, measured at the clock-tree stage.
+
+* ``r12_eco_route.rst``: run r10's first ECO repair routed again with the
+  untouched nets' wires kept, which removed the short and the spacing
+  errors of the held-net route.

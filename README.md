@@ -11,13 +11,13 @@ one flat ASAP7 block at 900 MHz with 23 SRAM macros, in a 3:1 die of
 
 The block is **not signed off**, and release 1.0 is not cut: no whole
 sign-off run of the final database has been made at one commit. The latest
-build, run r10, routed the block with no router violation, and its ECO stage
-took the routed database from -12.5 ps of setup and 17 slew misses to +1.4
-ps and none in one round. On the ECO database the sign-off finds every
-setup, hold, slew and load check met, and one short between a net that the
-ECO routed again and a net that it held, so LVS fails there. The routed
-database before the ECO passes DRC, LVS, routing and the static drop. The
-open items are listed below.
+build, run r10, routed the block with no router violation. Its ECO held the
+untouched nets as special wires, which left a short and 312 spacing errors.
+Run r12 routed the same repair again with the untouched nets' wires kept as
+regular wires (`82b7c05`): the sign-off of that ECO database passes setup
+(+9.0 ps at SS), hold (+3.0 ps at FF), slew and load, DRC, LVS and routing,
+and misses only the clock slew limit at TT, by 0.12 ps on one register pin.
+The open items are listed below.
 
 ![Routed block, run r10, M4 to M7](runs/kauri_qm_routed.png)
 
@@ -33,16 +33,17 @@ The table gives each target of the requirements and of the closure work
 against the latest measured figure, with the run that made it. Run r10 is
 the RTL of `c9c5339` built by the flow of `8b6deb6` through detailed
 routing and of `1a96ff4` from the ECO on (the two differ only in the ECO
-stage, the hand-off views and the thread count of routing). Runs are
+stage, the hand-off views and the thread count of routing). Run r12 is
+r10's first ECO repair routed again by the ECO route of `82b7c05`. Runs are
 described in `runs/runs.rst`. Every figure through an SRAM rests on its
 typical-only model and is an estimate.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +1.4 ps on the ECO database (sign-off); -12.5 ps on 11 endpoints on the routed database before it | r10 | met, on a database with one short |
-| Hold, SS and FF, both modes | >= 0 | every check met on the ECO database (sign-off), worst +5.6 ps at FF | r10 | met, on a database with one short |
-| Slew, capacitance, fanout | Liberty, 320 ps | no pin over on the ECO database (sign-off); 17 pins, worst 351.2 ps, on the routed database before it | r10 | met, on a database with one short |
-| Clock slew | 60 ps at SS, TT and FF | 64.6 ps SS (5 pins), 60.1 ps TT (1 pin), 59.2 ps FF, behind the gate of congestion group 19 (`make clock-targets`, routed database) | r10 | open |
+| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +9.0 ps on the ECO database (sign-off); -12.5 ps on 11 endpoints on r10's routed database before it | r12 | met |
+| Hold, SS and FF, both modes | >= 0 | every check met on the ECO database (sign-off), worst +3.0 ps at FF | r12 | met |
+| Slew, capacitance, fanout | Liberty, 320 ps | no pin over on the ECO database (sign-off); 17 pins, worst 351.2 ps, on r10's routed database before it | r12 | met |
+| Clock slew | 60 ps at SS, TT and FF | 60.12 ps at TT on 1 pin (sign-off, ECO database, r12); 64.6 ps SS (5 pins), 59.2 ps FF, behind the gate of congestion group 19 (`make clock-targets`, routed database, r10) | r10, r12 | open |
 | Clock skew | 50 ps | 178.9 ps over registers and SRAM pins (259.6 to 438.5 ps); the SRAM pins lead by design, and the group-19 gated registers are the latest | r10 | open |
 | Clock insertion | 350 ps | 438.5 ps at SS | r10 | open |
 | Hold buffers | 1,500 | 2,249 | r10 | open |
@@ -52,11 +53,11 @@ typical-only model and is an estimate.
 | Utilization | outline at 52%, at most 53% placed and final | 52.1% outline, 52.68% placed, 53.62% final (`make layout-targets`) | r10 | open |
 | SLVT share | <= 25% | 11.8% final | r10 | met |
 | Static IR drop | <= 2% per rail | VDD 0.99%, VSS 1.14% at the workload's power (routed database; estimate, SRAM power as specified) | r10 | met |
-| DRC and LVS | no error beyond a stock block's | DRC and LVS pass (routed database) | r10 | met |
+| DRC and LVS | no error beyond a stock block's | DRC, LVS and routing pass on the ECO database (r12) and on the routed database before it (r10) | r10, r12 | met |
 | Scan | 8 chains, full scan | 8 chains of 1,936 flops, ordered by clock leaf, each flushed on the final netlist | r10 | met |
 | No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | r10 | met |
-| Bus plan against routed database | every segment meets setup, slew and spacing | every segment passes on the ECO database, longest hop 150.8 um (`make bus-plan`); on the routed database before it D4 had the 351.2 ps slew pin | r10 | met, on a database with one short |
-| Hand-off timing models | 5 ps of optimism | read-backs pass; inputs within 0.0 ps at SS; outputs up to 29.6 ps optimistic in hold at SS (`rsp_valid`), 15.8 ps pessimistic in setup (routed database, `make handoff-check`; TT and FF not finished at landing) | r10 | open |
+| Bus plan against routed database | every segment meets setup, slew and spacing | every segment passes on r10's ECO database, longest hop 150.8 um (`make bus-plan`); on the routed database before it D4 had the 351.2 ps slew pin; not run on r12's | r10 | met |
+| Hand-off timing models | 5 ps of optimism | `make handoff-check` passes at SS, TT and FF; every port within 0.01 ps of the block in setup and hold (views of `e9b9388` on r10's ECO database) | r10 | met |
 | Die | 3:1, 62,831.0 to 62,832.5 um2 | 434.16 x 144.72 um, 62,831.6 um2 | r10 | met |
 | Clock gates | scheduler and group state | 8 channel gates, 32 group gates | r10 | met |
 | Cell count | planned 100,000 at NUM_WQ = 4 | 100,160 synthesized (`signoff`) | r10 | met |
@@ -97,14 +98,8 @@ folder, checked at `183180f` in 46 min 35 s while three sign-off runs shared the
 
 Open, each with its figure in `signoff/pending`:
 
-* the ECO database of run r10 has one short between a net that the ECO
-  routed again and a net that it held, at two pins of one cell, so it
-  fails LVS (the ECO route must keep the pins of held nets visible to the
-  router); its timing and electrical checks pass;
-* clock slew 60.09 ps at TT on one register pin (sign-off `clocks`);
-* the early timing views, which leave the outputs up to 29.6 ps optimistic
-  in hold at SS on the routed database, against 5 ps (the inputs match the
-  block);
+* clock slew 60.12 ps at TT on one register pin of congestion group 19
+  (sign-off `clocks`, run r12);
 * the clock-tree targets (skew 178.9 ps with the SRAM pins, insertion
   438.5 ps, clock slew 64.6 ps at SS, 2,249 hold buffers), after three
   attempts; the third, a balance by measured step, is in the flow from
@@ -159,11 +154,12 @@ targets:
 | `make model` | the two Murphi models |
 
 A stage is redone when the content of one of its inputs changes. The ECO
-stage mends the routed database in up to two rounds and routes only the nets
-of new and resized cells and the nets over them, with every other net held.
-Threshold swaps keep their wires, and a net that is routed again with a load
-near the slew limit is buffered halfway first (`ECO_REPAIR=0` passes the
-routed database on unchanged). The stages run on 8 threads
+stage mends the routed database in up to two rounds. Only the nets of new
+and resized cells and the nets over them lose their wires, and every other
+net keeps its wires and guides, which the router starts from (in run r12,
+1,500 nets got new wires). Threshold swaps keep their wires, and a net that
+is routed again with a load near the slew limit is buffered halfway first
+(`ECO_REPAIR=0` passes the routed database on unchanged). The stages run on 8 threads
 (`NUM_CORES`), and detailed routing and the ECO routes on 12
 (`ROUTE_CORES`); a build repeats exactly only at the same thread counts.
 
