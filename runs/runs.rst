@@ -82,7 +82,6 @@ The runs that decided something have a record of their own.
   of the routed block.
 * ``r11_clock_tree_attempt3.rst``: the third attempt at the clock-tree
   targets, measured at the clock-tree stage.
-
 * ``r12_eco_route.rst``: run r10's first ECO repair routed again with the
   untouched nets' wires kept, which removed the short and the spacing
   errors of the held-net route.
