@@ -89,6 +89,39 @@ proc slew_misses {margin {count 200}} {
 }
 
 
+# Clock pins near the clock slew limit
+# ----------------------------------------------------------------------------
+
+# The requirements hold the slew at every register and SRAM clock pin to
+# 60 ps at every corner, and the slow corner gives the worst. Routing the
+# clock nets of an upsized buffer again can lengthen them, hence the margin
+# of the first round. The second round mends only what is over the limit.
+set clock_slew_limit  60.0
+set clock_slew_margin [expr {$round == 1 ? 3.0 : 0.0}]
+set clock_pins {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getName] in {CLK clk} && [$iterm getNet] ne "NULL"} {
+            lappend clock_pins $iterm
+        }
+    }
+}
+
+proc clock_slew_misses {} {
+    set misses {}
+    foreach iterm $::clock_pins {
+        set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew > $::clock_slew_limit - $::clock_slew_margin} {
+            lappend misses [list $iterm $slew]
+        }
+    }
+    return $misses
+}
+
+set clock_misses [clock_slew_misses]
+puts "eco: [llength $clock_misses] of [llength $clock_pins] clock pins within $clock_slew_margin ps of the clock slew limit"
+
 # Load pins near the slew limit before the repair
 # ----------------------------------------------------------------------------
 
@@ -108,7 +141,7 @@ if {[dict size $near_limit] >= 20000} {
 }
 puts "eco: [dict size $near_limit] pins within $detour_margin% of the slew limit"
 
-set failing [expr {$electrical > 0}]
+set failing [expr {$electrical > 0 || [llength $clock_misses] > 0}]
 dict for {corner slack} $before {
     if {[dict get $slack setup] < 0 || [dict get $slack hold] < 0} {
         set failing 1
@@ -165,6 +198,78 @@ if {![grt::have_routes]} {
     error "eco: the routed database holds no guides"
 }
 global_route -start_incremental
+
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The tree buffer that drives a clock pin near the limit is upsized, and so
+# is its own driver when the slew at the buffer's input is near the limit
+# too, as behind an overshooting balance chain. A clock gate is left as it
+# is. The slew is read again after each pass, with the new pin loads on the
+# extracted wires.
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+proc driver_of {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}
+
+proc upsize {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
+        return 0
+    }
+    set index [lsearch -exact $::buffer_sizes $size]
+    if {$index < 0 || $index == [llength $::buffer_sizes] - 1} {
+        return 0
+    }
+    set bigger [[ord::get_db] findMaster [lindex $::buffer_sizes [expr {$index + 1}]]_$flavour]
+    if {$bigger eq "NULL"} {
+        return 0
+    }
+    $inst swapMaster $bigger
+    puts "eco: clock buffer [$inst getName] $master upsized to [$bigger getName]"
+    return 1
+}
+
+set clock_upsized 0
+for {set pass 1} {$pass <= 3 && [llength $clock_misses] > 0} {incr pass} {
+    set drivers [dict create]
+    foreach miss $clock_misses {
+        set driver [driver_of [lindex $miss 0]]
+        if {$driver ne "NULL"} {
+            dict set drivers [$driver getName] $driver
+        }
+    }
+    set changed 0
+    dict for {name driver} $drivers {
+        incr changed [upsize $driver]
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            continue
+        }
+        set slew [get_property [get_pins $name/A] slew_max]
+        if {$slew > $clock_slew_limit - $clock_slew_margin} {
+            set feeder [driver_of $input]
+            if {$feeder ne "NULL"} {
+                incr changed [upsize $feeder]
+            }
+        }
+    }
+    incr clock_upsized $changed
+    set clock_misses [clock_slew_misses]
+    puts "eco: clock pass $pass, $changed buffers upsized, [llength $clock_misses] clock pins still near the limit"
+    if {$changed == 0} {
+        break
+    }
+}
+foreach miss $clock_misses {
+    puts "eco: clock pin [[[lindex $miss 0] getInst] getName] stays at [format %.1f [lindex $miss 1]] ps"
+}
 
 # Long nets that miss the slew limit once extracted are buffered first.
 # Setup is then mended by threshold swaps and sizing alone, because
