@@ -404,18 +404,18 @@ timing at the ports exactly, and are the reference for the top's budgets.
 9. Open items
 =============
 
-The open items of the hand-off are listed below, with the figures of run
-r10.
+The open items of the hand-off are listed below.
 
-* The ECO database of run r10 meets setup (+1.4 ps at SS), hold (+5.6 ps
-  at FF) and the slew and load limits, but has one short between two nets
-  at the A1 and A2 pins of one cell, so its GDS fails LVS. The routed
-  database before the ECO passes DRC, LVS and routing, and misses setup by
-  12.5 ps at SS on 11 endpoints and the slew limit on 17 pins.
-* The clock reaches the registers from 366.7 to 438.5 ps at SS and the
-  SRAM pins from 259.6 ps, and the clock slew is 64.6 ps at SS on 5 pins of
-  congestion group 19, against 60 ps.
-* The static drop of run r10 is 0.99% on VDD and 1.14% on VSS at the
-  workload's power, within the block's limit of 2%.
+* The ECO database of run r10 has one short between two nets at the A1 and
+  A2 pins of one cell and 312 spacing errors, left by an ECO route that
+  held the untouched nets as special wires. The same repair routed with
+  the untouched nets' wires kept (run r12) passes DRC, LVS and routing,
+  setup (+9.0 ps at SS), hold (+3.0 ps at FF) and the slew and load limits.
+  The views of this document are those of r10's ECO database until a
+  release build replaces them.
+* The clock reaches the register and SRAM clock pins from 259.6 to 438.5 ps
+  at SS in run r10, the SRAM pins first, and the clock slew is 64.6 ps at
+  SS on 5 pins of congestion group 19 against 60 ps (60.12 ps at TT on one
+  of them in run r12's sign-off).
 * The SRAMs are empty cells in the GDS, since the kit has no layout of its
   fake SRAMs, and their timing and power are estimates.
