@@ -24,7 +24,9 @@ the final database, macros and taps included. Run r09 gives the flow's
 figures of the routed database before its ECO, because its sign-off was cut
 off. Run r10 gives the sign-off's figures of its routed database before the
 ECO, as in r08 (section 5 of its record). Run r12 gives the sign-off's
-figures of its ECO database, whose area is the ECO route's report.
+figures of its ECO database, whose area is the ECO route's report. Run
+r13 gives the flow's figures of its routed database, because its sign-off
+had not ended when the table was written.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -48,6 +50,7 @@ r10     ``c9c5339``         4            routed,      -12.5      -0.054     +1.9
                                          sign-off
 r12     ``c9c5339``         4            ECO route,   +9.0       0          +3.0      0         0      100,183      32,357
                                          sign-off
+r13     ``c9c5339``         4            routed       -15.3      -0.066     +2.6      0         0      100,183      32,389
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
 The cell counts are those of the synthesized netlist, ABC's buffers included
@@ -85,3 +88,5 @@ The runs that decided something have a record of their own.
 * ``r12_eco_route.rst``: run r10's first ECO repair routed again with the
   untouched nets' wires kept, which removed the short and the spacing
   errors of the held-net route.
+* ``r13_release_candidate.rst``: the first build with the measured-step
+  clock tree through routing, and an ECO round that lost setup.

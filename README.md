@@ -16,10 +16,14 @@ untouched nets as special wires, which left a short and 312 spacing errors.
 Run r12 routed the same repair again with the untouched nets' wires kept as
 regular wires (`82b7c05`): the sign-off of that ECO database passes setup
 (+9.0 ps at SS), hold (+3.0 ps at FF), slew and load, DRC, LVS and routing,
-and misses only the clock slew limit at TT, by 0.12 ps on one register pin.
-The open items are listed below.
+and of the checks run on it misses only the clock slew limit at TT, by
+0.12 ps on one register pin.
+Run r13, the first build with the measured-step clock tree through routing,
+was still in its ECO and sign-off when these figures were written, and its
+first ECO round lost setup (section Status). The open items are listed
+below.
 
-![Routed block, run r10, M4 to M7](runs/kauri_qm_routed.png)
+![Routed block, run r12 (ECO database), M4 to M7](runs/kauri_qm_routed.png)
 
 The four queue-descriptor macros stand in the west half, the sixteen store
 banks in the east half, commands enter on the west edge and results leave
@@ -66,7 +70,8 @@ typical-only model and is an estimate.
 ## Release notes
 
 Release 1.0 has not been cut, because the block is not signed off. The
-candidate is the flow of `1a96ff4` (run r10), which delivers:
+candidate is the flow of `597f82b` (run r13, not yet signed off), which
+delivers:
 
 * the frozen RTL with all 23 macros, its specification, interface, design
   review (DR-01 to DR-25), Murphi models and self-checking testbench;
@@ -93,27 +98,37 @@ run r10 the routed database passes DRC, LVS, routing, the grid and the
 static drop (VDD 0.99%, VSS 1.14%, where r08 had 2.09%), equivalence,
 crossings, structure, power (170.8 mW, 136.5 mW of it the SRAMs' estimate)
 and every hold check, and the ECO stage takes its setup and slew misses
-away in one round. `.ci/run` passes on a clean checkout with an empty home
-folder, checked at `183180f` in 46 min 35 s while three sign-off runs shared the host (34 min 46 s at `1ef77c8`).
+away in one round. The ECO route keeps the untouched nets' wires, and its
+database passes DRC, LVS, setup, hold, slew and load (run r12). The
+hand-off views match the block within 0.01 ps at every port and corner
+(`make handoff-check` on r10's ECO database). `.ci/run` passes on a clean
+checkout with an empty home folder, checked at `597f82b` in 31 min 0 s
+while a release build shared the host.
 
 Open, each with its figure in `signoff/pending`:
 
 * clock slew 60.12 ps at TT on one register pin of congestion group 19
   (sign-off `clocks`, run r12);
 * the clock-tree targets (skew 178.9 ps with the SRAM pins, insertion
-  438.5 ps, clock slew 64.6 ps at SS, 2,249 hold buffers), after three
-  attempts; the third, a balance by measured step, is in the flow from
-  `5135e8a` and has been measured at the clock-tree stage only (run r11);
+  438.5 ps, clock slew 64.6 ps at SS, 2,249 hold buffers, run r10), after
+  three attempts; the third, a balance by measured step (`5135e8a`), was
+  routed in run r13 with 1,982 hold buffers and no clock pin within 3 ps
+  of the slew limit at SS in the flow's extraction, and its
+  `make clock-targets` had not ended when these figures were written;
+* the ECO's slew repair, which in run r13 put a buffer on the worst setup
+  path while judging it by wire-load models, so that the first round went
+  from -15.3 to -30.0 ps at SS (flow's extraction) and the second round's
+  threshold swaps could not win it back;
 * utilization after the tree and hold repair (53.62% against 53%);
 * the one-bank stream rates (DR-14, 0.572; DR-21, 0.918) and the
   three-cycle wait after the last frame of a higher work queue (DR-05);
 * coverage and mutants, which cannot run while the DR-21 test fails, and
   gate simulation of the same test.
 
-Run r10's sign-off was made in three partial runs side by side (`--only`
-with its own `--out`), because a whole run on the present hosts would not
-have ended within the session, and `record` was not run. The block is not
-signed off.
+The sign-offs of runs r10, r12 and r13 were made in partial runs side by
+side (`--only` with its own `--out`), because a whole run on the present
+hosts would not have ended within the session, and `record` was not run.
+The block is not signed off.
 
 ## Tools
 
