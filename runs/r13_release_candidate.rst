@@ -39,12 +39,13 @@ Clock tree             41:58     33:05
 Global route           51:05     42:08
 Detailed route         1:20:05   1:22:20
 ECO, first round       46:15     46:05
-ECO, second round      5:00      ECO2_TIME
-Finish                 10:25     FINISH_TIME
+ECO, second round      5:00      45:19
+Finish                 10:25     4:07
 =====================  ========  ========
 
 ``make route`` took 3:09:56 of wall time at a peak of 22.1 GB, which
-detailed routing set (21.6 GB). Synthesis gave the 100,183 cells of r10,
+detailed routing set (21.6 GB), and ``make final`` (ECO and finish)
+1:35:36 at a peak of 21.9 GB. Synthesis gave the 100,183 cells of r10,
 and scan reordering the same 1,137 links across clock leaves.
 
 The clock tree took 1,982 hold buffers at its repair, and global route
@@ -104,14 +105,100 @@ threshold, so no net lost its wires::
     eco: round 2, before slow {setup -29.979019386835965 hold 24.85592297480791} fast {setup 255.21085347094316 hold 6.600997552738846}
     eco: 0 cells new or resized, 9 threshold swaps in place, 0 nets on the new or resized, 0 wires destroyed
 
-ROUND2_TEXT
+The second round's route session routed 27 nets that had no wire and
+ended with no violation. Its own extraction gave the figures below.
+
+==========================  ==============  ==============  ==============
+Figure                      Routed          ECO round 1     ECO round 2
+==========================  ==============  ==============  ==============
+Setup WNS at SS (ps)        -15.3           -30.0           -7.2
+Hold WNS at SS (ps)         +25.1           +24.9           +24.9
+Hold WNS at FF (ps)         +2.6            +6.6            +6.6
+Slew and load misses        56              0               0
+==========================  ==============  ==============  ==============
+
+The final database is the second round's. Its worst path is still the one
+through ``wire32311`` into queue-descriptor bank 2. The cause is the
+ECO's slew repair, which buffers a net whatever its slack and is judged
+with wire-load models. A next attempt should keep ``repair_design`` off
+nets on paths within the setup margin, or judge its buffers by the
+extracted wires of the nets they split.
 
 4. Sign-off
 ===========
 
-SIGNOFF_TEXT
+The sign-off of the final database ran in three partial runs side by side
+from 22:53, with the hand-off views and the project's own checks beside
+them. The results that had come in at 23:35 are listed below.
+
+=======================  ======  ==========================================
+Check                    Result  Figure or note (r13, final database)
+=======================  ======  ==========================================
+size, design,            pass    100,160 cells, 15,488 registers
+structure, crossings,
+equiv
+bench                    open    14 of 15 runs; the one-bank burst of DR-21
+                                 fails; latency 7, mix 1.000
+coverage, mutants        open    not run while a bench run fails
+gatesim                  open    22 of 24, the same run on both netlists
+placement, grid,         pass
+macros, power, lvs
+ir                       pass    VDD 1.04%, VSS 1.18%
+corners, parasitics,     pass    no slew or load miss
+electrical
+slack                    fail    setup -7.2 ps at SS on 3 endpoints, into
+                                 queue-descriptor bank 2; hold met
+routing, drc, clocks,    n/a     still running at 23:35
+sdc, constrained,
+exceptions
+=======================  ======  ==========================================
+
+The slack line of the sign-off::
+
+    fail setup/func/SS: -0.007198 ns (at least 0), u_qd/u_table/entry_queue[0][1]$_SDFFCE_PN0P_/QN
+        to u_qd/qd_bank[2].u_ram/u_macro/wd_in[10]; 3 of 32849 endpoints miss, by 0.008589 ns in all
+
+The project's own checks on the same database are listed below.
+
+======================  ======  ==============================================
+Check                   Result  Figure
+======================  ======  ==============================================
+``scan-shift``          pass    eight chains of 1,936 flops (213 s)
+``four-state``          pass    RTL and final netlist
+``layout-targets``,     pass,   52.68% placed, 53.67% final against 53%;
+placed and final        fail    SLVT 11.1%
+``clock-targets``       fail    skew 128.2 ps (276.1 to 404.3 ps), insertion
+                                404.3 ps, clock slew 54.5 / 49.7 / 48.2 ps at
+                                SS, TT, FF (all within 60 ps), 2,898 hold
+                                buffers
+``bus-plan``            fail    every segment within its slew, worst 291.9 ps
+                                (D3, D4), longest hop 150.8 um; 4 groups of
+                                long paths outside the plan, all from
+                                ``u_arbiter/s1_slot_reserved`` to the port
+                                skid and head registers (94 paths)
+``netlist-latency``     pass    7 cycles on the final netlist (1,179 s)
+``handoff-check``       pass    read-backs, and the views within 5 ps of the
+                                block at SS, TT and FF
+======================  ======  ==============================================
+
+Against run r10, the measured-step tree took the skew over registers and
+SRAM pins from 178.9 to 128.2 ps and the latest arrival from 438.5 to
+404.3 ps, and removed the clock slew misses of congestion group 19
+(64.6 ps at SS in r10, 54.5 ps worst now). The hold buffers that
+``make clock-targets`` counts rose from 2,249 to 2,898, although the tree
+stage reported 1,982 and global route none, which was not traced before
+this record was written. The long paths from ``u_arbiter/s1_slot_reserved``
+were not seen in r10 and were not traced either.
 
 5. Not run or open
 ==================
 
-OPEN_TEXT
+* The sign-off's routing, DRC, clocks, sdc, constrained and exceptions
+  checks had not ended when this record was written, and ``record`` was
+  not run.
+* Setup misses by 7.2 ps at SS, from the ECO's slew buffer on the worst
+  path (section 3).
+* Utilization 53.67% final, clock skew, insertion and hold buffers over
+  their targets, and the bus plan's coverage (section 4).
+* DR-14, DR-21 and DR-05, and the coverage, mutants and gate simulation
+  that the DR-21 run blocks.

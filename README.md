@@ -18,10 +18,13 @@ regular wires (`82b7c05`): the sign-off of that ECO database passes setup
 (+9.0 ps at SS), hold (+3.0 ps at FF), slew and load, DRC, LVS and routing,
 and of the checks run on it misses only the clock slew limit at TT, by
 0.12 ps on one register pin.
-Run r13, the first build with the measured-step clock tree through routing,
-was still in its ECO and sign-off when these figures were written, and its
-first ECO round lost setup (section Status). The open items are listed
-below.
+Run r13, the first build with the measured-step clock tree through routing
+(`597f82b` from the ECO on), meets the clock slew limit at every corner and
+cuts the skew to 128.2 ps, and passes LVS, hold, slew and load, IR, the
+hand-off check and the netlist latency. Its ECO put a slew buffer on the
+worst path, so it misses setup by 7.2 ps at SS, and its sign-off had not
+ended at DRC and the clock checks when these figures were written. The
+open items are listed below.
 
 ![Routed block, run r12 (ECO database), M4 to M7](runs/kauri_qm_routed.png)
 
@@ -38,30 +41,33 @@ against the latest measured figure, with the run that made it. Run r10 is
 the RTL of `c9c5339` built by the flow of `8b6deb6` through detailed
 routing and of `1a96ff4` from the ECO on (the two differ only in the ECO
 stage, the hand-off views and the thread count of routing). Run r12 is
-r10's first ECO repair routed again by the ECO route of `82b7c05`. Runs are
+r10's first ECO repair routed again by the ECO route of `82b7c05`. Run r13
+is the RTL of `c9c5339` built from a clean clone through detailed routing
+with the flow of `e121399`, and from the ECO on with that of `597f82b`
+(no input of an earlier stage differs). Runs are
 described in `runs/runs.rst`. Every figure through an SRAM rests on its
 typical-only model and is an estimate.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +9.0 ps on the ECO database (sign-off); -12.5 ps on 11 endpoints on r10's routed database before it | r12 | met |
-| Hold, SS and FF, both modes | >= 0 | every check met on the ECO database (sign-off), worst +3.0 ps at FF | r12 | met |
-| Slew, capacitance, fanout | Liberty, 320 ps | no pin over on the ECO database (sign-off); 17 pins, worst 351.2 ps, on r10's routed database before it | r12 | met |
-| Clock slew | 60 ps at SS, TT and FF | 60.12 ps at TT on 1 pin (sign-off, ECO database, r12); 64.6 ps SS (5 pins), 59.2 ps FF, behind the gate of congestion group 19 (`make clock-targets`, routed database, r10) | r10, r12 | open |
-| Clock skew | 50 ps | 178.9 ps over registers and SRAM pins (259.6 to 438.5 ps); the SRAM pins lead by design, and the group-19 gated registers are the latest | r10 | open |
-| Clock insertion | 350 ps | 438.5 ps at SS | r10 | open |
-| Hold buffers | 1,500 | 2,249 | r10 | open |
-| Dequeue latency | <= 10 cycles | 7 cycles on the RTL (`signoff`) and on the final netlist (`make netlist-latency`) | r10 | met |
+| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +9.0 ps on r12's ECO database (sign-off); -7.2 ps on 3 endpoints on r13's final database, after its ECO put a slew buffer on the worst path | r12, r13 | met in r12, open in r13 |
+| Hold, SS and FF, both modes | >= 0 | every check met on the ECO databases of r12 (worst +3.0 ps at FF) and r13 (sign-off) | r12, r13 | met |
+| Slew, capacitance, fanout | Liberty, 320 ps | no pin over on the ECO databases of r12 and r13 (sign-off) | r12, r13 | met |
+| Clock slew | 60 ps at SS, TT and FF | 54.5 / 49.7 / 48.2 ps at SS, TT, FF (`make clock-targets`, r13); 60.12 ps at TT on 1 pin in r12's sign-off, before the measured-step tree; r13's sign-off clocks check had not ended | r12, r13 | met in r13 by the own check |
+| Clock skew | 50 ps | 128.2 ps over registers and SRAM pins (276.1 to 404.3 ps, `make clock-targets`); the SRAM pins lead by design | r13 | open |
+| Clock insertion | 350 ps | 404.3 ps at SS | r13 | open |
+| Hold buffers | 1,500 | 2,898 (`make clock-targets`; the tree stage reported 1,982) | r13 | open |
+| Dequeue latency | <= 10 cycles | 7 cycles on the RTL (`signoff`) and on the final netlist (`make netlist-latency`) | r10, r13 | met |
 | Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | r10, `test=workload` | met |
 | One command per cycle, any stream | 1 per cycle | 0.572 for a stream to one queue-descriptor bank (DR-14); 0.918 for a burst of 90 dequeues on one store bank (DR-21) | r10, `test=bank_stride`, `test=store_bursts` | open |
-| Utilization | outline at 52%, at most 53% placed and final | 52.1% outline, 52.68% placed, 53.62% final (`make layout-targets`) | r10 | open |
-| SLVT share | <= 25% | 11.8% final | r10 | met |
-| Static IR drop | <= 2% per rail | VDD 0.99%, VSS 1.14% at the workload's power (routed database; estimate, SRAM power as specified) | r10 | met |
-| DRC and LVS | no error beyond a stock block's | DRC, LVS and routing pass on the ECO database (r12) and on the routed database before it (r10) | r10, r12 | met |
-| Scan | 8 chains, full scan | 8 chains of 1,936 flops, ordered by clock leaf, each flushed on the final netlist | r10 | met |
+| Utilization | outline at 52%, at most 53% placed and final | 52.1% outline, 52.68% placed, 53.67% final (`make layout-targets`) | r13 | open |
+| SLVT share | <= 25% | 11.1% final | r13 | met |
+| Static IR drop | <= 2% per rail | VDD 1.04%, VSS 1.18% at the workload's power (final database; estimate, SRAM power as specified) | r13 | met |
+| DRC and LVS | no error beyond a stock block's | DRC, LVS and routing pass on r12's ECO database; LVS passes on r13's, whose DRC had not ended | r12, r13 | met in r12 |
+| Scan | 8 chains, full scan | 8 chains of 1,936 flops, ordered by clock leaf, each flushed on the final netlist | r10, r13 | met |
 | No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | r10 | met |
-| Bus plan against routed database | every segment meets setup, slew and spacing | every segment passes on r10's ECO database, longest hop 150.8 um (`make bus-plan`); on the routed database before it D4 had the 351.2 ps slew pin; not run on r12's | r10 | met |
-| Hand-off timing models | 5 ps of optimism | `make handoff-check` passes at SS, TT and FF; every port within 0.01 ps of the block in setup and hold (views of `e9b9388` on r10's ECO database) | r10 | met |
+| Bus plan against routed database | every segment meets setup, slew and spacing | every segment passes in r13 (worst slew 291.9 ps, longest hop 150.8 um), but 4 groups of long paths from `u_arbiter/s1_slot_reserved` to the port registers lie outside the plan (`make bus-plan`) | r13 | open |
+| Hand-off timing models | 5 ps of optimism | `make handoff-check` passes at SS, TT and FF on r13's final database and on r10's (views of `e9b9388`, within 0.01 ps on r10) | r10, r13 | met |
 | Die | 3:1, 62,831.0 to 62,832.5 um2 | 434.16 x 144.72 um, 62,831.6 um2 | r10 | met |
 | Clock gates | scheduler and group state | 8 channel gates, 32 group gates | r10 | met |
 | Cell count | planned 100,000 at NUM_WQ = 4 | 100,160 synthesized (`signoff`) | r10 | met |
@@ -108,18 +114,19 @@ while a release build shared the host.
 Open, each with its figure in `signoff/pending`:
 
 * clock slew 60.12 ps at TT on one register pin of congestion group 19
-  (sign-off `clocks`, run r12);
-* the clock-tree targets (skew 178.9 ps with the SRAM pins, insertion
-  438.5 ps, clock slew 64.6 ps at SS, 2,249 hold buffers, run r10), after
-  three attempts; the third, a balance by measured step (`5135e8a`), was
-  routed in run r13 with 1,982 hold buffers and no clock pin within 3 ps
-  of the slew limit at SS in the flow's extraction, and its
-  `make clock-targets` had not ended when these figures were written;
-* the ECO's slew repair, which in run r13 put a buffer on the worst setup
-  path while judging it by wire-load models, so that the first round went
-  from -15.3 to -30.0 ps at SS (flow's extraction) and the second round's
-  threshold swaps could not win it back;
-* utilization after the tree and hold repair (53.62% against 53%);
+  (sign-off `clocks`, run r12, before the measured-step tree; r13's
+  sign-off clock check had not ended);
+* the clock-tree targets after three attempts: the third, a balance by
+  measured step (`5135e8a`), routed in run r13, gives skew 128.2 ps with
+  the SRAM pins, insertion 404.3 ps and 2,898 hold buffers, and meets the
+  clock slew limit at every corner;
+* setup in run r13 (-7.2 ps at SS on 3 endpoints): the ECO's slew repair
+  put a buffer on the worst path while judging it by wire-load models, the
+  first round went from -15.3 to -30.0 ps (flow's extraction), and the
+  second round's threshold swaps won back all but 7.2 ps;
+* the bus plan's coverage in run r13: 4 groups of long paths from
+  `u_arbiter/s1_slot_reserved` to the port registers, not in the plan;
+* utilization after the tree and hold repair (53.67% against 53%, r13);
 * the one-bank stream rates (DR-14, 0.572; DR-21, 0.918) and the
   three-cycle wait after the last frame of a higher work queue (DR-05);
 * coverage and mutants, which cannot run while the DR-21 test fails, and
