@@ -129,7 +129,7 @@ extracted wires of the nets they split.
 
 The sign-off of the final database ran in three partial runs side by side
 from 22:53, with the hand-off views and the project's own checks beside
-them. The results that had come in at 23:35 are listed below.
+them. The results that had come in at 23:45 are listed below.
 
 =======================  ======  ==========================================
 Check                    Result  Figure or note (r13, final database)
@@ -142,14 +142,15 @@ bench                    open    14 of 15 runs; the one-bank burst of DR-21
 coverage, mutants        open    not run while a bench run fails
 gatesim                  open    22 of 24, the same run on both netlists
 placement, grid,         pass
-macros, power, lvs
+macros, power, lvs,
+routing
 ir                       pass    VDD 1.04%, VSS 1.18%
 corners, parasitics,     pass    no slew or load miss
 electrical
 slack                    fail    setup -7.2 ps at SS on 3 endpoints, into
                                  queue-descriptor bank 2; hold met
-routing, drc, clocks,    n/a     still running at 23:35
-sdc, constrained,
+drc, clocks, sdc,        n/a     still running at 23:45
+constrained,
 exceptions
 =======================  ======  ==========================================
 
@@ -193,8 +194,8 @@ were not seen in r10 and were not traced either.
 5. Not run or open
 ==================
 
-* The sign-off's routing, DRC, clocks, sdc, constrained and exceptions
-  checks had not ended when this record was written, and ``record`` was
+* The sign-off's DRC, clocks, sdc, constrained and exceptions checks had
+  not ended when this record was written, and ``record`` was
   not run.
 * Setup misses by 7.2 ps at SS, from the ECO's slew buffer on the worst
   path (section 3).

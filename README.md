@@ -21,7 +21,7 @@ and of the checks run on it misses only the clock slew limit at TT, by
 Run r13, the first build with the measured-step clock tree through routing
 (`597f82b` from the ECO on), meets the clock slew limit at every corner and
 cuts the skew to 128.2 ps, and passes LVS, hold, slew and load, IR, the
-hand-off check and the netlist latency. Its ECO put a slew buffer on the
+hand-off check, routing and the netlist latency. Its ECO put a slew buffer on the
 worst path, so it misses setup by 7.2 ps at SS, and its sign-off had not
 ended at DRC and the clock checks when these figures were written. The
 open items are listed below.
@@ -63,7 +63,7 @@ typical-only model and is an estimate.
 | Utilization | outline at 52%, at most 53% placed and final | 52.1% outline, 52.68% placed, 53.67% final (`make layout-targets`) | r13 | open |
 | SLVT share | <= 25% | 11.1% final | r13 | met |
 | Static IR drop | <= 2% per rail | VDD 1.04%, VSS 1.18% at the workload's power (final database; estimate, SRAM power as specified) | r13 | met |
-| DRC and LVS | no error beyond a stock block's | DRC, LVS and routing pass on r12's ECO database; LVS passes on r13's, whose DRC had not ended | r12, r13 | met in r12 |
+| DRC and LVS | no error beyond a stock block's | DRC, LVS and routing pass on r12's ECO database; LVS and routing pass on r13's, whose DRC had not ended | r12, r13 | met in r12 |
 | Scan | 8 chains, full scan | 8 chains of 1,936 flops, ordered by clock leaf, each flushed on the final netlist | r10, r13 | met |
 | No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | r10 | met |
 | Bus plan against routed database | every segment meets setup, slew and spacing | every segment passes in r13 (worst slew 291.9 ps, longest hop 150.8 um), but 4 groups of long paths from `u_arbiter/s1_slot_reserved` to the port registers lie outside the plan (`make bus-plan`) | r13 | open |
