@@ -51,6 +51,16 @@ set block [ord::get_db_block]
 # session, which writes a database (one written after extraction lost 22
 # wires in its GDS in run r07). The kit has one set of extraction rules, so
 # both corners read the same file.
+#
+# Placement estimates are made first, and the SPEF then replaces them on
+# every net that it names, so that the repair's source of parasitics is the
+# placement. Without them the nets that the repair makes or changes carry
+# no parasitics and are judged by wire-load models (EST-0027), which this
+# kit leaves without wires: in run r13 a slew buffer put on the worst path
+# looked free to the setup repair and cost 14.7 ps once routed. With them,
+# each net that the repair changes is estimated again from its pins, as it
+# is routed again at the end of the round.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
