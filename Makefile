@@ -35,9 +35,13 @@ early: $(BUILD_DIR)/stitch/$(DESIGN).odb
 # The sources are built to GDS and the hand-off views, then the sign-off
 # command and the project's own checks run on the result. Every step runs
 # even when one before it fails, and build/signoff/summary.txt lists each.
+# The whole run writes its main figures to runs/signoff.csv (--record), the
+# file that a later run's record check compares with; commit it with the
+# run's record. RECORD= leaves the file as it is, and the check then compares.
 SUMMARY     := build/signoff/summary.txt
 PLACED_ODB  := $(BUILD_DIR)/place/$(DESIGN).odb
 FINAL_ODB   := $(BUILD_DIR)/final/$(DESIGN).odb
+RECORD      ?= --record
 OWN_CHECKS  := scan-shift four-state layout-targets-placed layout-targets bus-plan clock-targets netlist-latency handoff-check
 
 .PHONY: signoff own-checks
@@ -46,7 +50,7 @@ signoff: final handoff
 	@mkdir -p build/signoff
 	@: > $(SUMMARY)
 	@$(MAKE) --no-print-directory own-checks & \
-	    $(SIGNOFF) > build/signoff/signoff.log 2>&1; status=$$?; wait; \
+	    $(SIGNOFF) $(RECORD) > build/signoff/signoff.log 2>&1; status=$$?; wait; \
 	    printf "%-21s exit %s  %s\n" signoff $$status "$$(tail -n 1 build/signoff/signoff.log)" >> $(SUMMARY)
 	@cat $(SUMMARY)
 	@! grep -qv "exit 0" $(SUMMARY)
