@@ -2,15 +2,15 @@ name,figure,value
 kauri_qm,bench_dequeue_latency_cycles,7
 kauri_qm,bench_held_queue_wait_cycles,3
 kauri_qm,bench_mix_commands_per_cycle,1
-kauri_qm,cell_area_um2,14441.1
+kauri_qm,cell_area_um2,14565.3
 kauri_qm,core_area_um2,60349.5
 kauri_qm,die_area_um2,62831.6
 kauri_qm,excepted_endpoints,0
 kauri_qm,exceptions,2
-kauri_qm,hold_slack_ns,0.00212
+kauri_qm,hold_slack_ns,0.010958
 kauri_qm,period_ns,1.111
-kauri_qm,power_mw,170.812
-kauri_qm,setup_slack_ns,-0.001764
-kauri_qm,synth_cells,100584
-kauri_qm,timed_endpoints,66976
-kauri_qm,wire_length_um,918013
+kauri_qm,power_mw,170.779
+kauri_qm,setup_slack_ns,0.004774
+kauri_qm,synth_cells,100160
+kauri_qm,timed_endpoints,66980
+kauri_qm,wire_length_um,938530
