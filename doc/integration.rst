@@ -11,12 +11,12 @@ the dispatch network on the east. It takes commands on eight west ports and
 delivers results on eight east channel ports and one response port, runs from
 one clock at 900 MHz, and has its own clock tree and power grid up to M9.
 This document gives what the top needs to place, supply, clock and time it.
-The die is 434.16 x 144.72 um. The pin and strap tables
-(``doc/integration_pins.rst``) are generated from the final database of run
-r10, which is its ECO database. The other figures also come from run r10
-and name the database that gave them. That is the ECO database, or the
-routed database before the ECO where the sign-off of the ECO database did
-not finish.
+The die is 434.16 x 144.72 um. The figures are those of run r14, the
+release build, which ran the whole ``make signoff`` on a clean clone (flow
+of ``6e4c083``, RTL of ``c9c5339``). They come from its final database, the
+output of the second ECO round, unless another run is named. The pin and
+strap tables (``doc/integration_pins.rst``) are generated from that
+database.
 
 1. Views
 ========
@@ -62,16 +62,16 @@ Liberty, has the abstract's ports and holds the 23 macros. The GDS has one
 top cell of the abstract's size, a label on a pin shape inside every pin of
 the abstract, no empty cell but the SRAMs, and the 23 macros. The parasitics
 and the functional constraints are read with the final database, which then
-gives the sign-off figures again (on the ECO database of run r10, setup
-+1.42 ps and hold +33.16 ps at SS, and hold +5.58 ps at FF). The early
-views are read, together with the late ones, by the timing comparison of
-section 8.2 only. ``tests/cases/handoff_broken_views.py`` writes views with
+gives the sign-off figures again (setup +4.77 ps and hold +24.88 ps at SS,
+and hold +10.96 ps at FF in run r14). The early views are read, together
+with the late ones, by the timing comparison of section 8.2 only. ``tests/cases/handoff_broken_views.py`` writes views with
 faults, on which the first three parts fail, and
 ``tests/cases/handoff_timing_optimistic`` holds port times on which the
 comparison of section 8.2 fails.
 
 The kit has one set of extraction rules, so the three parasitics files hold
-one extraction under three names.
+one extraction under three names. Every part of ``make handoff-check``
+passed on the views of run r14.
 
 2. Outline and pins
 ===================
@@ -109,27 +109,27 @@ run north to south over the height of the core, and the top's M9 straps must
 lie on them, on the same net. The block's M8 straps run west to east under
 them. A top mesh on M8 or M9 across the block must therefore keep the
 block's pitches and the offsets of the strap table in section 2.2. In run
-r10 the pitch of each net is 21.6 um on M9 and 10.8 um on M8.
+r14 the pitch of each net is 21.6 um on M9 and 10.8 um on M8.
 
 The static drop of the block is limited to 2% of the supply on each rail,
 measured from its M9 pins with ideal supplies there, at the workload's power.
 This 2% is the block's share of the chip's drop budget, and the top's grid
-must deliver the supply to the M9 pins within the rest of it. The drops of
-run r10 are given below, from the sign-off of the routed database before
-the ECO. The analysis of the ECO database gave the same VDD drop, and its
-VSS analysis did not finish.
+must deliver the supply to the M9 pins within the rest of it. The drops
+that the sign-off of run r14 measured are given below. Both rails are worst
+at the power pins of the clock buffer ``clk_tap_0_0_1_1`` in the middle of
+the core.
 
 ====  ==========  ==========  ==================================================
 Rail  Drop (%)    Drop (mV)   Worst point
 ====  ==========  ==========  ==================================================
-VDD   0.99        6.95        ``clk_sram_18`` at (312.93, 71.55) um
-VSS   1.14        7.97        ``clk_tap_0_0_1_1`` at (215.95, 72.36) um
+VDD   1.04        7.30        ``clk_tap_0_0_1_1`` at (215.95, 72.09) um
+VSS   1.18        8.25        ``clk_tap_0_0_1_1`` at (215.95, 72.36) um
 ====  ==========  ==========  ==================================================
 
-The workload's power is 170.8 mW at TT, 136.5 mW of it in the SRAMs (run
-r10, routed database before the ECO). It is an estimate, because the SRAM
-share comes from the kit's typical-only Liberty and the per-macro powers of
-the requirements.
+The workload's power is 170.8 mW at TT, 136.5 mW of it in the SRAMs and
+12.5 mW in the clock (run r14). It is an estimate, and so are the drops,
+because the SRAM share comes from the kit's typical-only Liberty and the
+per-macro powers of the requirements.
 
 4. Clock
 ========
@@ -141,41 +141,45 @@ The top's tree drives ``clk`` at the pin, and the block's tree takes it to
 every register and SRAM clock pin. The block's own timing puts a
 ``BUFx2_ASAP7_75t_R`` on the pin, and the views for the top leave it out.
 The insertion delay of the block is given below, as the timing models of
-run r10 state it (from the pin to the clock pins of the registers and
-SRAMs, without on-chip variation) and as sign-off measured the mean arrival
-at the registers (with 5% variation). The models are those of the ECO
-database. The sign-off mean is that of the routed database before the ECO,
-because the clock check of the ECO database did not finish.
+run r14 state it (from the pin to the clock pins of the registers and
+SRAMs, without on-chip variation) and as the sign-off of run r14 measured
+the mean arrival at the registers (with 5% variation).
 
 ======  ======================  ======================  ===================
 Corner  Model, least (ps)       Model, most (ps)        Sign-off mean (ps)
 ======  ======================  ======================  ===================
-SS      224.0                   402.5                   352.1
-TT      184.3                   320.7                   284.7
-FF      163.3                   283.0                   249.0
+SS      239.8                   369.4                   343.1
+TT      196.6                   293.9                   277.0
+FF      168.2                   262.7                   242.0
 ======  ======================  ======================  ===================
 
-The model's figures are for a rising edge at the pin. Across the registers
-the skew is 76.0 ps at its worst corner (sign-off, run r10, routed database
-before the ECO). With the SRAM clock pins the clock arrives from 259.3 to
-439.0 ps at SS, a skew of 179.7 ps (``make clock-targets``, run r10, ECO
-database). The SRAM clock pins are the earliest, because the tree is built
-to bring them 90 ps ahead of the registers at SS, and the gated registers of
-congestion group 19 are the latest. Both skews are open items of the clock
-tree.
+The model's figures are for a rising edge at the pin. The sign-off's clock
+skew figure is 53.7 ps (run r14). Over every register and SRAM clock pin,
+with the 5% derate, the clock arrives from 276.0 to 404.3 ps at SS, a
+skew of 128.3 ps (``make clock-targets``, run r14). The SRAM clock pins are
+the earliest, because the tree is built to bring them 90 ps ahead of the
+registers at SS, and the gated registers of congestion groups 17 and 20
+are the latest. This skew and the insertion delay are open items of the
+clock tree (section 9). The clock slew is at most 54.5, 49.7 and 48.2 ps at
+SS, TT and FF against a limit of 60 ps, worst on the gated registers of
+congestion group 19 (``make clock-targets``, run r14).
 
 The registers at the ports, whose clock the top balances against its own,
 are reached as listed below, from the earliest arrival to the latest with
-the 5% derate (run r10, ECO database, printed by ``make handoff-timing`` for
-each port group).
+the 5% derate (run r14, printed by ``make handoff-timing`` for each port
+group).
 
 ======  ==================================
 Corner  Clock at the port registers (ps)
 ======  ==================================
-SS      293.5 to 375.3
-TT      240.7 to 309.3
-FF      213.9 to 274.8
+SS      285.3 to 364.3
+TT      233.4 to 300.3
+FF      206.8 to 268.0
 ======  ==================================
+
+The sign-off measures how far a port register's clock lies from the mean
+arrival. That port skew is 18.0 ps at SS, 14.2 ps at TT and 16.3 ps at FF
+in run r14, against the sign-off's limit of 55.6 ps in ``func``.
 
 4.2 What the top balances
 -------------------------
@@ -184,10 +188,9 @@ The port budgets of section 5 are measured from the clock arrival at the
 block's register nearest its mean arrival, and not from the clock pin. The
 registers outside the block that talk to its ports must therefore be clocked
 at the block's mean arrival, which the top's tree achieves by reaching the
-block's pin earlier than those registers by that mean (352.1 ps at SS in run
-r10, routed database before the ECO). The registers at the ports themselves
-spread as section 4.1 gives, and the top must leave that spread in its own
-skew budget.
+block's pin earlier than those registers by that mean (343.1 ps at SS in
+run r14). The registers at the ports themselves spread as section 4.1 gives,
+and the top must leave that spread in its own skew budget.
 
 5. Port budgets
 ===============
@@ -242,20 +245,19 @@ first edge with ``cmdP_ready`` high    a command with ``cmdP_valid`` high is tak
 A command port never takes a transfer at an edge at which the logic behind
 it is in reset. The block has one clock and one reset, so no part of it is
 reset alone, and every command and result in flight is lost at a reset. In
-run r10 the four-state simulation (``make four-state``) saw every
+run r14 the four-state simulation (``make four-state``) saw every
 ``cmdP_ready`` high 259 edges after the release of each of its two resets,
-on the RTL and on the netlist of the ECO database.
+on the RTL and on the netlist of the final database.
 
 7. Scan
 =======
 
 The block has full scan in eight chains of 1,936 flops each, 15,488 in all
-(run r10, ECO database). Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``. In ``shift`` mode ``scan_en`` is high and ``clk`` is the
-shift clock at 10 ns (100 MHz). In ``func`` mode ``scan_en`` must be held
-low. The chains are stitched in the layout, so the RTL ties ``scan_out`` low
+(run r14). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In
+``shift`` mode ``scan_en`` is high and ``clk`` is the shift clock at 10 ns
+(100 MHz). In ``func`` mode ``scan_en`` must be held low. The chains are stitched in the layout, so the RTL ties ``scan_out`` low
 and only the netlist shifts. Each chain is flushed on the final netlist by
-``make scan-shift``, which passed on every chain in run r10. The clock
+``make scan-shift``, which passed on every chain in run r14. The clock
 gates of the schedulers and congestion groups are enabled by ``scan_en``, so
 every flop shifts.
 
@@ -294,7 +296,7 @@ the derate out. The two views of a corner differ only in their
 clock-to-output tables. Each table is indexed by the whole load on the
 output net, which is the top's load plus the capacitance that the view gives
 the pin. That capacitance is the block's own wire from its output buffer to
-the pin (0.2 to 15.7 fF in run r10). Both tables keep the slope of the
+the pin (0.2 to 16.0 fF in run r14). Both tables keep the slope of the
 writer's table and are moved so that, at a top load of 5 fF as in the
 constraints, the late view gives the block's latest path and the early view
 its earliest path. They are exact at that load only. Neither table carries a
@@ -315,10 +317,11 @@ already hold the block's derate, and a ``-cell_delay`` derate does not
 reach check arcs, so the top must not add a ``-cell_check`` derate on the
 block. The top's timer must count the pin capacitance of the view into the
 load of each output net, as OpenSTA does. A timer that leaves it out reads
-every output too early, by up to 42 ps at SS with the late derate
-(``rsp_valid``, run r10), which is optimistic in setup. A top that reads the
+every output too early, by up to 43 ps at SS with the late derate
+(``rsp_valid``, run r14), which is optimistic in setup. A top that reads the
 late view alone takes the latest path of each output for hold too, and is
-then optimistic in hold by 15.1 to 24.0 ps at SS (run r10).
+then optimistic in hold by 15.1 to 23.3 ps at SS (run r14). Both figures
+were read from the tables of the run r14 views at a top load of 5 fF.
 
 8.2 Accuracy
 ------------
@@ -343,56 +346,46 @@ Model hold optimism        5
 8.3 Results
 -----------
 
-The figures below come from the final database of run r10, the first ECO
-round's, with its extracted parasitics, and were printed by ``make
-handoff-timing``, the timing part of ``make handoff-check``. "Before" reads
-the views that run r10 wrote with the flow of ``1a96ff4``, and "after" the
-views written from the same database by the present flow. The table gives
-the most optimism of the model over each group's ports at SS / TT / FF,
-negative where the model is pessimistic at every port of the group.
+The comparison of run r14 is given below. It was printed by ``make
+handoff-timing`` on the final database with its extracted parasitics and
+the views that run r14 wrote. Each figure is the most optimism of the model
+over the group's ports at SS / TT / FF, and would be negative where the
+model is pessimistic at every port of the group.
 
-============  =====  ======================  ======================  ======================  ======================
-Group         Ports  Setup, before           Setup, after            Hold, before            Hold, after
-============  =====  ======================  ======================  ======================  ======================
-cmd inputs    584    0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
-cmd outputs   8      -13.4 / -8.7 / -6.1     0.0 / 0.0 / 0.0         28.5 / 20.2 / 15.1      0.0 / 0.0 / 0.0
-chan inputs   8      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
-chan outputs  592    -12.6 / -8.8 / -6.4     0.0 / 0.0 / 0.0         5.2 / 3.6 / 2.7         0.0 / 0.0 / 0.0
-rsp inputs    1      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
-rsp outputs   33     -12.6 / -8.7 / -6.1     0.0 / 0.0 / 0.0         29.6 / 21.0 / 15.7      0.0 / 0.0 / 0.0
-rst_n         1      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
-scan_in       8      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
-scan_out      8      -13.4 / -8.7 / -6.1     0.0 / 0.0 / 0.0         19.2 / 13.6 / 10.2      0.0 / 0.0 / 0.0
-============  =====  ======================  ======================  ======================  ======================
+============  =====  ======================  ======================
+Group         Ports  Setup (ps)              Hold (ps)
+============  =====  ======================  ======================
+cmd inputs    584    0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+cmd outputs   8      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+chan inputs   8      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+chan outputs  592    0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+rsp inputs    1      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+rsp outputs   33     0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+rst_n         1      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+scan_in       8      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+scan_out      8      0.0 / 0.0 / 0.0         0.0 / 0.0 / 0.0
+============  =====  ======================  ======================
 
-With the views of the present flow every port matches the block within
-0.01 ps at all three corners, and ``make handoff-check`` passes. The early
-views of run r10 were matched to the block at the wrong index of their
-tables. OpenSTA reads a clock-to-output table at the whole load on the
-output net, which is the top's load plus the pin capacitance of the view
-(15.73 fF at ``rsp_valid``, the block's wire from ``output1480`` to the
-pin), so a top with 5 fF reads it at 20.73 fF. The early tables had been
-moved to the block's earliest path at an index of 5 fF, and the top read
-them later by the table's rise between the two indexes. At ``rsp_valid`` the
-early view gave a falling edge at 511.57 ps against the block's 481.97 ps at
-SS. At ``chan1_data[45]``, with 2.63 fF of wire, the gap was 5.2 ps. The
-early tables are now matched at 5 fF plus the pin capacitance.
+Every port matches the block within 0.01 ps at all three corners.
 
-The writer's own table gives the block's latest path under the
-constraints' 5 fF already at the pin capacitance alone, so the late view
-counted that load twice and was 12.6 to 15.8 ps pessimistic in setup at SS.
-The late tables are now matched to the block's latest path at the same
-index as the early ones. Taking the load off while the model is written
-does not work, because with parasitics read OpenSTA keeps the load that a
-net had at its first delay calculation, and the port budgets of the
-constraints make that calculation as the SDC is read.
+The clock-to-output tables are matched at 5 fF plus the pin capacitance,
+because OpenSTA reads them at the whole load on the output net. The views
+of run r10, written with the flow of ``1a96ff4``, had been matched at an
+index of 5 fF. A top with 5 fF then read the early view later than the
+block by the table's rise between the two indexes, which made the outputs
+optimistic in hold by up to 29.6 ps at SS (``rsp_valid``, with 15.73 fF of
+wire, gave a falling edge at 511.57 ps against the block's 481.97 ps). Its
+late view counted the load twice and was 12.6 to 15.8 ps pessimistic in
+setup at SS. Taking the load off while the model is written does not work,
+because with parasitics read OpenSTA keeps the load that a net had at its
+first delay calculation, and the port budgets of the constraints make that
+calculation as the SDC is read.
 
-The inputs had been fixed earlier, on the global-route database of the
-build of ``8b6deb6`` with placement parasitics. The writer leaves the derate
-out of the input setup and hold, and a top's cell derate does not reach
-check arcs, so every input was optimistic by about 5% of its paths (up to
-42.4 ps in setup and 31.0 ps in hold at SS there). The inputs take their
-figures from the block's own derated slack since then.
+The input setup and hold come from the block's own derated slack. The
+writer leaves the derate out of them, and a top's cell derate does not
+reach check arcs, so with the writer's figures every input was optimistic
+by about 5% of its paths (up to 42.4 ps in setup and 31.0 ps in hold at SS,
+on the global-route database of the build of ``8b6deb6``).
 
 No port path passes through an SRAM (run r07: no timed path from an input to
 an SRAM pin or from an SRAM to an output), so the model's figures do not rest
@@ -404,18 +397,42 @@ timing at the ports exactly, and are the reference for the top's budgets.
 9. Open items
 =============
 
-The open items of the hand-off are listed below.
+The block is not signed off. The sign-off of run r14 at the release commit
+(``afd34c4``) ends SIGNOFF OPEN, with the bench, coverage, mutants and
+gate simulation open on the function items below; at ``6e4c083`` it had
+failed only on two rows of its open-item list under which nothing failed
+any more. The final database passes routing, DRC and LVS in that sign-off.
+The kit has no LVS deck, so LVS traces the metal and vias to the cells'
+pins, and DRC ran on 132 of the die's 660 windows as the sign-off draws
+them. The open items are listed below.
 
-* The ECO database of run r10 has one short between two nets at the A1 and
-  A2 pins of one cell and 312 spacing errors, left by an ECO route that
-  held the untouched nets as special wires. The same repair routed with
-  the untouched nets' wires kept (run r12) passes DRC, LVS and routing,
-  setup (+9.0 ps at SS), hold (+3.0 ps at FF) and the slew and load limits.
-  The views of this document are those of r10's ECO database until a
-  release build replaces them.
-* The clock reaches the register and SRAM clock pins from 259.6 to 438.5 ps
-  at SS in run r10, the SRAM pins first, and the clock slew is 64.6 ps at
-  SS on 5 pins of congestion group 19 against 60 ps (60.12 ps at TT on one
-  of them in run r12's sign-off).
+* Utilization is 53.67% on the final database against the block's target
+  of 52%, to which the final database may add one point (``make
+  layout-targets``, run r14). The outline holds the synthesized cells and
+  the macros at 52.07%, and the taps (0.57 points) and the clock tree
+  (0.50 points) alone take more than that point. The outline and the pins
+  are fixed, so the top's floorplan is not affected.
+* The clock reaches the register and SRAM clock pins from 276.0 to 404.3 ps
+  at SS, a skew of 128.3 ps against the block's target of 50 ps and an
+  insertion delay of 404.3 ps against 350 ps (``make clock-targets``, run
+  r14). The tree also needs 2,898 hold buffers against a target of 1,500.
+  Timing is met with this tree (setup +4.8 ps at SS, hold +11.0 ps at FF,
+  +18.1 ps at TT and +24.9 ps at SS), and the top must allow for the
+  insertion delay and the spread at the port registers given in section 4.
+* DR-14. A stream of commands to one queue-descriptor bank runs at 0.572
+  commands per cycle, against one per cycle in the requirements
+  (``test=bank_stride``, run r14). No mapping within the required macros
+  reaches one per cycle, so the command ports take such a stream at that
+  rate.
+* DR-21. A burst of 90 dequeues on one store bank runs at 0.918 commands
+  per cycle (``test=store_bursts``, run r14). Free-list words spilled into
+  that bank cannot be written while it is read every cycle, so the write
+  buffer fills and grants are held for 5 cycles. Bursts over two banks run
+  at 1.000. This run fails in the bench and in gate simulation on both
+  netlists, so coverage and mutants were not measured in run r14.
+* DR-05. A dequeue after the last frame of a higher work queue waits up to
+  3 cycles (``test=held_queue_wait``, run r14). The wait spans the first
+  dequeue's descriptor read, count decision and return, one cycle longer
+  than the descriptor read that the requirements allow.
 * The SRAMs are empty cells in the GDS, since the kit has no layout of its
   fake SRAMs, and their timing and power are estimates.
