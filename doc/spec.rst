@@ -379,26 +379,27 @@ extracted parasitics, at TT and the functional period of 1.111 ns. The
 activity comes from the testbench's workload run (``test=workload``, seed 1),
 the sustained even mix of enqueues and dequeues over 256 frame queues, which
 lasts 9,745.6 ns (8,772 cycles). It is simulated without cell delays, so
-glitches are left out. The power of run r07 is split below.
+glitches are left out. The power of run r14 (final database, signed off at
+``afd34c4``) is split below.
 
 =====================================  ==========  =====  ==========================
 Part                                   Power (mW)  Share  Basis
 =====================================  ==========  =====  ==========================
-SRAM macros, the kit's Liberty         63.5        37.1%  estimate, typical-only view
+SRAM macros, the kit's Liberty         63.5        37.2%  estimate, typical-only view
 SRAM macros, figures of the            73.0        42.7%  estimate, 3, 5, 2 and 1 mW
 requirements                                              per macro
-Clock tree (buffers and clock gates)   12.8        7.5%   Liberty, TT
-Registers                              14.6        8.6%   Liberty, TT
-Logic                                  7.1         4.2%   Liberty, TT
-Total                                  171.1       100%   estimate
+Clock tree (buffers and clock gates)   12.5        7.3%   Liberty, TT
+Registers                              14.6        8.5%   Liberty, TT
+Logic                                  7.2         4.2%   Liberty, TT
+Total                                  170.8       100%   estimate
 =====================================  ==========  =====  ==========================
 
 Four fifths of the total are the SRAMs', so the total is an estimate. Note
 that sign-off adds the figures that the requirements give for the IR
 analysis (3 mW per 256x64, 5 mW per 256x128, 2 mW per 128x64 and 1 mW for
 the 32x46) to the power that the kit's fake SRAM views state themselves,
-about 2.4 mW per macro in this workload. Of the cells and the macros'
-Liberty power, 83.6 mW is internal, 11.3 mW switching and 3.2 mW leakage.
+about 2.8 mW per macro in this workload. Of the cells and the macros'
+Liberty power, 83.9 mW is internal, 10.7 mW switching and 3.2 mW leakage.
 
 The split is printed from a sign-off run folder by the following command::
 
@@ -438,6 +439,25 @@ floorplan script takes the core size from the flow settings, the floorplan
 check fails on any other core or die size and on a die ratio other than 3,
 and the layout-targets check judges the utilization of the placed and final
 databases.
+
+The outline's count leaves out the taps and the clock tree, which the
+placed and final databases contain. In run r14 they take the final
+database to 53.67%, as listed below.
+
+===================  ==========  ======
+Cells                Area (um2)  Points
+===================  ==========  ======
+Taps and end caps    343.0       0.57
+Clock tree           303.2       0.50
+Hold buffers         211.3       0.35
+Repair               97.0        0.16
+Ties                 10.7        0.02
+===================  ==========  ======
+
+The taps (11,763, of which 9,580 are the end caps of the 4,790 row pieces
+between macros) and the tree alone exceed the one point, so the final
+database misses the 53% limit whatever the hold repair leaves. This is an
+open item.
 
 6.2 Zones
 ---------
@@ -590,6 +610,15 @@ parasitics, this cut the register skew from 59.6 to 42.7 ps and the latest
 register from 426.3 to 401.3 ps, and raised the hold buffers from 1,806 to
 1,982. Putting the registers that capture input ports on earlier zones, or
 taking the gate trunk off the root net, did not help the targets.
+
+Run r14 (routed, extracted, SS) gives a skew of 128.3 ps over registers
+and SRAM pins (276.0 to 404.3 ps), an insertion delay of 404.3 ps and a
+clock slew of 54.5, 49.7 and 48.2 ps at SS, TT and FF, which meets its
+limit. Of its 2,898 hold buffers, the tree stage's repair inserted 1,982
+at a margin of 10 ps and global route's 912 at 15 ps, and the ECO 4.
+Traced back to the cell that drives each chain, 1,685 of them lie on paths
+from input ports, 987 behind flops (nearly all on scan inputs) and 226
+behind other logic.
 
 7. Verification
 ===============
