@@ -26,7 +26,8 @@ off. Run r10 gives the sign-off's figures of its routed database before the
 ECO, as in r08 (section 5 of its record). Run r12 gives the sign-off's
 figures of its ECO database, whose area is the ECO route's report. Run
 r13 gives the flow's figures of its routed database, because its sign-off
-had not ended when the table was written.
+had not ended when the table was written. Run r14 gives the sign-off's
+figures of its final database, after the ECO.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -51,6 +52,8 @@ r10     ``c9c5339``         4            routed,      -12.5      -0.054     +1.9
 r12     ``c9c5339``         4            ECO route,   +9.0       0          +3.0      0         0      100,183      32,357
                                          sign-off
 r13     ``c9c5339``         4            routed       -15.3      -0.066     +2.6      0         0      100,183      32,389
+r14     ``c9c5339``         4            final,       +4.8       0          +11.0     0         0      100,183      32,392
+                                         sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
 The cell counts are those of the synthesized netlist, ABC's buffers included
@@ -90,3 +93,6 @@ The runs that decided something have a record of their own.
   errors of the held-net route.
 * ``r13_release_candidate.rst``: the first build with the measured-step
   clock tree through routing, and an ECO round that lost setup.
+* ``r14_release_run.rst``: the whole ``make signoff`` from a clean clone
+  at one commit, the ECO with placement estimates under the extracted
+  parasitics, and the sign-off at the release commit.
