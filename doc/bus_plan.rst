@@ -131,35 +131,34 @@ east-west run there can only take M6. The layer rule of a segment applies
 to its runs, which are straight pieces of wire of at least 10 um, so pin
 access and jogs are left out.
 
-In run r08 (routed) the runs of every segment lie on M2 to M7, the wires
-that cross macros are on M5, M6 and M7, and no wire of any segment is on M1.
+In runs r08 and r14 (routed) the runs of every segment lie on M2 to M7,
+the wires that cross macros are on M5, M6 and M7, and no wire of any segment is on M1.
 The layers of the plan are therefore M2 to M7 for every segment, as the
 routed database shows them. The wire on the worst paths of each segment is
-divided between the layers as below (per cent of length, run r08, routed
-wires).
+divided between the layers as below (per cent of length, run r14, final
+database, extracted wires).
 
 =======  ========  ====  ====  ====  ====  ====  ====
 Segment  Wire      M2    M3    M4    M5    M6    M7
          (um)
 =======  ========  ====  ====  ====  ====  ====  ====
-A1       16041     30.3  43.2  10.7  5.3   10.1  0.3
-B1       22189     20.7  26.2  27.3  4.1   20.4  1.2
-B2       513       15.9  16.9  15.7  0.3   51.1  0.0
-C1       19465     28.4  31.5  26.3  4.3   9.2   0.4
-C2       6633      13.9  26.1  28.9  5.3   25.8  0.1
-C3       365       25.4  31.9  35.0  7.7   0.0   0.0
-D1       7820      27.5  25.2  12.5  7.1   27.0  0.8
-D2       13377     7.9   51.7  5.2   29.1  0.5   5.6
-D3       40953     22.6  36.6  20.4  4.4   15.6  0.4
-D4       24140     15.6  24.2  24.5  7.0   27.9  0.8
-E1       8710      31.6  46.5  13.0  3.3   5.5   0.0
-E2       60623     11.3  18.2  13.3  11.6  43.2  2.4
-F1       2228      17.7  26.6  13.1  10.7  31.1  0.7
-G1       44128     35.4  40.6  17.7  2.2   3.8   0.2
-G2       2842      47.7  40.1  12.1  0.0   0.0   0.0
-H1       3260      3.4   3.5   34.3  10.4  47.9  0.5
-Q1       7649      13.6  15.8  37.7  3.8   28.8  0.2
-R1       38269     23.2  34.8  19.2  4.5   17.9  0.4
+A1       13688     30.0  45.5  11.3  4.4   8.7   0.1
+B1       20681     20.4  25.6  22.0  5.9   25.7  0.4
+B2       587       9.7   20.0  23.0  15.4  29.6  2.4
+C1       19467     27.5  31.1  25.9  3.0   12.5  0.0
+C2       5029      15.8  20.6  32.2  14.9  16.6  0.0
+D1       7334      25.2  30.0  11.1  8.6   24.1  1.1
+D2       13618     8.1   51.7  5.1   31.9  0.3   2.9
+D3       41695     18.7  35.1  23.8  5.0   17.1  0.2
+D4       23152     16.2  24.3  23.9  9.4   25.3  0.8
+E1       10816     30.8  43.4  16.4  4.4   5.0   0.0
+E2       56549     10.1  19.5  14.6  10.0  44.3  1.5
+F1       2281      18.8  28.3  7.5   12.3  31.4  1.8
+G1       44488     34.9  40.2  21.0  1.2   2.8   0.0
+G2       2823      43.8  36.5  19.6  0.0   0.0   0.0
+H1       3844      6.5   8.0   42.1  4.8   38.6  0.0
+Q1       5152      6.5   15.9  35.1  6.0   35.9  0.8
+R1       37503     23.2  33.8  20.8  5.5   16.3  0.4
 =======  ========  ====  ====  ====  ====  ====  ====
 
 The segments that run along the macro band (B2, D1, D4, E2, F1, H1, Q1)
@@ -221,42 +220,45 @@ run as below.
 7. Results
 ==========
 
-The check was run by ``make own-checks`` on the final database of run r10,
-the first ECO round's (0 router violations), with parasitics extracted by
-OpenRCX. Every path longer than a third of the core belongs to a segment,
-every segment meets setup and slew, every run lies on M2 to M7 and no hop
-is longer than 180 um (150.8 um at most). The check ends with
+The check was run by ``make signoff`` on the final database of run r14,
+after its second ECO round, with parasitics extracted by OpenRCX. Every
+path longer than a third of the core belongs to a segment (10,556 such
+paths), every segment meets setup and slew, every run lies on M2 to M7 and
+no hop is longer than 180 um (150.8 um at most). The check ends with
 ``bus plan: PASS``. The table below gives the figures at the slow corner
-(run r10, ECO database, extracted).
+(run r14, final database, extracted).
 
 =======  =====  ==========  ===========  ==========  ========  ==========
 Segment  Paths  Setup       Worst slew   West-east   Longest   Result
                 slack (ps)  / limit      span (um)   hop (um)
                             (ps)
 =======  =====  ==========  ===========  ==========  ========  ==========
-A1        4213       +44.2  259.6 / 320       221.2     141.2  pass
-B1        1131       +66.9  235.0 / 320       159.1     143.7  pass
-B2           6      +239.8  143.0 / 320       149.5     132.8  pass
-C1        4572        +9.1  201.5 / 320       191.2     122.2  pass
-C2          45      +201.2  168.2 / 320       105.6      79.9  pass
+A1        4213       +11.0  268.5 / 320       223.2     139.0  pass
+B1        1131       +86.5  203.3 / 320       159.1     143.7  pass
+B2           6      +208.0  144.1 / 320       152.9     132.8  pass
+C1        4572       +12.8  206.6 / 320       189.3     122.2  pass
+C2          45      +195.4  179.2 / 320        81.3      79.4  pass
 C3           0         n/a  n/a                 n/a       n/a  no path
-D1         160       +49.5  211.6 / 320       209.2     120.5  pass
-D2         256      +633.0  11.9 / 227          6.4      48.1  pass
-D3        3744      +144.3  253.4 / 320       215.2     150.8  pass
-D4        1709       +74.8  253.4 / 320       344.2     141.4  pass
-E1        1159       +37.3  241.6 / 320        94.7     103.7  pass
-E2        1442       +47.4  269.2 / 320       182.9     143.9  pass
-F1          27      +175.7  190.1 / 320       205.8     106.3  pass
-G1        5333      +106.6  256.8 / 320       340.4     135.1  pass
-G2         399      +448.4  203.2 / 320        96.4      93.4  pass
-H1           9      +508.9  188.1 / 320       383.0     128.6  pass
-Q1          32       +25.7  236.7 / 320       239.9     147.3  pass
-R1        8880      +198.2  273.2 / 320       214.2     138.3  pass
+D1         160       +62.1  241.7 / 320       209.2     120.5  pass
+D2         256      +627.6  12.1 / 227          6.4      48.5  pass
+D3        3744      +167.1  291.9 / 320       215.0     150.8  pass
+D4        1709       +59.1  291.9 / 320       345.5     141.4  pass
+E1        1159       +26.8  234.2 / 320        94.7     103.7  pass
+E2        1442       +72.8  270.1 / 320       182.9     143.9  pass
+F1          25      +290.0  186.4 / 320       205.8      93.5  pass
+G1        5333      +107.1  266.1 / 320       340.4     135.1  pass
+G2         399      +454.4  200.6 / 320        96.4      93.4  pass
+H1           9      +464.7  216.6 / 320       383.0     142.1  pass
+Q1          32       +58.7  257.8 / 320       239.9     147.3  pass
+R1        8880      +164.7  251.0 / 320       214.2     142.1  pass
 =======  =====  ==========  ===========  ==========  ========  ==========
 
-On the routed database before the ECO, segment D4 failed with one pin at
-351.2 ps, which the ECO buffered. In run r08 segment Q1 failed by 1.4 ps
-of slew. The figures through the SRAMs rest on their typical-only models
-and are estimates. The ECO database of run r10 has one short, which the
-LVS check finds (section 5 of run record r10), so these figures are those
-of a database that is not yet clean.
+On the routed database of run r10 before its ECO, segment D4 failed with
+one pin at 351.2 ps, which the ECO buffered, and in run r08 segment Q1
+failed by 1.4 ps of slew. In run r13 the coverage trace found 4 groups of
+long paths outside the plan, from ``u_arbiter/s1_slot_reserved`` to the
+port skid and head registers. The trace keeps each unit's worst path to
+each endpoint. In r13 the ECO had slowed the worst path, so those long
+paths were the worst at their endpoints, and in r14 they are not. The
+figures through the SRAMs rest on their typical-only models and are
+estimates.
