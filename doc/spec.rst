@@ -357,15 +357,15 @@ view is typical only (218 ps clock to output), so every timing figure through
 them is an estimate and carries the 10% derate of sign-off. The memories are
 listed below.
 
-=======================  =====================  =====  ==============  ============
-Use                      Macro                  Count  Size (um)       Area (um2)
-=======================  =====================  =====  ==============  ============
-Frame-descriptor store   ``fakeram_256x64``     16     16.72 x 42.0    11,235.84
-Queue descriptors        ``fakeram_256x128``    4      16.72 x 84.0    5,617.92
-Work-queue links         ``fakeregfile_128x64`` 2      8.36 x 33.6     561.79
-Group configuration      ``fakeram_32x46``      1      6.08 x 11.2     68.10
-Total                                           23                     17,483.65
-=======================  =====================  =====  ==============  ============
+=======================  ======================  =====  ==============  ============
+Use                      Macro                   Count  Size (um)       Area (um2)
+=======================  ======================  =====  ==============  ============
+Frame-descriptor store   ``fakeram_256x64``      16     16.72 x 42.0    11,235.84
+Queue descriptors        ``fakeram_256x128``     4      16.72 x 84.0    5,617.92
+Work-queue links         ``fakeregfile_128x64``  2      8.36 x 33.6     561.79
+Group configuration      ``fakeram_32x46``       1      6.08 x 11.2     68.10
+Total                                            23                     17,483.65
+=======================  ======================  =====  ==============  ============
 
 The testbench and sign-off use the project's own behavioural model of each
 macro (``tb/macros``), because the kit's single-port models OR a write into
@@ -533,18 +533,18 @@ half perimeter exceeds 30 um (leaves) or 90 um (zone branches) is cut again,
 so a buffer in a sparse region drives fewer and nearer loads. The levels
 are listed below.
 
-=============  ======  ===========  ==========================================
-Level          Cell    Count        Position
-=============  ======  ===========  ==========================================
-Root           BUFx24  1            beside the clock pin, north edge
-Spine          BUFx24  1            trunk line, under the clock pin
-Repeater       BUFx24  2            trunk line, halfway to each branch
-Branch         BUFx24  2            trunk line, west and east halves
-Trunk          BUFx24  4            trunk line, quarters
-Zone tap       BUFx24  8            trunk line, one per eighth of the sinks
-Zone branch    BUFx16f about 80     centre of its group, up to eight leaves
-Leaf           BUFx12  about 680    centre of its group, up to 24 registers
-=============  ======  ===========  ==========================================
+=============  =======  ===========  ==========================================
+Level          Cell     Count        Position
+=============  =======  ===========  ==========================================
+Root           BUFx24   1            beside the clock pin, north edge
+Spine          BUFx24   1            trunk line, under the clock pin
+Repeater       BUFx24   2            trunk line, halfway to each branch
+Branch         BUFx24   2            trunk line, west and east halves
+Trunk          BUFx24   4            trunk line, quarters
+Zone tap       BUFx24   8            trunk line, one per eighth of the sinks
+Zone branch    BUFx16f  about 80     centre of its group, up to eight leaves
+Leaf           BUFx12   about 680    centre of its group, up to 24 registers
+=============  =======  ===========  ==========================================
 
 The first three cuts are west to east, so the trunk runs along the middle of
 the core (y = 72.4 um) with a tap for each zone of an eighth of the
