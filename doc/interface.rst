@@ -74,19 +74,19 @@ The block has one clock and one reset, so no part of it is reset alone.
 
 Every command is one 72-bit word with the fields below.
 
-===========  =====  ==============================================================
-Bits         Name   Use
-===========  =====  ==============================================================
-``[71:70]``  op     opcode: 0 enqueue, 1 dequeue, 2 configuration write,
-                    3 configuration read
-``[69:60]``  queue  enqueue: frame queue; dequeue: channel in ``[62:60]``;
-                    configuration: register index
-``[59:24]``  handle enqueue: buffer handle; configuration: register number in
-                    ``[59:56]`` and write data from ``[55:24]`` on
-``[23:8]``   length enqueue: frame length in bytes; configuration: write data
-                    down to ``[8]``
-``[7:0]``    tag    returned with the result
-===========  =====  ==============================================================
+===========  ======  ==============================================================
+Bits         Name    Use
+===========  ======  ==============================================================
+``[71:70]``  op      opcode: 0 enqueue, 1 dequeue, 2 configuration write,
+                     3 configuration read
+``[69:60]``  queue   enqueue: frame queue; dequeue: channel in ``[62:60]``;
+                     configuration: register index
+``[59:24]``  handle  enqueue: buffer handle; configuration: register number in
+                     ``[59:56]`` and write data from ``[55:24]`` on
+``[23:8]``   length  enqueue: frame length in bytes; configuration: write data
+                     down to ``[8]``
+``[7:0]``    tag     returned with the result
+===========  ======  ==============================================================
 
 The frame descriptor is the 52 bits ``[59:8]`` of an enqueue, that is the
 36-bit buffer handle and the 16-bit length. A configuration command holds its
