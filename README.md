@@ -116,7 +116,7 @@ r14 is the first whole `make signoff` from a clean clone at one commit:
 its ECO took setup from -15.3 ps (routed) to +4.8 ps in two rounds, and
 its sign-off passes every check but those of the open items. `.ci/run`
 passes on a clean checkout with an empty home folder, checked at
-`f349346` in 15 min 55 s.
+`32192ba` in 14 min 14 s; the commits after it change only documents.
 
 Open, each with its figure and cause in `signoff/pending`: utilization,
 the clock-tree targets (skew, insertion, hold buffers), DR-14, DR-21 and
