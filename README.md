@@ -73,8 +73,10 @@ SRAM rests on its typical-only model and is an estimate.
 ## Release notes
 
 Release 1.0 is `afd34c4`, with the RTL of `c9c5339` and the flow
-of `6e4c083`. It is not signed off: the misses above stand in
-`signoff/pending`. It delivers:
+of `6e4c083`. The commits after it carry run r14 into the documents and
+change no source, flow script, constraint or sign-off file. The release
+is not signed off: the misses above stand in `signoff/pending`. It
+delivers:
 
 * the frozen RTL with all 23 macros, its specification, interface, design
   review (DR-01 to DR-25), Murphi models and self-checking testbench;
