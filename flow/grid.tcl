@@ -9,9 +9,135 @@ read_stage floorplan
 # Taps
 # ----------------------------------------------------------------------------
 
+# The kit's tap cell ties both wells of its row. Rows alternate in
+# orientation, so each well is shared with the row above or the row below, and
+# a tap serves its own row's wells and one well of each neighbour. The
+# sign-off's placement rule wants every cell within 30 um of a tap along both
+# of its wells. tapcell lays the regular checkerboard. It is given no end cap:
+# with the tap as the end cap of each of the 4,790 row pieces, run r14 had
+# 9,580 end caps (0.46 points of utilization), two in each row of the narrow
+# pin channels and gaps between macros. Instead, each row piece is walked, and
+# a tap is added where a point of either well lies farther than tap_reach from
+# the nearest tap that serves it. Even rows are walked first, so that a channel
+# gets one tap in every other row, which serves the rows between.
+set tap_reach 25.0
+
 tapcell -distance       $::env(TAP_DISTANCE) \
-        -tapcell_master $::env(TAP_CELL_NAME) \
-        -endcap_master  $::env(TAP_CELL_NAME)
+        -tapcell_master $::env(TAP_CELL_NAME)
+
+proc add_piece_taps {reach_um} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+    set width  [$master getWidth]
+    set reach  [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+    set first  [lindex [$block getRows] 0]
+    set site   [[$first getSite] getWidth]
+    set height [[$first getSite] getHeight]
+
+    # Row pieces and placed cells by row height
+    set pieces {}
+    set bottom {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend pieces [list [$box yMin] [$box xMin] [$box xMax] $row]
+        if {$bottom eq "" || [$box yMin] < $bottom} {
+            set bottom [$box yMin]
+        }
+    }
+    set taps [dict create]
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend cells [$box yMin] [list [$box xMin] [$box xMax]]
+        if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
+            dict lappend taps [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+
+    # The first point of a piece that a well's taps leave farther than reach
+    proc first_gap {centres x0 x1 reach} {
+        set spans {}
+        foreach c $centres {
+            if {$c >= $x0 && $c <= $x1} {
+                lappend spans [list [expr {$c - $reach}] [expr {$c + $reach}]]
+            }
+        }
+        set p $x0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span a b
+            if {$a > $p} {
+                break
+            }
+            set p [expr {max($p, $b + 1)}]
+        }
+        return [expr {$p > $x1 ? "" : $p}]
+    }
+
+    set added 0
+    foreach parity {0 1} {
+        foreach piece [lsort -integer -index 0 $pieces] {
+            lassign $piece y x0 x1 row
+            if {(($y - $bottom) / $height) % 2 != $parity} {
+                continue
+            }
+            while 1 {
+                set own   [expr {[dict exists $taps $y] ? [dict get $taps $y] : {}}]
+                set above [expr {[dict exists $taps [expr {$y + $height}]] ? [dict get $taps [expr {$y + $height}]] : {}}]
+                set below [expr {[dict exists $taps [expr {$y - $height}]] ? [dict get $taps [expr {$y - $height}]] : {}}]
+                set gaps {}
+                foreach well [list [concat $own $above] [concat $own $below]] {
+                    set gap [first_gap $well $x0 $x1 $reach]
+                    if {$gap ne ""} {
+                        lappend gaps $gap
+                    }
+                }
+                if {![llength $gaps]} {
+                    break
+                }
+                # The tap goes as far east as still serves the gap, on a site,
+                # and west from there to the first free place.
+                set p    [tcl::mathfunc::min {*}$gaps]
+                set left [expr {min($p + $reach, $x1) - $width / 2}]
+                set left [expr {max($x0, min($left, $x1 - $width))}]
+                set left [expr {$x0 + ($left - $x0) / $site * $site}]
+                set used [expr {[dict exists $cells $y] ? [dict get $cells $y] : {}}]
+                while 1 {
+                    set free 1
+                    foreach span $used {
+                        lassign $span a b
+                        if {$left < $b && $left + $width > $a} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {$free} {
+                        break
+                    }
+                    set left [expr {$left - $site}]
+                    if {$left < $x0 || $left + $width / 2 < $p - $reach} {
+                        error "grid: no free site for a tap in row [$row getName] near [expr {$p / 1000.0}] um"
+                    }
+                }
+                set inst [odb::dbInst_create $block $master "TAP_PIECE_$added"]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $left $y
+                $inst setPlacementStatus LOCKED
+                dict lappend cells $y [list $left [expr {$left + $width}]]
+                dict lappend taps  $y [expr {$left + $width / 2}]
+                incr added
+            }
+        }
+    }
+    set total 0
+    foreach y [dict keys $taps] {
+        incr total [llength [dict get $taps $y]]
+    }
+    puts "grid: $added taps added at row pieces, $total taps in all"
+}
+add_piece_taps $tap_reach
 
 # ----------------------------------------------------------------------------
 # Supplies
