@@ -27,7 +27,9 @@ ECO, as in r08 (section 5 of its record). Run r12 gives the sign-off's
 figures of its ECO database, whose area is the ECO route's report. Run
 r13 gives the flow's figures of its routed database, because its sign-off
 had not ended when the table was written. Run r14 gives the sign-off's
-figures of its final database, after the ECO.
+figures of its final database, after the ECO. Run r15 gives the flow's
+setup figure of its routed database, before the ECO, because the rest was
+lost with the machine before its sign-off ended.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -54,6 +56,8 @@ r12     ``c9c5339``         4            ECO route,   +9.0       0          +3.0
 r13     ``c9c5339``         4            routed       -15.3      -0.066     +2.6      0         0      100,183      32,389
 r14     ``c9c5339``         4            final,       +4.8       0          +11.0     0         0      100,183      32,392
                                          sign-off
+r15     ``c9c5339``         4            final,       -15.3      n/a        n/a       n/a       n/a    100,183      n/a
+                                         cut
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
 The cell counts are those of the synthesized netlist, ABC's buffers included
@@ -96,3 +100,6 @@ The runs that decided something have a record of their own.
 * ``r14_release_run.rst``: the whole ``make signoff`` from a clean clone
   at one commit, the ECO with placement estimates under the extracted
   parasitics, and the sign-off at the release commit.
+* ``r15_release_rebuild.rst``: release 1.0 built again from an empty folder,
+  which repeated r14 through the final database before its sign-off was cut
+  off.
