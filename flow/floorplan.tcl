@@ -190,8 +190,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Each group's station registers are fixed in its pin channel, in rows upward
 # from the middle of the lower banks, so between their read-data pins and
 # those of the upper banks. Widths are those of the scan twins, and both row
-# ends stay clear for a tap (flow/grid.tcl). Fences this small made global
-# placement diverge.
+# ends stay clear for endcaps. Fences this small made global placement diverge.
 set stations {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]

@@ -29,7 +29,9 @@ r13 gives the flow's figures of its routed database, because its sign-off
 had not ended when the table was written. Run r14 gives the sign-off's
 figures of its final database, after the ECO. Run r15 gives the flow's
 setup figure of its routed database, before the ECO, because the rest was
-lost with the machine before its sign-off ended.
+lost with the machine before its sign-off ended. Run r16 gives the
+sign-off's figures of its final database, whose DRC count is the
+sign-off's (one marker in the 132 windows that it checked).
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -58,6 +60,8 @@ r14     ``c9c5339``         4            final,       +4.8       0          +11.
                                          sign-off
 r15     ``c9c5339``         4            final,       -15.3      n/a        n/a       n/a       n/a    100,183      n/a
                                          cut
+r16     ``c9c5339``         4            final,       +2.0       0          +3.7      0         1      100,183      32,158
+                                         sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
 The cell counts are those of the synthesized netlist, ABC's buffers included
@@ -103,3 +107,6 @@ The runs that decided something have a record of their own.
 * ``r15_release_rebuild.rst``: release 1.0 built again from an empty folder,
   which repeated r14 through the final database before its sign-off was cut
   off.
+* ``r16_tap_plan.rst``: taps only where a row piece's well lacks one, built
+  from a clean clone; utilization 53.29%, but one DRC marker at a clock
+  gate and a later clock, so it was not released.
