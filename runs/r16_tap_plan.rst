@@ -199,7 +199,10 @@ corner from the pin's own V1 cut at 212.954 to 212.972 um by 132.444 to
 router's rules have no corner-to-corner spacing of V1, so it saw no
 violation. The same access can be chosen at any clock gate of this cell in
 any run. The sign-off's deck ran on 132 of the die's 660 windows, so r14's
-pass does not show that r14 has no such access outside those windows.
+pass does not show that r14 has no such access outside those windows. Two
+more draws of windows on r16's final database (``signoff run ... --only
+drc --seed 2`` and ``--seed 3``) found no other marker of any judged rule;
+the third draw found the same one.
 
 A fix must keep the router from placing a V1 beside a gate's own cuts, for
 example an obstruction over the ``CLK`` pin's M1 shapes of each clock gate
@@ -221,8 +224,8 @@ at utilization.
 10. Not run or open
 ===================
 
-* No repair of the DRC marker was tried, and the other 528 windows of the
-  die were not checked.
+* No repair of the DRC marker was tried. Three draws of 132 windows were
+  checked, not the whole die.
 * The clock nets of r14 and r16 were not compared, so the cause of the
   49 ps is open.
 * The first try of r16 and this run differ from the clock tree on; the
