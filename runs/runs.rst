@@ -31,7 +31,8 @@ figures of its final database, after the ECO. Run r15 gives the flow's
 setup figure of its routed database, before the ECO, because the rest was
 lost with the machine before its sign-off ended. Run r16 gives the
 sign-off's figures of its final database, whose DRC count is the
-sign-off's (one marker in the 132 windows that it checked).
+sign-off's (one marker in the 132 windows that it checked). Run r17 gives
+the sign-off's figures of its final database, which are r14's.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -61,6 +62,8 @@ r14     ``c9c5339``         4            final,       +4.8       0          +11.
 r15     ``c9c5339``         4            final,       -15.3      n/a        n/a       n/a       n/a    100,183      n/a
                                          cut
 r16     ``c9c5339``         4            final,       +2.0       0          +3.7      0         1      100,183      32,158
+                                         sign-off
+r17     ``c9c5339``         4            final,       +4.8       0          +11.0     0         0      100,183      32,392
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -110,3 +113,5 @@ The runs that decided something have a record of their own.
 * ``r16_tap_plan.rst``: taps only where a row piece's well lacks one, built
   from a clean clone; utilization 53.29%, but one DRC marker at a clock
   gate and a later clock, so it was not released.
+* ``r17_release_commit_build.rst``: release 1.0 built from an empty folder
+  at its own commit, which repeated r14 through the sign-off.

@@ -15,8 +15,9 @@ clone of `6e4c083` built it from an empty build folder with one
 at `afd34c4`, which changes only the open items and `runs/signoff.csv`,
 judged the same build again, without rebuilding a stage: SIGNOFF OPEN,
 24 checks passed, and open only the bench, coverage, mutants and gate
-simulation of the DR-21 run. A build of `afd34c4` itself from an empty
-folder was not run. The project's own `layout-targets` and `clock-targets`
+simulation of the DR-21 run. A clean clone of `afd34c4` itself then
+built it from an empty folder (run r17, 2 h 39 min, 22.0 GB at most) and
+repeated r14 through the sign-off, with the same result and figures. The project's own `layout-targets` and `clock-targets`
 fail on their open items, so `make signoff` exits with 2. The routed block meets
 setup (+4.8 ps at SS), hold (+11.0 ps at FF), slew and load, the clock slew
 limit, DRC, LVS, the static drop, the bus plan, the dequeue latency and the
@@ -40,7 +41,9 @@ The table gives each target of the requirements and of the closure work
 against run r14: the RTL of `c9c5339` (frozen) built by the flow of
 `6e4c083` from a clean clone, and signed off by `make signoff` at
 `6e4c083` and again at `afd34c4` on the same build. Runs are described in
-`runs/runs.rst`, r14 in `runs/r14_release_run.rst`. Every figure through an
+`runs/runs.rst`, r14 in `runs/r14_release_run.rst`. Run r17, a build of
+`afd34c4` from an empty folder, gave the same figures
+(`runs/r17_release_commit_build.rst`). Every figure through an
 SRAM rests on its typical-only model and is an estimate.
 
 | Target | Required | Measured (run r14) | Check | State |
@@ -56,7 +59,7 @@ SRAM rests on its typical-only model and is an estimate.
 | Dequeue latency | <= 10 cycles | 7 cycles on the RTL and the final netlist | `signoff` goals, `make netlist-latency` | met |
 | Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `signoff` goals | met |
 | One command per cycle, any stream | 1 per cycle | 0.572 for a stream to one queue-descriptor bank (DR-14); 0.918 for a burst of 90 dequeues on one store bank (DR-21) | `test=bank_stride`, `test=store_bursts` | open |
-| Utilization | outline at 52%, at most 53% placed and final | 52.07% outline, 52.68% placed, 53.67% final | `make layout-targets` | open |
+| Utilization | outline at 52%, at most 53% placed and final | 52.07% outline, 52.68% placed, 53.67% final (tap plan, run r16: 52.33% and 53.29%, not released) | `make layout-targets` | open |
 | SLVT share | <= 25% | 11.1% final | `make layout-targets` | met |
 | Static IR drop | <= 2% per rail | VDD 1.04%, VSS 1.18% at the workload's power (estimate) | `signoff` ir | met |
 | Power | workload, sign-off corner | 170.8 mW at TT, 136.5 mW of it the SRAMs (estimate) | `signoff` power | measured |
@@ -73,8 +76,11 @@ SRAM rests on its typical-only model and is an estimate.
 ## Release notes
 
 Release 1.0 is `afd34c4`, with the RTL of `c9c5339` and the flow
-of `6e4c083`. The commits after it carry run r14 into the documents and
-change no source, flow script, constraint or sign-off file. The release
+of `6e4c083`. The commits after it carry runs r14 to r17 into the
+documents. One of them (`4566832`) changed the grid stage, and its build
+(run r16) failed the sign-off, so `fb1539e` reverted it. The sources, flow
+scripts, constraints and sign-off configuration at the head of main are
+therefore those of the release. The release
 is not signed off: the misses above stand in `signoff/pending`. It
 delivers:
 
@@ -96,7 +102,15 @@ What stays open:
 
 * utilization 53.67% against 53%: the taps (0.57 points, mostly end caps
   of the row pieces between macros) and the clock tree (0.50 points) alone
-  exceed the one point that the final database may add;
+  exceed the one point that the final database may add. Taps only where a
+  row piece's well lacks one (run r16) reached 53.29%, with the tree and
+  the hold buffers at 0.80 points, but that build failed DRC and was not
+  released;
+* DRC is judged on 132 of the die's 660 windows. In run r16 the router
+  reached a clock gate's `CLK` pin with a V1 cut 18.4 nm from the pin's own
+  cut, against 23 nm, because its rules have no corner spacing of V1. Any
+  build can place such a cut at a gate of that cell. The release passed
+  three draws of windows (run r17), which do not cover the whole die;
 * the clock-tree targets after three attempts: skew 128.3 ps, insertion
   404.3 ps, 2,898 hold buffers (1,685 on input-port paths, 987 behind
   flops, mostly scan inputs);
@@ -116,9 +130,11 @@ and the directed tests of the second review of the plan, constraints by
 mode, and the flow from synthesis to GDS in the project's own stages. Run
 r14 is the first whole `make signoff` from a clean clone at one commit:
 its ECO took setup from -15.3 ps (routed) to +4.8 ps in two rounds, and
-its sign-off passes every check but those of the open items. `.ci/run`
+its sign-off passes every check but those of the open items. Run r17
+built the release commit itself from an empty folder with the same
+result. `.ci/run`
 passes on a clean checkout with an empty home folder, checked at
-`32192ba` in 14 min 14 s; the commits after it change only documents.
+`fb1539e` in 12 min 10 s; the commits after it change only documents.
 
 Open, each with its figure and cause in `signoff/pending`: utilization,
 the clock-tree targets (skew, insertion, hold buffers), DR-14, DR-21 and
@@ -177,7 +193,11 @@ is routed again with a load near the slew limit is buffered halfway first
 (`ECO_REPAIR=0` passes the routed database on unchanged). The stages run on 8 threads
 (`NUM_CORES`), and detailed routing and the ECO routes on 12
 (`ROUTE_CORES`); a build repeats exactly only at the same thread counts
-(run r14 repeated run r13's figures through routing to the last digit).
+(run r14 repeated run r13's figures through routing to the last digit, and
+run r15 run r14's through the final database). A first try of run r16,
+which shared the host with another build, differed from its second try
+from the clock tree on, at the same thread counts; the cause was not
+traced.
 
 ## Repository
 
