@@ -276,12 +276,18 @@ between them in the next cycle. The last free slot is therefore granted
 without a wait (DR-20).
 
 A burst of dequeues whose reads all fall in one bank releases slots of that
-bank only. Their free-list nodes must be written into that bank, which is
-read in every cycle of the burst, so the nodes wait in the write buffer
-until the burst ends. The write buffer, the spill register and the pool hold
-the slots of about 70 such dequeues. After that the pool overflow guard
-holds every grant, and grants resume 5 cycles later once some nodes have
-drained (DR-21, an open item).
+bank only, and a node of such slots would have to be written into the bank
+that the burst reads in every cycle. A node whose five slots share a bank is
+therefore parked in one of two bank maps instead of the write buffer. A map
+is a 256-bit vector over the rows of one bank, and a park sets five of its
+bits from the spill register. In every cycle the lowest and the highest set
+rows move to the map's node register, and a full node returns through the
+spill register to the write buffer in a cycle in which its bank is not read.
+It joins the free list when the write buffer takes it. A map takes another
+bank once its vector and its node register are empty. A node of mixed banks,
+or one whose bank has no map while both maps hold other banks, goes to the
+write buffer as before. Dequeue bursts on one bank therefore run at one per
+cycle for as long as the bank holds frames (DR-21).
 
 4.6 Congestion groups
 ---------------------

@@ -20,6 +20,7 @@ module kauri_qm_slot_pool
   output logic                 pool_room_next,
 
   input  logic                 read_busy,
+  input  logic [3:0]           read_bank,
   input  logic                 release_now,
   input  logic                 release_next,
   output logic                 spill_pending,
@@ -44,6 +45,11 @@ module kauri_qm_slot_pool
   localparam int NODE_SLOTS   = 5;
   localparam int NODE_BITS    = 10;
   localparam int SUM_BITS     = 7;
+  localparam int ROWS         = 256;
+  localparam int ROW_BITS     = 8;
+  localparam int MAPS         = 2;
+  localparam int ROW_GROUPS       = 16;
+  localparam int GROUP_ROWS   = 16;
 
   // Commands granted in the last six cycles and a grant in the next cycle
   // can each still release a slot. A grant in this cycle is added while
@@ -73,6 +79,8 @@ module kauri_qm_slot_pool
   logic                  refill_busy;
   logic [SLOT_BITS-1:0]  refill_node;
   logic                  spill_now;
+  logic                  spill_held;
+  logic [MAPS-1:0]       map_used;
 
   assign counter_done = counter[SLOT_BITS];
   assign list_valid   = list_nodes != '0;
@@ -111,7 +119,7 @@ module kauri_qm_slot_pool
   // slots owed to commands up to the next grant
   assign owed = SUM_BITS'(reserved) + SUM_BITS'(slot_reserve) + SUM_BITS'(slot_ready && store_ready) + SUM_BITS'(1);
 
-  assign nothing_left = counter_done && !list_valid && !refill_armed && !refill_busy && !spill_now;
+  assign nothing_left = counter_done && !list_valid && !refill_armed && !refill_busy && !spill_now && !spill_held && !(|map_used);
 
   // Readiness is registered twice, for a cycle with and without a
   // slot-taking grant, and slot_reserve selects it in the next cycle. A
@@ -148,7 +156,7 @@ module kauri_qm_slot_pool
   logic spill_next;
   logic [SUM_BITS-1:0] release_soon;
 
-  assign list_idle     = !refill_armed && !refill_busy && !spill_now && !spill_pending;
+  assign list_idle     = !refill_armed && !refill_busy && !spill_now && !spill_held;
   assign refill_wanted = supply <= owed + SUM_BITS'(REFILL_LEVEL);
   assign refill_fits   = SUM_BITS'(count) + SUM_BITS'(NODE_SLOTS) + release_bound <= pool_limit;
   assign refill_next   = list_idle && list_valid && refill_wanted && refill_fits;
@@ -182,7 +190,18 @@ module kauri_qm_slot_pool
 
   // The node is taken from the newest end of the pool and held here until
   // the write buffer takes it, to keep the pool index off the merge compare.
+  // A node whose five slots share a bank is parked in a bank map instead,
+  // because a burst that reads that bank in every cycle would hold its word
+  // in the write buffer until the burst ends. A map node comes back through
+  // this register once its bank is not read. The node joins the free list
+  // when the write buffer takes it, so its link is the list head of now.
   logic [SLOT_BITS-1:0] spill_member [NODE_SLOTS];
+  logic                 spill_one_bank;
+  logic                 spill_one_bank_next;
+  logic                 drain_now;
+  logic [SLOT_BITS-1:0] drain_slot;
+  logic [WORD_BITS-1:0] drain_word;
+  logic                 park_now;
 
   always_comb begin
     for (int k = 0; k < NODE_SLOTS; k++) begin
@@ -190,22 +209,258 @@ module kauri_qm_slot_pool
     end
   end
 
+  always_comb begin
+    spill_one_bank_next = 1'b1;
+    for (int k = 1; k < NODE_SLOTS; k++) begin
+      if (spill_member[k][3:0] != spill_member[0][3:0]) begin
+        spill_one_bank_next = 1'b0;
+      end
+    end
+  end
+
+  assign spill_pending = spill_held && !park_now;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      spill_pending <= 1'b0;
-    end else if (spill_now) begin
-      spill_pending <= 1'b1;
-    end else if (spill_accept) begin
-      spill_pending <= 1'b0;
+      spill_held <= 1'b0;
+    end else if (spill_now || drain_now) begin
+      spill_held <= 1'b1;
+    end else if (park_now || spill_accept) begin
+      spill_held <= 1'b0;
     end
   end
 
   // Spill slot and word take no reset, because they are used only while
-  // spill_pending is set.
+  // spill_held is set.
   always_ff @(posedge clk) begin
     if (spill_now) begin
-      spill_slot <= spill_member[0];
-      spill_word <= {(WORD_BITS - NODE_SLOTS*SLOT_BITS)'(0), spill_member[4], spill_member[3], spill_member[2], spill_member[1], list_head};
+      spill_slot     <= spill_member[0];
+      spill_word     <= {(WORD_BITS - NODE_SLOTS*SLOT_BITS)'(0), spill_member[4], spill_member[3], spill_member[2], spill_member[1], list_head};
+      spill_one_bank <= spill_one_bank_next;
+    end else if (drain_now) begin
+      spill_slot     <= drain_slot;
+      spill_word     <= drain_word;
+      spill_one_bank <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Bank maps
+  // ==========================================================================
+
+  // Each map holds the rows of parked free slots of one bank, set five at a
+  // time, so the slots in a map and its node register are always a whole
+  // number of nodes. The lowest and highest set rows move to the node
+  // register in every cycle, and a full node returns to the spill register.
+  // Two maps, each emptied at two rows per cycle, let a third one-bank burst
+  // park within the cycles that the pool and the write buffer absorb.
+  logic [ROWS-1:0]     map_rows [MAPS];
+  logic [3:0]          map_bank [MAPS];
+  logic [2:0]          node_fill [MAPS];
+  logic [ROW_BITS-1:0] node_row [MAPS][NODE_SLOTS];
+  logic [MAPS-1:0]     map_match;
+  logic [MAPS-1:0]     park_pick;
+  logic [MAPS-1:0]     drain_ready;
+  logic [MAPS-1:0]     drain_pick;
+  logic                last_park;
+  logic [ROWS-1:0]     park_rows;
+
+  // rows of the held node, decoded by row group and row within the group
+  logic [SLOT_BITS-1:0] park_slot [NODE_SLOTS];
+  logic [ROW_GROUPS-1:0]    park_group [NODE_SLOTS];
+  logic [GROUP_ROWS-1:0] park_bit [NODE_SLOTS];
+
+  always_comb begin
+    park_slot[0] = spill_slot;
+    for (int k = 1; k < NODE_SLOTS; k++) begin
+      park_slot[k] = spill_word[k*SLOT_BITS +: SLOT_BITS];
+    end
+    for (int k = 0; k < NODE_SLOTS; k++) begin
+      park_group[k] = ROW_GROUPS'(1) << park_slot[k][SLOT_BITS-1:8];
+      park_bit[k]   = GROUP_ROWS'(1) << park_slot[k][7:4];
+    end
+    for (int g = 0; g < ROW_GROUPS; g++) begin
+      for (int b = 0; b < GROUP_ROWS; b++) begin
+        park_rows[g*GROUP_ROWS + b] = 1'b0;
+        for (int k = 0; k < NODE_SLOTS; k++) begin
+          park_rows[g*GROUP_ROWS + b] = park_rows[g*GROUP_ROWS + b] | (park_group[k][g] & park_bit[k][b]);
+        end
+      end
+    end
+  end
+
+  // map choice: the one that holds the bank, else a free one
+  always_comb begin
+    for (int m = 0; m < MAPS; m++) begin
+      map_match[m] = map_used[m] && (map_bank[m] == spill_slot[3:0]);
+    end
+    park_pick = '0;
+    if (|map_match) begin
+      park_pick = map_match;
+    end else if (!map_used[0]) begin
+      park_pick[0] = 1'b1;
+    end else if (!map_used[1]) begin
+      park_pick[1] = 1'b1;
+    end
+  end
+
+  assign park_now = rst_n && spill_held && spill_one_bank && (|park_pick);
+
+  // The map parked into last drains second, since the other one has
+  // usually been waiting longer for its bank.
+  always_comb begin
+    for (int m = 0; m < MAPS; m++) begin
+      drain_ready[m] = (node_fill[m] == 3'(NODE_SLOTS)) && !(read_busy && (read_bank == map_bank[m]));
+    end
+    drain_pick = '0;
+    if (drain_ready[!last_park]) begin
+      drain_pick[!last_park] = 1'b1;
+    end else if (drain_ready[last_park]) begin
+      drain_pick[last_park] = 1'b1;
+    end
+  end
+
+  assign drain_now = list_idle && !spill_next && !refill_next && (|drain_pick);
+
+  always_comb begin
+    drain_slot = '0;
+    drain_word = '0;
+    for (int m = 0; m < MAPS; m++) begin
+      if (drain_pick[m]) begin
+        drain_slot = {node_row[m][0], map_bank[m]};
+        drain_word = {(WORD_BITS - NODE_SLOTS*SLOT_BITS)'(0),
+                      node_row[m][4], map_bank[m],
+                      node_row[m][3], map_bank[m],
+                      node_row[m][2], map_bank[m],
+                      node_row[m][1], map_bank[m],
+                      list_head};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_park <= 1'b0;
+    end else if (park_now) begin
+      last_park <= park_pick[1];
+    end
+  end
+
+  // Per map: lowest and highest set rows, found by row group and then by
+  // row within the group, moved to the node register
+  for (genvar m = 0; m < MAPS; m++) begin : map
+    logic [ROW_GROUPS-1:0]     group_used;
+    logic [3:0]            low_group;
+    logic [3:0]            high_group;
+    logic [GROUP_ROWS-1:0] low_word;
+    logic [GROUP_ROWS-1:0] high_word;
+    logic [3:0]            low_bit;
+    logic [3:0]            high_bit;
+    logic [ROW_BITS-1:0]   lowest_row;
+    logic [ROW_BITS-1:0]   highest_row;
+    logic                  take_one;
+    logic                  take_two;
+    logic [ROW_GROUPS-1:0]     low_group_hot;
+    logic [ROW_GROUPS-1:0]     high_group_hot;
+    logic [GROUP_ROWS-1:0] low_bit_hot;
+    logic [GROUP_ROWS-1:0] high_bit_hot;
+    logic [ROWS-1:0]       taken;
+    logic                  drained;
+    logic [2:0]            fill_next;
+
+    always_comb begin
+      for (int g = 0; g < ROW_GROUPS; g++) begin
+        group_used[g] = |map_rows[m][g*GROUP_ROWS +: GROUP_ROWS];
+      end
+    end
+
+    // priority encoders
+    always_comb begin
+      low_group  = '0;
+      high_group = '0;
+      for (int g = ROW_GROUPS - 1; g >= 0; g--) begin
+        if (group_used[g]) begin
+          low_group = 4'(g);
+        end
+      end
+      for (int g = 0; g < ROW_GROUPS; g++) begin
+        if (group_used[g]) begin
+          high_group = 4'(g);
+        end
+      end
+    end
+
+    assign low_word  = map_rows[m][low_group*GROUP_ROWS +: GROUP_ROWS];
+    assign high_word = map_rows[m][high_group*GROUP_ROWS +: GROUP_ROWS];
+
+    always_comb begin
+      low_bit  = '0;
+      high_bit = '0;
+      for (int b = GROUP_ROWS - 1; b >= 0; b--) begin
+        if (low_word[b]) begin
+          low_bit = 4'(b);
+        end
+      end
+      for (int b = 0; b < GROUP_ROWS; b++) begin
+        if (high_word[b]) begin
+          high_bit = 4'(b);
+        end
+      end
+    end
+
+    assign lowest_row  = {low_group, low_bit};
+    assign highest_row = {high_group, high_bit};
+
+    assign drained  = drain_now && drain_pick[m];
+    assign take_one = (node_fill[m] < 3'(NODE_SLOTS)) && (|group_used);
+    assign take_two = (node_fill[m] < 3'(NODE_SLOTS - 1)) && (lowest_row != highest_row);
+
+    // A reset takes every row, so that the rows need no reset gate each.
+    assign low_group_hot  = !rst_n ? '1 : take_one ? ROW_GROUPS'(1) << low_group : '0;
+    assign high_group_hot = take_two ? ROW_GROUPS'(1) << high_group : '0;
+    assign low_bit_hot    = !rst_n ? '1 : GROUP_ROWS'(1) << low_bit;
+    assign high_bit_hot   = GROUP_ROWS'(1) << high_bit;
+
+    always_comb begin
+      for (int g = 0; g < ROW_GROUPS; g++) begin
+        for (int b = 0; b < GROUP_ROWS; b++) begin
+          taken[g*GROUP_ROWS + b] = (low_group_hot[g] & low_bit_hot[b]) | (high_group_hot[g] & high_bit_hot[b]);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      map_rows[m] <= (map_rows[m] & ~taken) | ((park_now && park_pick[m]) ? park_rows : '0);
+    end
+
+    assign fill_next = (drained ? 3'd0 : node_fill[m]) + 3'(take_one) + 3'(take_two);
+
+    // The use flag is taken from the rows before this cycle's moves, so it
+    // can stay set a cycle after the map empties, to keep the 256-bit
+    // reduction off the write-buffer path.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        node_fill[m] <= '0;
+        map_used[m]  <= 1'b0;
+      end else begin
+        node_fill[m] <= fill_next;
+        map_used[m]  <= (|map_rows[m]) || (park_now && park_pick[m]) || (fill_next != '0);
+      end
+    end
+
+    // Bank and node rows take no reset, because they are used only while
+    // the map holds rows or its node register is filled.
+    always_ff @(posedge clk) begin
+      if (park_now && park_pick[m] && !map_used[m]) begin
+        map_bank[m] <= spill_slot[3:0];
+      end
+      for (int k = 0; k < NODE_SLOTS; k++) begin
+        if (take_one && (node_fill[m] == 3'(k))) begin
+          node_row[m][k] <= lowest_row;
+        end else if (take_two && (node_fill[m] == 3'(k - 1))) begin
+          node_row[m][k] <= highest_row;
+        end
+      end
     end
   end
 
@@ -291,13 +546,13 @@ module kauri_qm_slot_pool
       refill_busy <= 1'b0;
       refill_node <= '0;
     end else begin
-      if (spill_now) begin
-        list_head <= spill_member[0];
+      if (spill_accept) begin
+        list_head <= spill_slot;
       end else if (refill_land) begin
         list_head <= refill_word[SLOT_BITS-1:0];
       end
 
-      list_nodes <= list_nodes + NODE_BITS'(spill_now) - NODE_BITS'(refill_issue);
+      list_nodes <= list_nodes + NODE_BITS'(spill_accept) - NODE_BITS'(refill_issue);
 
       if (refill_issue) begin
         refill_busy <= 1'b1;

@@ -69,6 +69,7 @@ module kauri_qm_store
     .store_ready    (store_ready),
     .pool_room_next (pool_room_next),
     .read_busy      (read_valid),
+    .read_bank      (read_slot[3:0]),
     .release_now    (word_valid),
     .release_next   (s5_dequeue),
     .spill_pending  (spill_pending),
