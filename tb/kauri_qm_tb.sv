@@ -2447,9 +2447,13 @@ module kauri_qm_tb;
   // After a reset queue i takes slot i for its tail, and enqueues that
   // visit the 64 queues in turn put every frame of queue i in store bank
   // i mod 16. Four queues in work queue 0 of channel 5 hold their frames in
-  // banks 0, 1, 0 and 1, and four on channel 6 all in bank 2. A burst on
-  // one of these channels reads its banks in turn at one dequeue per cycle.
+  // banks 0, 1, 0 and 1, four on channel 6 all in bank 2 and four on
+  // channel 7 all in bank 3. A burst on one of these channels reads its
+  // banks in turn at one dequeue per cycle.
   localparam int STORE_QUEUES = 64;
+  localparam int STORE_ROUNDS = 60;
+  localparam int FULL_ROUNDS  = 63;
+  localparam int BANK_FRAMES  = 4 * FULL_ROUNDS;
 
   function automatic int store_queue(int i);
     return 640 + 4 * (i % 16) + i / 16;
@@ -2459,14 +2463,30 @@ module kauri_qm_tb;
     case (i)
       0, 17, 32, 49: return 5;
       2, 18, 34, 50: return 6;
+      3, 19, 35, 51: return 7;
       default:       return i % 5;
     endcase
   endfunction
 
+  // Sixty rounds leave 192 slots never used. Sixty-three rounds use all
+  // 4,096, with 252 frames and four tails in every bank, so a burst on one
+  // bank then releases slots of that bank only and no other slot is free.
+  task automatic store_setup(int rounds);
+    apply_reset(3);
+    wait_open();
+    for (int i = 0; i < STORE_QUEUES; i++)
+      stimulus.enable_queue(store_queue(i), store_channel(i), 0, 12);
+    quiesce();
+    for (int round = 0; round < rounds; round++)
+      for (int i = 0; i < STORE_QUEUES; i++)
+        void'(stimulus.send_enqueue(0, store_queue(i), 64));
+    quiesce();
+  endtask
+
   // Dequeues on channel c, with an enqueue every mix dequeues (none for 0)
   // from two more ports to queues of other channels whose tails lie in
-  // banks 0 and 1, one in each queue-descriptor bank. Their later tails are
-  // slots that the burst has just released, in the same two banks.
+  // banks 0 and 1, one in each queue-descriptor bank. Their first words
+  // go into the two banks that the burst reads.
   task automatic store_burst(int c, int count, int mix, string what, output real rate);
     int first = stimulus.next_id;
     int last;
@@ -2488,19 +2508,25 @@ module kauri_qm_tb;
     check_unbroken(first, last, commands, what);
   endtask
 
+  // Dequeues on channel c and then as many on channel d, from the same
+  // ports, so that the second burst follows the first without an idle cycle.
+  task automatic store_burst_pair(int c, int d, int count, string what, output real rate);
+    int first = stimulus.next_id;
+    int last;
+
+    for (int i = 0; i < 2 * count; i++)
+      void'(stimulus.send_dequeue(i % (PORTS - 2), i < count ? c : d));
+    last = stimulus.next_id - 1;
+    quiesce();
+    rate = stream_rate(first, last, 0);
+    $display("NOTE %s: %0d commands at %.3f per cycle", what, 2 * count, rate);
+    check_unbroken(first, last, 2 * count, what);
+  endtask
+
   task automatic test_store_bursts();
     real rate;
 
-    apply_reset(3);
-    wait_open();
-    for (int i = 0; i < STORE_QUEUES; i++)
-      stimulus.enable_queue(store_queue(i), store_channel(i), 0, 12);
-    quiesce();
-    for (int round = 0; round < 60; round++)
-      for (int i = 0; i < STORE_QUEUES; i++)
-        void'(stimulus.send_enqueue(0, store_queue(i), 64));
-    quiesce();
-
+    store_setup(STORE_ROUNDS);
     store_burst(5, 128, 0, "dequeue burst on store banks 0 and 1", rate);
     $display("FIGURE store_burst_commands_per_cycle %.3f", rate);
     for (int mix = 1; mix <= 3; mix++)
@@ -2513,6 +2539,27 @@ module kauri_qm_tb;
     // entry too many holds them from grant 67.
     store_burst(6, 70, 0, "dequeue burst of 70 on store bank 2", rate);
     store_burst(6, 90, 0, "dequeue burst of 90 on store bank 2", rate);
+    drain_all();
+
+    // whole bank from a full store
+    store_setup(FULL_ROUNDS);
+    store_burst(6, BANK_FRAMES, 0, $sformatf("dequeue burst of %0d on store bank 2 from a full store", BANK_FRAMES), rate);
+    $display("FIGURE store_one_bank_commands_per_cycle %.3f", rate);
+
+    // The burst freed exactly its own slots, so one enqueue more than it
+    // dequeued must find the store full again.
+    for (int i = 0; i <= BANK_FRAMES; i++)
+      void'(stimulus.send_enqueue(i % PORTS, store_queue(i % STORE_QUEUES), 64));
+    quiesce();
+    if (model.slots_used() != SLOTS)
+      fail($sformatf("bench error: %0d slots in use after refilling bank 2", model.slots_used()));
+    drain_all();
+
+    // two whole banks back to back
+    store_setup(FULL_ROUNDS);
+    store_burst_pair(6, 7, BANK_FRAMES,
+                     $sformatf("dequeue bursts of %0d on store bank 2 and then %0d on bank 3 from a full store",
+                               BANK_FRAMES, BANK_FRAMES), rate);
     drain_all();
   endtask
 
