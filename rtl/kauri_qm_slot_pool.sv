@@ -80,6 +80,7 @@ module kauri_qm_slot_pool
   logic [SLOT_BITS-1:0]  refill_node;
   logic                  spill_now;
   logic                  spill_held;
+  logic                  drain_held;
   logic [MAPS-1:0]       map_used;
 
   assign counter_done = counter[SLOT_BITS];
@@ -119,7 +120,7 @@ module kauri_qm_slot_pool
   // slots owed to commands up to the next grant
   assign owed = SUM_BITS'(reserved) + SUM_BITS'(slot_reserve) + SUM_BITS'(slot_ready && store_ready) + SUM_BITS'(1);
 
-  assign nothing_left = counter_done && !list_valid && !refill_armed && !refill_busy && !spill_now && !spill_held && !(|map_used);
+  assign nothing_left = counter_done && !list_valid && !refill_armed && !refill_busy && !spill_now && !spill_held && !drain_held && !(|map_used);
 
   // Readiness is registered twice, for a cycle with and without a
   // slot-taking grant, and slot_reserve selects it in the next cycle. A
@@ -148,7 +149,8 @@ module kauri_qm_slot_pool
   // Refill and spill decisions
   // ==========================================================================
 
-  // Refill and spill never overlap, because both move the list head.
+  // A refill never overlaps a node waiting for the write buffer, because
+  // both move the list head.
   logic list_idle;
   logic refill_wanted;
   logic refill_fits;
@@ -156,13 +158,13 @@ module kauri_qm_slot_pool
   logic spill_next;
   logic [SUM_BITS-1:0] release_soon;
 
-  assign list_idle     = !refill_armed && !refill_busy && !spill_now && !spill_held;
+  assign list_idle     = !refill_armed && !refill_busy && !spill_now && !spill_held && !drain_held;
   assign refill_wanted = supply <= owed + SUM_BITS'(REFILL_LEVEL);
   assign refill_fits   = SUM_BITS'(count) + SUM_BITS'(NODE_SLOTS) + release_bound <= pool_limit;
   assign refill_next   = list_idle && list_valid && refill_wanted && refill_fits;
 
   assign release_soon = SUM_BITS'(count) + SUM_BITS'(release_now) + SUM_BITS'(release_next);
-  assign spill_next   = list_idle
+  assign spill_next   = !refill_armed && !refill_busy && !spill_now && !spill_held
                      && (release_soon >= SUM_BITS'(SPILL_LEVEL))
                      && (SUM_BITS'(count) >= owed + SUM_BITS'(NODE_SLOTS));
 
@@ -185,23 +187,28 @@ module kauri_qm_slot_pool
   end
 
   // ==========================================================================
-  // Spill register
+  // Spill and drain registers
   // ==========================================================================
 
-  // The node is taken from the newest end of the pool and held here until
+  // A spilled node is taken from the newest end of the pool and held until
   // the write buffer takes it, to keep the pool index off the merge compare.
   // A node whose five slots share a bank is parked in a bank map instead,
   // because a burst that reads that bank in every cycle would hold its word
-  // in the write buffer until the burst ends. A map node comes back through
-  // this register once its bank is not read. The node joins the free list
-  // when the write buffer takes it, so its link is the list head of now.
-  logic [SLOT_BITS-1:0] spill_member [NODE_SLOTS];
-  logic                 spill_one_bank;
-  logic                 spill_one_bank_next;
-  logic                 drain_now;
-  logic [SLOT_BITS-1:0] drain_slot;
-  logic [WORD_BITS-1:0] drain_word;
-  logic                 park_now;
+  // in the write buffer until the burst ends. A map node waits in the drain
+  // register, so that it never delays a spill. Each node joins the free list
+  // when the write buffer takes it, with the list head of that cycle as link.
+  logic [SLOT_BITS-1:0]         spill_member [NODE_SLOTS];
+  logic                         spill_one_bank;
+  logic                         spill_one_bank_next;
+  logic [SLOT_BITS-1:0]         spill_host;
+  logic [(NODE_SLOTS-1)*SLOT_BITS-1:0] spill_others;
+  logic                         drain_now;
+  logic [SLOT_BITS-1:0]         drain_slot;
+  logic [(NODE_SLOTS-1)*SLOT_BITS-1:0] drain_others;
+  logic [SLOT_BITS-1:0]         drain_host;
+  logic [(NODE_SLOTS-1)*SLOT_BITS-1:0] drain_rest;
+  logic                         park_now;
+  logic                         spill_offer;
 
   always_comb begin
     for (int k = 0; k < NODE_SLOTS; k++) begin
@@ -218,29 +225,41 @@ module kauri_qm_slot_pool
     end
   end
 
-  assign spill_pending = spill_held && !park_now;
+  // offer to the write buffer, spill first
+  assign spill_offer   = spill_held && !park_now;
+  assign spill_pending = spill_offer || drain_held;
+  assign spill_slot    = spill_offer ? spill_host : drain_host;
+  assign spill_word    = {(WORD_BITS - NODE_SLOTS*SLOT_BITS)'(0), spill_offer ? spill_others : drain_rest, list_head};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_held <= 1'b0;
-    end else if (spill_now || drain_now) begin
-      spill_held <= 1'b1;
-    end else if (park_now || spill_accept) begin
-      spill_held <= 1'b0;
+      drain_held <= 1'b0;
+    end else begin
+      if (spill_now) begin
+        spill_held <= 1'b1;
+      end else if (park_now || (spill_accept && spill_offer)) begin
+        spill_held <= 1'b0;
+      end
+      if (drain_now) begin
+        drain_held <= 1'b1;
+      end else if (spill_accept && !spill_offer) begin
+        drain_held <= 1'b0;
+      end
     end
   end
 
-  // Spill slot and word take no reset, because they are used only while
-  // spill_held is set.
+  // Held nodes take no reset, because they are used only while their
+  // held flag is set.
   always_ff @(posedge clk) begin
     if (spill_now) begin
-      spill_slot     <= spill_member[0];
-      spill_word     <= {(WORD_BITS - NODE_SLOTS*SLOT_BITS)'(0), spill_member[4], spill_member[3], spill_member[2], spill_member[1], list_head};
+      spill_host     <= spill_member[0];
+      spill_others   <= {spill_member[4], spill_member[3], spill_member[2], spill_member[1]};
       spill_one_bank <= spill_one_bank_next;
-    end else if (drain_now) begin
-      spill_slot     <= drain_slot;
-      spill_word     <= drain_word;
-      spill_one_bank <= 1'b0;
+    end
+    if (drain_now) begin
+      drain_host <= drain_slot;
+      drain_rest <= drain_others;
     end
   end
 
@@ -251,9 +270,10 @@ module kauri_qm_slot_pool
   // Each map holds the rows of parked free slots of one bank, set five at a
   // time, so the slots in a map and its node register are always a whole
   // number of nodes. The lowest and highest set rows move to the node
-  // register in every cycle, and a full node returns to the spill register.
-  // Two maps, each emptied at two rows per cycle, let a third one-bank burst
-  // park within the cycles that the pool and the write buffer absorb.
+  // register in every cycle, and a full node moves to the drain register
+  // in a cycle in which its bank is not read. Two maps, each emptied at two
+  // rows per cycle, let a third one-bank burst park within the cycles that
+  // the pool and the write buffer absorb.
   logic [ROWS-1:0]     map_rows [MAPS];
   logic [3:0]          map_bank [MAPS];
   logic [2:0]          node_fill [MAPS];
@@ -271,9 +291,9 @@ module kauri_qm_slot_pool
   logic [GROUP_ROWS-1:0] park_bit [NODE_SLOTS];
 
   always_comb begin
-    park_slot[0] = spill_slot;
+    park_slot[0] = spill_host;
     for (int k = 1; k < NODE_SLOTS; k++) begin
-      park_slot[k] = spill_word[k*SLOT_BITS +: SLOT_BITS];
+      park_slot[k] = spill_others[(k-1)*SLOT_BITS +: SLOT_BITS];
     end
     for (int k = 0; k < NODE_SLOTS; k++) begin
       park_group[k] = ROW_GROUPS'(1) << park_slot[k][SLOT_BITS-1:8];
@@ -292,7 +312,7 @@ module kauri_qm_slot_pool
   // map choice: the one that holds the bank, else a free one
   always_comb begin
     for (int m = 0; m < MAPS; m++) begin
-      map_match[m] = map_used[m] && (map_bank[m] == spill_slot[3:0]);
+      map_match[m] = map_used[m] && (map_bank[m] == spill_host[3:0]);
     end
     park_pick = '0;
     if (|map_match) begin
@@ -320,20 +340,18 @@ module kauri_qm_slot_pool
     end
   end
 
-  assign drain_now = list_idle && !spill_next && !refill_next && (|drain_pick);
+  assign drain_now = !drain_held && !refill_armed && !refill_busy && !refill_next && (|drain_pick);
 
   always_comb begin
-    drain_slot = '0;
-    drain_word = '0;
+    drain_slot   = '0;
+    drain_others = '0;
     for (int m = 0; m < MAPS; m++) begin
       if (drain_pick[m]) begin
-        drain_slot = {node_row[m][0], map_bank[m]};
-        drain_word = {(WORD_BITS - NODE_SLOTS*SLOT_BITS)'(0),
-                      node_row[m][4], map_bank[m],
-                      node_row[m][3], map_bank[m],
-                      node_row[m][2], map_bank[m],
-                      node_row[m][1], map_bank[m],
-                      list_head};
+        drain_slot   = {node_row[m][0], map_bank[m]};
+        drain_others = {node_row[m][4], map_bank[m],
+                        node_row[m][3], map_bank[m],
+                        node_row[m][2], map_bank[m],
+                        node_row[m][1], map_bank[m]};
       end
     end
   end
@@ -452,7 +470,7 @@ module kauri_qm_slot_pool
     // the map holds rows or its node register is filled.
     always_ff @(posedge clk) begin
       if (park_now && park_pick[m] && !map_used[m]) begin
-        map_bank[m] <= spill_slot[3:0];
+        map_bank[m] <= spill_host[3:0];
       end
       for (int k = 0; k < NODE_SLOTS; k++) begin
         if (take_one && (node_fill[m] == 3'(k))) begin
