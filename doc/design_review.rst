@@ -207,17 +207,20 @@ Later cases found by reading the plan are listed below in the same form.
        reads fall in one or two banks keeps the words written to those banks
        in the write buffer, which can fill and hold grants.
      - medium
-     - None within the required macros. Bursts on two banks run at one
-       command per cycle. In a burst on one bank every released slot lies
-       in the read bank, and a free-list node must be written into a slot
-       that it names, so no node can be written until the burst ends. The
-       pool, the spill register and the write buffer hold the slots of 71
-       dequeues, and grants are then held 5 cycles at a time (0.918 commands
-       per cycle over 90 dequeues). A bank can hold 256 frames, and keeping
-       the nodes of such a burst in flops needs about 37 more write-buffer
-       entries, about 2,900 flops and 2,000 um2, which the outline at 52%
-       cannot take. Listed as open.
-     - ``test=store_bursts``: two banks 1.000, one bank fails at grant 72
+     - Bursts on two banks ran at one command per cycle. In a burst on one
+       bank every released slot lies in the read bank, and a free-list node
+       must be written into a slot that it names, so the nodes waited in
+       the write buffer and grants were held 5 cycles at a time after 71
+       dequeues (0.918 commands per cycle over 90). A node whose five slots
+       share a bank is now parked in one of two 256-row bank maps and
+       written back as a node once its bank is not read, from a drain
+       register of its own so that it never delays a spill (section 4.5 of
+       the specification). This takes 608 flops and about 6,400 cells
+       (about 800 um2 at synthesis), where keeping the nodes as words would
+       have taken about 2,900 flops.
+     - ``test=store_bursts``: bursts of 70 and 90 on one bank, 252 on one
+       bank from a full store, and 252 on bank 2 then 252 on bank 3, all at
+       1.000; every released slot comes back
    * - DR-22
      - Found at layout. The outline of run r07 made the core 3:1 (425.52 x
        142.02 um), which left the die at 2.94 : 1 once the margins were

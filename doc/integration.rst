@@ -424,12 +424,6 @@ them. The open items are listed below.
   (``test=bank_stride``, run r14). No mapping within the required macros
   reaches one per cycle, so the command ports take such a stream at that
   rate.
-* DR-21. A burst of 90 dequeues on one store bank runs at 0.918 commands
-  per cycle (``test=store_bursts``, run r14). Free-list words spilled into
-  that bank cannot be written while it is read every cycle, so the write
-  buffer fills and grants are held for 5 cycles. Bursts over two banks run
-  at 1.000. This run fails in the bench and in gate simulation on both
-  netlists, so coverage and mutants were not measured in run r14.
 * DR-05. A dequeue after the last frame of a higher work queue waits up to
   3 cycles (``test=held_queue_wait``, run r14). The wait spans the first
   dequeue's descriptor read, count decision and return, one cycle longer

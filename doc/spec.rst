@@ -316,7 +316,7 @@ same way.
 4.8 Cells by unit
 -----------------
 
-The cells of the synthesized netlist are listed below by unit (run r08,
+The cells of the synthesized netlist are listed below by unit (run r18,
 ``NUM_WQ`` = 4). Flops, clock gates and macros carry their unit in their
 instance names. Every other cell is counted with the unit whose registers,
 clock gates, macros or output ports it feeds through logic, and a cell that
@@ -327,26 +327,28 @@ at their synthesized area, before the scan swap. The table is printed by
 ===========================  =======  ======  ======  =====  ======  ===============
 Unit                         Cells    Flops   Logic   Gates  Macros  Cell area (um2)
 ===========================  =======  ======  ======  =====  ======  ===============
-Command ports (x8)           6,314    1,257   5,057   0      0       838.8
-Command arbiter              1,100    139     961     0      0       145.6
-Schedulers and link store    16,627   2,000   14,617  8      2       2,051.0
-Queue-descriptor pipeline    21,467   2,450   19,013  0      4       2,689.3
-Frame-descriptor store       12,154   1,738   10,400  0      16      1,560.7
-Congestion groups            7,011    2,133   4,845   32     1       1,172.3
-Channel outputs (x8)         29,352   5,368   23,984  0      0       3,672.0
-Response output              2,175    401     1,774   0      0       278.5
+Command ports (x8)           6,313    1,257   5,056   0      0       838.4
+Command arbiter              988      139     849     0      0       137.1
+Schedulers and link store    16,618   2,006   14,602  8      2       2,043.9
+Queue-descriptor pipeline    21,255   2,444   18,807  0      4       2,680.2
+Frame-descriptor store       18,500   2,382   16,102  0      16      2,364.6
+Congestion groups            6,970    2,133   4,804   32     1       1,169.5
+Channel outputs (x8)         29,367   5,368   23,999  0      0       3,673.0
+Response output              2,182    401     1,781   0      0       278.6
 Reset retiming               1        1       0       0      0       0.3
 Scan outputs                 8        0       8       0      0       0.6
-Feeding several units        4,398    0       4,398   0      0       404.9
-Total                        100,607  15,487  85,057  40     23      12,814.1
+Feeding several units        4,366    0       4,366   0      0       399.6
+Total                        106,568  16,131  90,374  40     23      13,585.9
 ===========================  =======  ======  ======  =====  ======  ===============
 
-The channel outputs take the largest share, 29% of the cells, because each
+The channel outputs take the largest share, 28% of the cells, because each
 of the eight channels holds nine 73-bit words written in place, with the
 write and select logic of every entry. The queue-descriptor pipeline follows
-with its table of 16 descriptors and the merge at commit, then the eight
-schedulers with their work-queue lists and the store with its write buffer
-and slot pool. The 23 macros are counted as cells of their units.
+with its table of 16 descriptors and the merge at commit, then the store with
+its write buffer, slot pool and the two bank maps of DR-21, and the eight
+schedulers with their work-queue lists. The bank maps added 6,346 cells,
+644 flops and 804 um2 to the store (run r08: 12,154 cells, 1,738 flops,
+1,560.7 um2). The 23 macros are counted as cells of their units.
 
 The table is printed by the following command, with the kit's SS libraries
 of the three flavours and the four SRAM libraries::
@@ -650,9 +652,9 @@ the plan are ``test=double_append``, ``test=group_change`` and
 ``test=short_reset`` (DR-23 to DR-25). ``test=held_queue_wait`` asserts the
 bound of the wait of DR-05, ``test=slots`` times the grant of the last
 never-used slot (DR-20), and ``test=store_bursts`` measures the grant rate of
-dequeue bursts on one and on two store banks (DR-21). ``test=slots`` failed
-on the frozen RTL and passes since the fix of the slot pool, and the
-one-bank burst of ``test=store_bursts`` fails and stands as an open item.
+dequeue bursts on one and on two store banks, up to whole banks from a full
+store and bursts on different banks back to back (DR-21). Both tests failed
+on the frozen RTL and pass since the fixes of the slot pool.
 
 7.3 Checks of the project
 -------------------------
