@@ -2449,19 +2449,28 @@ module kauri_qm_tb;
   // i mod 16. Four queues in work queue 0 of channel 5 hold their frames in
   // banks 0, 1, 0 and 1, four on channel 6 all in bank 2 and four on
   // channel 7 all in bank 3. A burst on one of these channels reads its
-  // banks in turn at one dequeue per cycle.
+  // banks in turn at one dequeue per cycle. For bursts on three banks,
+  // queues 16 and 48 take the places of 17 and 49 on channel 5, which then
+  // reads bank 0 only.
   localparam int STORE_QUEUES = 64;
   localparam int STORE_ROUNDS = 60;
   localparam int FULL_ROUNDS  = 63;
   localparam int BANK_FRAMES  = 4 * FULL_ROUNDS;
 
+  // Six ports send each stream and are granted in turn, so a burst whose
+  // length is a multiple of six ends between two rounds of grants, and no
+  // dequeue of the next burst is granted inside it.
+  localparam int MIDDLE_LENGTHS [3] = '{60, 126, 192};
+
   function automatic int store_queue(int i);
     return 640 + 4 * (i % 16) + i / 16;
   endfunction
 
-  function automatic int store_channel(int i);
+  function automatic int store_channel(int i, bit bank_zero);
     case (i)
-      0, 17, 32, 49: return 5;
+      0, 32:         return 5;
+      16, 48:        return bank_zero ? 5 : i % 5;
+      17, 49:        return bank_zero ? i % 5 : 5;
       2, 18, 34, 50: return 6;
       3, 19, 35, 51: return 7;
       default:       return i % 5;
@@ -2471,11 +2480,11 @@ module kauri_qm_tb;
   // Sixty rounds leave 192 slots never used. Sixty-three rounds use all
   // 4,096, with 252 frames and four tails in every bank, so a burst on one
   // bank then releases slots of that bank only and no other slot is free.
-  task automatic store_setup(int rounds);
+  task automatic store_setup(int rounds, bit bank_zero = 0);
     apply_reset(3);
     wait_open();
     for (int i = 0; i < STORE_QUEUES; i++)
-      stimulus.enable_queue(store_queue(i), store_channel(i), 0, 12);
+      stimulus.enable_queue(store_queue(i), store_channel(i, bank_zero), 0, 12);
     quiesce();
     for (int round = 0; round < rounds; round++)
       for (int i = 0; i < STORE_QUEUES; i++)
@@ -2523,6 +2532,27 @@ module kauri_qm_tb;
     check_unbroken(first, last, 2 * count, what);
   endtask
 
+  // A whole bank of dequeues on channel 6 (bank 2), then middle dequeues on
+  // channel 7 (bank 3) and third on channel 5 (bank 0), from the same ports
+  // with no idle cycle. The third burst starts while a bank map can still
+  // hold slots of bank 2, and its own nodes find a map only once that one
+  // empties.
+  task automatic store_burst_three(int middle, int third, string what, output real rate);
+    int first = stimulus.next_id;
+    int last;
+    int total = BANK_FRAMES + middle + third;
+
+    for (int i = 0; i < total; i++) begin
+      int c = i < BANK_FRAMES ? 6 : i < BANK_FRAMES + middle ? 7 : 5;
+      void'(stimulus.send_dequeue(i % (PORTS - 2), c));
+    end
+    last = stimulus.next_id - 1;
+    quiesce();
+    rate = stream_rate(first, last, 0);
+    $display("NOTE %s: %0d commands at %.3f per cycle", what, total, rate);
+    check_unbroken(first, last, total, what);
+  endtask
+
   task automatic test_store_bursts();
     real rate;
 
@@ -2532,11 +2562,9 @@ module kauri_qm_tb;
     for (int mix = 1; mix <= 3; mix++)
       store_burst(5, 32, mix, $sformatf("dequeue burst on store banks 0 and 1, one enqueue every %0d dequeues", mix), rate);
 
-    // Every fifth dequeue spills a free-list node into bank 2, where it
-    // waits while the burst reads that bank. From this state the spills
-    // fill the write buffer and hold the grants from grant 72, so the first
-    // 70 dequeues run at one per cycle. A write buffer that counts one
-    // entry too many holds them from grant 67.
+    // Every fifth dequeue spills a free-list node of bank 2, which the burst
+    // reads in every cycle. The nodes are parked in a bank map instead of the
+    // write buffer, so both bursts run at one per cycle.
     store_burst(6, 70, 0, "dequeue burst of 70 on store bank 2", rate);
     store_burst(6, 90, 0, "dequeue burst of 90 on store bank 2", rate);
     drain_all();
@@ -2561,6 +2589,25 @@ module kauri_qm_tb;
                      $sformatf("dequeue bursts of %0d on store bank 2 and then %0d on bank 3 from a full store",
                                BANK_FRAMES, BANK_FRAMES), rate);
     drain_all();
+
+    // three banks back to back, the middle one in part
+    foreach (MIDDLE_LENGTHS[k]) begin
+      int middle   = MIDDLE_LENGTHS[k];
+      int released = 2 * BANK_FRAMES + middle;
+
+      store_setup(FULL_ROUNDS, 1);
+      store_burst_three(middle, BANK_FRAMES,
+                        $sformatf("dequeue bursts of %0d on store bank 2, %0d on bank 3 and %0d on bank 0 from a full store",
+                                  BANK_FRAMES, middle, BANK_FRAMES), rate);
+
+      // every released slot back, then one NO_SLOT
+      for (int i = 0; i <= released; i++)
+        void'(stimulus.send_enqueue(i % PORTS, store_queue(i % STORE_QUEUES), 64));
+      quiesce();
+      if (model.slots_used() != SLOTS)
+        fail($sformatf("bench error: %0d slots in use after refilling banks 2, 3 and 0", model.slots_used()));
+      drain_all();
+    end
   endtask
 
   // ===========================================================================
