@@ -82,6 +82,7 @@ module kauri_qm_slot_pool
   logic                  spill_held;
   logic                  drain_held;
   logic [MAPS-1:0]       map_used;
+  logic [MAPS-1:0]       drain_pick;
 
   assign counter_done = counter[SLOT_BITS];
   assign list_valid   = list_nodes != '0;
@@ -161,7 +162,7 @@ module kauri_qm_slot_pool
   assign list_idle     = !refill_armed && !refill_busy && !spill_now && !spill_held && !drain_held;
   assign refill_wanted = supply <= owed + SUM_BITS'(REFILL_LEVEL);
   assign refill_fits   = SUM_BITS'(count) + SUM_BITS'(NODE_SLOTS) + release_bound <= pool_limit;
-  assign refill_next   = list_idle && list_valid && refill_wanted && refill_fits;
+  assign refill_next   = list_idle && !(|drain_pick) && list_valid && refill_wanted && refill_fits;
 
   assign release_soon = SUM_BITS'(count) + SUM_BITS'(release_now) + SUM_BITS'(release_next);
   assign spill_next   = !refill_armed && !refill_busy && !spill_now && !spill_held
@@ -198,7 +199,6 @@ module kauri_qm_slot_pool
   // register, so that it never delays a spill. Each node joins the free list
   // when the write buffer takes it, with the list head of that cycle as link.
   logic [SLOT_BITS-1:0]         spill_member [NODE_SLOTS];
-  logic                         spill_one_bank;
   logic                         spill_one_bank_next;
   logic [SLOT_BITS-1:0]         spill_host;
   logic [(NODE_SLOTS-1)*SLOT_BITS-1:0] spill_others;
@@ -255,7 +255,6 @@ module kauri_qm_slot_pool
     if (spill_now) begin
       spill_host     <= spill_member[0];
       spill_others   <= {spill_member[4], spill_member[3], spill_member[2], spill_member[1]};
-      spill_one_bank <= spill_one_bank_next;
     end
     if (drain_now) begin
       drain_host <= drain_slot;
@@ -281,8 +280,6 @@ module kauri_qm_slot_pool
   logic [MAPS-1:0]     map_match;
   logic [MAPS-1:0]     park_pick;
   logic [MAPS-1:0]     drain_ready;
-  logic [MAPS-1:0]     drain_pick;
-  logic                last_park;
   logic [ROWS-1:0]     park_rows;
 
   // rows of the held node, decoded by row group and row within the group
@@ -309,38 +306,54 @@ module kauri_qm_slot_pool
     end
   end
 
-  // map choice: the one that holds the bank, else a free one
+  // Map choice, made when the node is spilled: the map that holds its bank,
+  // else a free one. No other node can be parked before this one, so the
+  // choice still holds in the next cycle, and the offer to the write buffer
+  // then comes from registers.
+  logic [MAPS-1:0] park_pick_next;
+
   always_comb begin
     for (int m = 0; m < MAPS; m++) begin
-      map_match[m] = map_used[m] && (map_bank[m] == spill_host[3:0]);
+      map_match[m] = map_used[m] && (map_bank[m] == spill_member[0][3:0]);
     end
-    park_pick = '0;
+    park_pick_next = '0;
     if (|map_match) begin
-      park_pick = map_match;
+      park_pick_next = map_match;
     end else if (!map_used[0]) begin
-      park_pick[0] = 1'b1;
+      park_pick_next[0] = 1'b1;
     end else if (!map_used[1]) begin
-      park_pick[1] = 1'b1;
+      park_pick_next[1] = 1'b1;
     end
   end
 
-  assign park_now = rst_n && spill_held && spill_one_bank && (|park_pick);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_pick <= '0;
+    end else if (spill_now) begin
+      park_pick <= spill_one_bank_next ? park_pick_next : '0;
+    end
+  end
 
-  // The map parked into last drains second, since the other one has
-  // usually been waiting longer for its bank.
+  assign park_now = rst_n && spill_held && (|park_pick);
+
+  // The map with fewer rows drains first, so that one map is free as soon
+  // as possible for a burst on a third bank.
+  logic [ROW_BITS:0] map_count [MAPS];
+  logic              second_first;
+
+  assign second_first = map_count[1] < map_count[0];
+
   always_comb begin
     for (int m = 0; m < MAPS; m++) begin
       drain_ready[m] = (node_fill[m] == 3'(NODE_SLOTS)) && !(read_busy && (read_bank == map_bank[m]));
     end
     drain_pick = '0;
-    if (drain_ready[!last_park]) begin
-      drain_pick[!last_park] = 1'b1;
-    end else if (drain_ready[last_park]) begin
-      drain_pick[last_park] = 1'b1;
+    if (drain_ready[second_first]) begin
+      drain_pick[second_first] = 1'b1;
+    end else if (drain_ready[!second_first]) begin
+      drain_pick[!second_first] = 1'b1;
     end
   end
-
-  assign drain_now = !drain_held && !refill_armed && !refill_busy && !refill_next && (|drain_pick);
 
   always_comb begin
     drain_slot   = '0;
@@ -356,18 +369,14 @@ module kauri_qm_slot_pool
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_park <= 1'b0;
-    end else if (park_now) begin
-      last_park <= park_pick[1];
-    end
-  end
+  // A ready map node goes ahead of a refill, which keeps the pool sums off
+  // the path into the maps. The refill waits a cycle or two.
+  assign drain_now = !drain_held && !refill_armed && !refill_busy && (|drain_pick);
 
   // Per map: lowest and highest set rows, found by row group and then by
   // row within the group, moved to the node register
   for (genvar m = 0; m < MAPS; m++) begin : map
-    logic [ROW_GROUPS-1:0]     group_used;
+    logic [ROW_GROUPS-1:0] group_used;
     logic [3:0]            low_group;
     logic [3:0]            high_group;
     logic [GROUP_ROWS-1:0] low_word;
@@ -384,6 +393,7 @@ module kauri_qm_slot_pool
     logic [GROUP_ROWS-1:0] high_bit_hot;
     logic [ROWS-1:0]       taken;
     logic                  drained;
+    logic [2:0]            fill;
     logic [2:0]            fill_next;
 
     always_comb begin
@@ -429,9 +439,12 @@ module kauri_qm_slot_pool
     assign lowest_row  = {low_group, low_bit};
     assign highest_row = {high_group, high_bit};
 
+    // A node that moves to the drain register frees the node register for
+    // this cycle's rows.
     assign drained  = drain_now && drain_pick[m];
-    assign take_one = (node_fill[m] < 3'(NODE_SLOTS)) && (|group_used);
-    assign take_two = (node_fill[m] < 3'(NODE_SLOTS - 1)) && (lowest_row != highest_row);
+    assign fill     = drained ? 3'd0 : node_fill[m];
+    assign take_one = (fill < 3'(NODE_SLOTS)) && (|group_used);
+    assign take_two = (fill < 3'(NODE_SLOTS - 1)) && (lowest_row != highest_row);
 
     // A reset takes every row, so that the rows need no reset gate each.
     assign low_group_hot  = !rst_n ? '1 : take_one ? ROW_GROUPS'(1) << low_group : '0;
@@ -451,7 +464,7 @@ module kauri_qm_slot_pool
       map_rows[m] <= (map_rows[m] & ~taken) | ((park_now && park_pick[m]) ? park_rows : '0);
     end
 
-    assign fill_next = (drained ? 3'd0 : node_fill[m]) + 3'(take_one) + 3'(take_two);
+    assign fill_next = fill + 3'(take_one) + 3'(take_two);
 
     // The use flag is taken from the rows before this cycle's moves, so it
     // can stay set a cycle after the map empties, to keep the 256-bit
@@ -460,9 +473,14 @@ module kauri_qm_slot_pool
       if (!rst_n) begin
         node_fill[m] <= '0;
         map_used[m]  <= 1'b0;
+        map_count[m] <= '0;
       end else begin
         node_fill[m] <= fill_next;
         map_used[m]  <= (|map_rows[m]) || (park_now && park_pick[m]) || (fill_next != '0);
+        map_count[m] <= map_count[m]
+                      + ((park_now && park_pick[m]) ? (ROW_BITS+1)'(NODE_SLOTS) : '0)
+                      - (ROW_BITS+1)'(take_one)
+                      - (ROW_BITS+1)'(take_two);
       end
     end
 
@@ -473,9 +491,9 @@ module kauri_qm_slot_pool
         map_bank[m] <= spill_host[3:0];
       end
       for (int k = 0; k < NODE_SLOTS; k++) begin
-        if (take_one && (node_fill[m] == 3'(k))) begin
+        if (take_one && (fill == 3'(k))) begin
           node_row[m][k] <= lowest_row;
-        end else if (take_two && (node_fill[m] == 3'(k - 1))) begin
+        end else if (take_two && (fill == 3'(k - 1))) begin
           node_row[m][k] <= highest_row;
         end
       end

@@ -167,9 +167,12 @@ module kauri_qm_store_write_buffer
 
   // Next candidate, away from the bank read now (dequeues often repeat a
   // bank) and from the bank of the free-list head, which a refill reads.
-  // A word that arrives now waits a cycle before it can be chosen, to keep
-  // the merge compare off this path.
+  // The free-list head matters less than a bank that is read, because a
+  // word of a bank read in every cycle would otherwise be chosen again and
+  // again while every other word waits. A word that arrives now waits a
+  // cycle before it can be chosen, to keep the merge compare off this path.
   logic [ENTRIES-1:0] staying;
+  logic [ENTRIES-1:0] unblocked;
   logic [ENTRIES-1:0] preferred;
   logic [ENTRIES-1:0] choice;
   logic [ENTRIES-1:0] candidate_next;
@@ -179,13 +182,12 @@ module kauri_qm_store_write_buffer
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      preferred[i] = staying[i]
-                  && !(blocked_valid && (entry_slot[i][3:0] == blocked_bank))
-                  && !(avoid_valid && (entry_slot[i][3:0] == avoid_bank));
+      unblocked[i] = staying[i] && !(blocked_valid && (entry_slot[i][3:0] == blocked_bank));
+      preferred[i] = unblocked[i] && !(avoid_valid && (entry_slot[i][3:0] == avoid_bank));
     end
   end
 
-  assign choice         = (|preferred) ? preferred : staying;
+  assign choice         = (|preferred) ? preferred : (|unblocked) ? unblocked : staying;
   assign candidate_next = choice & (~choice + 1'b1);
 
   always_comb begin
