@@ -214,13 +214,17 @@ Later cases found by reading the plan are listed below in the same form.
        dequeues (0.918 commands per cycle over 90). A node whose five slots
        share a bank is now parked in one of two 256-row bank maps and
        written back as a node once its bank is not read, from a drain
-       register of its own so that it never delays a spill (section 4.5 of
-       the specification). This takes 608 flops and about 6,400 cells
-       (about 800 um2 at synthesis), where keeping the nodes as words would
-       have taken about 2,900 flops.
+       register of its own (section 4.5 of the specification). The maps
+       take 644 flops and about 6,350 cells (about 800 um2 at synthesis),
+       where keeping the nodes as words would have taken about 2,900 flops.
+       Three bursts on three banks in a row from a full store still hold
+       grants for 2 cycles a few times when the middle burst is 69 to 111
+       dequeues long (0.985 at worst, run r18), which stays open.
      - ``test=store_bursts``: bursts of 70 and 90 on one bank, 252 on one
-       bank from a full store, and 252 on bank 2 then 252 on bank 3, all at
-       1.000; every released slot comes back
+       bank from a full store, 252 on bank 2 then 252 on bank 3, and 252,
+       60, 126 or 192, and 252 on three banks, all at 1.000; every released
+       slot comes back. A sweep of the middle length from 0 to 252 (run
+       r18) finds the open range.
    * - DR-22
      - Found at layout. The outline of run r07 made the core 3:1 (425.52 x
        142.02 um), which left the die at 2.94 : 1 once the margins were

@@ -280,14 +280,25 @@ bank only, and a node of such slots would have to be written into the bank
 that the burst reads in every cycle. A node whose five slots share a bank is
 therefore parked in one of two bank maps instead of the write buffer. A map
 is a 256-bit vector over the rows of one bank, and a park sets five of its
-bits from the spill register. In every cycle the lowest and the highest set
-rows move to the map's node register, and a full node returns through the
-spill register to the write buffer in a cycle in which its bank is not read.
-It joins the free list when the write buffer takes it. A map takes another
-bank once its vector and its node register are empty. A node of mixed banks,
-or one whose bank has no map while both maps hold other banks, goes to the
-write buffer as before. Dequeue bursts on one bank therefore run at one per
-cycle for as long as the bank holds frames (DR-21).
+bits. The map is chosen when the node is spilled: the map that holds the
+node's bank, else a free one. In every cycle the lowest and the highest set
+rows of each map move to the map's node register, and a full node moves to
+a drain register in a cycle in which its bank is not read, the map with
+fewer rows first. Spilled nodes go to the write buffer ahead of map nodes,
+and each node joins the free list when the write buffer takes it, with the
+list head of that cycle as its link. A map takes another bank once its
+vector and its node register are empty. A node of mixed banks, or one whose
+bank has no map while both maps hold other banks, goes to the write buffer
+as before. The write buffer drains a word of a bank that is not read ahead
+of a word of the free-list head's bank.
+
+Dequeue bursts on one bank therefore run at one per cycle for as long as the
+bank holds frames, also two whole banks back to back (DR-21). Three bursts
+on three banks in a row need a map to empty while the third burst fills the
+pool and the write buffer. From a full store, with whole-bank bursts first
+and last, a middle burst of 69 to 111 dequeues leaves both maps in use for
+too long, and grants are held for 2 cycles a few times (0.985 commands per
+cycle at worst, run r18). This stays open.
 
 4.6 Congestion groups
 ---------------------
