@@ -1506,6 +1506,80 @@ module kauri_qm_tb;
     void'(stimulus.send_read(0, REG_QUEUE_CONFIG, 9));
     quiesce();
     drain_all();
+
+    // The nodes of bank 4 leave their bank map during the second burst,
+    // and the nodes of bank 5 must take the other map, which is empty. A
+    // node of bank 5 put into the write buffer instead would wait there to
+    // the end of the burst, hold up the nodes of bank 4 and leave no room
+    // for the enqueue.
+    bank_change_bursts(174, 150, "dequeue bursts of 174 on store banks 4 and 5, one enqueue late in the second");
+
+    // After a first burst of 172 the nodes of bank 4 collect in the write
+    // buffer during the second burst, and the enqueue is granted while ten
+    // of them wait. With one enqueue in flight, ten waiting words is the
+    // fullest that the 14-word buffer may be while commands are still
+    // granted in every cycle.
+    bank_change_bursts(172, 38, "dequeue bursts of 172 on store banks 4 and 5, one enqueue at ten waiting words");
+  endtask
+
+  // ===========================================================================
+  // Change of store bank between dequeue bursts
+  // ===========================================================================
+
+  // After a reset queue k of these 64 takes slot k for its tail, and fill
+  // rounds that visit them in turn put every frame of queue k in store bank
+  // k mod 16. Sixty-three rounds use all 4,096 slots. The four queues of
+  // bank 4 are on channel 1 and the four of bank 5 on channel 2, so a burst
+  // on either channel reads one bank in every cycle.
+  localparam int CHANGE_QUEUES = 64;
+  localparam int CHANGE_ROUNDS = 63;
+  localparam int CHANGE_PORTS  = 6;
+
+  function automatic int change_queue(int k);
+    return 768 + 4 * (k % 16) + k / 16;
+  endfunction
+
+  function automatic int change_channel(int k);
+    case (k % 16)
+      4:       return 1;
+      5:       return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  // A burst of length dequeues on bank 4, as many on bank 5 right behind
+  // it, and one enqueue to the queue of bank 7, granted after the first
+  // ahead dequeues of the second burst. The ports take turns, so the
+  // enqueue is sent behind the dequeue one turn earlier on its port. No
+  // wait of the interface applies, so every command must be granted in the
+  // cycle after the one before.
+  task automatic bank_change_bursts(int length, int ahead, string what);
+    int first;
+    int last;
+
+    // whole store filled
+    apply_reset(3);
+    wait_open();
+    for (int k = 0; k < CHANGE_QUEUES; k++)
+      stimulus.enable_queue(change_queue(k), change_channel(k), 0, 12);
+    quiesce();
+    for (int round = 0; round < CHANGE_ROUNDS; round++)
+      for (int k = 0; k < CHANGE_QUEUES; k++)
+        void'(stimulus.send_enqueue(0, change_queue(k), 64));
+    quiesce();
+
+    // two bursts and one enqueue
+    first = stimulus.next_id;
+    for (int i = 0; i < 2 * length; i++) begin
+      void'(stimulus.send_dequeue(i % CHANGE_PORTS, i < length ? 1 : 2));
+      if (i == length + ahead - CHANGE_PORTS)
+        void'(stimulus.send_enqueue(i % CHANGE_PORTS, change_queue(7), 64));
+    end
+    last = stimulus.next_id - 1;
+    quiesce();
+    $display("NOTE %s: %0d commands at %.3f per cycle", what, last - first + 1, stream_rate(first, last, 0));
+    check_unbroken(first, last, last - first + 1, what);
+    drain_all();
   endtask
 
   // ===========================================================================
