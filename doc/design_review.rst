@@ -215,7 +215,7 @@ Later cases found by reading the plan are listed below in the same form.
        share a bank is now parked in one of two 256-row bank maps and
        written back as a node once its bank is not read, from a drain
        register of its own (section 4.5 of the specification). The maps
-       take 644 flops and about 6,350 cells (about 800 um2 at synthesis),
+       take 662 flops and about 6,400 cells (823 um2 at synthesis),
        where keeping the nodes as words would have taken about 2,900 flops.
        Three bursts on three banks in a row from a full store still hold
        grants for 2 cycles a few times when the middle burst is 69 to 111

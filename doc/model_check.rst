@@ -354,8 +354,8 @@ The cuts below keep each run under five minutes.
   not the staged two-bank store of the design.
 * The s4 read was not seen to meet the arriving s7 write in these runs. The
   compare stays in the model.
-* The free list in the store, its spill and refill, the bank maps, and the ``slot_ready``
-  stall. The pool holds every free slot in flops.
+* The free list in the store, its spill and refill, the bank maps, and the
+  ``slot_ready`` stall. The pool holds every free slot in flops.
 * Configuration, enable and disable, congestion decisions (a WRED discard has
   the same effect on queue state as ``NO_SLOT``), byte counts, weighted
   round-robin over work queues 2 and up with its hold-back of section 6.3 of

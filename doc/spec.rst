@@ -338,27 +338,27 @@ at their synthesized area, before the scan swap. The table is printed by
 ===========================  =======  ======  ======  =====  ======  ===============
 Unit                         Cells    Flops   Logic   Gates  Macros  Cell area (um2)
 ===========================  =======  ======  ======  =====  ======  ===============
-Command ports (x8)           6,313    1,257   5,056   0      0       838.4
-Command arbiter              988      139     849     0      0       137.1
-Schedulers and link store    16,618   2,006   14,602  8      2       2,043.9
-Queue-descriptor pipeline    21,255   2,444   18,807  0      4       2,680.2
-Frame-descriptor store       18,500   2,382   16,102  0      16      2,364.6
-Congestion groups            6,970    2,133   4,804   32     1       1,169.5
-Channel outputs (x8)         29,367   5,368   23,999  0      0       3,673.0
+Command ports (x8)           6,321    1,257   5,064   0      0       839.0
+Command arbiter              926      139     787     0      0       133.1
+Schedulers and link store    16,716   2,006   14,700  8      2       2,033.7
+Queue-descriptor pipeline    21,826   2,444   19,378  0      4       2,719.4
+Frame-descriptor store       18,532   2,400   16,116  0      16      2,383.4
+Congestion groups            6,947    2,133   4,781   32     1       1,165.9
+Channel outputs (x8)         29,358   5,368   23,990  0      0       3,672.4
 Response output              2,182    401     1,781   0      0       278.6
 Reset retiming               1        1       0       0      0       0.3
 Scan outputs                 8        0       8       0      0       0.6
-Feeding several units        4,366    0       4,366   0      0       399.6
-Total                        106,568  16,131  90,374  40     23      13,585.9
+Feeding several units        4,242    0       4,242   0      0       385.2
+Total                        107,059  16,149  90,847  40     23      13,611.8
 ===========================  =======  ======  ======  =====  ======  ===============
 
-The channel outputs take the largest share, 28% of the cells, because each
+The channel outputs take the largest share, 27% of the cells, because each
 of the eight channels holds nine 73-bit words written in place, with the
 write and select logic of every entry. The queue-descriptor pipeline follows
 with its table of 16 descriptors and the merge at commit, then the store with
 its write buffer, slot pool and the two bank maps of DR-21, and the eight
-schedulers with their work-queue lists. The bank maps added 6,346 cells,
-644 flops and 804 um2 to the store (run r08: 12,154 cells, 1,738 flops,
+schedulers with their work-queue lists. The bank maps added 6,378 cells,
+662 flops and 823 um2 to the store (run r08: 12,154 cells, 1,738 flops,
 1,560.7 um2). The 23 macros are counted as cells of their units.
 
 The table is printed by the following command, with the kit's SS libraries
@@ -440,6 +440,9 @@ A die of 434.16 x 144.72 um (3.000 : 1) leaves, inside margins of 2.16 um, a
 core of 7,960 sites of 0.054 um by 520 rows of 0.27 um, which is
 429.84 x 140.40 um = 60,350 um2. It holds cells and macros at
 (13,943.1 + 17,483.6) / 60,350 = 52.07%.
+The bank maps of DR-21, added to the RTL after the outline was fixed, raise
+the cell area counted in this way to 14,789.1 um2 (run r18), which the
+outline holds at 53.47%.
 
 The outline is listed below.
 
