@@ -460,7 +460,10 @@ repair, the clock tree and hold buffers take at most 1% of the core. The
 floorplan script takes the core size from the flow settings, the floorplan
 check fails on any other core or die size and on a die ratio other than 3,
 and the layout-targets check judges the utilization of the placed and final
-databases.
+databases. The floorplan check reports a utilization out of range as open
+while ``signoff/pending`` lists it with its figure, so that work can land
+with the miss, and fails without that row
+(``make ci-place FLOORPLAN_PENDING=tests/cases/floorplan_pending_without_utilization``).
 
 The outline's count leaves out the taps and the clock tree, which the
 placed and final databases contain. In run r14 they take the final

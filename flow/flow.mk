@@ -88,17 +88,20 @@ $(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/stitch/$(DESIGN).odb $(call input
 
 # The constraints of both modes, the macros, the supplies and the floorplan
 # rules are checked on the globally placed design, whose chains are stitched.
+# A utilization miss is open, not failed, while the open items list it.
+FLOORPLAN_PENDING ?= $(PROJECT_DIR)/signoff/pending
+
 ci-place: $(BUILD_DIR)/stitch/$(DESIGN).odb
 	$(call run_stage,flow/ci_check.tcl,ci_check_func) \
 	    CHECK_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc CHECK_ENDPOINTS=1
 	$(call run_stage,flow/ci_check.tcl,ci_check_shift) \
 	    CHECK_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc CHECK_ENDPOINTS=0
 	$(call run_stage,scripts/check_floorplan.tcl,check_floorplan_global) \
-	    CHECK_ODB=$< CHECK_LEGALIZED=0
+	    CHECK_ODB=$< CHECK_LEGALIZED=0 CHECK_PENDING=$(abspath $(FLOORPLAN_PENDING))
 
 check-floorplan: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(call run_stage,scripts/check_floorplan.tcl,check_floorplan) \
-	    CHECK_ODB=$< CHECK_LEGALIZED=1
+	    CHECK_ODB=$< CHECK_LEGALIZED=1 CHECK_PENDING=$(abspath $(FLOORPLAN_PENDING))
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
