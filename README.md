@@ -9,7 +9,15 @@ groups, and delivers dequeued descriptors on eight east channel ports. It is
 one flat ASAP7 block at 900 MHz with 23 SRAM macros, in a 3:1 die of
 434.16 x 144.72 um.
 
-The block is **not signed off**. Release 1.0 is `afd34c4`: a clean
+The block is **not signed off**. After release 1.0 the RTL changed for
+DR-21 (`f306cc6` to `366ddb9`): one-bank dequeue bursts now run at one
+command per cycle, and the bench passes all twelve runs, with coverage at
+100% of lines and branches and mutants at 28 of 30 and 19 of 20
+(`.ci/run` at `a42d026`). The layout figures below are still those of
+release 1.0, whose RTL is the frozen `c9c5339`; the build of the new RTL
+is run r18 (`runs/r18_bank_maps.rst`).
+
+Release 1.0 is `afd34c4`: a clean
 clone of `6e4c083` built it from an empty build folder with one
 `make signoff` (run r14, 2 h 58 min, 22.6 GB at most), and `make signoff`
 at `afd34c4`, which changes only the open items and `runs/signoff.csv`,
@@ -58,7 +66,7 @@ SRAM rests on its typical-only model and is an estimate.
 | Hold buffers | 1,500 | 2,898 (1,982 tree stage, 912 global route, 4 ECO) | `make clock-targets` | open |
 | Dequeue latency | <= 10 cycles | 7 cycles on the RTL and the final netlist | `signoff` goals, `make netlist-latency` | met |
 | Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `signoff` goals | met |
-| One command per cycle, any stream | 1 per cycle | 0.572 for a stream to one queue-descriptor bank (DR-14); 0.918 for a burst of 90 dequeues on one store bank (DR-21) | `test=bank_stride`, `test=store_bursts` | open |
+| One command per cycle, any stream | 1 per cycle | 0.572 for a stream to one queue-descriptor bank (DR-14); 0.918 for a burst of 90 dequeues on one store bank in r14 (DR-21), 1.000 for every committed store burst since `366ddb9`, 0.985 at worst for three one-bank bursts in a row with a middle burst of 69 to 111 (sweep, r18) | `test=bank_stride`, `test=store_bursts` | open |
 | Utilization | outline at 52%, at most 53% placed and final | 52.07% outline, 52.68% placed, 53.67% final (tap plan, run r16: 52.33% and 53.29%, not released) | `make layout-targets` | open |
 | SLVT share | <= 25% | 11.1% final | `make layout-targets` | met |
 | Static IR drop | <= 2% per rail | VDD 1.04%, VSS 1.18% at the workload's power (estimate) | `signoff` ir | met |
