@@ -397,33 +397,40 @@ timing at the ports exactly, and are the reference for the top's budgets.
 9. Open items
 =============
 
-The block is not signed off. The sign-off of run r14 at the release commit
-(``afd34c4``) ends SIGNOFF OPEN, with the bench, coverage, mutants and
-gate simulation open on the function items below; at ``6e4c083`` it had
-failed only on two rows of its open-item list under which nothing failed
-any more. The final database passes routing, DRC and LVS in that sign-off.
-The kit has no LVS deck, so LVS traces the metal and vias to the cells'
-pins, and DRC ran on 132 of the die's 660 windows as the sign-off draws
-them. The open items are listed below.
+The block is not signed off. The sign-off of run r18 (RTL ``366ddb9``,
+judged at ``fe1de48``) ends SIGNOFF PASS, but the project's checks of
+utilization and of the clock-tree targets fail. The figures of this
+document and of the pin tables are those of run r14 (release 1.0,
+``afd34c4``), whose RTL lacks the bank maps of DR-21; run r18 moved setup
+and hold by less than 5 ps and kept the outline and pins. The kit has no
+LVS deck, so LVS traces the metal and vias to the cells' pins, and DRC ran
+on 132 of the die's 660 windows as the sign-off draws them. The open items
+are listed below.
 
-* Utilization is 53.67% on the final database against the block's target
+* Utilization is 55.15% on the final database against the block's target
   of 52%, to which the final database may add one point (``make
-  layout-targets``, run r14). The outline holds the synthesized cells and
-  the macros at 52.07%, and the taps (0.57 points) and the clock tree
-  (0.50 points) alone take more than that point. The outline and the pins
-  are fixed, so the top's floorplan is not affected.
-* The clock reaches the register and SRAM clock pins from 276.0 to 404.3 ps
-  at SS, a skew of 128.3 ps against the block's target of 50 ps and an
-  insertion delay of 404.3 ps against 350 ps (``make clock-targets``, run
-  r14). The tree also needs 2,898 hold buffers against a target of 1,500.
-  Timing is met with this tree (setup +4.8 ps at SS, hold +11.0 ps at FF,
-  +18.1 ps at TT and +24.9 ps at SS), and the top must allow for the
-  insertion delay and the spread at the port registers given in section 4.
+  layout-targets``, run r18; 53.67% in run r14). The synthesized cells at
+  scan area already fill the core to 53.47% since the bank maps of DR-21.
+  The outline and the pins are fixed, so the top's floorplan is not
+  affected.
+* In run r18 the clock reaches the register and SRAM clock pins from 304.4
+  to 465.4 ps at SS, a skew of 160.9 ps against the block's target of 50 ps
+  and an insertion delay of 465.4 ps against 350 ps (``make
+  clock-targets``; run r14: 276.0 to 404.3 ps). The tree needs 2,762 hold
+  buffers against a target of 1,500. Timing is met with this tree (setup
+  +4.8 ps at SS, hold +6.9 ps at FF), and the top must allow for the
+  insertion delay and the spread at the port registers given in section 4,
+  whose figures are run r14's.
 * DR-14. A stream of commands to one queue-descriptor bank runs at 0.572
   commands per cycle, against one per cycle in the requirements
   (``test=bank_stride``, run r14). No mapping within the required macros
   reaches one per cycle, so the command ports take such a stream at that
   rate.
+* DR-21. Three one-bank dequeue bursts on three banks in a row, from a
+  store with no other free slot, hold grants for 2 cycles a few times when
+  the middle burst is 69 to 111 dequeues long (0.985 commands per cycle at
+  worst, run r18). Every other one-bank burst that the bench runs takes
+  one command per cycle.
 * DR-05. A dequeue after the last frame of a higher work queue waits up to
   3 cycles (``test=held_queue_wait``, run r14). The wait spans the first
   dequeue's descriptor read, count decision and return, one cycle longer

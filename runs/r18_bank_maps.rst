@@ -88,3 +88,82 @@ Synthesis gives 107,059 cells and 13,611.8 um2 (run r14: 100,160 cells).
 The store grew by 6,378 cells, 662 flops and 823 um2 over run r08's table.
 With flops at scan area the cells fill the fixed core to 53.47% before
 placement, against the outline's 52.07%.
+
+4. Build
+========
+
+A clean clone of ``e7a9581`` was started first and stopped after global
+route, whose repair stayed at -30.6 ps on the write buffer's arrival path
+(``u_store/u_write_buffer/entry_slot[0][37]``): the choice between parking
+a node and offering it to the write buffer was made in the same cycle as
+the offer. ``366ddb9`` makes that choice when the node is spilled.
+
+Run r18 is a clean clone of ``366ddb9`` with an empty build folder and an
+empty home folder, on the thread counts of r14 (``make final handoff``,
+2:17:01, 23.2 GB at most; a CI run and bench probes shared the host for
+part of it). The flow's figures at SS:
+
+=====================  ==================  ==================
+Stage                  r17 (``c9c5339``)   r18 (``366ddb9``)
+=====================  ==================  ==================
+Clock tree, setup      +17.8 ps            +9.1 ps
+Global route, setup    -9.6 ps             -13.7 ps
+Routed, setup / hold   -15.3 / +2.6 ps     -13.1 / -2.0 ps
+ECO round 1            34 cells, 23 swaps  12 cells, 150 swaps
+Before ECO round 2     -0.6 / +5.6 ps      +4.8 / +6.4 ps
+Detailed route DRC     0                   0
+=====================  ==================  ==================
+
+The worst endpoint of global route was a bank map row
+(``u_store/u_pool/map_rows[0][22]``), which the ECO mended. The second
+round found nothing to mend::
+
+    eco: round 1, before slow {setup -13.122059047385273 hold 17.41612416803746} fast {setup 277.2365681444921 hold -1.9632906490164335}
+    eco: 12 cells new or resized, 150 threshold swaps in place, 32 nets on the new or resized, 27 wires destroyed
+    eco: round 2, before slow {setup 4.833022890110038 hold 17.41612416803746} fast {setup 277.0399476460453 hold 6.407235878591908}
+    eco: nothing to mend
+
+5. Sign-off
+===========
+
+``make signoff`` at ``fe1de48``, which changes no input of a flow stage,
+judged the build without redoing a stage (44:43, 17.3 GB at most), with the
+locked limits beside the clone::
+
+    SIGNOFF PASS kauri_qm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +4.8 ps at SS, hold +6.9 ps at FF, +10.2 ps at TT and +17.4 ps at
+SS, the worst slew 303.3 ps against 320 ps, the static drop 1.29% (VDD) and
+1.28% (VSS), and the power 172.7 mW. DRC ran on 132 of the die's 660
+windows. The project's own checks:
+
+======================  ======  ==============================================
+Check                   Result  Figure (r18, final database)
+======================  ======  ==============================================
+``scan-shift``          pass    eight chains of 2,018 or 2,019 flops (163 s)
+``four-state``          pass    RTL and final netlist (56 s)
+``layout-targets``,     fail,   54.12% placed, 55.15% final against 53%;
+placed and final        fail    SLVT 8.2% placed, 13.2% final
+``bus-plan``            pass    every segment passes
+``clock-targets``       fail    skew 160.9 ps (304.4 to 465.4 ps), insertion
+                                465.4 ps, clock slew 54.6 / 47.5 / 45.4 ps at
+                                SS, TT, FF, 2,762 hold buffers
+``netlist-latency``     pass    7 cycles on the final netlist (721 s)
+``handoff-check``       pass    read-backs, and the views within 5 ps
+======================  ======  ==============================================
+
+``make signoff`` exits with 2 on the two failing own checks.
+``runs/signoff.csv`` holds the figures that ``--record`` wrote. The
+picture ``runs/kauri_qm_routed.png`` is of this build's final GDS.
+
+6. What it decided
+==================
+
+The bank maps close DR-21 for the bench's bursts and let the bench,
+coverage, mutants and gate simulation run and pass, so the sign-off
+command passes for the first time. They cost 1.4 points of utilization
+(53.67% to 55.15% final), and the clock tree of the larger core logic is
+later and wider (insertion 404.3 to 465.4 ps, skew 128.3 to 160.9 ps),
+although it needs fewer hold buffers (2,898 to 2,762). Not checked in this
+run: more draws of DRC windows, and the tables of ``doc/integration.rst``
+and ``doc/integration_pins.rst``, which still give run r14's figures.

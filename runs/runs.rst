@@ -32,7 +32,9 @@ setup figure of its routed database, before the ECO, because the rest was
 lost with the machine before its sign-off ended. Run r16 gives the
 sign-off's figures of its final database, whose DRC count is the
 sign-off's (one marker in the 132 windows that it checked). Run r17 gives
-the sign-off's figures of its final database, which are r14's.
+the sign-off's figures of its final database, which are r14's. Run r18
+gives the sign-off's figures of its final database, built from the RTL
+with the bank maps of DR-21.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -64,6 +66,8 @@ r15     ``c9c5339``         4            final,       -15.3      n/a        n/a 
 r16     ``c9c5339``         4            final,       +2.0       0          +3.7      0         1      100,183      32,158
                                          sign-off
 r17     ``c9c5339``         4            final,       +4.8       0          +11.0     0         0      100,183      32,392
+                                         sign-off
+r18     ``366ddb9``         4            final,       +4.8       0          +6.9      0         0      107,059      n/a
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -115,3 +119,5 @@ The runs that decided something have a record of their own.
   gate and a later clock, so it was not released.
 * ``r17_release_commit_build.rst``: release 1.0 built from an empty folder
   at its own commit, which repeated r14 through the sign-off.
+* ``r18_bank_maps.rst``: the bank maps of DR-21, their function results,
+  and the first build of the new RTL, whose sign-off ends SIGNOFF PASS.
