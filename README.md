@@ -131,9 +131,9 @@ directed tests of the second review of the plan, constraints by mode, and
 the flow from synthesis to GDS in the project's own stages. Run r18 is the
 first build whose sign-off ends SIGNOFF PASS: every check of the command
 passed, with nothing open in its list. `.ci/run` passes on a clean
-checkout with an empty home folder, checked at `a42d026` in 19 min 15 s on
-a loaded host; the commits after it change only documents and
-`runs/signoff.csv`.
+checkout with an empty home folder, checked at `062226e` in 18 min 23 s
+(and at `a42d026` in 19 min 15 s on a loaded host); the commits after it
+change only this file.
 
 Open, each with its figure and cause in `signoff/pending`: utilization,
 the clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and
