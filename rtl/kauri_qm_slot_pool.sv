@@ -43,12 +43,13 @@ module kauri_qm_slot_pool
   localparam int INDEX_BITS   = 4;
   localparam int COUNT_BITS   = 5;
   localparam int NODE_SLOTS   = 5;
+  localparam int NODE_ROWS    = 6;
   localparam int NODE_BITS    = 10;
   localparam int SUM_BITS     = 7;
   localparam int ROWS         = 256;
   localparam int ROW_BITS     = 8;
   localparam int MAPS         = 2;
-  localparam int ROW_GROUPS       = 16;
+  localparam int ROW_GROUPS   = 16;
   localparam int GROUP_ROWS   = 16;
 
   // Commands granted in the last six cycles and a grant in the next cycle
@@ -269,14 +270,16 @@ module kauri_qm_slot_pool
   // Each map holds the rows of parked free slots of one bank, set five at a
   // time, so the slots in a map and its node register are always a whole
   // number of nodes. The lowest and highest set rows move to the node
-  // register in every cycle, and a full node moves to the drain register
-  // in a cycle in which its bank is not read. Two maps, each emptied at two
-  // rows per cycle, let a third one-bank burst park within the cycles that
-  // the pool and the write buffer absorb.
+  // register in every cycle, and its first five rows leave as a node for
+  // the drain register in a cycle in which its bank is not read. The sixth
+  // row lets the register take two rows in every cycle around a drain, so
+  // that a map empties at two rows per cycle and not at five every three
+  // cycles. Two maps at that rate let a third one-bank burst park within
+  // the cycles that the pool and the write buffer absorb.
   logic [ROWS-1:0]     map_rows [MAPS];
   logic [3:0]          map_bank [MAPS];
   logic [2:0]          node_fill [MAPS];
-  logic [ROW_BITS-1:0] node_row [MAPS][NODE_SLOTS];
+  logic [ROW_BITS-1:0] node_row [MAPS][NODE_ROWS];
   logic [MAPS-1:0]     map_match;
   logic [MAPS-1:0]     park_pick;
   logic [MAPS-1:0]     drain_ready;
@@ -345,7 +348,7 @@ module kauri_qm_slot_pool
 
   always_comb begin
     for (int m = 0; m < MAPS; m++) begin
-      drain_ready[m] = (node_fill[m] == 3'(NODE_SLOTS)) && !(read_busy && (read_bank == map_bank[m]));
+      drain_ready[m] = (node_fill[m] >= 3'(NODE_SLOTS)) && !(read_busy && (read_bank == map_bank[m]));
     end
     drain_pick = '0;
     if (drain_ready[second_first]) begin
@@ -439,12 +442,12 @@ module kauri_qm_slot_pool
     assign lowest_row  = {low_group, low_bit};
     assign highest_row = {high_group, high_bit};
 
-    // A node that moves to the drain register frees the node register for
-    // this cycle's rows.
+    // A node that moves to the drain register frees its rows for this
+    // cycle's rows.
     assign drained  = drain_now && drain_pick[m];
-    assign fill     = drained ? 3'd0 : node_fill[m];
-    assign take_one = (fill < 3'(NODE_SLOTS)) && (|group_used);
-    assign take_two = (fill < 3'(NODE_SLOTS - 1)) && (lowest_row != highest_row);
+    assign fill     = drained ? node_fill[m] - 3'(NODE_SLOTS) : node_fill[m];
+    assign take_one = (fill < 3'(NODE_ROWS)) && (|group_used);
+    assign take_two = (fill < 3'(NODE_ROWS - 1)) && (lowest_row != highest_row);
 
     // A reset takes every row, so that the rows need no reset gate each.
     assign low_group_hot  = !rst_n ? '1 : take_one ? ROW_GROUPS'(1) << low_group : '0;
@@ -485,13 +488,16 @@ module kauri_qm_slot_pool
     end
 
     // Bank and node rows take no reset, because they are used only while
-    // the map holds rows or its node register is filled.
+    // the map holds rows or its node register is filled. A sixth row left
+    // behind by a drain moves to the first.
     always_ff @(posedge clk) begin
       if (park_now && park_pick[m] && !map_used[m]) begin
         map_bank[m] <= spill_host[3:0];
       end
-      for (int k = 0; k < NODE_SLOTS; k++) begin
-        if (take_one && (fill == 3'(k))) begin
+      for (int k = 0; k < NODE_ROWS; k++) begin
+        if (drained && (k == 0) && (node_fill[m] == 3'(NODE_ROWS))) begin
+          node_row[m][k] <= node_row[m][NODE_ROWS-1];
+        end else if (take_one && (fill == 3'(k))) begin
           node_row[m][k] <= lowest_row;
         end else if (take_two && (fill == 3'(k - 1))) begin
           node_row[m][k] <= highest_row;
