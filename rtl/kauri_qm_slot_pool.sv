@@ -442,12 +442,13 @@ module kauri_qm_slot_pool
     assign lowest_row  = {low_group, low_bit};
     assign highest_row = {high_group, high_bit};
 
-    // A node that moves to the drain register frees its rows for this
-    // cycle's rows.
+    // A node that moves to the drain register leaves at most one row, so
+    // the register takes this cycle's rows whatever its fill. The take
+    // flags use drained in their last gate, because it ends on the row path.
     assign drained  = drain_now && drain_pick[m];
     assign fill     = drained ? node_fill[m] - 3'(NODE_SLOTS) : node_fill[m];
-    assign take_one = (fill < 3'(NODE_ROWS)) && (|group_used);
-    assign take_two = (fill < 3'(NODE_ROWS - 1)) && (lowest_row != highest_row);
+    assign take_one = (drained || (node_fill[m] < 3'(NODE_ROWS))) && (|group_used);
+    assign take_two = (drained || (node_fill[m] < 3'(NODE_ROWS - 1))) && (lowest_row != highest_row);
 
     // A reset takes every row, so that the rows need no reset gate each.
     assign low_group_hot  = !rst_n ? '1 : take_one ? ROW_GROUPS'(1) << low_group : '0;
