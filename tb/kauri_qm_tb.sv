@@ -2533,8 +2533,10 @@ module kauri_qm_tb;
 
   // Six ports send each stream and are granted in turn, so a burst whose
   // length is a multiple of six ends between two rounds of grants, and no
-  // dequeue of the next burst is granted inside it.
-  localparam int MIDDLE_LENGTHS [3] = '{60, 126, 192};
+  // dequeue of the next burst is granted inside it. Middle bursts of 72, 90
+  // and 108 keep both bank maps in use while the third burst fills the pool
+  // and the write buffer.
+  localparam int MIDDLE_LENGTHS [6] = '{60, 72, 90, 108, 126, 192};
 
   function automatic int store_queue(int i);
     return 640 + 4 * (i % 16) + i / 16;
@@ -2629,6 +2631,7 @@ module kauri_qm_tb;
 
   task automatic test_store_bursts();
     real rate;
+    real worst = 1.0;
 
     store_setup(STORE_ROUNDS);
     store_burst(5, 128, 0, "dequeue burst on store banks 0 and 1", rate);
@@ -2666,22 +2669,32 @@ module kauri_qm_tb;
 
     // three banks back to back, the middle one in part
     foreach (MIDDLE_LENGTHS[k]) begin
-      int middle   = MIDDLE_LENGTHS[k];
-      int released = 2 * BANK_FRAMES + middle;
-
-      store_setup(FULL_ROUNDS, 1);
-      store_burst_three(middle, BANK_FRAMES,
-                        $sformatf("dequeue bursts of %0d on store bank 2, %0d on bank 3 and %0d on bank 0 from a full store",
-                                  BANK_FRAMES, middle, BANK_FRAMES), rate);
-
-      // every released slot back, then one NO_SLOT
-      for (int i = 0; i <= released; i++)
-        void'(stimulus.send_enqueue(i % PORTS, store_queue(i % STORE_QUEUES), 64));
-      quiesce();
-      if (model.slots_used() != SLOTS)
-        fail($sformatf("bench error: %0d slots in use after refilling banks 2, 3 and 0", model.slots_used()));
-      drain_all();
+      store_three_banks(MIDDLE_LENGTHS[k], rate);
+      if (rate < worst)
+        worst = rate;
     end
+    $display("FIGURE store_three_bank_commands_per_cycle %.3f", worst);
+  endtask
+
+  // Three bursts from a full store, then every released slot back and one
+  // enqueue more, which must find no slot. A slot that a bank map loses
+  // shows as an early NO_SLOT, and one that it hands out twice as a wrong
+  // word in the drain.
+  task automatic store_three_banks(int middle, output real rate);
+    int released = 2 * BANK_FRAMES + middle;
+
+    store_setup(FULL_ROUNDS, 1);
+    store_burst_three(middle, BANK_FRAMES,
+                      $sformatf("dequeue bursts of %0d on store bank 2, %0d on bank 3 and %0d on bank 0 from a full store",
+                                BANK_FRAMES, middle, BANK_FRAMES), rate);
+
+    // every released slot back, then one NO_SLOT
+    for (int i = 0; i <= released; i++)
+      void'(stimulus.send_enqueue(i % PORTS, store_queue(i % STORE_QUEUES), 64));
+    quiesce();
+    if (model.slots_used() != SLOTS)
+      fail($sformatf("bench error: %0d slots in use after refilling banks 2, 3 and 0", model.slots_used()));
+    drain_all();
   endtask
 
   // ===========================================================================
