@@ -2677,9 +2677,8 @@ module kauri_qm_tb;
   endtask
 
   // Three bursts from a full store, then every released slot back and one
-  // enqueue more, which must find no slot. A slot that a bank map loses
-  // shows as an early NO_SLOT, and one that it hands out twice as a wrong
-  // word in the drain.
+  // enqueue more, which must find no slot. A slot that a bank map loses or
+  // hands out twice shows in the refill or in the drain.
   task automatic store_three_banks(int middle, output real rate);
     int released = 2 * BANK_FRAMES + middle;
 
@@ -2695,6 +2694,22 @@ module kauri_qm_tb;
     if (model.slots_used() != SLOTS)
       fail($sformatf("bench error: %0d slots in use after refilling banks 2, 3 and 0", model.slots_used()));
     drain_all();
+  endtask
+
+  // ===========================================================================
+  // Test: write buffer at its whole room
+  // ===========================================================================
+
+  // A middle burst of 66, the longest below the open window, still runs at
+  // one grant per cycle, and the third burst then holds the write buffer at
+  // exactly the room that the arbiter allows for many cycles. Its middle
+  // burst parks in the second bank map, which hands back two rows per cycle.
+  localparam int ROOM_MIDDLE = 66;
+
+  task automatic test_store_room();
+    real rate;
+
+    store_three_banks(ROOM_MIDDLE, rate);
   endtask
 
   // ===========================================================================
@@ -2730,6 +2745,7 @@ module kauri_qm_tb;
       "short_reset":     test_short_reset();
       "held_queue_wait": test_held_queue_wait();
       "store_bursts":    test_store_bursts();
+      "store_room":      test_store_room();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
