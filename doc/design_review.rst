@@ -217,14 +217,19 @@ Later cases found by reading the plan are listed below in the same form.
        register of its own (section 4.5 of the specification). The maps
        take 662 flops and about 6,400 cells (823 um2 at synthesis),
        where keeping the nodes as words would have taken about 2,900 flops.
-       Three bursts on three banks in a row from a full store still hold
-       grants for 2 cycles a few times when the middle burst is 69 to 111
-       dequeues long (0.985 at worst, run r18), which stays open.
+       Three bursts on three banks in a row from a full store then held
+       grants for 2 cycles a few times when the middle burst was 68 to 111
+       dequeues long (0.985 at worst, run r18), because a node register of
+       five rows let a map empty at only 1.67 rows per cycle. The register
+       now has six rows and takes two rows in every cycle, also around a
+       drain (16 flops).
      - ``test=store_bursts``: bursts of 70 and 90 on one bank, 252 on one
        bank from a full store, 252 on bank 2 then 252 on bank 3, and 252,
-       60, 126 or 192, and 252 on three banks, all at 1.000; every released
-       slot comes back. A sweep of the middle length from 0 to 252 (run
-       r18) finds the open range.
+       then 60, 72, 90, 108, 126 or 192, then 252 on three banks, all at
+       1.000; every released slot comes back. ``test=store_room``: 252, 66
+       and 252 on three banks with every grant in the cycle after the one
+       before. A sweep of the middle length from 0 to 252 in steps of 6 and
+       from 60 to 132 in steps of 1 runs at 1.000 throughout.
    * - DR-22
      - Found at layout. The outline of run r07 made the core 3:1 (425.52 x
        142.02 um), which left the die at 2.94 : 1 once the margins were

@@ -405,12 +405,9 @@ The block grants one command per cycle, including back-to-back commands to
 one frame queue. Only a second dequeue from one frame queue waits, for three
 cycles, as stated in section 6.3. Dequeue bursts whose descriptor reads all
 fall in one store bank (slot modulo 16) also run at one per cycle, for a
-whole bank and for two such bursts on two banks back to back. Three such
-bursts on three banks in a row, from a store with no other free slot and a
-middle burst of 69 to 111 dequeues, are the exception: their grants can
-pause for 2 cycles a few times (0.985 commands per cycle at worst). This is
-an open item. An even mix of enqueues and dequeues over
-256 frame queues runs at 0.9 commands per cycle or more.
+whole bank and for two or three such bursts on different banks back to back,
+from a store with no other free slot. An even mix of enqueues and dequeues
+over 256 frame queues runs at 0.9 commands per cycle or more.
 
 Every command reads and writes one word of the queue-descriptor store, which
 has four banks (frame queue modulo 4) with one access per cycle each. A table

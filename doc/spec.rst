@@ -282,23 +282,29 @@ therefore parked in one of two bank maps instead of the write buffer. A map
 is a 256-bit vector over the rows of one bank, and a park sets five of its
 bits. The map is chosen when the node is spilled: the map that holds the
 node's bank, else a free one. In every cycle the lowest and the highest set
-rows of each map move to the map's node register, and a full node moves to
-a drain register in a cycle in which its bank is not read, the map with
-fewer rows first. Spilled nodes go to the write buffer ahead of map nodes,
-and each node joins the free list when the write buffer takes it, with the
-list head of that cycle as its link. A map takes another bank once its
-vector and its node register are empty. A node of mixed banks, or one whose
-bank has no map while both maps hold other banks, goes to the write buffer
-as before. The write buffer drains a word of a bank that is not read ahead
-of a word of the free-list head's bank.
+rows of each map move to the map's node register of six rows. Its first five
+rows move as a node to a drain register in a cycle in which its bank is not
+read, the map with fewer rows first, and a sixth row left behind moves to
+the first place. The register therefore takes two rows in every cycle, also
+in the cycle of a drain, and a map empties at two rows per cycle. Spilled
+nodes go to the write buffer ahead of map nodes, and each node joins the
+free list when the write buffer takes it, with the list head of that cycle
+as its link. A map takes another bank once its vector and its node register
+are empty. A node of mixed banks, or one whose bank has no map while both
+maps hold other banks, goes to the write buffer as before. The write buffer
+drains a word of a bank that is not read ahead of a word of the free-list
+head's bank.
 
 Dequeue bursts on one bank therefore run at one per cycle for as long as the
-bank holds frames, also two whole banks back to back (DR-21). Three bursts
-on three banks in a row need a map to empty while the third burst fills the
-pool and the write buffer. From a full store, with whole-bank bursts first
-and last, a middle burst of 69 to 111 dequeues leaves both maps in use for
-too long, and grants are held for 2 cycles a few times (0.985 commands per
-cycle at worst, run r18). This stays open.
+bank holds frames, also two and three whole-bank bursts on different banks
+back to back (DR-21). Three bursts on three banks in a row need a map to
+empty while the third burst fills the pool and the write buffer. With a node
+register of five rows a map emptied at 1.67 rows per cycle, and a middle
+burst of 68 to 111 dequeues left both maps in use for too long, so grants
+were held for 2 cycles a few times (0.985 commands per cycle at worst, run
+r18). With six rows a map is free within 40 cycles of the third burst, the
+write buffer holds at most 8 words, and every middle length from 0 to 252
+runs at one command per cycle.
 
 4.6 Congestion groups
 ---------------------
