@@ -333,7 +333,7 @@ same way.
 4.8 Cells by unit
 -----------------
 
-The cells of the synthesized netlist are listed below by unit (run r18,
+The cells of the synthesized netlist are listed below by unit (run r19,
 ``NUM_WQ`` = 4). Flops, clock gates and macros carry their unit in their
 instance names. Every other cell is counted with the unit whose registers,
 clock gates, macros or output ports it feeds through logic, and a cell that
@@ -344,18 +344,18 @@ at their synthesized area, before the scan swap. The table is printed by
 ===========================  =======  ======  ======  =====  ======  ===============
 Unit                         Cells    Flops   Logic   Gates  Macros  Cell area (um2)
 ===========================  =======  ======  ======  =====  ======  ===============
-Command ports (x8)           6,321    1,257   5,064   0      0       839.0
-Command arbiter              926      139     787     0      0       133.1
-Schedulers and link store    16,716   2,006   14,700  8      2       2,033.7
-Queue-descriptor pipeline    21,826   2,444   19,378  0      4       2,719.4
-Frame-descriptor store       18,532   2,400   16,116  0      16      2,383.4
-Congestion groups            6,947    2,133   4,781   32     1       1,165.9
-Channel outputs (x8)         29,358   5,368   23,990  0      0       3,672.4
-Response output              2,182    401     1,781   0      0       278.6
+Command ports (x8)           6,297    1,257   5,040   0      0       837.3
+Command arbiter              923      139     784     0      0       132.6
+Schedulers and link store    17,113   2,006   15,097  8      2       2,068.1
+Queue-descriptor pipeline    21,309   2,444   18,861  0      4       2,683.3
+Frame-descriptor store       19,063   2,416   16,631  0      16      2,411.8
+Congestion groups            6,914    2,133   4,748   32     1       1,164.0
+Channel outputs (x8)         29,369   5,368   24,001  0      0       3,673.4
+Response output              2,173    401     1,772   0      0       278.6
 Reset retiming               1        1       0       0      0       0.3
 Scan outputs                 8        0       8       0      0       0.6
-Feeding several units        4,242    0       4,242   0      0       385.2
-Total                        107,059  16,149  90,847  40     23      13,611.8
+Feeding several units        4,399    0       4,399   0      0       410.9
+Total                        107,569  16,165  91,341  40     23      13,660.9
 ===========================  =======  ======  ======  =====  ======  ===============
 
 The channel outputs take the largest share, 27% of the cells, because each
@@ -363,9 +363,12 @@ of the eight channels holds nine 73-bit words written in place, with the
 write and select logic of every entry. The queue-descriptor pipeline follows
 with its table of 16 descriptors and the merge at commit, then the store with
 its write buffer, slot pool and the two bank maps of DR-21, and the eight
-schedulers with their work-queue lists. The bank maps added 6,378 cells,
-662 flops and 823 um2 to the store (run r08: 12,154 cells, 1,738 flops,
-1,560.7 um2). The 23 macros are counted as cells of their units.
+schedulers with their work-queue lists. The bank maps added 6,909 cells,
+678 flops and 851 um2 to the store (run r08: 12,154 cells, 1,738 flops,
+1,560.7 um2). Between runs r18 and r19 only the node registers of the maps
+changed (16 flops), and the other units moved by up to 517 cells through
+the mapper's timing-driven choices. The 23 macros are counted as cells of
+their units.
 
 The table is printed by the following command, with the kit's SS libraries
 of the three flavours and the four SRAM libraries::
@@ -447,8 +450,8 @@ core of 7,960 sites of 0.054 um by 520 rows of 0.27 um, which is
 429.84 x 140.40 um = 60,350 um2. It holds cells and macros at
 (13,943.1 + 17,483.6) / 60,350 = 52.07%.
 The bank maps of DR-21, added to the RTL after the outline was fixed, raise
-the cell area counted in this way to 14,789.1 um2 (run r18), which the
-outline holds at 53.47%.
+the cell area counted in this way to 14,839.3 um2 (run r19), which the
+outline holds at 53.56%.
 
 The outline is listed below.
 
