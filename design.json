@@ -54,7 +54,7 @@
       "+test=back_to_back,double_append",
       "+test=scheduling,held_queue_wait",
       "+test=congestion",
-      "+test=slots,store_room",
+      "+test=slots,store_room,store_refill",
       "+test=configuration,group_change",
       "+test=hold",
       "+test=reset,short_reset",

@@ -2713,6 +2713,42 @@ module kauri_qm_tb;
   endtask
 
   // ===========================================================================
+  // Test: enqueue burst from a one-bank free list
+  // ===========================================================================
+
+  // A burst on channel 6 leaves free-list nodes of bank 2 only, and the
+  // four queues of bank 2 have their tails there, so every word of the
+  // enqueue burst and every refill read fall in bank 2. Each refill then
+  // costs the write buffer one drain, and after the third the buffer holds
+  // the whole room that the arbiter allows at one enqueue per cycle. A
+  // fourth refill holds a grant, so the burst stops at 28.
+  localparam int REFILL_DEQUEUES = 60;
+  localparam int REFILL_ENQUEUES = 28;
+  localparam int REFILL_SETTLE   = 100;
+
+  task automatic test_store_refill();
+    int  writers [4] = '{2, 18, 34, 50};
+    int  first;
+    int  last;
+    real rate;
+
+    store_setup(FULL_ROUNDS);
+    store_burst(6, REFILL_DEQUEUES, 0, $sformatf("dequeue burst of %0d on store bank 2 from a full store", REFILL_DEQUEUES), rate);
+
+    // bank map emptied into the free list
+    wait_edges(REFILL_SETTLE);
+
+    first = stimulus.next_id;
+    for (int i = 0; i < REFILL_ENQUEUES; i++)
+      void'(stimulus.send_enqueue(i % PORTS, store_queue(writers[i % 4]), 64));
+    last = stimulus.next_id - 1;
+    quiesce();
+    $display("NOTE enqueue burst of %0d from a free list of bank 2: %.3f per cycle", REFILL_ENQUEUES, stream_rate(first, last, 0));
+    check_unbroken(first, last, REFILL_ENQUEUES, "enqueue burst from a free list of bank 2");
+    drain_all();
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -2746,6 +2782,7 @@ module kauri_qm_tb;
       "held_queue_wait": test_held_queue_wait();
       "store_bursts":    test_store_bursts();
       "store_room":      test_store_room();
+      "store_refill":    test_store_refill();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
