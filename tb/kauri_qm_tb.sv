@@ -2720,31 +2720,67 @@ module kauri_qm_tb;
   // four queues of bank 2 have their tails there, so every word of the
   // enqueue burst and every refill read fall in bank 2. Each refill then
   // costs the write buffer one drain, and after the third the buffer holds
-  // the whole room that the arbiter allows at one enqueue per cycle. A
-  // fourth refill holds a grant, so the burst stops at 28.
-  localparam int REFILL_DEQUEUES = 60;
-  localparam int REFILL_ENQUEUES = 28;
+  // the whole room that the arbiter allows at one enqueue per cycle. The
+  // first 28 grants must be unbroken, and later ones may be held.
+  localparam int REFILL_BURST    = 100;
+  localparam int REFILL_UNBROKEN = 28;
   localparam int REFILL_SETTLE   = 100;
+
+  // open item figures of the specification
+  localparam int  REFILL_FIRST_HELD = 30;
+  localparam real REFILL_RATE       = 0.868;
+
+  // Grant index of the first grant of a stream that came more than one
+  // cycle after the one before (the stream length when none did), and the
+  // longest wait in cycles.
+  function automatic void stream_gaps(int first_id, int last_id, output int first_held, output int longest);
+    longint grants [$];
+    for (int id = first_id; id <= last_id; id++)
+      if (grant_of.exists(id))
+        grants.push_back(grant_of[id]);
+    grants.sort();
+    first_held = grants.size();
+    longest    = 0;
+    for (int i = 1; i < grants.size(); i++) begin
+      if (grants[i] != grants[i - 1] + 1 && first_held == grants.size())
+        first_held = i;
+      if (grants[i] - grants[i - 1] - 1 > longest)
+        longest = int'(grants[i] - grants[i - 1] - 1);
+    end
+  endfunction
 
   task automatic test_store_refill();
     int  writers [4] = '{2, 18, 34, 50};
     int  first;
     int  last;
+    int  first_held;
+    int  longest;
     real rate;
 
     store_setup(FULL_ROUNDS);
-    store_burst(6, REFILL_DEQUEUES, 0, $sformatf("dequeue burst of %0d on store bank 2 from a full store", REFILL_DEQUEUES), rate);
+    store_burst(6, REFILL_BURST, 0, $sformatf("dequeue burst of %0d on store bank 2 from a full store", REFILL_BURST), rate);
 
     // bank map emptied into the free list
     wait_edges(REFILL_SETTLE);
 
     first = stimulus.next_id;
-    for (int i = 0; i < REFILL_ENQUEUES; i++)
+    for (int i = 0; i < REFILL_BURST; i++)
       void'(stimulus.send_enqueue(i % PORTS, store_queue(writers[i % 4]), 64));
     last = stimulus.next_id - 1;
     quiesce();
-    $display("NOTE enqueue burst of %0d from a free list of bank 2: %.3f per cycle", REFILL_ENQUEUES, stream_rate(first, last, 0));
-    check_unbroken(first, last, REFILL_ENQUEUES, "enqueue burst from a free list of bank 2");
+    rate = stream_rate(first, last, 0);
+    stream_gaps(first, last, first_held, longest);
+    $display("NOTE enqueue burst of %0d from a free list of bank 2: first held grant %0d, longest wait %0d cycles",
+             REFILL_BURST, first_held, longest);
+    $display("FIGURE store_one_bank_enqueue_commands_per_cycle %.3f", rate);
+    check_unbroken(first, last, REFILL_UNBROKEN, "enqueue burst from a free list of bank 2");
+    if (first_held < REFILL_FIRST_HELD)
+      fail($sformatf("enqueue burst from a free list of bank 2: grant %0d held, expected none before %0d",
+                     first_held, REFILL_FIRST_HELD));
+    if (rate < REFILL_RATE)
+      fail($sformatf("enqueue burst from a free list of bank 2 ran at %.3f per cycle, expected at least %.3f",
+                     rate, REFILL_RATE));
+
     drain_all();
   endtask
 
