@@ -2729,6 +2729,7 @@ module kauri_qm_tb;
   // open item figures of the specification
   localparam int  REFILL_FIRST_HELD = 30;
   localparam real REFILL_RATE       = 0.868;
+  localparam int  REFILL_WAIT       = 14;
 
   // Grant index of the first grant of a stream that came more than one
   // cycle after the one before (the stream length when none did), and the
@@ -2781,6 +2782,24 @@ module kauri_qm_tb;
       fail($sformatf("enqueue burst from a free list of bank 2 ran at %.3f per cycle, expected at least %.3f",
                      rate, REFILL_RATE));
 
+    // The store is full again. Enqueues now follow the next burst on the
+    // same ports with no idle cycle, so the slot pool runs empty while a
+    // bank map still holds the released slots.
+    first = stimulus.next_id;
+    for (int i = 0; i < 2 * REFILL_BURST; i++)
+      if (i < REFILL_BURST)
+        void'(stimulus.send_dequeue(i % (PORTS - 2), 6));
+      else
+        void'(stimulus.send_enqueue(i % (PORTS - 2), store_queue(writers[i % 4]), 64));
+    last = stimulus.next_id - 1;
+    quiesce();
+    stream_gaps(first, last, first_held, longest);
+    $display("NOTE enqueue burst of %0d straight after a dequeue burst of %0d on store bank 2: %.3f per cycle, first held enqueue grant %0d",
+             REFILL_BURST, REFILL_BURST, stream_rate(first, last, 0), first_held - REFILL_BURST);
+    $display("FIGURE store_refill_wait_cycles %0d", longest);
+    if (longest > REFILL_WAIT)
+      fail($sformatf("enqueue burst straight after a dequeue burst on store bank 2 waited %0d cycles, expected at most %0d",
+                     longest, REFILL_WAIT));
     drain_all();
   endtask
 
