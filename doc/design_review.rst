@@ -274,3 +274,19 @@ Later cases found by reading the plan are listed below in the same form.
      - ``test=short_reset`` (one-cycle resets at four points in traffic, one
        during the sweep) and the testbench's check at every reset that no
        ready is high in the 256 cycles of the sweep
+   * - DR-26
+     - Found by a probe of the testbench after DR-21. From a store whose
+       free slots all lie in one bank, each enqueue writes that bank and
+       every fifth also reads a free-list node from it, 1.2 accesses per
+       enqueue of a single-port bank. Enqueues that follow a one-bank
+       dequeue burst directly find the pool empty while the free slots are
+       parked in a bank map.
+     - medium
+     - None yet, listed as open. A refill of the pool from a bank map's
+       node register would remove the wait and delay the slowdown, but a
+       long stream of this kind cannot reach one command per cycle while
+       the free list lives in single-port banks.
+     - ``test=store_refill``: 100 enqueues into bank 2 from a free list of
+       bank 2, none held before grant 30 and at least 0.868 per cycle; 100
+       enqueues straight after 100 dequeues on bank 2, no wait over 14
+       cycles; every descriptor checked at its dequeue

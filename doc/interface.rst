@@ -406,8 +406,12 @@ one frame queue. Only a second dequeue from one frame queue waits, for three
 cycles, as stated in section 6.3. Dequeue bursts whose descriptor reads all
 fall in one store bank (slot modulo 16) also run at one per cycle, for a
 whole bank and for two or three such bursts on different banks back to back,
-from a store with no other free slot. An even mix of enqueues and dequeues
-over 256 frame queues runs at 0.9 commands per cycle or more.
+from a store with no other free slot. Enqueues into a store whose free slots
+all lie in one bank are an exception, which is an open item: the first 29
+are granted one per cycle, 100 run at 0.868 commands per cycle, and
+enqueues that follow a one-bank dequeue burst without a pause can wait up to
+14 cycles. An even mix of enqueues and dequeues over 256 frame queues runs
+at 0.9 commands per cycle or more.
 
 Every command reads and writes one word of the queue-descriptor store, which
 has four banks (frame queue modulo 4) with one access per cycle each. A table

@@ -306,6 +306,19 @@ r18). With six rows a map is free within 40 cycles of the third burst, the
 write buffer holds at most 8 words, and every middle length from 0 to 252
 runs at one command per cycle.
 
+A store whose free slots all lie in one bank, as after a one-bank dequeue
+burst from a full store, still slows enqueues (DR-26). Every enqueue then
+writes its descriptor into that bank, and every fifth enqueue also reads a
+free-list node from it, so the single-port bank needs 1.2 accesses per
+enqueue. The write buffer absorbs the excess for the first 29 grants of such
+a stream, which then runs at 5/6 of a command per cycle over time (0.868
+over 100 enqueues). An enqueue stream that follows a one-bank dequeue burst
+without a pause finds the pool empty while its free slots are still parked
+in a bank map, and waits up to 14 cycles. Both stay open. Refilling the pool
+from a bank map's node register, without the store, would remove the wait
+and delay the slowdown, but no arrangement of the free list in single-port
+banks gives a long stream of this kind one command per cycle.
+
 4.6 Congestion groups
 ---------------------
 
@@ -678,9 +691,12 @@ the plan are ``test=double_append``, ``test=group_change`` and
 ``test=short_reset`` (DR-23 to DR-25). ``test=held_queue_wait`` asserts the
 bound of the wait of DR-05, ``test=slots`` times the grant of the last
 never-used slot (DR-20), and ``test=store_bursts`` measures the grant rate of
-dequeue bursts on one and on two store banks, up to whole banks from a full
-store and bursts on different banks back to back (DR-21). Both tests failed
-on the frozen RTL and pass since the fixes of the slot pool.
+dequeue bursts on one store bank, up to whole banks from a full store, and
+two and three bursts on different banks back to back (DR-21). Both tests
+failed on the frozen RTL and pass since the fixes of the slot pool.
+``test=store_room`` holds the write buffer near its whole room on three
+bursts in a row, and ``test=store_refill`` asserts the bounds of DR-26 and
+prints its rate and wait, which are open items.
 
 7.3 Checks of the project
 -------------------------
