@@ -11,9 +11,9 @@ the dispatch network on the east. It takes commands on eight west ports and
 delivers results on eight east channel ports and one response port, runs from
 one clock at 900 MHz, and has its own clock tree and power grid up to M9.
 This document gives what the top needs to place, supply, clock and time it.
-The die is 434.16 x 144.72 um. The figures are those of run r14, the
-release build, which ran the whole ``make signoff`` on a clean clone (flow
-of ``6e4c083``, RTL of ``c9c5339``). They come from its final database, the
+The die is 434.16 x 144.72 um. The figures are those of run r19, which
+built the RTL of ``4a0b0cf`` from a clean clone (commit ``2b1419d``) and ran
+the whole ``make signoff`` on it. They come from its final database, the
 output of the second ECO round, unless another run is named. The pin and
 strap tables (``doc/integration_pins.rst``) are generated from that
 database.
@@ -62,8 +62,8 @@ Liberty, has the abstract's ports and holds the 23 macros. The GDS has one
 top cell of the abstract's size, a label on a pin shape inside every pin of
 the abstract, no empty cell but the SRAMs, and the 23 macros. The parasitics
 and the functional constraints are read with the final database, which then
-gives the sign-off figures again (setup +4.77 ps and hold +24.88 ps at SS,
-and hold +10.96 ps at FF in run r14). The early views are read, together
+gives the sign-off figures again (setup +1.60 ps and hold +31.22 ps at SS,
+and hold +6.33 ps at FF in run r19). The early views are read, together
 with the late ones, by the timing comparison of section 8.2 only. ``tests/cases/handoff_broken_views.py`` writes views with
 faults, on which the first three parts fail, and
 ``tests/cases/handoff_timing_optimistic`` holds port times on which the
@@ -71,7 +71,7 @@ comparison of section 8.2 fails.
 
 The kit has one set of extraction rules, so the three parasitics files hold
 one extraction under three names. Every part of ``make handoff-check``
-passed on the views of run r14.
+passed on the views of run r19.
 
 2. Outline and pins
 ===================
@@ -109,25 +109,24 @@ run north to south over the height of the core, and the top's M9 straps must
 lie on them, on the same net. The block's M8 straps run west to east under
 them. A top mesh on M8 or M9 across the block must therefore keep the
 block's pitches and the offsets of the strap table in section 2.2. In run
-r14 the pitch of each net is 21.6 um on M9 and 10.8 um on M8.
+r19 the pitch of each net is 21.6 um on M9 and 10.8 um on M8.
 
 The static drop of the block is limited to 2% of the supply on each rail,
 measured from its M9 pins with ideal supplies there, at the workload's power.
 This 2% is the block's share of the chip's drop budget, and the top's grid
 must deliver the supply to the M9 pins within the rest of it. The drops
-that the sign-off of run r14 measured are given below. Both rails are worst
-at the power pins of the clock buffer ``clk_tap_0_0_1_1`` in the middle of
-the core.
+that the sign-off of run r19 measured are given below. Both rails are worst
+at the power pins of clock-tree buffers east of the middle of the core.
 
 ====  ==========  ==========  ==================================================
 Rail  Drop (%)    Drop (mV)   Worst point
 ====  ==========  ==========  ==================================================
-VDD   1.04        7.30        ``clk_tap_0_0_1_1`` at (215.95, 72.09) um
-VSS   1.18        8.25        ``clk_tap_0_0_1_1`` at (215.95, 72.36) um
+VDD   1.56        10.9        ``clk_zone_0_1_0_0_11`` at (314.06, 55.35) um
+VSS   1.45        10.2        ``clk_tap_0_1_0_0`` at (312.93, 72.36) um
 ====  ==========  ==========  ==================================================
 
-The workload's power is 170.8 mW at TT, 136.5 mW of it in the SRAMs and
-12.5 mW in the clock (run r14). It is an estimate, and so are the drops,
+The workload's power is 173.3 mW at TT, 136.5 mW of it in the SRAMs and
+13.9 mW in the clock (run r19). It is an estimate, and so are the drops,
 because the SRAM share comes from the kit's typical-only Liberty and the
 per-macro powers of the requirements.
 
@@ -141,45 +140,45 @@ The top's tree drives ``clk`` at the pin, and the block's tree takes it to
 every register and SRAM clock pin. The block's own timing puts a
 ``BUFx2_ASAP7_75t_R`` on the pin, and the views for the top leave it out.
 The insertion delay of the block is given below, as the timing models of
-run r14 state it (from the pin to the clock pins of the registers and
-SRAMs, without on-chip variation) and as the sign-off of run r14 measured
+run r19 state it (from the pin to the clock pins of the registers and
+SRAMs, without on-chip variation) and as the sign-off of run r19 measured
 the mean arrival at the registers (with 5% variation).
 
 ======  ======================  ======================  ===================
 Corner  Model, least (ps)       Model, most (ps)        Sign-off mean (ps)
 ======  ======================  ======================  ===================
-SS      239.8                   369.4                   343.1
-TT      196.6                   293.9                   277.0
-FF      168.2                   262.7                   242.0
+SS      285.5                   432.8                   408.0
+TT      232.5                   354.5                   327.9
+FF      196.5                   320.1                   285.0
 ======  ======================  ======================  ===================
 
 The model's figures are for a rising edge at the pin. The sign-off's clock
-skew figure is 53.7 ps (run r14). Over every register and SRAM clock pin,
-with the 5% derate, the clock arrives from 276.0 to 404.3 ps at SS, a
-skew of 128.3 ps (``make clock-targets``, run r14). The SRAM clock pins are
+skew figure is 78.3 ps (run r19). Over every register and SRAM clock pin,
+with the 5% derate, the clock arrives from 324.9 to 471.0 ps at SS, a
+skew of 146.1 ps (``make clock-targets``, run r19). The SRAM clock pins are
 the earliest, because the tree is built to bring them 90 ps ahead of the
-registers at SS, and the gated registers of congestion groups 17 and 20
+registers at SS, and the gated registers of congestion groups 20 and 29
 are the latest. This skew and the insertion delay are open items of the
-clock tree (section 9). The clock slew is at most 54.5, 49.7 and 48.2 ps at
+clock tree (section 9). The clock slew is at most 49.0, 42.7 and 40.4 ps at
 SS, TT and FF against a limit of 60 ps, worst on the gated registers of
-congestion group 19 (``make clock-targets``, run r14).
+congestion group 22 (``make clock-targets``, run r19).
 
 The registers at the ports, whose clock the top balances against its own,
 are reached as listed below, from the earliest arrival to the latest with
-the 5% derate (run r14, printed by ``make handoff-timing`` for each port
+the 5% derate (run r19, printed by ``make handoff-timing`` for each port
 group).
 
 ======  ==================================
 Corner  Clock at the port registers (ps)
 ======  ==================================
-SS      285.3 to 364.3
-TT      233.4 to 300.3
-FF      206.8 to 268.0
+SS      322.7 to 434.2
+TT      265.1 to 359.3
+FF      234.9 to 320.9
 ======  ==================================
 
 The sign-off measures how far a port register's clock lies from the mean
-arrival. That port skew is 18.0 ps at SS, 14.2 ps at TT and 16.3 ps at FF
-in run r14, against the sign-off's limit of 55.6 ps in ``func``.
+arrival. That port skew is 47.9 ps at SS, 34.6 ps at TT and 27.2 ps at FF
+in run r19, against the sign-off's limit of 55.6 ps in ``func``.
 
 4.2 What the top balances
 -------------------------
@@ -188,8 +187,8 @@ The port budgets of section 5 are measured from the clock arrival at the
 block's register nearest its mean arrival, and not from the clock pin. The
 registers outside the block that talk to its ports must therefore be clocked
 at the block's mean arrival, which the top's tree achieves by reaching the
-block's pin earlier than those registers by that mean (343.1 ps at SS in
-run r14). The registers at the ports themselves spread as section 4.1 gives,
+block's pin earlier than those registers by that mean (408.0 ps at SS in
+run r19). The registers at the ports themselves spread as section 4.1 gives,
 and the top must leave that spread in its own skew budget.
 
 5. Port budgets
@@ -245,19 +244,19 @@ first edge with ``cmdP_ready`` high    a command with ``cmdP_valid`` high is tak
 A command port never takes a transfer at an edge at which the logic behind
 it is in reset. The block has one clock and one reset, so no part of it is
 reset alone, and every command and result in flight is lost at a reset. In
-run r14 the four-state simulation (``make four-state``) saw every
+run r19 the four-state simulation (``make four-state``) saw every
 ``cmdP_ready`` high 259 edges after the release of each of its two resets,
 on the RTL and on the netlist of the final database.
 
 7. Scan
 =======
 
-The block has full scan in eight chains of 1,936 flops each, 15,488 in all
-(run r14). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In
+The block has full scan in eight chains of 2,020 or 2,021 flops, 16,165 in
+all (run r19). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In
 ``shift`` mode ``scan_en`` is high and ``clk`` is the shift clock at 10 ns
 (100 MHz). In ``func`` mode ``scan_en`` must be held low. The chains are stitched in the layout, so the RTL ties ``scan_out`` low
 and only the netlist shifts. Each chain is flushed on the final netlist by
-``make scan-shift``, which passed on every chain in run r14. The clock
+``make scan-shift``, which passed on every chain in run r19. The clock
 gates of the schedulers and congestion groups are enabled by ``scan_en``, so
 every flop shifts.
 
@@ -296,7 +295,7 @@ the derate out. The two views of a corner differ only in their
 clock-to-output tables. Each table is indexed by the whole load on the
 output net, which is the top's load plus the capacitance that the view gives
 the pin. That capacitance is the block's own wire from its output buffer to
-the pin (0.2 to 16.0 fF in run r14). Both tables keep the slope of the
+the pin (0.2 to 16.1 fF in run r19). Both tables keep the slope of the
 writer's table and are moved so that, at a top load of 5 fF as in the
 constraints, the late view gives the block's latest path and the early view
 its earliest path. They are exact at that load only. Neither table carries a
@@ -321,7 +320,8 @@ every output too early, by up to 43 ps at SS with the late derate
 (``rsp_valid``, run r14), which is optimistic in setup. A top that reads the
 late view alone takes the latest path of each output for hold too, and is
 then optimistic in hold by 15.1 to 23.3 ps at SS (run r14). Both figures
-were read from the tables of the run r14 views at a top load of 5 fF.
+were read from the tables of the run r14 views at a top load of 5 fF, and
+were not read again from the views of run r19.
 
 8.2 Accuracy
 ------------
@@ -346,9 +346,9 @@ Model hold optimism        5
 8.3 Results
 -----------
 
-The comparison of run r14 is given below. It was printed by ``make
+The comparison of run r19 is given below. It was printed by ``make
 handoff-timing`` on the final database with its extracted parasitics and
-the views that run r14 wrote. Each figure is the most optimism of the model
+the views that run r19 wrote. Each figure is the most optimism of the model
 over the group's ports at SS / TT / FF, and would be negative where the
 model is pessimistic at every port of the group.
 
@@ -397,42 +397,38 @@ timing at the ports exactly, and are the reference for the top's budgets.
 9. Open items
 =============
 
-The block is not signed off. The sign-off of run r18 (RTL ``366ddb9``,
-judged at ``fe1de48``) ends SIGNOFF PASS, but the project's checks of
-utilization and of the clock-tree targets fail. The figures of this
-document and of the pin tables are those of run r14 (release 1.0,
-``afd34c4``), whose RTL lacks the bank maps of DR-21; run r18 moved setup
-and hold by less than 5 ps and kept the outline and pins. The kit has no
-LVS deck, so LVS traces the metal and vias to the cells' pins, and DRC ran
-on 132 of the die's 660 windows as the sign-off draws them. The open items
-are listed below.
+The block is not signed off. The sign-off of run r19 (commit ``2b1419d``,
+judged at ``6a51c58``) ends SIGNOFF PASS, but the project's checks of
+utilization and of the clock-tree targets fail. The kit has no LVS deck,
+so LVS traces the metal and vias to the cells' pins, and DRC ran on 132 of
+the die's 660 windows as the sign-off draws them. The open items are listed
+below.
 
-* Utilization is 55.15% on the final database against the block's target
+* Utilization is 55.38% on the final database against the block's target
   of 52%, to which the final database may add one point (``make
-  layout-targets``, run r18; 53.67% in run r14). The synthesized cells at
-  scan area already fill the core to 53.47% since the bank maps of DR-21.
+  layout-targets``, run r19; 53.67% in run r14). The synthesized cells at
+  scan area already fill the core to 53.56% since the bank maps of DR-21.
   The outline and the pins are fixed, so the top's floorplan is not
   affected.
-* In run r18 the clock reaches the register and SRAM clock pins from 304.4
-  to 465.4 ps at SS, a skew of 160.9 ps against the block's target of 50 ps
-  and an insertion delay of 465.4 ps against 350 ps (``make
-  clock-targets``; run r14: 276.0 to 404.3 ps). The tree needs 2,762 hold
-  buffers against a target of 1,500. Timing is met with this tree (setup
-  +4.8 ps at SS, hold +6.9 ps at FF), and the top must allow for the
-  insertion delay and the spread at the port registers given in section 4,
-  whose figures are run r14's.
+* In run r19 the clock reaches the register and SRAM clock pins from 324.9
+  to 471.0 ps at SS, a skew of 146.1 ps against the block's target of 50 ps
+  and an insertion delay of 471.0 ps against 350 ps (``make
+  clock-targets``). The tree needs 2,922 hold buffers against a target of
+  1,500. Timing is met with this tree (setup +1.6 ps at SS, hold +6.3 ps at
+  FF), and the top must allow for the insertion delay and the spread at
+  the port registers given in section 4.
 * DR-14. A stream of commands to one queue-descriptor bank runs at 0.572
   commands per cycle, against one per cycle in the requirements
-  (``test=bank_stride``, run r14). No mapping within the required macros
+  (``test=bank_stride``, run r19). No mapping within the required macros
   reaches one per cycle, so the command ports take such a stream at that
   rate.
-* DR-21. Three one-bank dequeue bursts on three banks in a row, from a
-  store with no other free slot, hold grants for 2 cycles a few times when
-  the middle burst is 69 to 111 dequeues long (0.985 commands per cycle at
-  worst, run r18). Every other one-bank burst that the bench runs takes
-  one command per cycle.
+* DR-26. Enqueues into a store whose free slots all lie in one bank, as
+  after a one-bank dequeue burst from a full store, are granted one per
+  cycle for the first 29 only, and 100 of them run at 0.868 commands per
+  cycle. Right after a one-bank dequeue burst they can wait up to 14 cycles
+  (``test=store_refill``, run r19).
 * DR-05. A dequeue after the last frame of a higher work queue waits up to
-  3 cycles (``test=held_queue_wait``, run r14). The wait spans the first
+  3 cycles (``test=held_queue_wait``, run r19). The wait spans the first
   dequeue's descriptor read, count decision and return, one cycle longer
   than the descriptor read that the requirements allow.
 * The SRAMs are empty cells in the GDS, since the kit has no layout of its

@@ -34,7 +34,8 @@ sign-off's figures of its final database, whose DRC count is the
 sign-off's (one marker in the 132 windows that it checked). Run r17 gives
 the sign-off's figures of its final database, which are r14's. Run r18
 gives the sign-off's figures of its final database, built from the RTL
-with the bank maps of DR-21.
+with the bank maps of DR-21, and run r19 those of its final database with
+the six-row node registers.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -68,6 +69,8 @@ r16     ``c9c5339``         4            final,       +2.0       0          +3.7
 r17     ``c9c5339``         4            final,       +4.8       0          +11.0     0         0      100,183      32,392
                                          sign-off
 r18     ``366ddb9``         4            final,       +4.8       0          +6.9      0         0      107,059      n/a
+                                         sign-off
+r19     ``4a0b0cf``         4            final,       +1.6       0          +6.3      0         0      107,569      n/a
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -121,3 +124,6 @@ The runs that decided something have a record of their own.
   at its own commit, which repeated r14 through the sign-off.
 * ``r18_bank_maps.rst``: the bank maps of DR-21, their function results,
   and the first build of the new RTL, whose sign-off ends SIGNOFF PASS.
+* ``r19_node_rows.rst``: the six-row node registers that close the
+  three-bank window of DR-21, the tests that found DR-26, and the build of
+  the new RTL, whose sign-off ends SIGNOFF PASS.

@@ -10,29 +10,31 @@ one flat ASAP7 block at 900 MHz with 23 SRAM macros, in a 3:1 die of
 434.16 x 144.72 um.
 
 The block is **not signed off**. After release 1.0 the RTL changed for
-DR-21 (`f306cc6` to `366ddb9`): a free-list node whose slots share a store
-bank is parked in one of two bank maps, so dequeue bursts on one bank run
-at one command per cycle. Run r18 built `366ddb9` from a clean clone with
-an empty build folder (`make final handoff`, 2 h 17 min, 23.2 GB at most),
-and `make signoff` at `fe1de48`, which changes no flow input, judged that
-build: SIGNOFF PASS, 28 checks passed and none open (44 min, 17.3 GB at
-most). The bench passes all twelve runs, coverage is 100% of
-lines and branches, mutants 28 of 30 and 19 of 20, and gate simulation
-passes on both netlists. The routed block meets setup (+4.8 ps at SS), hold
-(+6.9 ps at FF), slew and load, the clock slew limit, DRC, LVS, the static
-drop, the bus plan, the dequeue latency and the hand-off checks. The
-project's own `layout-targets` and `clock-targets` fail on their open
-items, so `make signoff` exits with 2: utilization is 55.15% against 53%,
-and the clock skew, insertion and hold-buffer targets are missed. Three
-throughput and wait items of the function stay open (DR-14, DR-05, and
-three one-bank bursts in a row under DR-21). Each miss stands in
-`signoff/pending` with its figure and cause.
+DR-21 (`f306cc6` to `366ddb9`, and `ed076bd`, `4a0b0cf`): a free-list node
+whose slots share a store bank is parked in one of two bank maps with a
+node register of six rows, so dequeue bursts on one bank, and two or three
+such bursts on different banks in a row, run at one command per cycle.
+Run r19 built `2b1419d` (the RTL of `4a0b0cf`) from a clean clone with
+an empty build folder (`make final handoff`, 3 h 14 min, 24.0 GB at most), and
+`make signoff` at `6a51c58`, which changes no flow input, judged
+that build: SIGNOFF PASS, 28 checks passed and none open (52 min, 17.3 GB at
+most). The bench passes all twelve runs, coverage is 100% of lines and
+branches, mutants 29 of 30 and 20 of 20, and gate simulation passes on
+both netlists. The routed block meets setup (+1.6 ps at SS), hold (+6.3 ps
+at FF), slew and load, the clock slew limit, DRC, LVS, the static drop,
+the bus plan, the dequeue latency and the hand-off checks. The project's
+own `layout-targets` and `clock-targets` fail on their open items, so
+`make signoff` exits with 2: utilization is 55.38% against 53%, and the
+clock skew, insertion and hold-buffer targets are missed. Three throughput and wait items of the
+function stay open (DR-14, DR-05, and enqueues from a free list in one
+store bank, DR-26). Each miss stands in `signoff/pending` with its figure
+and cause.
 
 Release 1.0 (`afd34c4`, RTL `c9c5339`, runs r14 and r17) stays the last
 release; its sign-off ended SIGNOFF OPEN on the DR-21 bench run, at 53.67%
 utilization.
 
-![Routed block, run r18 (final database), M4 to M7](runs/kauri_qm_routed.png)
+![Routed block, run r19 (final database), M4 to M7](runs/kauri_qm_routed.png)
 
 The four queue-descriptor macros stand in the west half, the sixteen store
 banks in the east half, commands enter on the west edge and results leave
@@ -43,48 +45,49 @@ registers, and SRAM clock pins 90 ps ahead of the registers.
 ## Targets and results
 
 The table gives each target of the requirements and of the closure work
-against run r18: the RTL of `366ddb9` built from a clean clone, and
-signed off by `make signoff` at `fe1de48` on that build. Runs are
-described in `runs/runs.rst`, r18 in `runs/r18_bank_maps.rst`. Every
-figure through an SRAM rests on its typical-only model and is an estimate.
+against run r19: commit `2b1419d` built from a clean clone, and signed off
+by `make signoff` at `6a51c58` on that build. Runs are described in
+`runs/runs.rst`, r19 in `runs/r19_node_rows.rst`. Every figure through an
+SRAM rests on its typical-only model and is an estimate.
 
-| Target | Required | Measured (run r18) | Check | State |
+| Target | Required | Measured (run r19) | Check | State |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +4.8 ps, both modes | `signoff` slack | met |
-| Hold, SS, TT and FF, both modes | >= 0 | +6.9 ps at FF, +10.2 at TT, +17.4 at SS | `signoff` slack | met |
-| Slew, capacitance, fanout | Liberty, 320 ps | worst slew 303.3 ps at SS, no load miss | `signoff` electrical | met |
-| Clock slew | 60 ps at SS, TT and FF | 54.6 / 47.5 / 45.4 ps | `make clock-targets`, `signoff` clocks | met |
-| Clock skew | 50 ps | 160.9 ps over registers and SRAM pins (304.4 to 465.4 ps); the SRAM pins lead by design | `make clock-targets` | open |
-| Clock insertion | 350 ps | 465.4 ps at SS | `make clock-targets` | open |
-| Hold buffers | 1,500 | 2,762 | `make clock-targets` | open |
+| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +1.6 ps, both modes | `signoff` slack | met |
+| Hold, SS, TT and FF, both modes | >= 0 | +6.3 ps at FF, +16.4 at TT, +31.2 at SS | `signoff` slack | met |
+| Slew, capacitance, fanout | Liberty, 320 ps | worst slew 297.8 ps at SS, no load miss | `signoff` electrical | met |
+| Clock slew | 60 ps at SS, TT and FF | 49.0 / 42.7 / 40.4 ps | `make clock-targets`, `signoff` clocks | met |
+| Clock skew | 50 ps | 146.1 ps over registers and SRAM pins (324.9 to 471.0 ps); the SRAM pins lead by design | `make clock-targets` | open |
+| Clock insertion | 350 ps | 471.0 ps at SS | `make clock-targets` | open |
+| Hold buffers | 1,500 | 2,922 | `make clock-targets` | open |
 | Dequeue latency | <= 10 cycles | 7 cycles on the RTL and the final netlist | `signoff` goals, `make netlist-latency` | met |
 | Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `signoff` goals | met |
-| One command per cycle, any stream | 1 per cycle | 0.572 for a stream to one queue-descriptor bank (DR-14); 1.000 for every store burst of the bench (DR-21); 0.985 at worst for three one-bank bursts in a row with a middle burst of 69 to 111 dequeues (sweep, r18) | `test=bank_stride`, `test=store_bursts` | open |
-| Utilization | outline at 52%, at most 53% placed and final | 53.47% synthesized (outline 52.07% at RTL freeze), 54.12% placed, 55.15% final | `make layout-targets` | open |
-| SLVT share | <= 25% | 13.2% final | `make layout-targets` | met |
-| Static IR drop | <= 2% per rail | VDD 1.29%, VSS 1.28% at the workload's power (estimate) | `signoff` ir | met |
-| Power | workload, sign-off corner | 172.7 mW at TT (estimate) | `signoff` power | measured |
+| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a stream to one queue-descriptor bank (DR-14); 0.868 for 100 enqueues into a store bank that holds every free slot, and a wait of 14 cycles when they follow a one-bank dequeue burst (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill` | open |
+| Utilization | outline at 52%, at most 53% placed and final | 53.56% synthesized (outline 52.07% at RTL freeze), 54.27% placed, 55.38% final | `make layout-targets` | open |
+| SLVT share | <= 25% | 14.3% final | `make layout-targets` | met |
+| Static IR drop | <= 2% per rail | VDD 1.56%, VSS 1.45% at the workload's power (estimate) | `signoff` ir | met |
+| Power | workload, sign-off corner | 173.3 mW at TT (estimate) | `signoff` power | measured |
 | DRC and LVS | no error beyond a stock block's | 0 violations (132 of 660 windows), LVS pass | `signoff` drc, lvs | met |
-| Scan | 8 chains, full scan | 8 chains of 2,018 or 2,019 flops, each flushed on the final netlist | `make scan-shift` | met |
+| Scan | 8 chains, full scan | 8 chains of 2,020 or 2,021 flops, each flushed on the final netlist | `make scan-shift` | met |
 | No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | `make four-state` | met |
 | Bus plan against routed database | every segment meets setup, slew and spacing | every segment passes; no long path outside the plan | `make bus-plan` | met |
 | Hand-off timing models | 5 ps of optimism | read-backs pass, views within 5 ps at SS, TT and FF | `make handoff-check` | met |
 | Die | 3:1, 62,831.0 to 62,832.5 um2 | 434.16 x 144.72 um, 62,831.6 um2 | `signoff` goals | met |
 | Clock gates | scheduler and group state | 8 channel gates, 32 group gates | `signoff` | met |
-| Cell count | planned 100,000 at NUM_WQ = 4 | 107,059 synthesized (the bank maps of DR-21 add 6,378) | `signoff` size | met |
+| Cell count | planned 100,000 at NUM_WQ = 4 | 107,569 synthesized (the bank maps of DR-21 add about 6,900) | `signoff` size | met |
 | Macro area | 17,483.6 um2 | 17,483.6 um2 | `signoff` goals | met |
 
 ## Release notes
 
 Release 1.0 is `afd34c4`, with the RTL of `c9c5339` and the flow of
 `6e4c083` (runs r14 and r17, SIGNOFF OPEN on the DR-21 bench run). Main
-has moved on since: the RTL change of DR-21 (`f306cc6` to `366ddb9`), its
-tests, and a floorplan check that reports a listed utilization miss as
-open (`a42d026`). No release has been cut from main yet; run r18 is the
-build that one would rest on. Main delivers:
+has moved on since: the RTL changes of DR-21 (`f306cc6` to `366ddb9`,
+`ed076bd` and `4a0b0cf`), their tests, the tests of DR-26, and a
+floorplan check that reports a listed utilization miss as open
+(`a42d026`). No release has been cut from main yet; run r19 is the build
+that one would rest on. Main delivers:
 
 * the RTL with all 23 macros, its specification, interface, design review
-  (DR-01 to DR-25), Murphi models and self-checking testbench;
+  (DR-01 to DR-26), Murphi models and self-checking testbench;
 * the flow from the sources to GDS in the project's own stages, with the
   locked 3:1 outline, a macro grid, a planned clock tree, scan chains
   ordered by clock leaf, an ECO stage on the routed database (repair on
@@ -93,54 +96,56 @@ build that one would rest on. Main delivers:
   views (GDS, netlist, abstract LEF, SPEF, a late and an early timing view
   per corner, SDC of both modes) with their read-backs;
 * the integration notes (`doc/integration.rst`, `doc/integration_pins.rst`)
-  and the bus plan (`doc/bus_plan.rst`); their figures are still those of
-  run r14;
-* run r18's record and `runs/signoff.csv`, which a later `make signoff`
+  with run r19's figures, and the bus plan (`doc/bus_plan.rst`), whose
+  measured layer and segment tables are still run r14's;
+* run r19's record and `runs/signoff.csv`, which a later `make signoff`
   compares with.
 
 What stays open:
 
-* utilization 55.15% final against 53%: the synthesized cells at scan
-  area already fill the core to 53.47% since the bank maps of DR-21
-  (823 um2), and the taps and the clock tree add about one point more.
-  Three attempts before the maps are recorded (r08, r14, r16, best 53.29%);
-* the clock-tree targets after three attempts: skew 160.9 ps, insertion
-  465.4 ps, 2,762 hold buffers (run r18; r14 had 128.3 ps, 404.3 ps and
-  2,898);
+* utilization 55.38% final against 53%: the synthesized cells at scan
+  area already fill the core to 53.56% since the bank maps of DR-21, and
+  the taps and the clock tree add the rest. Three attempts before the maps
+  are recorded (r08, r14, r16, best 53.29%); ABC's area script takes half a
+  point off at synthesis, which is not enough;
+* the clock-tree targets after three attempts: skew 146.1 ps, insertion
+  471.0 ps, 2,922 hold buffers (run r19; r18 had 160.9 ps, 465.4 ps and
+  2,762);
 * DR-14 (0.572 commands per cycle for a stream to one queue-descriptor
   bank), DR-05 (a three-cycle wait after the last frame of a higher work
-  queue), and three one-bank dequeue bursts in a row from a full store
-  with a middle burst of 69 to 111 dequeues (0.985 at worst, DR-21);
-* DRC is judged on 132 of the die's 660 windows. In run r16 the router
+  queue) and DR-26 (enqueues into a store bank that holds every free slot
+  run at 0.868 commands per cycle over 100, and wait up to 14 cycles right
+  after a one-bank dequeue burst);
+* DRC is judged on 132 of the die's 660 windows in each run, and run r18's
+  layout passed two more draws (seeds 2 and 3). In run r16 the router
   reached a clock gate's `CLK` pin with a V1 cut 18.4 nm from the pin's own
   cut, against 23 nm, because its rules have no corner spacing of V1. Any
   build can place such a cut at a gate of that cell;
-* three surviving mutants (a write buffer that counts one entry too many,
-  a bank map's second row written to the wrong place of its node register,
-  and channel 3's clock gate enabled in every cycle, which changes no
-  output); the bars are met.
+* one surviving mutant, channel 3's clock gate enabled in every cycle,
+  which changes no output; the bars are met.
 
 ## Status
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`, DR-01 to DR-25), the bus plan
+review table (`doc/design_review.rst`, DR-01 to DR-26), the bus plan
 (`doc/bus_plan.rst`), the integration notes (`doc/integration.rst`), the
 model checks (`doc/model_check.rst`, `make model`), the full-size RTL with
 all 23 macros, the self-checking testbench with its reference model and the
 directed tests of the second review of the plan, constraints by mode, and
-the flow from synthesis to GDS in the project's own stages. Run r18 is the
-first build whose sign-off ends SIGNOFF PASS: every check of the command
-passed, with nothing open in its list. `.ci/run` passes on a clean
-checkout with an empty home folder, checked at `062226e` in 18 min 23 s
-(and at `a42d026` in 19 min 15 s on a loaded host); the commits after it
-change only this file.
+the flow from synthesis to GDS in the project's own stages. Runs r18 and r19
+ended SIGNOFF PASS: every check of the command passed, with nothing open
+in its list.
+`.ci/run` passes on a clean checkout with an empty home folder, checked at
+`6a51c58` in 22 min 45 s at the lowest priority beside a flow; the commits
+after it change only documents, run records, the figures of the open items
+in `signoff/pending` and this file.
 
 Open, each with its figure and cause in `signoff/pending`: utilization,
 the clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and
-the three-bank window of DR-21. The project's own `layout-targets` and
-`clock-targets` fail on the first two, so the block is not signed off.
-The sign-off's `lock` check needs the locked limits beside the checkout;
-in the r18 clone they were linked beside it.
+DR-26. The project's own `layout-targets` and `clock-targets` fail on the
+first two, so the block is not signed off. The sign-off's `lock` check
+needs the locked limits beside the checkout; in the r19 clone they were
+linked beside it.
 
 ## Tools
 
