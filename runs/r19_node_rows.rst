@@ -191,7 +191,8 @@ picture ``runs/kauri_qm_routed.png`` and the pin tables of
 Before this run, the layout of r18 passed two more draws of DRC windows
 (``signoff run ... --only drc --seed 2`` and ``--seed 3``, 132 windows
 each, their overlap not counted), with no marker outside the rules that
-stock blocks break too.
+stock blocks break too. After the sign-off the layout of r19 passed the
+same two draws (1,793 s and 1,744 s at ``-j 3``).
 
 6. What it decided
 ==================
@@ -202,6 +203,5 @@ brought the write-buffer count mutant back under test. Setup closed with
 1.6 ps to spare after two ECO rounds, against 4.8 ps in r18, and utilization
 and the clock tree moved little (55.15% to 55.38% final, skew 160.9 to
 146.1 ps, insertion 465.4 to 471.0 ps, hold buffers 2,762 to 2,922). Not
-checked in this run: more draws of DRC windows on its layout, the cause of
-the first ECO route's markers, and the measured tables of
+checked in this run: the cause of the first ECO route's markers, and the measured tables of
 ``doc/bus_plan.rst``, which are still run r14's.

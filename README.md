@@ -116,8 +116,9 @@ What stays open:
   queue) and DR-26 (enqueues into a store bank that holds every free slot
   run at 0.868 commands per cycle over 100, and wait up to 14 cycles right
   after a one-bank dequeue burst);
-* DRC is judged on 132 of the die's 660 windows in each run, and run r18's
-  layout passed two more draws (seeds 2 and 3). In run r16 the router
+* DRC is judged on 132 of the die's 660 windows in each run. The layouts
+  of runs r18 and r19 each passed two more draws (seeds 2 and 3, overlap
+  not counted). In run r16 the router
   reached a clock gate's `CLK` pin with a V1 cut 18.4 nm from the pin's own
   cut, against 23 nm, because its rules have no corner spacing of V1. Any
   build can place such a cut at a gate of that cell;
@@ -136,9 +137,8 @@ the flow from synthesis to GDS in the project's own stages. Runs r18 and r19
 ended SIGNOFF PASS: every check of the command passed, with nothing open
 in its list.
 `.ci/run` passes on a clean checkout with an empty home folder, checked at
-`6a51c58` in 22 min 45 s at the lowest priority beside a flow; the commits
-after it change only documents, run records, the figures of the open items
-in `signoff/pending` and this file.
+`84f46e6` in 20 min 23 s (and at `6a51c58` in 22 min 45 s beside a flow);
+the commits after it change only this file and the r19 record.
 
 Open, each with its figure and cause in `signoff/pending`: utilization,
 the clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and
