@@ -79,11 +79,14 @@ module kauri_qm_slot_pool
   logic                  refill_armed;
   logic                  refill_busy;
   logic [SLOT_BITS-1:0]  refill_node;
+  logic                  map_land;
   logic                  spill_now;
   logic                  spill_held;
   logic                  drain_held;
   logic [MAPS-1:0]       map_used;
   logic [MAPS-1:0]       drain_pick;
+  logic                  maps_full;
+  logic                  map_refill_next;
 
   assign counter_done = counter[SLOT_BITS];
   assign list_valid   = list_nodes != '0;
@@ -115,14 +118,14 @@ module kauri_qm_slot_pool
   // An armed refill counts before it reads, although a dequeue read can
   // hold it back. Every such read releases a slot at its commit two cycles
   // later, so the pool is never short by more than it would have been.
-  assign refill_supply = (refill_armed || refill_busy) ? SUM_BITS'(NODE_SLOTS) : '0;
+  assign refill_supply = (refill_armed || refill_busy || map_land) ? SUM_BITS'(NODE_SLOTS) : '0;
   assign spill_supply  = spill_now ? SUM_BITS'(NODE_SLOTS) : '0;
   assign supply        = SUM_BITS'(count) + SUM_BITS'(counter_left) + refill_supply;
 
   // slots owed to commands up to the next grant
   assign owed = SUM_BITS'(reserved) + SUM_BITS'(slot_reserve) + SUM_BITS'(slot_ready && store_ready) + SUM_BITS'(1);
 
-  assign nothing_left = counter_done && !list_valid && !refill_armed && !refill_busy && !spill_now && !spill_held && !drain_held && !(|map_used);
+  assign nothing_left = counter_done && !list_valid && !refill_armed && !refill_busy && !map_land && !spill_now && !spill_held && !drain_held && !(|map_used);
 
   // Readiness is registered twice, for a cycle with and without a
   // slot-taking grant, and slot_reserve selects it in the next cycle. A
@@ -152,7 +155,7 @@ module kauri_qm_slot_pool
   // ==========================================================================
 
   // A refill never overlaps a node waiting for the write buffer, because
-  // both move the list head.
+  // both move the list head, nor a map node landing in the pool.
   logic list_idle;
   logic refill_wanted;
   logic refill_fits;
@@ -160,7 +163,7 @@ module kauri_qm_slot_pool
   logic spill_next;
   logic [SUM_BITS-1:0] release_soon;
 
-  assign list_idle     = !refill_armed && !refill_busy && !spill_now && !spill_held && !drain_held;
+  assign list_idle     = !refill_armed && !refill_busy && !map_land && !spill_now && !spill_held && !drain_held;
   assign refill_wanted = supply <= owed + SUM_BITS'(REFILL_LEVEL);
   assign refill_fits   = SUM_BITS'(count) + SUM_BITS'(NODE_SLOTS) + release_bound <= pool_limit;
   assign refill_next   = list_idle && !(|drain_pick) && list_valid && refill_wanted && refill_fits;
@@ -169,6 +172,17 @@ module kauri_qm_slot_pool
   assign spill_next   = !refill_armed && !refill_busy && !spill_now && !spill_held
                      && (release_soon >= SUM_BITS'(SPILL_LEVEL))
                      && (SUM_BITS'(count) >= owed + SUM_BITS'(NODE_SLOTS));
+
+  // A node in the drain register refills the pool directly while only one
+  // map is in use, without a write and a read of its bank (DR-26). The
+  // drain register is set only while no store refill is armed or busy,
+  // because a drain waits for both and a store refill for an empty drain
+  // register. Like a store refill it waits while a spill is made or held,
+  // because the releases that caused the spill are still coming in. A
+  // refill is wanted only at a supply of at most two above the slots owed
+  // and a spill needs five in the pool, so the node never lands in the
+  // cycle of a spill.
+  assign map_refill_next = drain_held && !maps_full && !spill_now && !spill_held && refill_wanted && refill_fits;
 
   // An armed refill waits for a cycle without a dequeue read.
   assign refill_issue = refill_armed && !read_busy;
@@ -180,11 +194,13 @@ module kauri_qm_slot_pool
       ready_taken  <= 1'b0;
       refill_armed <= 1'b0;
       spill_now    <= 1'b0;
+      map_land     <= 1'b0;
     end else begin
       ready_idle   <= ready_idle_next;
       ready_taken  <= ready_taken_next;
       refill_armed <= refill_next || (refill_armed && read_busy);
       spill_now    <= spill_next;
+      map_land     <= map_refill_next;
     end
   end
 
@@ -197,8 +213,9 @@ module kauri_qm_slot_pool
   // A node whose five slots share a bank is parked in a bank map instead,
   // because a burst that reads that bank in every cycle would hold its word
   // in the write buffer until the burst ends. A map node waits in the drain
-  // register, so that it never delays a spill. Each node joins the free list
-  // when the write buffer takes it, with the list head of that cycle as link.
+  // register, so that it never delays a spill. While only one map is in use
+  // it waits there for the pool. Otherwise it joins the free list when the
+  // write buffer takes it, with the list head of that cycle as link.
   logic [SLOT_BITS-1:0]         spill_member [NODE_SLOTS];
   logic                         spill_one_bank_next;
   logic [SLOT_BITS-1:0]         spill_host;
@@ -226,9 +243,13 @@ module kauri_qm_slot_pool
     end
   end
 
-  // offer to the write buffer, spill first
+  // Offer to the write buffer, spill first. A map node goes to the store
+  // only while both maps are in use, so that one of them empties for a
+  // burst on another bank (DR-21). With one map in use its nodes stay in
+  // flops and wait for the pool (DR-26).
+  assign maps_full     = &map_used;
   assign spill_offer   = spill_held && !park_now;
-  assign spill_pending = spill_offer || drain_held;
+  assign spill_pending = spill_offer || (drain_held && maps_full);
   assign spill_slot    = spill_offer ? spill_host : drain_host;
   assign spill_word    = {(WORD_BITS - NODE_SLOTS*SLOT_BITS)'(0), spill_offer ? spill_others : drain_rest, list_head};
 
@@ -244,7 +265,7 @@ module kauri_qm_slot_pool
       end
       if (drain_now) begin
         drain_held <= 1'b1;
-      end else if (spill_accept && !spill_offer) begin
+      end else if ((spill_accept && !spill_offer) || map_refill_next) begin
         drain_held <= 1'b0;
       end
     end
@@ -512,21 +533,26 @@ module kauri_qm_slot_pool
   // ==========================================================================
 
   logic [SLOT_BITS-1:0]  land_member [NODE_SLOTS];
+  logic                  land;
   logic                  pool_alloc;
   logic [INDEX_BITS-1:0] put_base;
   logic [INDEX_BITS-1:0] release_index;
   logic [INDEX_BITS-1:0] land_offset [POOL_SLOTS];
 
+  // A node lands from the store read or, one cycle after its refill
+  // decision, from the drain register, which takes no new node before.
+  assign land = refill_land || map_land;
+
   always_comb begin
-    land_member[0] = refill_node;
+    land_member[0] = map_land ? drain_host : refill_node;
     for (int k = 1; k < NODE_SLOTS; k++) begin
-      land_member[k] = refill_word[k*SLOT_BITS +: SLOT_BITS];
+      land_member[k] = map_land ? drain_rest[(k-1)*SLOT_BITS +: SLOT_BITS] : refill_word[k*SLOT_BITS +: SLOT_BITS];
     end
   end
 
   assign pool_alloc     = slot_alloc && counter_done;
   assign put_base       = spill_now ? put_index - INDEX_BITS'(NODE_SLOTS) : put_index;
-  assign release_index  = refill_land ? put_index + INDEX_BITS'(NODE_SLOTS) : put_base;
+  assign release_index  = land ? put_index + INDEX_BITS'(NODE_SLOTS) : put_base;
   assign slot_available = !counter_done || (count != '0);
   assign slot_next      = counter_done ? pool_slot[take_index] : counter[SLOT_BITS-1:0];
 
@@ -540,7 +566,7 @@ module kauri_qm_slot_pool
   // count says that it holds a slot.
   always_ff @(posedge clk) begin
     for (int i = 0; i < POOL_SLOTS; i++) begin
-      if (refill_land && (land_offset[i] < INDEX_BITS'(NODE_SLOTS))) begin
+      if (land && (land_offset[i] < INDEX_BITS'(NODE_SLOTS))) begin
         pool_slot[i] <= land_member[land_offset[i][2:0]];
       end else if (slot_release && (release_index == INDEX_BITS'(i))) begin
         pool_slot[i] <= release_slot;
@@ -555,10 +581,10 @@ module kauri_qm_slot_pool
       count      <= '0;
     end else begin
       take_index <= take_index + INDEX_BITS'(pool_alloc);
-      put_index  <= put_base + (refill_land ? INDEX_BITS'(NODE_SLOTS) : '0) + INDEX_BITS'(slot_release);
+      put_index  <= put_base + (land ? INDEX_BITS'(NODE_SLOTS) : '0) + INDEX_BITS'(slot_release);
       count      <= count
                   + COUNT_BITS'(slot_release)
-                  + (refill_land ? COUNT_BITS'(NODE_SLOTS) : '0)
+                  + (land ? COUNT_BITS'(NODE_SLOTS) : '0)
                   - COUNT_BITS'(pool_alloc)
                   - (spill_now ? COUNT_BITS'(NODE_SLOTS) : '0);
     end
