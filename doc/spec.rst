@@ -287,10 +287,14 @@ rows move as a node to a drain register in a cycle in which its bank is not
 read, the map with fewer rows first, and a sixth row left behind moves to
 the first place. The register therefore takes two rows in every cycle, also
 in the cycle of a drain, and a map empties at two rows per cycle. Spilled
-nodes go to the write buffer ahead of map nodes, and each node joins the
-free list when the write buffer takes it, with the list head of that cycle
-as its link. A map takes another bank once its vector and its node register
-are empty. A node of mixed banks, or one whose bank has no map while both
+nodes go to the write buffer ahead of map nodes. A map node goes to the
+store only while both maps are in use, and it joins the free list when the
+write buffer takes it, with the list head of that cycle as its link. With
+one map in use the node waits in the drain register, and a refill lands it
+in the pool in the cycle after the decision, without a write and a read of
+its bank (DR-26). A node in the drain register is taken ahead of the free
+list. A map takes another bank once its vector and its node register are
+empty. A node of mixed banks, or one whose bank has no map while both
 maps hold other banks, goes to the write buffer as before. The write buffer
 drains a word of a bank that is not read ahead of a word of the free-list
 head's bank.
@@ -306,18 +310,17 @@ r18). With six rows a map is free within 40 cycles of the third burst, the
 write buffer holds at most 8 words, and every middle length from 0 to 252
 runs at one command per cycle.
 
-A store whose free slots all lie in one bank, as after a one-bank dequeue
-burst from a full store, still slows enqueues (DR-26). Every enqueue then
-writes its descriptor into that bank, and every fifth enqueue also reads a
-free-list node from it, so the single-port bank needs 1.2 accesses per
-enqueue. The write buffer absorbs the excess for the first 29 grants of such
-a stream, which then runs at 5/6 of a command per cycle over time (0.868
-over 100 enqueues). An enqueue stream that follows a one-bank dequeue burst
-without a pause finds the pool empty while its free slots are still parked
-in a bank map, and waits up to 14 cycles. Both stay open. Refilling the pool
-from a bank map's node register, without the store, would remove the wait
-and delay the slowdown, but no arrangement of the free list in single-port
-banks gives a long stream of this kind one command per cycle.
+The free slots that a one-bank dequeue burst releases from a full store stay
+in a bank map while the other map is free, so an enqueue stream into that
+bank takes them at one command per cycle (100 enqueues at 1.000 in
+test=store_refill). An enqueue stream that follows such a burst without a pause waits up
+to 3 cycles once (DR-26). The dequeues still in flight fill the pool to the
+spill level, a node is spilled into the map, and the refill that would bring
+it back waits until the spill is parked. A one-bank free list in the store
+arises only from a map that drained while both maps were in use. There every
+enqueue writes the bank and every fifth reads a node from it, 1.2 accesses
+per enqueue of a single-port bank, so a long stream of that kind runs at 5/6
+of a command per cycle over time. Both stay open.
 
 4.6 Congestion groups
 ---------------------
