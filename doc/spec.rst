@@ -311,16 +311,16 @@ write buffer holds at most 8 words, and every middle length from 0 to 252
 runs at one command per cycle.
 
 The free slots that a one-bank dequeue burst releases from a full store stay
-in a bank map while the other map is free, so an enqueue stream into that
-bank takes them at one command per cycle (100 enqueues at 1.000 in
-test=store_refill). An enqueue stream that follows such a burst without a pause waits up
-to 3 cycles once (DR-26). The dequeues still in flight fill the pool to the
-spill level, a node is spilled into the map, and the refill that would bring
-it back waits until the spill is parked. A one-bank free list in the store
-arises only from a map that drained while both maps were in use. There every
-enqueue writes the bank and every fifth reads a node from it, 1.2 accesses
-per enqueue of a single-port bank, so a long stream of that kind runs at 5/6
-of a command per cycle over time. Both stay open.
+in a bank map while the other map is free, so an enqueue stream into that bank
+takes them at one command per cycle (100 enqueues at 1.000 in
+test=store_refill). An enqueue stream that follows such a burst without a
+pause waits up to 3 cycles once (DR-26). The dequeues still in flight fill the
+pool to the spill level, a node is spilled into the map, and the refill that
+would bring it back waits until the spill is parked. A one-bank free list in
+the store arises only from a map that drained while both maps were in use.
+There every enqueue writes the bank and every fifth reads a node from it, 1.2
+accesses per enqueue of a single-port bank, so a long stream of that kind runs
+at 5/6 of a command per cycle over time. Both stay open.
 
 4.6 Congestion groups
 ---------------------
