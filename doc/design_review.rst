@@ -282,11 +282,14 @@ Later cases found by reading the plan are listed below in the same form.
        dequeue burst directly find the pool empty while the free slots are
        parked in a bank map.
      - medium
-     - None yet, listed as open. A refill of the pool from a bank map's
-       node register would remove the wait and delay the slowdown, but a
-       long stream of this kind cannot reach one command per cycle while
-       the free list lives in single-port banks.
+     - Partly fixed (``1e9d625``). A map node goes to the store only while
+       both maps are in use. With one map in use it stays in the drain
+       register and refills the pool directly, so 100 enqueues into the
+       bank run at one per cycle (was 0.868) and the wait after a dequeue
+       burst is 3 cycles (was 14). The wait and a long stream from a
+       one-bank free list in the store, which is left only after both maps
+       were in use, stay open (section 4.5 of the specification).
      - ``test=store_refill``: 100 enqueues into bank 2 from a free list of
-       bank 2, none held before grant 30 and at least 0.868 per cycle; 100
-       enqueues straight after 100 dequeues on bank 2, no wait over 14
-       cycles; every descriptor checked at its dequeue
+       bank 2, every grant in the cycle after the one before; 100 enqueues
+       straight after 100 dequeues on bank 2, no wait over 3 cycles; every
+       descriptor checked at its dequeue

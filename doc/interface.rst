@@ -406,11 +406,13 @@ one frame queue. Only a second dequeue from one frame queue waits, for three
 cycles, as stated in section 6.3. Dequeue bursts whose descriptor reads all
 fall in one store bank (slot modulo 16) also run at one per cycle, for a
 whole bank and for two or three such bursts on different banks back to back,
-from a store with no other free slot. Enqueues into a store whose free slots
-all lie in one bank are an exception, which is an open item: the first 29
-are granted one per cycle, 100 run at 0.868 commands per cycle, and
-enqueues that follow a one-bank dequeue burst without a pause can wait up to
-14 cycles. An even mix of enqueues and dequeues over 256 frame queues runs
+from a store with no other free slot. Enqueues into a store bank that holds
+every free slot also run at one per cycle while a bank map holds those slots.
+Two exceptions are open items. Enqueues that follow a one-bank dequeue burst
+without a pause can wait up to 3 cycles once, and a long enqueue stream from a
+free list in one store bank, which is left only after both bank maps were in
+use, runs at 5/6 of a command per cycle over time.
+An even mix of enqueues and dequeues over 256 frame queues runs
 at 0.9 commands per cycle or more.
 
 Every command reads and writes one word of the queue-descriptor store, which
