@@ -2713,23 +2713,19 @@ module kauri_qm_tb;
   endtask
 
   // ===========================================================================
-  // Test: enqueue burst from a one-bank free list
+  // Test: enqueue bursts from free slots of one bank
   // ===========================================================================
 
-  // A burst on channel 6 leaves free-list nodes of bank 2 only, and the
-  // four queues of bank 2 have their tails there, so every word of the
-  // enqueue burst and every refill read fall in bank 2. Each refill then
-  // costs the write buffer one drain, and after the third the buffer holds
-  // the whole room that the arbiter allows at one enqueue per cycle. The
-  // first 28 grants must be unbroken, and later ones may be held.
-  localparam int REFILL_BURST    = 100;
-  localparam int REFILL_UNBROKEN = 28;
-  localparam int REFILL_SETTLE   = 100;
-
-  // open item figures of the specification
-  localparam int  REFILL_FIRST_HELD = 30;
-  localparam real REFILL_RATE       = 0.868;
-  localparam int  REFILL_WAIT       = 14;
+  // A burst on channel 6 releases slots of bank 2 only, and the four queues
+  // of bank 2 have their tails there. With the other bank map free, the
+  // released slots stay in one map and refill the pool from its drain
+  // register, never through the store, so the enqueue burst into bank 2
+  // must run unbroken. Enqueues that follow the dequeue burst without a
+  // pause may be held once, for up to three cycles, while the last spill is
+  // parked.
+  localparam int REFILL_BURST = 100;
+  localparam int REFILL_PAUSE = 100;
+  localparam int REFILL_WAIT  = 3;
 
   // Grant index of the first grant of a stream that came more than one
   // cycle after the one before (the stream length when none did), and the
@@ -2750,6 +2746,26 @@ module kauri_qm_tb;
     end
   endfunction
 
+  // At most one grant of a stream comes more than one cycle after the one
+  // before.
+  function automatic void check_held_once(int first_id, int last_id, string what);
+    longint grants [$];
+    int     held = 0;
+    for (int id = first_id; id <= last_id; id++)
+      if (grant_of.exists(id))
+        grants.push_back(grant_of[id]);
+    grants.sort();
+    for (int i = 1; i < grants.size(); i++)
+      if (grants[i] != grants[i - 1] + 1) begin
+        held++;
+        if (held > 1) begin
+          fail($sformatf("%s: grant %0d in cycle %0d held again, %0d cycles after the one before", what, i, grants[i],
+                         grants[i] - grants[i - 1]));
+          return;
+        end
+      end
+  endfunction
+
   task automatic test_store_refill();
     int  writers [4] = '{2, 18, 34, 50};
     int  first;
@@ -2760,10 +2776,9 @@ module kauri_qm_tb;
 
     store_setup(FULL_ROUNDS);
     store_burst(6, REFILL_BURST, 0, $sformatf("dequeue burst of %0d on store bank 2 from a full store", REFILL_BURST), rate);
+    wait_edges(REFILL_PAUSE);
 
-    // bank map emptied into the free list
-    wait_edges(REFILL_SETTLE);
-
+    // enqueues after a pause
     first = stimulus.next_id;
     for (int i = 0; i < REFILL_BURST; i++)
       void'(stimulus.send_enqueue(i % PORTS, store_queue(writers[i % 4]), 64));
@@ -2771,20 +2786,14 @@ module kauri_qm_tb;
     quiesce();
     rate = stream_rate(first, last, 0);
     stream_gaps(first, last, first_held, longest);
-    $display("NOTE enqueue burst of %0d from a free list of bank 2: first held grant %0d, longest wait %0d cycles",
+    $display("NOTE enqueue burst of %0d from free slots of bank 2: first held grant %0d, longest wait %0d cycles",
              REFILL_BURST, first_held, longest);
     $display("FIGURE store_one_bank_enqueue_commands_per_cycle %.3f", rate);
-    check_unbroken(first, last, REFILL_UNBROKEN, "enqueue burst from a free list of bank 2");
-    if (first_held < REFILL_FIRST_HELD)
-      fail($sformatf("enqueue burst from a free list of bank 2: grant %0d held, expected none before %0d",
-                     first_held, REFILL_FIRST_HELD));
-    if (rate < REFILL_RATE)
-      fail($sformatf("enqueue burst from a free list of bank 2 ran at %.3f per cycle, expected at least %.3f",
-                     rate, REFILL_RATE));
+    check_unbroken(first, last, REFILL_BURST, "enqueue burst from free slots of bank 2");
 
-    // The store is full again. Enqueues now follow the next burst on the
-    // same ports with no idle cycle, so the slot pool runs empty while a
-    // bank map still holds the released slots.
+    // The store is full again. The next dequeue burst and the enqueues
+    // after it go out on the same ports with no idle cycle, so the pool
+    // runs empty while the spills of the last dequeues are still parked.
     first = stimulus.next_id;
     for (int i = 0; i < 2 * REFILL_BURST; i++)
       if (i < REFILL_BURST)
@@ -2800,6 +2809,7 @@ module kauri_qm_tb;
     if (longest > REFILL_WAIT)
       fail($sformatf("enqueue burst straight after a dequeue burst on store bank 2 waited %0d cycles, expected at most %0d",
                      longest, REFILL_WAIT));
+    check_held_once(first, last, "enqueue burst straight after a dequeue burst on store bank 2");
     drain_all();
   endtask
 
