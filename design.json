@@ -54,7 +54,7 @@
       "+test=back_to_back,double_append",
       "+test=scheduling,held_queue_wait",
       "+test=congestion",
-      "+test=slots,store_room,store_refill",
+      "+test=slots,store_room,store_refill,store_free_list",
       "+test=configuration,group_change",
       "+test=hold",
       "+test=reset,short_reset",

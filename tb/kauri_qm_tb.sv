@@ -2814,6 +2814,60 @@ module kauri_qm_tb;
   endtask
 
   // ===========================================================================
+  // Test: enqueue burst from a one-bank free list in the store
+  // ===========================================================================
+
+  // Whole-bank bursts on bank 2 and then bank 3 keep both bank maps in use
+  // while the map of bank 2 drains, so its nodes go to the store and form
+  // a free list of bank 2 only. The enqueues ahead take the pool of 16 and
+  // the slots of bank 3, which stay in the other map, at one per cycle. In
+  // the measured burst every enqueue writes bank 2 and every fifth reads a
+  // node from it. Its rate is an open item and is bounded below at the
+  // figure that it reaches.
+  localparam int  LIST_AHEAD = BANK_FRAMES + 16;
+  localparam real LIST_RATE  = 0.868;
+
+  task automatic test_store_free_list();
+    int  writers [4] = '{2, 18, 34, 50};
+    int  first;
+    int  last;
+    int  first_held;
+    int  longest;
+    real rate;
+
+    store_setup(FULL_ROUNDS);
+    store_burst_pair(6, 7, BANK_FRAMES,
+                     $sformatf("dequeue bursts of %0d on store bank 2 and then %0d on bank 3 from a full store",
+                               BANK_FRAMES, BANK_FRAMES), rate);
+
+    // pool and bank map first
+    first = stimulus.next_id;
+    for (int i = 0; i < LIST_AHEAD; i++)
+      void'(stimulus.send_enqueue(i % PORTS, store_queue(writers[i % 4]), 64));
+    last = stimulus.next_id - 1;
+    quiesce();
+    $display("NOTE %0d enqueues from the slot pool and a bank map of bank 3: %.3f per cycle",
+             LIST_AHEAD, stream_rate(first, last, 0));
+    check_unbroken(first, last, LIST_AHEAD, "enqueues from the slot pool and a bank map of bank 3");
+
+    // free list of bank 2
+    first = stimulus.next_id;
+    for (int i = 0; i < REFILL_BURST; i++)
+      void'(stimulus.send_enqueue(i % PORTS, store_queue(writers[i % 4]), 64));
+    last = stimulus.next_id - 1;
+    quiesce();
+    rate = stream_rate(first, last, 0);
+    stream_gaps(first, last, first_held, longest);
+    $display("NOTE enqueue burst of %0d from a free list of bank 2 in the store: first held grant %0d, longest wait %0d cycles",
+             REFILL_BURST, first_held, longest);
+    $display("FIGURE store_one_bank_list_enqueue_commands_per_cycle %.3f", rate);
+    if (rate < LIST_RATE)
+      fail($sformatf("enqueue burst from a free list of bank 2 in the store ran at %.3f per cycle, expected at least %.3f",
+                     rate, LIST_RATE));
+    drain_all();
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -2848,6 +2902,7 @@ module kauri_qm_tb;
       "store_bursts":    test_store_bursts();
       "store_room":      test_store_room();
       "store_refill":    test_store_refill();
+      "store_free_list": test_store_free_list();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
