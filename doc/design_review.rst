@@ -289,7 +289,9 @@ Later cases found by reading the plan are listed below in the same form.
        burst is 3 cycles (was 14). The wait and a long stream from a
        one-bank free list in the store, which is left only after both maps
        were in use, stay open (section 4.5 of the specification).
-     - ``test=store_refill``: 100 enqueues into bank 2 from a free list of
+     - ``test=store_refill``: 100 enqueues into bank 2 from a bank map of
        bank 2, every grant in the cycle after the one before; 100 enqueues
-       straight after 100 dequeues on bank 2, no wait over 3 cycles; every
+       straight after 100 dequeues on bank 2, no wait over 3 cycles and
+       one held grant at most. ``test=store_free_list``: 100 enqueues from
+       a free list of bank 2 in the store, at least 0.868 per cycle. Every
        descriptor checked at its dequeue

@@ -317,10 +317,12 @@ test=store_refill). An enqueue stream that follows such a burst without a
 pause waits up to 3 cycles once (DR-26). The dequeues still in flight fill the
 pool to the spill level, a node is spilled into the map, and the refill that
 would bring it back waits until the spill is parked. A one-bank free list in
-the store arises only from a map that drained while both maps were in use.
-There every enqueue writes the bank and every fifth reads a node from it, 1.2
-accesses per enqueue of a single-port bank, so a long stream of that kind runs
-at 5/6 of a command per cycle over time. Both stay open.
+the store arises only from a map that drained while both maps were in use, for
+example after whole-bank dequeue bursts on two banks. There every enqueue
+writes the bank and every fifth reads a node from it, 1.2 accesses per enqueue
+of a single-port bank. 100 such enqueues run at 0.868 commands per cycle with
+the first held grant at 26 (test=store_free_list), and a long stream tends to
+5/6. Both stay open.
 
 4.6 Congestion groups
 ---------------------
@@ -698,8 +700,10 @@ dequeue bursts on one store bank, up to whole banks from a full store, and
 two and three bursts on different banks back to back (DR-21). Both tests
 failed on the frozen RTL and pass since the fixes of the slot pool.
 ``test=store_room`` holds the write buffer near its whole room on three
-bursts in a row, and ``test=store_refill`` asserts the bounds of DR-26 and
-prints its rate and wait, which are open items.
+bursts in a row. ``test=store_refill`` asserts that enqueues from a bank map
+run at one per cycle and bounds the wait after a one-bank dequeue burst, and
+``test=store_free_list`` measures enqueues from a one-bank free list in the
+store (DR-26). The wait and that rate are open items.
 
 7.3 Checks of the project
 -------------------------
