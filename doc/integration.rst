@@ -422,11 +422,12 @@ below.
   (``test=bank_stride``, run r19). No mapping within the required macros
   reaches one per cycle, so the command ports take such a stream at that
   rate.
-* DR-26. Enqueues into a store whose free slots all lie in one bank, as
-  after a one-bank dequeue burst from a full store, are granted one per
-  cycle for the first 29 only, and 100 of them run at 0.868 commands per
-  cycle. Right after a one-bank dequeue burst they can wait up to 14 cycles
-  (``test=store_refill``, run r19).
+* DR-26. Enqueues that follow a one-bank dequeue burst without a pause can
+  wait up to 3 cycles once (``test=store_refill``). Enqueues from a free
+  list in one store bank, which is left only after both bank maps were in
+  use, run at 0.868 commands per cycle over 100 and tend to 5/6 on a long
+  stream (``test=store_free_list``). Enqueues into a bank whose free slots a
+  bank map holds run at one per cycle.
 * DR-05. A dequeue after the last frame of a higher work queue waits up to
   3 cycles (``test=held_queue_wait``, run r19). The wait spans the first
   dequeue's descriptor read, count decision and return, one cycle longer

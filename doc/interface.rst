@@ -411,7 +411,7 @@ every free slot also run at one per cycle while a bank map holds those slots.
 Two exceptions are open items. Enqueues that follow a one-bank dequeue burst
 without a pause can wait up to 3 cycles once, and a long enqueue stream from a
 free list in one store bank, which is left only after both bank maps were in
-use, runs at 5/6 of a command per cycle over time.
+use, runs at 0.868 commands per cycle over 100 enqueues and at 5/6 over time.
 An even mix of enqueues and dequeues over 256 frame queues runs
 at 0.9 commands per cycle or more.
 
