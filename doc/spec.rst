@@ -306,9 +306,9 @@ empty while the third burst fills the pool and the write buffer. With a node
 register of five rows a map emptied at 1.67 rows per cycle, and a middle
 burst of 68 to 111 dequeues left both maps in use for too long, so grants
 were held for 2 cycles a few times (0.985 commands per cycle at worst, run
-r18). With six rows a map is free within 40 cycles of the third burst, the
-write buffer holds at most 8 words, and every middle length from 0 to 252
-runs at one command per cycle.
+r18). With six rows, and with map nodes sent to the store only while both
+maps are in use, the write buffer holds at most 9 words in these bursts, and
+every middle length from 0 to 252 runs at one command per cycle.
 
 The free slots that a one-bank dequeue burst releases from a full store stay
 in a bank map while the other map is free, so an enqueue stream into that bank
