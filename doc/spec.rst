@@ -468,8 +468,8 @@ core of 7,960 sites of 0.054 um by 520 rows of 0.27 um, which is
 429.84 x 140.40 um = 60,350 um2. It holds cells and macros at
 (13,943.1 + 17,483.6) / 60,350 = 52.07%.
 The bank maps of DR-21, added to the RTL after the outline was fixed, raise
-the cell area counted in this way to 14,839.3 um2 (run r19), which the
-outline holds at 53.56%.
+the cell area counted in this way to 14,832.0 um2 (run r20), which the
+outline holds at 53.55%.
 
 The outline is listed below.
 
