@@ -351,7 +351,7 @@ same way.
 4.8 Cells by unit
 -----------------
 
-The cells of the synthesized netlist are listed below by unit (run r19,
+The cells of the synthesized netlist are listed below by unit (run r20,
 ``NUM_WQ`` = 4). Flops, clock gates and macros carry their unit in their
 instance names. Every other cell is counted with the unit whose registers,
 clock gates, macros or output ports it feeds through logic, and a cell that
@@ -362,31 +362,32 @@ at their synthesized area, before the scan swap. The table is printed by
 ===========================  =======  ======  ======  =====  ======  ===============
 Unit                         Cells    Flops   Logic   Gates  Macros  Cell area (um2)
 ===========================  =======  ======  ======  =====  ======  ===============
-Command ports (x8)           6,297    1,257   5,040   0      0       837.3
-Command arbiter              923      139     784     0      0       132.6
-Schedulers and link store    17,113   2,006   15,097  8      2       2,068.1
-Queue-descriptor pipeline    21,309   2,444   18,861  0      4       2,683.3
-Frame-descriptor store       19,063   2,416   16,631  0      16      2,411.8
-Congestion groups            6,914    2,133   4,748   32     1       1,164.0
-Channel outputs (x8)         29,369   5,368   24,001  0      0       3,673.4
-Response output              2,173    401     1,772   0      0       278.6
+Command ports (x8)           6,306    1,257   5,049   0      0       837.8
+Command arbiter              984      139     845     0      0       137.1
+Schedulers and link store    16,642   2,006   14,626  8      2       2,041.1
+Queue-descriptor pipeline    21,873   2,444   19,425  0      4       2,719.8
+Frame-descriptor store       18,753   2,417   16,320  0      16      2,395.0
+Congestion groups            7,041    2,133   4,875   32     1       1,175.4
+Channel outputs (x8)         29,349   5,368   23,981  0      0       3,671.8
+Response output              2,180    401     1,779   0      0       278.5
 Reset retiming               1        1       0       0      0       0.3
 Scan outputs                 8        0       8       0      0       0.6
-Feeding several units        4,399    0       4,399   0      0       410.9
-Total                        107,569  16,165  91,341  40     23      13,660.9
+Feeding several units        4,270    0       4,270   0      0       396.1
+Total                        107,407  16,166  91,178  40     23      13,653.5
 ===========================  =======  ======  ======  =====  ======  ===============
 
 The channel outputs take the largest share, 27% of the cells, because each
 of the eight channels holds nine 73-bit words written in place, with the
 write and select logic of every entry. The queue-descriptor pipeline follows
-with its table of 16 descriptors and the merge at commit, then the store with
-its write buffer, slot pool and the two bank maps of DR-21, and the eight
-schedulers with their work-queue lists. The bank maps added 6,909 cells,
-678 flops and 851 um2 to the store (run r08: 12,154 cells, 1,738 flops,
-1,560.7 um2). Between runs r18 and r19 only the node registers of the maps
-changed (16 flops), and the other units moved by up to 517 cells through
-the mapper's timing-driven choices. The 23 macros are counted as cells of
-their units.
+with its table of 16 descriptors and the merge at commit, then the store
+with its write buffer, slot pool and the two bank maps of DR-21, and the
+eight schedulers with their work-queue lists. The bank maps added 6,909
+cells, 678 flops and 851 um2 to the store (run r08: 12,154 cells, 1,738
+flops, 1,560.7 um2). Between runs r18 and r19 only the node registers of the
+maps changed (16 flops). Between runs r19 and r20 only the refill of the
+pool from the drain register changed (one flop), and the units moved by up
+to 564 cells through the mapper's timing-driven choices (the store by -310).
+The 23 macros are counted as cells of their units.
 
 The table is printed by the following command, with the kit's SS libraries
 of the three flavours and the four SRAM libraries::
