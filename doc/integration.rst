@@ -11,10 +11,11 @@ the dispatch network on the east. It takes commands on eight west ports and
 delivers results on eight east channel ports and one response port, runs from
 one clock at 900 MHz, and has its own clock tree and power grid up to M9.
 This document gives what the top needs to place, supply, clock and time it.
-The die is 434.16 x 144.72 um. The figures are those of run r19, which
-built the RTL of ``4a0b0cf`` from a clean clone (commit ``2b1419d``) and ran
-the whole ``make signoff`` on it. They come from its final database, the
-output of the second ECO round, unless another run is named. The pin and
+The die is 434.16 x 144.72 um. The figures are those of run r20, which
+built commit ``1e9d625`` from a clean clone (``make final handoff``) and was
+judged by ``make signoff`` at ``fd0d4dc``, which changes no flow input. They
+come from its final database, the output of the second ECO round, unless
+another run is named. The pin and
 strap tables (``doc/integration_pins.rst``) are generated from that
 database.
 
@@ -62,8 +63,8 @@ Liberty, has the abstract's ports and holds the 23 macros. The GDS has one
 top cell of the abstract's size, a label on a pin shape inside every pin of
 the abstract, no empty cell but the SRAMs, and the 23 macros. The parasitics
 and the functional constraints are read with the final database, which then
-gives the sign-off figures again (setup +1.60 ps and hold +31.22 ps at SS,
-and hold +6.33 ps at FF in run r19). The early views are read, together
+gives the sign-off figures again (setup +1.84 ps and hold +25.73 ps at SS,
+and hold +6.07 ps at FF in run r20). The early views are read, together
 with the late ones, by the timing comparison of section 8.2 only. ``tests/cases/handoff_broken_views.py`` writes views with
 faults, on which the first three parts fail, and
 ``tests/cases/handoff_timing_optimistic`` holds port times on which the
@@ -71,7 +72,7 @@ comparison of section 8.2 fails.
 
 The kit has one set of extraction rules, so the three parasitics files hold
 one extraction under three names. Every part of ``make handoff-check``
-passed on the views of run r19.
+passed on the views of run r20.
 
 2. Outline and pins
 ===================
@@ -109,24 +110,25 @@ run north to south over the height of the core, and the top's M9 straps must
 lie on them, on the same net. The block's M8 straps run west to east under
 them. A top mesh on M8 or M9 across the block must therefore keep the
 block's pitches and the offsets of the strap table in section 2.2. In run
-r19 the pitch of each net is 21.6 um on M9 and 10.8 um on M8.
+r20 the pitch of each net is 21.6 um on M9 and 10.8 um on M8.
 
 The static drop of the block is limited to 2% of the supply on each rail,
 measured from its M9 pins with ideal supplies there, at the workload's power.
 This 2% is the block's share of the chip's drop budget, and the top's grid
 must deliver the supply to the M9 pins within the rest of it. The drops
-that the sign-off of run r19 measured are given below. Both rails are worst
-at the power pins of clock-tree buffers east of the middle of the core.
+that the sign-off of run r20 measured are given below. Both rails are worst
+at the power pins of clock-tree buffers, VDD at a delay buffer in the middle
+of the core and VSS at an SRAM clock driver east of it.
 
 ====  ==========  ==========  ==================================================
 Rail  Drop (%)    Drop (mV)   Worst point
 ====  ==========  ==========  ==================================================
-VDD   1.56        10.9        ``clk_zone_0_1_0_0_11`` at (314.06, 55.35) um
-VSS   1.45        10.2        ``clk_tap_0_1_0_0`` at (312.93, 72.36) um
+VDD   1.14        7.95        ``clk_delay_19030108`` at (215.27, 71.55) um
+VSS   1.01        7.08        ``clk_sram_18`` at (312.93, 71.28) um
 ====  ==========  ==========  ==================================================
 
-The workload's power is 173.3 mW at TT, 136.5 mW of it in the SRAMs and
-13.9 mW in the clock (run r19). It is an estimate, and so are the drops,
+The workload's power is 172.3 mW at TT, 136.5 mW of it in the SRAMs and
+13.0 mW in the clock (run r20). It is an estimate, and so are the drops,
 because the SRAM share comes from the kit's typical-only Liberty and the
 per-macro powers of the requirements.
 
