@@ -142,45 +142,48 @@ The top's tree drives ``clk`` at the pin, and the block's tree takes it to
 every register and SRAM clock pin. The block's own timing puts a
 ``BUFx2_ASAP7_75t_R`` on the pin, and the views for the top leave it out.
 The insertion delay of the block is given below, as the timing models of
-run r19 state it (from the pin to the clock pins of the registers and
-SRAMs, without on-chip variation) and as the sign-off of run r19 measured
+run r20 state it (from the pin to the clock pins of the registers and
+SRAMs, without on-chip variation) and as the sign-off of run r20 measured
 the mean arrival at the registers (with 5% variation).
 
 ======  ======================  ======================  ===================
 Corner  Model, least (ps)       Model, most (ps)        Sign-off mean (ps)
 ======  ======================  ======================  ===================
-SS      285.5                   432.8                   408.0
-TT      232.5                   354.5                   327.9
-FF      196.5                   320.1                   285.0
+SS      269.0                   383.0                   358.4
+TT      214.5                   320.7                   291.4
+FF      184.8                   289.7                   256.0
 ======  ======================  ======================  ===================
 
 The model's figures are for a rising edge at the pin. The sign-off's clock
-skew figure is 78.3 ps (run r19). Over every register and SRAM clock pin,
-with the 5% derate, the clock arrives from 324.9 to 471.0 ps at SS, a
-skew of 146.1 ps (``make clock-targets``, run r19). The SRAM clock pins are
+skew figure is 53.2 ps (run r20). Over every register and SRAM clock pin,
+with the 5% derate, the clock arrives from 307.0 to 418.6 ps at SS, a
+skew of 111.6 ps (``make clock-targets``, run r20). The SRAM clock pins are
 the earliest, because the tree is built to bring them 90 ps ahead of the
-registers at SS, and the gated registers of congestion groups 20 and 29
-are the latest. This skew and the insertion delay are open items of the
-clock tree (section 9). The clock slew is at most 49.0, 42.7 and 40.4 ps at
-SS, TT and FF against a limit of 60 ps, worst on the gated registers of
-congestion group 22 (``make clock-targets``, run r19).
+registers at SS, and registers of the channel 7 scheduler and of the
+queue-descriptor pipeline are the latest. This skew and the insertion delay
+are open items of the clock tree (section 9). The clock slew is at most
+46.1, 39.8 and 37.4 ps at SS, TT and FF against a limit of 60 ps, worst on
+a register of the channel 7 scheduler at SS and on the gated registers of
+congestion group 0 at TT and FF (``make clock-targets``, run r20). Two
+inputs of delay buffers on the SRAM clock trunk are over the slew limit of
+their Liberty, which is an open item as well (section 9).
 
 The registers at the ports, whose clock the top balances against its own,
 are reached as listed below, from the earliest arrival to the latest with
-the 5% derate (run r19, printed by ``make handoff-timing`` for each port
+the 5% derate (run r20, printed by ``make handoff-timing`` for each port
 group).
 
 ======  ==================================
 Corner  Clock at the port registers (ps)
 ======  ==================================
-SS      322.7 to 434.2
-TT      265.1 to 359.3
-FF      234.9 to 320.9
+SS      306.2 to 384.2
+TT      252.3 to 314.6
+FF      224.7 to 284.2
 ======  ==================================
 
 The sign-off measures how far a port register's clock lies from the mean
-arrival. That port skew is 47.9 ps at SS, 34.6 ps at TT and 27.2 ps at FF
-in run r19, against the sign-off's limit of 55.6 ps in ``func``.
+arrival. That port skew is 18.2 ps at SS, 12.7 ps at TT and 15.3 ps at FF
+in run r20, against the sign-off's limit of 55.6 ps in ``func``.
 
 4.2 What the top balances
 -------------------------
@@ -189,8 +192,8 @@ The port budgets of section 5 are measured from the clock arrival at the
 block's register nearest its mean arrival, and not from the clock pin. The
 registers outside the block that talk to its ports must therefore be clocked
 at the block's mean arrival, which the top's tree achieves by reaching the
-block's pin earlier than those registers by that mean (408.0 ps at SS in
-run r19). The registers at the ports themselves spread as section 4.1 gives,
+block's pin earlier than those registers by that mean (358.4 ps at SS in
+run r20). The registers at the ports themselves spread as section 4.1 gives,
 and the top must leave that spread in its own skew budget.
 
 5. Port budgets
