@@ -249,19 +249,19 @@ first edge with ``cmdP_ready`` high    a command with ``cmdP_valid`` high is tak
 A command port never takes a transfer at an edge at which the logic behind
 it is in reset. The block has one clock and one reset, so no part of it is
 reset alone, and every command and result in flight is lost at a reset. In
-run r19 the four-state simulation (``make four-state``) saw every
+run r20 the four-state simulation (``make four-state``) saw every
 ``cmdP_ready`` high 259 edges after the release of each of its two resets,
 on the RTL and on the netlist of the final database.
 
 7. Scan
 =======
 
-The block has full scan in eight chains of 2,020 or 2,021 flops, 16,165 in
-all (run r19). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In
+The block has full scan in eight chains of 2,020 or 2,021 flops, 16,166 in
+all (run r20). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In
 ``shift`` mode ``scan_en`` is high and ``clk`` is the shift clock at 10 ns
 (100 MHz). In ``func`` mode ``scan_en`` must be held low. The chains are stitched in the layout, so the RTL ties ``scan_out`` low
 and only the netlist shifts. Each chain is flushed on the final netlist by
-``make scan-shift``, which passed on every chain in run r19. The clock
+``make scan-shift``, which passed on every chain in run r20. The clock
 gates of the schedulers and congestion groups are enabled by ``scan_en``, so
 every flop shifts.
 
@@ -300,7 +300,7 @@ the derate out. The two views of a corner differ only in their
 clock-to-output tables. Each table is indexed by the whole load on the
 output net, which is the top's load plus the capacitance that the view gives
 the pin. That capacitance is the block's own wire from its output buffer to
-the pin (0.2 to 16.1 fF in run r19). Both tables keep the slope of the
+the pin (0.2 to 21.1 fF in run r20). Both tables keep the slope of the
 writer's table and are moved so that, at a top load of 5 fF as in the
 constraints, the late view gives the block's latest path and the early view
 its earliest path. They are exact at that load only. Neither table carries a
@@ -326,7 +326,7 @@ every output too early, by up to 43 ps at SS with the late derate
 late view alone takes the latest path of each output for hold too, and is
 then optimistic in hold by 15.1 to 23.3 ps at SS (run r14). Both figures
 were read from the tables of the run r14 views at a top load of 5 fF, and
-were not read again from the views of run r19.
+were not read again from the views of run r20.
 
 8.2 Accuracy
 ------------
@@ -351,9 +351,9 @@ Model hold optimism        5
 8.3 Results
 -----------
 
-The comparison of run r19 is given below. It was printed by ``make
+The comparison of run r20 is given below. It was printed by ``make
 handoff-timing`` on the final database with its extracted parasitics and
-the views that run r19 wrote. Each figure is the most optimism of the model
+the views that run r20 wrote. Each figure is the most optimism of the model
 over the group's ports at SS / TT / FF, and would be negative where the
 model is pessimistic at every port of the group.
 
