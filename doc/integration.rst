@@ -402,29 +402,40 @@ timing at the ports exactly, and are the reference for the top's budgets.
 9. Open items
 =============
 
-The block is not signed off. The sign-off of run r19 (commit ``2b1419d``,
-judged at ``6a51c58``) ends SIGNOFF PASS, but the project's checks of
-utilization and of the clock-tree targets fail. The kit has no LVS deck,
-so LVS traces the metal and vias to the cells' pins, and DRC ran on 132 of
-the die's 660 windows as the sign-off draws them. The open items are listed
-below.
+The block is not signed off. The sign-off of run r20 (a clean clone of
+``1e9d625``, judged at ``fd0d4dc``) ends SIGNOFF FAIL with 27 checks passed
+and one failed, the electrical check, on two inputs of the SRAM clock trunk.
+That miss is listed in ``signoff/pending``, so a later sign-off that reads
+the list reports it as OPEN. The project's checks of utilization and of the
+clock-tree targets fail as well. The kit has no LVS deck, so LVS traces the
+metal and vias to the cells' pins, and DRC ran on 132 of the die's 660
+windows as the sign-off draws them. The open items are listed below.
 
-* Utilization is 55.38% on the final database against the block's target
-  of 52%, to which the final database may add one point (``make
-  layout-targets``, run r19; 53.67% in run r14). The synthesized cells at
-  scan area already fill the core to 53.56% since the bank maps of DR-21.
-  The outline and the pins are fixed, so the top's floorplan is not
-  affected.
-* In run r19 the clock reaches the register and SRAM clock pins from 324.9
-  to 471.0 ps at SS, a skew of 146.1 ps against the block's target of 50 ps
-  and an insertion delay of 471.0 ps against 350 ps (``make
-  clock-targets``). The tree needs 2,922 hold buffers against a target of
-  1,500. Timing is met with this tree (setup +1.6 ps at SS, hold +6.3 ps at
+* Two inputs on the SRAM clock trunk are over the 320 ps slew limit of
+  their Liberty in both modes. The input of ``clk_delay_17630094`` sees
+  326.7 ps at SS and 320.1 ps at TT, and that of ``clk_delay_17930097``
+  326.1 ps at SS (run r20). One ``BUFx24`` drives the trunk net
+  ``clknet_sram_trunk`` to 25 delay buffers over about 300 um, and the
+  two failing buffers stand at its west end. The router laid 98 um of the
+  net on M2 and M3 in run r20, against 3 um in run r19, which met the
+  limit. The ECO repairs clock pins and data nets but not the inputs of
+  clock buffers, and no fix has been tried yet.
+* Utilization is 55.09% on the final database and 54.16% after placement,
+  against the block's target of 52%, to which the placed and final
+  databases may add one point (``make layout-targets``, run r20; 53.67% in
+  run r14). The synthesized cells at scan area already fill the core to
+  53.55% since the bank maps of DR-21 (run r20). The outline and the pins
+  are fixed, so the top's floorplan is not affected.
+* In run r20 the clock reaches the register and SRAM clock pins from 307.0
+  to 418.6 ps at SS, a skew of 111.6 ps against the block's target of 50 ps
+  and an insertion delay of 418.6 ps against 350 ps (``make
+  clock-targets``). The tree needs 2,382 hold buffers against a target of
+  1,500. Timing is met with this tree (setup +1.8 ps at SS, hold +6.1 ps at
   FF), and the top must allow for the insertion delay and the spread at
   the port registers given in section 4.
 * DR-14. A stream of commands to one queue-descriptor bank runs at 0.572
   commands per cycle, against one per cycle in the requirements
-  (``test=bank_stride``, run r19). No mapping within the required macros
+  (``test=bank_stride``, run r20). No mapping within the required macros
   reaches one per cycle, so the command ports take such a stream at that
   rate.
 * DR-26. Enqueues that follow a one-bank dequeue burst without a pause can
@@ -432,9 +443,9 @@ below.
   list in one store bank, which is left only after both bank maps were in
   use, run at 0.868 commands per cycle over 100 and tend to 5/6 on a long
   stream (``test=store_free_list``). Enqueues into a bank whose free slots a
-  bank map holds run at one per cycle.
+  bank map holds run at one per cycle. These figures are those of run r20.
 * DR-05. A dequeue after the last frame of a higher work queue waits up to
-  3 cycles (``test=held_queue_wait``, run r19). The wait spans the first
+  3 cycles (``test=held_queue_wait``, run r20). The wait spans the first
   dequeue's descriptor read, count decision and return, one cycle longer
   than the descriptor read that the requirements allow.
 * The SRAMs are empty cells in the GDS, since the kit has no layout of its
