@@ -131,39 +131,43 @@ east-west run there can only take M6. The layer rule of a segment applies
 to its runs, which are straight pieces of wire of at least 10 um, so pin
 access and jogs are left out.
 
-In runs r08 and r14 (routed) the runs of every segment lie on M2 to M7,
-the wires that cross macros are on M5, M6 and M7, and no wire of any segment is on M1.
-The layers of the plan are therefore M2 to M7 for every segment, as the
-routed database shows them. The wire on the worst paths of each segment is
-divided between the layers as below (per cent of length, run r14, final
-database, extracted wires).
+In runs r08 and r20 (routed) the runs of every segment lie on M2 to M7,
+the wires that cross macros are on M5, M6 and M7, and no wire of any
+segment is on M1. The layers of the plan are therefore M2 to M7 for every
+segment, as the routed database shows them. The wire on the worst paths of
+each segment is divided between the layers as below (per cent of length,
+run r20, final database, routed wires). This table and the results table of
+section 7 are printed by ``scripts/bus_plan_tables.py`` from the report of
+``make bus-plan``. Segment B2 has no path longer than a third of the core
+in run r20, so it has no row.
 
 =======  ========  ====  ====  ====  ====  ====  ====
 Segment  Wire      M2    M3    M4    M5    M6    M7
          (um)
 =======  ========  ====  ====  ====  ====  ====  ====
-A1       13688     30.0  45.5  11.3  4.4   8.7   0.1
-B1       20681     20.4  25.6  22.0  5.9   25.7  0.4
-B2       587       9.7   20.0  23.0  15.4  29.6  2.4
-C1       19467     27.5  31.1  25.9  3.0   12.5  0.0
-C2       5029      15.8  20.6  32.2  14.9  16.6  0.0
-D1       7334      25.2  30.0  11.1  8.6   24.1  1.1
-D2       13618     8.1   51.7  5.1   31.9  0.3   2.9
-D3       41695     18.7  35.1  23.8  5.0   17.1  0.2
-D4       23152     16.2  24.3  23.9  9.4   25.3  0.8
-E1       10816     30.8  43.4  16.4  4.4   5.0   0.0
-E2       56549     10.1  19.5  14.6  10.0  44.3  1.5
-F1       2281      18.8  28.3  7.5   12.3  31.4  1.8
-G1       44488     34.9  40.2  21.0  1.2   2.8   0.0
-G2       2823      43.8  36.5  19.6  0.0   0.0   0.0
-H1       3844      6.5   8.0   42.1  4.8   38.6  0.0
-Q1       5152      6.5   15.9  35.1  6.0   35.9  0.8
-R1       37503     23.2  33.8  20.8  5.5   16.3  0.4
+A1       13213     30.8  45.5  11.9  7.5   4.3   0.1
+B1       20337     22.4  28.7  23.4  5.9   18.5  1.0
+C1       17760     29.4  34.3  22.3  4.0   9.9   0.0
+C2       6209      14.8  26.0  33.9  8.1   17.2  0.0
+C3       429       21.7  30.7  45.5  2.1   0.0   0.0
+D1       5067      19.9  20.7  15.1  11.2  31.9  1.2
+D2       9178      12.6  58.0  7.2   20.6  0.2   1.5
+D3       36510     18.8  35.5  18.9  4.2   22.3  0.3
+D4       23131     14.4  26.7  20.5  8.6   29.2  0.6
+E1       14625     21.4  37.5  14.5  9.1   16.8  0.7
+E2       55741     9.7   16.5  13.0  12.2  46.1  2.5
+F1       2667      13.0  23.1  17.2  10.1  36.5  0.0
+G1       46510     34.7  40.7  19.4  1.6   3.7   0.0
+G2       2908      39.2  39.4  21.2  0.2   0.0   0.0
+H1       3645      5.7   8.5   43.4  5.9   36.5  0.0
+Q1       6850      7.9   12.2  34.4  4.6   40.9  0.0
+R1       55417     22.8  35.8  19.1  5.5   16.2  0.7
 =======  ========  ====  ====  ====  ====  ====  ====
 
-The segments that run along the macro band (B2, D1, D4, E2, F1, H1, Q1)
-carry a quarter to a half of their wire on M6. The others run mostly in the
-logic strips north and south of the band, on M2 to M4.
+The segments that run along the macro band (D1, D4, E2, F1, H1, Q1) carry
+29% to 46% of their wire on M6, and D3 carries 22%. The others run mostly
+in the logic strips north and south of the band, with at least 73% of
+their wire on M2 to M4.
 
 5. Repeater spacing
 ===================
@@ -220,37 +224,37 @@ run as below.
 7. Results
 ==========
 
-The check was run by ``make signoff`` on the final database of run r14,
+The check was run by ``make signoff`` on the final database of run r20,
 after its second ECO round, with parasitics extracted by OpenRCX. Every
-path longer than a third of the core belongs to a segment (10,556 such
+path longer than a third of the core belongs to a segment (10,855 such
 paths), every segment meets setup and slew, every run lies on M2 to M7 and
-no hop is longer than 180 um (150.8 um at most). The check ends with
-``bus plan: PASS``. The table below gives the figures at the slow corner
-(run r14, final database, extracted).
+no hop is longer than 180 um (154.7 um at most, in D4, Q1 and R1). The
+check ends with ``bus plan: PASS``. The table below gives the figures at
+the slow corner (run r20, final database, extracted).
 
 =======  =====  ==========  ===========  ==========  ========  ==========
 Segment  Paths  Setup       Worst slew   West-east   Longest   Result
                 slack (ps)  / limit      span (um)   hop (um)
                             (ps)
 =======  =====  ==========  ===========  ==========  ========  ==========
-A1        4213       +11.0  268.5 / 320       223.2     139.0  pass
-B1        1131       +86.5  203.3 / 320       159.1     143.7  pass
-B2           6      +208.0  144.1 / 320       152.9     132.8  pass
-C1        4572       +12.8  206.6 / 320       189.3     122.2  pass
-C2          45      +195.4  179.2 / 320        81.3      79.4  pass
-C3           0         n/a  n/a                 n/a       n/a  no path
-D1         160       +62.1  241.7 / 320       209.2     120.5  pass
-D2         256      +627.6  12.1 / 227          6.4      48.5  pass
-D3        3744      +167.1  291.9 / 320       215.0     150.8  pass
-D4        1709       +59.1  291.9 / 320       345.5     141.4  pass
-E1        1159       +26.8  234.2 / 320        94.7     103.7  pass
-E2        1442       +72.8  270.1 / 320       182.9     143.9  pass
-F1          25      +290.0  186.4 / 320       205.8      93.5  pass
-G1        5333      +107.1  266.1 / 320       340.4     135.1  pass
-G2         399      +454.4  200.6 / 320        96.4      93.4  pass
-H1           9      +464.7  216.6 / 320       383.0     142.1  pass
-Q1          32       +58.7  257.8 / 320       239.9     147.3  pass
-R1        8880      +164.7  251.0 / 320       214.2     142.1  pass
+A1        4228       +76.9  230.5 / 320       213.6     145.8  pass
+B1        1149       +59.7  252.9 / 320       156.8     137.8  pass
+B2           0         n/a  n/a                 n/a       n/a  no path
+C1        4578       +12.8  242.2 / 320       206.6      89.5  pass
+C2          53      +167.9  251.2 / 320       136.8     121.9  pass
+C3           1      +399.4  232.1 / 320       152.0     110.1  pass
+D1         160      +111.8  205.5 / 320       214.8      98.2  pass
+D2         256      +614.3  11.9 / 227          6.4      48.4  pass
+D3        3744      +146.5  251.3 / 320       215.1     141.3  pass
+D4        1697       +11.9  247.8 / 320       285.5     154.7  pass
+E1        1156       +43.2  209.0 / 320       178.3     108.3  pass
+E2        1448       +80.3  277.2 / 320       169.2     142.3  pass
+F1          24      +136.3  221.5 / 320       210.2      98.2  pass
+G1        5324      +163.2  255.1 / 320       333.1     148.2  pass
+G2         403      +397.1  201.2 / 320        23.9      41.0  pass
+H1           9      +495.5  162.1 / 320       351.1     145.1  pass
+Q1          40       +35.5  268.7 / 320       224.0     154.7  pass
+R1       10494       +33.2  276.0 / 320       228.0     154.7  pass
 =======  =====  ==========  ===========  ==========  ========  ==========
 
 On the routed database of run r10 before its ECO, segment D4 failed with
@@ -259,6 +263,6 @@ failed by 1.4 ps of slew. In run r13 the coverage trace found 4 groups of
 long paths outside the plan, from ``u_arbiter/s1_slot_reserved`` to the
 port skid and head registers. The trace keeps each unit's worst path to
 each endpoint. In r13 the ECO had slowed the worst path, so those long
-paths were the worst at their endpoints, and in r14 they are not. The
+paths were the worst at their endpoints, and in r14 and r20 they are not. The
 figures through the SRAMs rest on their typical-only models and are
 estimates.
