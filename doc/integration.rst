@@ -15,9 +15,8 @@ The die is 434.16 x 144.72 um. The figures are those of run r20, which
 built commit ``1e9d625`` from a clean clone (``make final handoff``) and was
 judged by ``make signoff`` at ``fd0d4dc``, which changes no flow input. They
 come from its final database, the output of the second ECO round, unless
-another run is named. The pin and
-strap tables (``doc/integration_pins.rst``) are generated from that
-database.
+another run is named. The pin and strap tables
+(``doc/integration_pins.rst``) are generated from that database.
 
 1. Views
 ========
