@@ -418,7 +418,9 @@ windows as the sign-off draws them. The open items are listed below.
   two failing buffers stand at its west end. The router laid 98 um of the
   net on M2 and M3 in run r20, against 3 um in run r19, which met the
   limit. The ECO repairs clock pins and data nets but not the inputs of
-  clock buffers, and no fix has been tried yet.
+  clock buffers. A repeater for the west end of the trunk would move those
+  SRAM branches about 80 ps earlier, so the fix needs the tree's balance
+  and a run from the clock tree on.
 * Utilization is 55.09% on the final database and 54.16% after placement,
   against the block's target of 52%, to which the placed and final
   databases may add one point (``make layout-targets``, run r20; 53.67% in

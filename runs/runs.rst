@@ -35,7 +35,8 @@ sign-off's (one marker in the 132 windows that it checked). Run r17 gives
 the sign-off's figures of its final database, which are r14's. Run r18
 gives the sign-off's figures of its final database, built from the RTL
 with the bank maps of DR-21, and run r19 those of its final database with
-the six-row node registers.
+the six-row node registers, and run r20 those of its final database with
+the refill from the drain register of DR-26.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -71,6 +72,8 @@ r17     ``c9c5339``         4            final,       +4.8       0          +11.
 r18     ``366ddb9``         4            final,       +4.8       0          +6.9      0         0      107,059      n/a
                                          sign-off
 r19     ``4a0b0cf``         4            final,       +1.6       0          +6.3      0         0      107,569      n/a
+                                         sign-off
+r20     ``1e9d625``         4            final,       +1.8       0          +6.1      0         0      107,407      n/a
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -127,3 +130,6 @@ The runs that decided something have a record of their own.
 * ``r19_node_rows.rst``: the six-row node registers that close the
   three-bank window of DR-21, the tests that found DR-26, and the build of
   the new RTL, whose sign-off ends SIGNOFF PASS.
+* ``r20_map_refill.rst``: the refill of the slot pool from a bank map's
+  drain register (DR-26), its tests, and the build of the new RTL, whose
+  sign-off fails on two inputs of the SRAM clock trunk over the slew limit.
