@@ -137,7 +137,9 @@ clock buffers. A BUFx16f repeater for the four loads west of x = 120 um was
 tried by STA on the ECO database, and not built. It gives those inputs 12 ps
 of slew, but their branches arrive 75 to 85 ps earlier, and setup falls to
 -72.4 ps at SS. The fix belongs in the tree's balance at the clock-tree
-stage, and the miss is listed in ``signoff/pending``.
+stage, and the miss is listed in ``signoff/pending``. With that row,
+``signoff run ... --only electrical`` on the same build at ``8faa41a``
+ends ``SIGNOFF PARTIAL ... open: electrical``.
 
 Setup is +1.8 ps at SS, hold +6.1 ps at FF, +15.7 ps at TT and +25.7 ps at
 SS. The static drop is 1.14% (VDD, at a delay buffer of a clock zone) and
