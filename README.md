@@ -155,8 +155,8 @@ ended SIGNOFF PASS. Run r20, the build of main's RTL, ended SIGNOFF FAIL on
 the electrical check (two inputs of the SRAM clock trunk), which is now
 listed in `signoff/pending`.
 `.ci/run` passes on a clean checkout with an empty home folder, checked at
-`84f46e6` in 20 min 23 s (and at `6a51c58` in 22 min 45 s beside a flow);
-a check at the head of this session's work follows below.
+`be16577` in 16 min 40 s (beside two DRC runs); the commits after it change
+only documents and the r20 record.
 
 Open, each with its figure and cause in `signoff/pending`: the slew of the
 SRAM clock trunk, utilization, the clock-tree targets (skew, insertion,
