@@ -179,5 +179,9 @@ runs at 0.868 over 100 enqueues. The clock tree came out better than in r19
 change to the tree, so the gain comes from this build's placement and not
 from a fix. The SRAM clock trunk, which met the slew limit by a few
 picoseconds in earlier builds, missed it here, so the sign-off fails. Not
-done in this run: the trunk fix, which needs a run from the clock tree, and
-a DRC draw of other windows.
+done in this run: the trunk fix, which needs a run from the clock tree.
+
+After the sign-off the layout of r20 passed two more draws of DRC windows
+(``signoff run ... --only drc --seed 2`` and ``--seed 3``, 132 windows
+each, their overlap not counted, 1,517 s and 1,498 s at ``-j 3``), with no
+marker outside the rules that stock blocks break too.

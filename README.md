@@ -134,8 +134,8 @@ What stays open:
   enqueues from a one-bank free list in the store, which is left only
   after both bank maps were in use);
 * DRC is judged on 132 of the die's 660 windows in each run. The layouts
-  of runs r18 and r19 each passed two more draws (seeds 2 and 3, overlap
-  not counted); r20's layout had no extra draw. In run r16 the router
+  of runs r18, r19 and r20 each passed two more draws (seeds 2 and 3, overlap
+  not counted). In run r16 the router
   reached a clock gate's `CLK` pin with a V1 cut 18.4 nm from the pin's own
   cut, against 23 nm, because its rules have no corner spacing of V1. Any
   build can place such a cut at a gate of that cell;
