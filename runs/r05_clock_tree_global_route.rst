@@ -26,10 +26,12 @@ not sign-off figures. Hold at placement is with ideal clocks, before repair.
 Stage          Setup WNS slow  Setup TNS    Hold WNS     Hold WNS     Util  Overflow
                (ps)            (ps)         slow (ps)    fast (ps)
 =============  ==============  ===========  ===========  ===========  ====  ========
-Placement      +0.2            0            -4.9 (worst corner)       53%   n/a
+Placement      +0.2            0            -4.9 (a)     n/a          53%   n/a
 Clock tree     +1.1            0            +12.8        +7.4         54%   n/a
 Global route   +3.2            0            +13.3        +8.8         54%   0
 =============  ==============  ===========  ===========  ===========  ====  ========
+
+(a) Placement gives one hold figure, the worst of the two corners.
 
 The clock reaches the 15,487 registers at 410 to 516 ps (mean 455) at the
 slow corner, the 25 SRAM clock pins at 456 to 537 ps (mean 490) and the 40

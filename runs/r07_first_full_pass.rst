@@ -28,13 +28,15 @@ hold at the worse corner.
 
 =============  ==============  ===========  ===========  ===========  ====  ========  ==========
 Stage          Setup WNS slow  Setup TNS    Hold WNS     Hold WNS     Util  Overflow  Router
-               (ps)            (ps)         slow (ps)    fast (ps)                   markers
+               (ps)            (ps)         slow (ps)    fast (ps)                    markers
 =============  ==============  ===========  ===========  ===========  ====  ========  ==========
-Placement      -5.0            n/a          -3.9 (worst corner)       52%   n/a       n/a
+Placement      -5.0            n/a          -3.9 (a)     n/a          52%   n/a       n/a
 Clock tree     +2.6            0            +11.7        +8.2         54%   n/a       n/a
 Global route   -0.9            -0.9         +13.5        +5.5         54%   0         n/a
 Routed         -31.2           -270.2       +18.6        -2.0         54%   0         0
 =============  ==============  ===========  ===========  ===========  ====  ========  ==========
+
+(a) Placement gives one hold figure, the worst of the two corners.
 
 Synthesis gave 100,626 cells. The clock tree reaches the registers at 356
 to 516 ps at the slow corner and the SRAM clock pins up to 541 ps (185 ps

@@ -40,13 +40,15 @@ FF.
 Stage          Setup WNS SS    Setup TNS    Hold WNS     Hold WNS     Util    Overflow  Router
                (ps)            (ps)         SS (ps)      FF (ps)                        markers
 =============  ==============  ===========  ===========  ===========  ======  ========  ==========
-Placement      -1.0            -1.4         -4.9 (worse corner)       52.6%   n/a       n/a
+Placement      -1.0            -1.4         -4.9 (a)     n/a          52.6%   n/a       n/a
 Clock tree     +14.2           0            +23.2        +8.1         53%     n/a       n/a
 Global route   +17.6           0            +29.2        +15.0        53.47%  0         n/a
 Routed         -1.8            -3.2         +24.4        +9.3         53.47%  0         0
 First pass,    +1.8            0            +3.1         -6.4         53.47%  0         0
 routed
 =============  ==============  ===========  ===========  ===========  ======  ========  ==========
+
+(a) Placement gives one hold figure, the worse of the two corners.
 
 Synthesis gave 100,607 cells, and the floorplan holds them with the macros
 at 52.1%. Placement repair inserted 60 buffers on 36 nets for slew, load and

@@ -114,8 +114,9 @@ coverage, mutants        open    not run while a bench run fails             not
 gatesim                  open    22 of 24, the same run on both netlists     fail, 22 of 24
 goals                    error   the die and macro area goals read figures   pass
                                  of the layout checks, which ran in another
-                                 partial run (62,831.6 um2 and 17,483.6 um2,
-                                 within their bounds); latency 7, mix 1.000
+                                 partial run (62,831.6 um2 and 17,483.6
+                                 um2, within their bounds); latency 7, mix
+                                 1.000
 placement, macros,       pass    53.61%, 102,055 cells placed                pass
 grid, routing
 drc, lvs                 pass    no rule beyond a stock block's              pass

@@ -2,9 +2,9 @@
 .. r12_eco_route.rst : ECO route with kept wires on run r10's repair
 .. ===========================================================================
 
-==================================================
+===================================================
 r12: ECO route with kept wires, on run r10's repair
-==================================================
+===================================================
 
 1. Cause
 ========
