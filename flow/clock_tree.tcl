@@ -31,6 +31,7 @@ set tree_gate_cell   ICGx8DC_ASAP7_75t_L
 set tree_gate_leaf   20
 set tree_gate_group  4
 set tree_sram_group  1
+set tree_sram_tap    4
 set tree_sram_lead   90
 
 # ----------------------------------------------------------------------------
@@ -231,8 +232,28 @@ set sram_branches {}
 foreach group [tree_bisect [lmap iterm $sram_sinks {tree_load $iterm}] $cuts -] {
     lappend sram_branches [tree_drive $group $tree_branch_cell clk_sram_[llength $sram_branches]]
 }
-set sram_trunk [tree_drive $sram_branches $tree_root_cell clk_sram_trunk]
 set tree_levels(sram) $sram_branches
+
+# The SRAM branches spread over 300 um of the core, and the balance puts a
+# delay chain in front of each. In run r20 a single trunk buffer drove all
+# 25 chains; the far ends lay 150 um away and the router put 98 um of the net
+# on M2 and M3, so the inputs at the west end saw 327 ps of slew against the
+# 320 ps limit. Taps for groups of up to four branches, and one half-trunk
+# buffer for the western and one for the eastern taps, keep every net of the
+# SRAM tree within about 60 um of its driver whatever layers it is given.
+# The two extra levels take time that the delay chains give back: every SRAM
+# branch of r20 had at least three delays.
+set cuts [expr {max(0, int(ceil(log([llength $sram_branches] / double($tree_sram_tap)) / log(2))))}]
+set sram_taps {}
+foreach group [tree_bisect $sram_branches $cuts -] {
+    lappend sram_taps [tree_drive $group $tree_branch_cell clk_sram_tap_[llength $sram_taps]]
+}
+set sram_halves {}
+foreach group [tree_bisect $sram_taps 1 x] {
+    lappend sram_halves [tree_drive $group $tree_root_cell clk_sram_half_[llength $sram_halves]]
+}
+set sram_trunk [tree_drive $sram_halves $tree_root_cell clk_sram_trunk]
+set tree_levels(sram_tap) [concat $sram_taps $sram_halves]
 
 # Clock gates are driven in groups of up to four by gate branches, which a
 # trunk of their own feeds from the root. A gate takes about two buffer
@@ -261,7 +282,7 @@ set spine [tree_drive $repeaters $tree_root_cell clk_spine $root_x $tree_trunk_y
 set root  [tree_drive [list $spine $gate_trunk $sram_trunk] $tree_root_cell clk_root $root_x $root_y]
 [lindex $root 0] connect $clock_net
 
-foreach level {branch trunk tap zone leaf gates sram} {
+foreach level {branch trunk tap zone leaf gates sram sram_tap} {
     puts [format "clock tree: %-6s %4d buffers" $level [llength $tree_levels($level)]]
 }
 
