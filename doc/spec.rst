@@ -609,8 +609,17 @@ behind one of them (a BUFx12 with 27 registers of scheduler channel 0). The gate
 from a trunk of their own at the root, because a gate delays the clock by
 about two buffers.
 
-The SRAM clock pins are fed one by one from an SRAM trunk at the root and
-lead the registers by 90 ps at the slow corner. The macros' view asks for
+The SRAM clock pins are fed one by one by SRAM branches (BUFx24), and lead
+the registers by 90 ps at the slow corner. Eight SRAM taps (BUFx24) feed
+groups of up to four branches, a west and an east half-trunk buffer feed
+four taps each, and an SRAM trunk buffer at the root feeds the two halves.
+Until run r20 one trunk buffer drove all 25 branches and their delay chains
+over 300 um; in r20 the router laid 98 um of that net on M2 and M3 and two
+delay inputs at its west end reached 326.7 ps of slew against the 320 ps
+limit. With taps and halves no SRAM tree net reaches further than about
+85 um from its driver (measured on r20's placement), and the two added
+levels take time that the balance gives back, since every SRAM branch of
+r20 had at least three delays in front of it. The macros' view asks for
 50 ps of hold on every input, and a flop that drives a macro pin directly
 delivers its data about 30 ps after its clock at the fast corner, so a
 balanced SRAM clock needs two or more hold buffers on each of about 2,000
