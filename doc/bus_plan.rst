@@ -131,37 +131,36 @@ east-west run there can only take M6. The layer rule of a segment applies
 to its runs, which are straight pieces of wire of at least 10 um, so pin
 access and jogs are left out.
 
-In runs r08 and r20 (routed) the runs of every segment lie on M2 to M7,
+In runs r08, r20 and r21 (routed) the runs of every segment lie on M2 to M7,
 the wires that cross macros are on M5, M6 and M7, and no wire of any
 segment is on M1. The layers of the plan are therefore M2 to M7 for every
 segment, as the routed database shows them. The wire on the worst paths of
 each segment is divided between the layers as below (per cent of length,
-run r20, final database, routed wires). This table and the results table of
+run r21, final database, routed wires). This table and the results table of
 section 7 are printed by ``scripts/bus_plan_tables.py`` from the report of
-``make bus-plan``. Segment B2 has no path longer than a third of the core
-in run r20, so it has no row.
+``make bus-plan``. Segments B2 and C3 have no path longer than a third of
+the core in run r21, so they have no row.
 
 =======  ========  ====  ====  ====  ====  ====  ====
 Segment  Wire      M2    M3    M4    M5    M6    M7
          (um)
 =======  ========  ====  ====  ====  ====  ====  ====
-A1       13213     30.8  45.5  11.9  7.5   4.3   0.1
-B1       20337     22.4  28.7  23.4  5.9   18.5  1.0
-C1       17760     29.4  34.3  22.3  4.0   9.9   0.0
-C2       6209      14.8  26.0  33.9  8.1   17.2  0.0
-C3       429       21.7  30.7  45.5  2.1   0.0   0.0
-D1       5067      19.9  20.7  15.1  11.2  31.9  1.2
-D2       9178      12.6  58.0  7.2   20.6  0.2   1.5
-D3       36510     18.8  35.5  18.9  4.2   22.3  0.3
-D4       23131     14.4  26.7  20.5  8.6   29.2  0.6
-E1       14625     21.4  37.5  14.5  9.1   16.8  0.7
-E2       55741     9.7   16.5  13.0  12.2  46.1  2.5
-F1       2667      13.0  23.1  17.2  10.1  36.5  0.0
-G1       46510     34.7  40.7  19.4  1.6   3.7   0.0
-G2       2908      39.2  39.4  21.2  0.2   0.0   0.0
-H1       3645      5.7   8.5   43.4  5.9   36.5  0.0
-Q1       6850      7.9   12.2  34.4  4.6   40.9  0.0
-R1       55417     22.8  35.8  19.1  5.5   16.2  0.7
+A1       12706     31.1  43.5  13.4  7.0   5.0   0.0
+B1       20831     22.3  28.1  25.0  5.6   17.7  1.3
+C1       18116     29.5  34.4  20.8  4.0   11.3  0.0
+C2       6129      16.6  26.2  33.6  8.6   14.7  0.2
+D1       5628      20.0  18.5  10.8  14.7  33.7  2.3
+D2       14735     7.1   52.4  4.7   30.1  0.6   5.0
+D3       37503     18.8  34.8  18.8  5.0   22.2  0.4
+D4       22544     14.7  25.4  17.5  10.6  30.7  1.0
+E1       15045     22.0  38.9  13.3  8.0   16.8  1.0
+E2       55676     9.7   16.9  13.1  12.2  45.8  2.4
+F1       2716      12.3  19.6  16.1  14.3  37.6  0.0
+G1       46759     34.9  40.9  19.1  1.3   3.7   0.0
+G2       3388      35.8  34.9  22.8  0.1   6.4   0.0
+H1       3645      11.3  8.4   40.9  5.6   33.4  0.4
+Q1       7240      8.1   13.3  33.2  5.3   40.1  0.0
+R1       55590     23.3  36.2  17.8  5.2   16.7  0.8
 =======  ========  ====  ====  ====  ====  ====  ====
 
 The segments that run along the macro band (D1, D4, E2, F1, H1, Q1) carry
@@ -224,37 +223,37 @@ run as below.
 7. Results
 ==========
 
-The check was run by ``make signoff`` on the final database of run r20,
+The check was run by ``make signoff`` on the final database of run r21,
 after its second ECO round, with parasitics extracted by OpenRCX. Every
-path longer than a third of the core belongs to a segment (10,855 such
+path longer than a third of the core belongs to a segment (10,719 such
 paths), every segment meets setup and slew, every run lies on M2 to M7 and
 no hop is longer than 180 um (154.7 um at most, in D4, Q1 and R1). The
 check ends with ``bus plan: PASS``. The table below gives the figures at
-the slow corner (run r20, final database, extracted).
+the slow corner (run r21, final database, extracted).
 
 =======  =====  ==========  ===========  ==========  ========  ==========
 Segment  Paths  Setup       Worst slew   West-east   Longest   Result
                 slack (ps)  / limit      span (um)   hop (um)
                             (ps)
 =======  =====  ==========  ===========  ==========  ========  ==========
-A1        4228       +76.9  230.5 / 320       213.6     145.8  pass
-B1        1149       +59.7  252.9 / 320       156.8     137.8  pass
+A1        4228       +95.0  238.0 / 320       213.6     145.8  pass
+B1        1149       +69.6  236.4 / 320       178.4     135.5  pass
 B2           0         n/a  n/a                 n/a       n/a  no path
-C1        4578       +12.8  242.2 / 320       206.6      89.5  pass
-C2          53      +167.9  251.2 / 320       136.8     121.9  pass
-C3           1      +399.4  232.1 / 320       152.0     110.1  pass
-D1         160      +111.8  205.5 / 320       214.8      98.2  pass
-D2         256      +614.3  11.9 / 227          6.4      48.4  pass
-D3        3744      +146.5  251.3 / 320       215.1     141.3  pass
-D4        1697       +11.9  247.8 / 320       285.5     154.7  pass
-E1        1156       +43.2  209.0 / 320       178.3     108.3  pass
-E2        1448       +80.3  277.2 / 320       169.2     142.3  pass
-F1          24      +136.3  221.5 / 320       210.2      98.2  pass
-G1        5324      +163.2  255.1 / 320       333.1     148.2  pass
-G2         403      +397.1  201.2 / 320        23.9      41.0  pass
-H1           9      +495.5  162.1 / 320       351.1     145.1  pass
-Q1          40       +35.5  268.7 / 320       224.0     154.7  pass
-R1       10494       +33.2  276.0 / 320       228.0     154.7  pass
+C1        4578       +13.0  260.4 / 320       188.6      89.5  pass
+C2          53      +171.0  260.2 / 320       136.8     121.9  pass
+C3           0         n/a  n/a                 n/a       n/a  no path
+D1         160      +117.0  228.2 / 320       214.8      98.2  pass
+D2         256      +617.2  12.4 / 227          6.4      48.7  pass
+D3        3744      +142.9  295.1 / 320       215.0     141.3  pass
+D4        1697       +46.4  270.3 / 320       217.5     154.7  pass
+E1        1156       +55.4  179.6 / 320       178.3     108.3  pass
+E2        1448       +42.5  291.2 / 320       169.2     142.2  pass
+F1          32      +120.2  208.0 / 320       210.2      98.2  pass
+G1        5324      +144.2  256.4 / 320       333.1     148.2  pass
+G2         403      +397.2  205.0 / 320       213.7     126.8  pass
+H1           9      +502.0  171.2 / 320       351.1     145.1  pass
+Q1          41        +3.4  229.5 / 320       304.6     154.7  pass
+R1       10494       +22.6  264.1 / 320       228.0     154.7  pass
 =======  =====  ==========  ===========  ==========  ========  ==========
 
 On the routed database of run r10 before its ECO, segment D4 failed with
@@ -263,6 +262,6 @@ failed by 1.4 ps of slew. In run r13 the coverage trace found 4 groups of
 long paths outside the plan, from ``u_arbiter/s1_slot_reserved`` to the
 port skid and head registers. The trace keeps each unit's worst path to
 each endpoint. In r13 the ECO had slowed the worst path, so those long
-paths were the worst at their endpoints, and in r14 and r20 they are not. The
+paths were the worst at their endpoints, and in r14, r20 and r21 they are not. The
 figures through the SRAMs rest on their typical-only models and are
 estimates.

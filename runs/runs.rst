@@ -35,8 +35,9 @@ sign-off's (one marker in the 132 windows that it checked). Run r17 gives
 the sign-off's figures of its final database, which are r14's. Run r18
 gives the sign-off's figures of its final database, built from the RTL
 with the bank maps of DR-21, and run r19 those of its final database with
-the six-row node registers, and run r20 those of its final database with
-the refill from the drain register of DR-26.
+the six-row node registers, run r20 those of its final database with
+the refill from the drain register of DR-26, and run r21 those of its final
+database with the SRAM clock tree in taps and half-trunks.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -74,6 +75,8 @@ r18     ``366ddb9``         4            final,       +4.8       0          +6.9
 r19     ``4a0b0cf``         4            final,       +1.6       0          +6.3      0         0      107,569      n/a
                                          sign-off
 r20     ``1e9d625``         4            final,       +1.8       0          +6.1      0         0      107,407      n/a
+                                         sign-off
+r21     ``1e9d625``         4            final,       +3.4       0          +4.6      0         0      107,407      n/a
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -133,3 +136,5 @@ The runs that decided something have a record of their own.
 * ``r20_map_refill.rst``: the refill of the slot pool from a bank map's
   drain register (DR-26), its tests, and the build of the new RTL, whose
   sign-off fails on two inputs of the SRAM clock trunk over the slew limit.
+* ``r21_sram_taps.rst``: the SRAM clock tree in taps and half-trunks, built
+  from a clean clone, whose sign-off ends SIGNOFF PASS.

@@ -18,63 +18,60 @@ bursts on different banks in a row, run at one command per cycle. For DR-26
 refills the slot pool directly, so enqueues into a bank that holds every
 free slot run at one per cycle too.
 
-Run r20 built `1e9d625` from a clean clone with an empty build folder
-(`make final handoff`, 2 h 26 min, 22.8 GB at most), and `make signoff` at
-`fd0d4dc`, which changes no flow input, judged that build (41 min):
-SIGNOFF FAIL, 27 checks passed and one failed. The bench passes all twelve
-runs, coverage is 100% of lines and branches, mutants 29 of 30 and 20 of
-20, and gate simulation passes on both netlists. The routed block meets
-setup (+1.8 ps at SS), hold (+6.1 ps at FF), load, the clock slew limit at
-every clock pin, DRC, LVS, the static drop, the bus plan, the dequeue
-latency and the hand-off checks. The electrical check fails on two inputs
-of the SRAM clock trunk whose slew is 326.7 ps at SS against the 320 ps
-limit, because the router laid part of that long net on M2 and M3 in this
-build. The miss is listed in `signoff/pending`, so a sign-off at the
-current commit reads it as open. The project's own `layout-targets` and
-`clock-targets` fail on their open items (utilization 55.09% against 53%,
-clock skew 111.6 ps, insertion 418.6 ps, 2,382 hold buffers). Three
-throughput and wait items of the function stay open (DR-14, DR-05 and the
-rest of DR-26). Each miss stands in `signoff/pending` with its figure and
-cause.
+Run r21 built `d3ba2d7` (RTL of `1e9d625`) from a clean clone with an
+empty build folder (`make final handoff`, 2 h 19 min, 23.3 GB at most), and
+`make signoff` at `0b882e8`, which changes no flow input, judged that build
+(41 min): **SIGNOFF PASS**. The bench passes all twelve runs, coverage is
+100% of lines and branches, mutants 29 of 30 and 20 of 20, and gate
+simulation passes on both netlists. The routed block meets setup (+3.4 ps
+at SS), hold (+4.6 ps at FF), slew and load, the clock slew limit at every
+clock pin, DRC, LVS, the static drop, the bus plan, the dequeue latency and
+the hand-off checks. Against r20 the SRAM clock tree is now fed through
+eight taps and two half-trunks (`flow/clock_tree.tcl`), which removed the
+slew miss of r20's single SRAM trunk. The block is still not signed off,
+because the project's own `layout-targets` and `clock-targets` fail on
+their open items (utilization 55.11% against 53%, clock skew 130.1 ps,
+insertion 431.2 ps, 2,506 hold buffers), and three throughput and wait
+items of the function stay open (DR-14, DR-05 and the rest of DR-26). Each
+miss stands in `signoff/pending` with its figure and cause.
 
-Run r19 (`2b1419d`, RTL of `4a0b0cf`) is the last build that ended
-SIGNOFF PASS (`runs/r19_node_rows.rst`).
 Release 1.0 (`afd34c4`, RTL `c9c5339`, runs r14 and r17) stays the last
 release; its sign-off ended SIGNOFF OPEN on the DR-21 bench run, at 53.67%
 utilization.
 
-![Routed block, run r20 (final database), M4 to M7](runs/kauri_qm_routed.png)
+![Routed block, run r21 (final database), M4 to M7](runs/kauri_qm_routed.png)
 
 The four queue-descriptor macros stand in the west half, the sixteen store
 banks in the east half, commands enter on the west edge and results leave
 on the east edge. The clock tree is planned (`flow/clock_tree.tcl`): a trunk
 across the middle of the core with eight zone taps, clock gates beside their
-registers, and SRAM clock pins 90 ps ahead of the registers.
+registers, and SRAM clock pins on taps of their own, 90 ps ahead of the
+registers.
 
 ## Targets and results
 
 The table gives each target of the requirements and of the closure work
-against run r20: commit `1e9d625` built from a clean clone, and signed off
-by `make signoff` at `fd0d4dc` on that build. Runs are described in
-`runs/runs.rst`, r20 in `runs/r20_map_refill.rst`. Every figure through an
+against run r21: commit `d3ba2d7` built from a clean clone, and signed off
+by `make signoff` at `0b882e8` on that build. Runs are described in
+`runs/runs.rst`, r21 in `runs/r21_sram_taps.rst`. Every figure through an
 SRAM rests on its typical-only model and is an estimate.
 
-| Target | Required | Measured (run r20) | Check | State |
+| Target | Required | Measured (run r21) | Check | State |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +1.8 ps, both modes | `signoff` slack | met |
-| Hold, SS, TT and FF, both modes | >= 0 | +6.1 ps at FF, +15.7 at TT, +25.7 at SS | `signoff` slack | met |
-| Slew, capacitance, fanout | Liberty, 320 ps | two inputs of the SRAM clock trunk over, 326.7 and 326.1 ps at SS (320.1 ps at TT); no load miss | `signoff` electrical | open |
-| Clock slew | 60 ps at SS, TT and FF | 46.1 / 39.8 / 37.4 ps at every register and SRAM clock pin | `make clock-targets`, `signoff` clocks | met |
-| Clock skew | 50 ps | 111.6 ps over registers and SRAM pins (307.0 to 418.6 ps); the SRAM pins lead by design | `make clock-targets` | open |
-| Clock insertion | 350 ps | 418.6 ps at SS | `make clock-targets` | open |
-| Hold buffers | 1,500 | 2,382 | `make clock-targets` | open |
+| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +3.4 ps, both modes | `signoff` slack | met |
+| Hold, SS, TT and FF, both modes | >= 0 | +4.6 ps at FF, +13.4 at TT, +32.5 at SS | `signoff` slack | met |
+| Slew, capacitance, fanout | Liberty, 320 ps | no pin over; worst 303.2 ps at SS on a data pin | `signoff` electrical | met |
+| Clock slew | 60 ps at SS, TT and FF | 54.1 / 46.9 / 44.7 ps at every register and SRAM clock pin | `make clock-targets`, `signoff` clocks | met |
+| Clock skew | 50 ps | 130.1 ps over registers and SRAM pins (301.1 to 431.2 ps; r20: 111.6 ps); the SRAM pins lead by design | `make clock-targets` | open |
+| Clock insertion | 350 ps | 431.2 ps at SS (r20: 418.6 ps) | `make clock-targets` | open |
+| Hold buffers | 1,500 | 2,506 (r20: 2,382) | `make clock-targets` | open |
 | Dequeue latency | <= 10 cycles | 7 cycles on the RTL and the final netlist | `signoff` goals, `make netlist-latency` | met |
 | Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `signoff` goals | met |
 | One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a stream to one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, a wait of 3 cycles once when they follow a one-bank dequeue burst, and 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
-| Utilization | outline at 52%, at most 53% placed and final | 53.55% synthesized (outline 52.07% at RTL freeze), 54.16% placed, 55.09% final | `make layout-targets` | open |
-| SLVT share | <= 25% | 14.7% final | `make layout-targets` | met |
-| Static IR drop | <= 2% per rail | VDD 1.14%, VSS 1.01% at the workload's power (estimate) | `signoff` ir | met |
-| Power | workload, sign-off corner | 172.3 mW at TT (estimate) | `signoff` power | measured |
+| Utilization | outline at 52%, at most 53% placed and final | 53.55% synthesized (outline 52.07% at RTL freeze), 54.16% placed, 55.11% final | `make layout-targets` | open |
+| SLVT share | <= 25% | 15.0% final | `make layout-targets` | met |
+| Static IR drop | <= 2% per rail | VDD 1.00%, VSS 1.00% at the workload's power (estimate) | `signoff` ir | met |
+| Power | workload, sign-off corner | 172.4 mW at TT (estimate) | `signoff` power | measured |
 | DRC and LVS | no error beyond a stock block's | 0 violations (132 of 660 windows), LVS pass | `signoff` drc, lvs | met |
 | Scan | 8 chains, full scan | 8 chains of 2,020 or 2,021 flops, each flushed on the final netlist | `make scan-shift` | met |
 | No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | `make four-state` | met |
@@ -92,9 +89,9 @@ Release 1.0 is `afd34c4`, with the RTL of `c9c5339` and the flow of
 has moved on since: the RTL changes of DR-21 (`f306cc6` to `366ddb9`,
 `ed076bd` and `4a0b0cf`), the refill of DR-26 (`1e9d625`), their tests,
 and a floorplan check that reports a listed utilization miss as open
-(`a42d026`). No release has been cut from main yet. Run r20 is the build of
-main's RTL, and it fails the sign-off on the SRAM clock trunk's slew; run
-r19, of the RTL before DR-26, is the last build that passed. Main delivers:
+(`a42d026`), and the SRAM clock tree in taps and half-trunks (`d3ba2d7`).
+No release has been cut from main yet. Run r21 is the build of main's RTL
+and flow, and its sign-off ends SIGNOFF PASS. Main delivers:
 
 * the RTL with all 23 macros, its specification, interface, design review
   (DR-01 to DR-26), Murphi models and self-checking testbench;
@@ -106,27 +103,21 @@ r19, of the RTL before DR-26, is the last build that passed. Main delivers:
   views (GDS, netlist, abstract LEF, SPEF, a late and an early timing view
   per corner, SDC of both modes) with their read-backs;
 * the integration notes (`doc/integration.rst`, `doc/integration_pins.rst`)
-  and the bus plan (`doc/bus_plan.rst`) with run r20's figures, its
+  and the bus plan (`doc/bus_plan.rst`) with run r21's figures, its
   measured tables printed by `scripts/bus_plan_tables.py`;
-* run r20's record and `runs/signoff.csv`, which a later `make signoff`
+* run r21's record and `runs/signoff.csv`, which a later `make signoff`
   compares with.
 
 What stays open:
 
-* the slew of two inputs of the SRAM clock trunk, 326.7 ps at SS against
-  320 ps (run r20). One BUFx24 drives the trunk to 25 delay buffers over
-  300 um, and this build's route put 98 um of it on M2 and M3 (3 um in
-  r19). A repeater at the west end would move those SRAM branches about
-  80 ps earlier (tried by STA only), so the fix needs the tree's balance
-  and a run from the clock tree on. No fix has been built yet;
-* utilization 55.09% final against 53%: the synthesized cells at scan
-  area already fill the core to 53.55% since the bank maps of DR-21, and
-  the taps and the clock tree add the rest. Three attempts before the maps
-  are recorded (r08, r14, r16, best 53.29%); ABC's area script takes half a
-  point off at synthesis, which is not enough;
-* the clock-tree targets after three attempts: skew 111.6 ps, insertion
-  418.6 ps, 2,382 hold buffers (run r20; r19 had 146.1 ps, 471.0 ps and
-  2,922, with the same tree script);
+* utilization 55.11% final against 53% (run r21; r20 had 55.09%): the
+  synthesized cells at scan area already fill the core to 53.55% since the
+  bank maps of DR-21, and the taps and the clock tree add the rest. Three
+  attempts before the maps are recorded (r08, r14, r16, best 53.29%); ABC's
+  area script takes half a point off at synthesis, which is not enough;
+* the clock-tree targets after three attempts: skew 130.1 ps, insertion
+  431.2 ps, 2,506 hold buffers (run r21; the best build, r20, had 111.6 ps,
+  418.6 ps and 2,382 with the same register tree);
 * DR-14 (0.572 commands per cycle for a stream to one queue-descriptor
   bank), DR-05 (a three-cycle wait after the last frame of a higher work
   queue) and the rest of DR-26 (a wait of 3 cycles once for enqueues right
@@ -135,7 +126,7 @@ What stays open:
   after both bank maps were in use);
 * DRC is judged on 132 of the die's 660 windows in each run. The layouts
   of runs r18, r19 and r20 each passed two more draws (seeds 2 and 3, overlap
-  not counted). In run r16 the router
+  not counted); r21's layout has had no further draw. In run r16 the router
   reached a clock gate's `CLK` pin with a V1 cut 18.4 nm from the pin's own
   cut, against 23 nm, because its rules have no corner spacing of V1. Any
   build can place such a cut at a gate of that cell;
@@ -150,21 +141,19 @@ review table (`doc/design_review.rst`, DR-01 to DR-26), the bus plan
 model checks (`doc/model_check.rst`, `make model`), the full-size RTL with
 all 23 macros, the self-checking testbench with its reference model and the
 directed tests of the second review of the plan, constraints by mode, and
-the flow from synthesis to GDS in the project's own stages. Runs r18 and r19
-ended SIGNOFF PASS. Run r20, the build of main's RTL, ended SIGNOFF FAIL on
-the electrical check (two inputs of the SRAM clock trunk), which is now
-listed in `signoff/pending`.
+the flow from synthesis to GDS in the project's own stages. Runs r18, r19
+and r21 ended SIGNOFF PASS; run r21 is the build of `d3ba2d7`, signed off
+at `0b882e8`. The SRAM clock-trunk slew of run r20 is closed.
 `.ci/run` passes on a clean checkout with an empty home folder, checked at
 `be16577` in 16 min 40 s (beside two DRC runs); the commits after it change
-only documents and the r20 record.
+only the clock-tree script, documents and run records.
 
-Open, each with its figure and cause in `signoff/pending`: the slew of the
-SRAM clock trunk, utilization, the clock-tree targets (skew, insertion,
-hold buffers), DR-14, DR-05 and the rest of DR-26. The project's own
-`layout-targets` and `clock-targets` fail on utilization and the clock-tree
-targets, so the block is not signed off. The sign-off's `lock` check needs
-the locked limits beside the checkout; in the r20 clone they were linked
-beside it.
+Open, each with its figure and cause in `signoff/pending`: utilization, the
+clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and the
+rest of DR-26. The project's own `layout-targets` and `clock-targets` fail
+on utilization and the clock-tree targets, so the block is not signed off.
+The sign-off's `lock` check needs the locked limits beside the checkout; in
+the r21 clone they were linked beside it.
 
 ## Tools
 
