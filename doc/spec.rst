@@ -711,9 +711,12 @@ two and three bursts on different banks back to back (DR-21). Both tests
 failed on the frozen RTL and pass since the fixes of the slot pool.
 ``test=store_room`` holds the write buffer near its whole room on three
 bursts in a row. ``test=store_refill`` asserts that enqueues from a bank map
-run at one per cycle and bounds the wait after a one-bank dequeue burst, and
-``test=store_free_list`` measures enqueues from a one-bank free list in the
-store (DR-26). The wait and that rate are open items.
+run at one per cycle, after a pause and straight after a dequeue burst on the
+same bank. The burst takes every length from 1 to 64 and twelve longer ones
+up to the whole bank of 252, and eight of these lengths are repeated with 1 to
+8 idle cycles before the enqueues. The test prints the longest wait over all
+of them. ``test=store_free_list`` measures enqueues from a one-bank free list
+in the store (DR-26), and that rate is an open item.
 
 7.3 Checks of the project
 -------------------------

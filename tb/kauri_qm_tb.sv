@@ -2719,13 +2719,21 @@ module kauri_qm_tb;
   // A burst on channel 6 releases slots of bank 2 only, and the four queues
   // of bank 2 have their tails there. With the other bank map free, the
   // released slots stay in one map and refill the pool from its drain
-  // register, never through the store, so the enqueue burst into bank 2
-  // must run unbroken. Enqueues that follow the dequeue burst without a
-  // pause may be held once, for up to three cycles, while the last spill is
-  // parked.
-  localparam int REFILL_BURST = 100;
-  localparam int REFILL_PAUSE = 100;
-  localparam int REFILL_WAIT  = 3;
+  // register, never through the store, so an enqueue burst into bank 2
+  // must run unbroken, after a pause and straight after the dequeues.
+  localparam int REFILL_BURST       = 100;
+  localparam int REFILL_PAUSE       = 100;
+  localparam int REFILL_WRITERS [4] = '{2, 18, 34, 50};
+
+  // Dequeue bursts of every length up to REFILL_SHORT, of the longer
+  // lengths below and of the whole bank are each followed by the enqueues
+  // at once. The spaced lengths and the whole bank are run again with 1 to
+  // REFILL_IDLE idle cycles in between, which covers the commits of the
+  // dequeues still in flight.
+  localparam int REFILL_SHORT       = 64;
+  localparam int REFILL_LONG [11]   = '{72, 80, 90, 100, 108, 128, 150, 176, 200, 226, 240};
+  localparam int REFILL_SPACED [7]  = '{13, 16, 25, 33, 38, 64, 100};
+  localparam int REFILL_IDLE        = 8;
 
   // Grant index of the first grant of a stream that came more than one
   // cycle after the one before (the stream length when none did), and the
@@ -2746,32 +2754,72 @@ module kauri_qm_tb;
     end
   endfunction
 
-  // At most one grant of a stream comes more than one cycle after the one
-  // before.
-  function automatic void check_held_once(int first_id, int last_id, string what);
+  // Longest wait between two grants of a stream, less the idle cycles that
+  // were sent ahead of grant index split.
+  function automatic int longest_wait(int first_id, int last_id, int split, int idle);
     longint grants [$];
-    int     held = 0;
+    int     longest = 0;
     for (int id = first_id; id <= last_id; id++)
       if (grant_of.exists(id))
         grants.push_back(grant_of[id]);
     grants.sort();
-    for (int i = 1; i < grants.size(); i++)
-      if (grants[i] != grants[i - 1] + 1) begin
-        held++;
-        if (held > 1) begin
-          fail($sformatf("%s: grant %0d in cycle %0d held again, %0d cycles after the one before", what, i, grants[i],
-                         grants[i] - grants[i - 1]));
-          return;
-        end
-      end
+    if (grants.size() != last_id - first_id + 1)
+      fail($sformatf("%0d grants seen of a stream of %0d", grants.size(), last_id - first_id + 1));
+    for (int i = 1; i < grants.size(); i++) begin
+      int wait_cycles = int'(grants[i] - grants[i - 1] - 1) - (i == split ? idle : 0);
+      if (wait_cycles > longest)
+        longest = wait_cycles;
+    end
+    return longest;
   endfunction
 
+  // A dequeue burst on channel 6 and as many enqueues into the queues of
+  // bank 2, from a full store, which is full again afterwards. With no idle
+  // cycle the enqueues follow on the same ports, which are kept busy. A
+  // burst shorter than six is sent from one port per dequeue, so that the
+  // first round of grants holds only dequeues, because an enqueue granted
+  // ahead of them would find no free slot. With idle cycles one command is
+  // sent per cycle, so that every grant follows its send by the same number
+  // of cycles, and the enqueues start that many cycles after the last
+  // dequeue.
+  task automatic refill_after_burst(int length, int idle, inout int writer, output int longest);
+    int first = stimulus.next_id;
+    int last;
+    int port_count = length < PORTS - 2 ? length : PORTS - 2;
+
+    for (int i = 0; i < 2 * length; i++) begin
+      if (idle > 0 && i == length)
+        wait_edges(idle);
+      if (i < length)
+        void'(stimulus.send_dequeue(i % port_count, 6));
+      else begin
+        void'(stimulus.send_enqueue(i % port_count, store_queue(REFILL_WRITERS[writer]), 64));
+        writer = (writer + 1) % 4;
+      end
+      if (idle > 0)
+        wait_edges(1);
+    end
+    last = stimulus.next_id - 1;
+    quiesce();
+    longest = longest_wait(first, last, length, idle);
+    if (model.slots_used() != SLOTS)
+      fail($sformatf("bench error: %0d slots in use after %0d dequeues and %0d enqueues on bank 2", model.slots_used(),
+                     length, length));
+  endtask
+
   task automatic test_store_refill();
-    int  writers [4] = '{2, 18, 34, 50};
     int  first;
     int  last;
     int  first_held;
     int  longest;
+    int  writer = 0;
+    int  lengths [$];
+    int  idles [$];
+    int  spaced = 0;
+    int  held = 0;
+    int  worst = 0;
+    int  worst_length = 0;
+    int  worst_idle = 0;
     real rate;
 
     store_setup(FULL_ROUNDS);
@@ -2781,7 +2829,7 @@ module kauri_qm_tb;
     // enqueues after a pause
     first = stimulus.next_id;
     for (int i = 0; i < REFILL_BURST; i++)
-      void'(stimulus.send_enqueue(i % PORTS, store_queue(writers[i % 4]), 64));
+      void'(stimulus.send_enqueue(i % PORTS, store_queue(REFILL_WRITERS[i % 4]), 64));
     last = stimulus.next_id - 1;
     quiesce();
     rate = stream_rate(first, last, 0);
@@ -2791,25 +2839,54 @@ module kauri_qm_tb;
     $display("FIGURE store_one_bank_enqueue_commands_per_cycle %.3f", rate);
     check_unbroken(first, last, REFILL_BURST, "enqueue burst from free slots of bank 2");
 
-    // The store is full again. The next dequeue burst and the enqueues
-    // after it go out on the same ports with no idle cycle, so the pool
-    // runs empty while the spills of the last dequeues are still parked.
-    first = stimulus.next_id;
-    for (int i = 0; i < 2 * REFILL_BURST; i++)
-      if (i < REFILL_BURST)
-        void'(stimulus.send_dequeue(i % (PORTS - 2), 6));
-      else
-        void'(stimulus.send_enqueue(i % (PORTS - 2), store_queue(writers[i % 4]), 64));
-    last = stimulus.next_id - 1;
-    quiesce();
-    stream_gaps(first, last, first_held, longest);
-    $display("NOTE enqueue burst of %0d straight after a dequeue burst of %0d on store bank 2: %.3f per cycle, first held enqueue grant %0d",
-             REFILL_BURST, REFILL_BURST, stream_rate(first, last, 0), first_held - REFILL_BURST);
-    $display("FIGURE store_refill_wait_cycles %0d", longest);
-    if (longest > REFILL_WAIT)
-      fail($sformatf("enqueue burst straight after a dequeue burst on store bank 2 waited %0d cycles, expected at most %0d",
-                     longest, REFILL_WAIT));
-    check_held_once(first, last, "enqueue burst straight after a dequeue burst on store bank 2");
+    // sweep cases
+    for (int length = 1; length <= REFILL_SHORT; length++) begin
+      lengths.push_back(length);
+      idles.push_back(0);
+    end
+    foreach (REFILL_LONG[k]) begin
+      lengths.push_back(REFILL_LONG[k]);
+      idles.push_back(0);
+    end
+    foreach (REFILL_SPACED[k])
+      for (int idle = 1; idle <= REFILL_IDLE; idle++) begin
+        lengths.push_back(REFILL_SPACED[k]);
+        idles.push_back(idle);
+      end
+
+    // The whole bank comes last. Its burst empties the four queues, which
+    // join the work queue again in the order of their enqueue commits, so
+    // the writers may no longer follow the scheduler. Whole-bank bursts take
+    // 63 frames from every queue in any order.
+    for (int idle = 0; idle <= REFILL_IDLE; idle++) begin
+      lengths.push_back(BANK_FRAMES);
+      idles.push_back(idle);
+    end
+
+    // The store is full again after each case, and the writers go on in the
+    // order in which the scheduler serves the four queues, so every queue
+    // holds 63 frames again.
+    foreach (lengths[k]) begin
+      if (idles[k] > 0)
+        spaced++;
+      refill_after_burst(lengths[k], idles[k], writer, longest);
+      if (longest > 0) begin
+        held++;
+        $display("NOTE dequeue burst of %0d on store bank 2, %0d idle cycles and %0d enqueues: longest wait %0d cycles",
+                 lengths[k], idles[k], lengths[k], longest);
+      end
+      if (longest > worst) begin
+        worst        = longest;
+        worst_length = lengths[k];
+        worst_idle   = idles[k];
+      end
+    end
+    $display("NOTE %0d enqueue bursts after dequeue bursts of 1 to %0d on store bank 2, %0d of them after 1 to %0d idle cycles: %0d held a grant",
+             lengths.size(), BANK_FRAMES, spaced, REFILL_IDLE, held);
+    $display("FIGURE store_refill_wait_cycles %0d", worst);
+    if (held > 0)
+      fail($sformatf("%0d of %0d enqueue bursts after a dequeue burst on store bank 2 held a grant, at most %0d cycles (burst of %0d, %0d idle cycles)",
+                     held, lengths.size(), worst, worst_length, worst_idle));
     drain_all();
   endtask
 
