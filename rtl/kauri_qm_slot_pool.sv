@@ -161,15 +161,28 @@ module kauri_qm_slot_pool
   logic refill_fits;
   logic refill_next;
   logic spill_next;
+  logic spill_needed;
   logic [SUM_BITS-1:0] release_soon;
 
   assign list_idle     = !refill_armed && !refill_busy && !map_land && !spill_now && !spill_held && !drain_held;
   assign refill_wanted = supply <= owed + SUM_BITS'(REFILL_LEVEL);
-  assign refill_fits   = SUM_BITS'(count) + SUM_BITS'(NODE_SLOTS) + release_bound <= pool_limit;
   assign refill_next   = list_idle && !(|drain_pick) && list_valid && refill_wanted && refill_fits;
 
+  // The refill counts in the room check from the next cycle on, when this
+  // cycle's release is in the count. The release is counted here as well,
+  // or the room check could hold every grant in the cycle the node lands.
+  assign refill_fits = SUM_BITS'(count) + SUM_BITS'(release_now) + SUM_BITS'(NODE_SLOTS) + release_bound <= pool_limit;
+
+  // Spill only if the supply and the releases of the next two cycles stay
+  // above the refill level after the spill, counted before this cycle's
+  // grant. A refill that lands with the last releases of a dequeue burst
+  // would otherwise be spilled again at once, and the enqueues behind it
+  // would wait for its return (DR-26). In a dequeue burst the bound is
+  // reached at the same count as the spill level, and it is also the room
+  // check at full readiness, so a spill that the room needs is never held.
   assign release_soon = SUM_BITS'(count) + SUM_BITS'(release_now) + SUM_BITS'(release_next);
-  assign spill_next   = !refill_armed && !refill_busy && !spill_now && !spill_held
+  assign spill_needed = supply + SUM_BITS'(release_now) + SUM_BITS'(release_next) > owed_before + SUM_BITS'(REFILL_LEVEL + NODE_SLOTS);
+  assign spill_next   = !refill_armed && !refill_busy && !spill_now && !spill_held && spill_needed
                      && (release_soon >= SUM_BITS'(SPILL_LEVEL))
                      && (SUM_BITS'(count) >= owed + SUM_BITS'(NODE_SLOTS));
 
@@ -177,12 +190,13 @@ module kauri_qm_slot_pool
   // map is in use, without a write and a read of its bank (DR-26). The
   // drain register is set only while no store refill is armed or busy,
   // because a drain waits for both and a store refill for an empty drain
-  // register. Like a store refill it waits while a spill is made or held,
-  // because the releases that caused the spill are still coming in. A
-  // refill is wanted only at a supply of at most two above the slots owed
-  // and a spill needs five in the pool, so the node never lands in the
-  // cycle of a spill.
-  assign map_refill_next = drain_held && !maps_full && !spill_now && !spill_held && refill_wanted && refill_fits;
+  // register. Unlike a store refill it does not wait for a held spill,
+  // whose slots have already left the pool and which leaves the list head
+  // alone, so enqueues that arrive behind the last spill of a dequeue
+  // burst get the node back at once. A refill is wanted only at a supply of
+  // at most two above the slots owed and a spill needs five in the pool,
+  // so the node never lands in the cycle of a spill.
+  assign map_refill_next = drain_held && !maps_full && !spill_now && refill_wanted && refill_fits;
 
   // An armed refill waits for a cycle without a dequeue read.
   assign refill_issue = refill_armed && !read_busy;
