@@ -282,16 +282,26 @@ Later cases found by reading the plan are listed below in the same form.
        dequeue burst directly find the pool empty while the free slots are
        parked in a bank map.
      - medium
-     - Partly fixed (``1e9d625``). A map node goes to the store only while
+     - Partly fixed (``1e9d625``, ``48867e6``). A map node goes to the store only while
        both maps are in use. With one map in use it stays in the drain
        register and refills the pool directly, so 100 enqueues into the
        bank run at one per cycle (was 0.868) and the wait after a dequeue
-       burst is 3 cycles (was 14). The wait and a long stream from a
+       burst of 100 is 3 cycles (was 14). A sweep of burst lengths then
+       found waits of up to 7 cycles (a burst of 16) on that RTL. They came
+       from a spill made with the last releases of the burst, which took back a node
+       that had just landed, and from refills that waited for the spill or
+       landed against the room check. A spill is now made only if the
+       supply with the releases due stays above the refill level, a refill
+       only if the room check holds with the release of its cycle, and a
+       map node refills the pool while a spill is held, so the wait is 0
+       cycles for every burst length (section 4.5 of the specification;
+       RTL not yet built by the flow). A long stream from a
        one-bank free list in the store, which is left only after both maps
-       were in use, stay open (section 4.5 of the specification).
+       were in use, stays open.
      - ``test=store_refill``: 100 enqueues into bank 2 from a bank map of
-       bank 2, every grant in the cycle after the one before; 100 enqueues
-       straight after 100 dequeues on bank 2, no wait over 3 cycles and
-       one held grant at most. ``test=store_free_list``: 100 enqueues from
+       bank 2, every grant in the cycle after the one before; enqueues
+       straight after dequeue bursts on bank 2 of every length from 1 to
+       64 and twelve longer ones up to 252, eight of them also with 1 to 8
+       idle cycles between, with no held grant. ``test=store_free_list``: 100 enqueues from
        a free list of bank 2 in the store, at least 0.868 per cycle. Every
        descriptor checked at its dequeue

@@ -425,12 +425,15 @@ sign-off draws them. The open items are listed below.
   (``test=bank_stride``, run r21). No mapping within the required macros
   reaches one per cycle, so the command ports take such a stream at that
   rate.
-* DR-26. Enqueues that follow a one-bank dequeue burst without a pause can
-  wait up to 3 cycles once (``test=store_refill``). Enqueues from a free
-  list in one store bank, which is left only after both bank maps were in
-  use, run at 0.868 commands per cycle over 100 and tend to 5/6 on a long
-  stream (``test=store_free_list``). Enqueues into a bank whose free slots a
-  bank map holds run at one per cycle. These figures are those of run r21.
+* DR-26. Enqueues from a free list in one store bank, which is left only
+  after both bank maps were in use, run at 0.868 commands per cycle over 100
+  and tend to 5/6 on a long stream (``test=store_free_list``). Enqueues into
+  a bank whose free slots a bank map holds run at one per cycle. In the RTL
+  that run r21 built, enqueues that follow a one-bank dequeue burst without
+  a pause can wait up to 7 cycles (a burst of 16; 3 cycles after a burst of
+  100). The slot pool of main since run r21 removes that wait for every
+  burst length (``test=store_refill``); it has not yet been built by the
+  flow.
 * DR-05. A dequeue after the last frame of a higher work queue waits up to
   3 cycles (``test=held_queue_wait``, run r21). The wait spans the first
   dequeue's descriptor read, count decision and return, one cycle longer

@@ -407,11 +407,11 @@ cycles, as stated in section 6.3. Dequeue bursts whose descriptor reads all
 fall in one store bank (slot modulo 16) also run at one per cycle, for a
 whole bank and for two or three such bursts on different banks back to back,
 from a store with no other free slot. Enqueues into a store bank that holds
-every free slot also run at one per cycle while a bank map holds those slots.
-Two exceptions are open items. Enqueues that follow a one-bank dequeue burst
-without a pause can wait up to 3 cycles once, and a long enqueue stream from a
-free list in one store bank, which is left only after both bank maps were in
-use, runs at 0.868 commands per cycle over 100 enqueues and at 5/6 over time.
+every free slot also run at one per cycle while a bank map holds those slots,
+also straight after a one-bank dequeue burst. One exception is an open item.
+A long enqueue stream from a free list in one store bank, which is left only
+after both bank maps were in use, runs at 0.868 commands per cycle over 100
+enqueues and at 5/6 over time.
 An even mix of enqueues and dequeues over 256 frame queues runs
 at 0.9 commands per cycle or more.
 

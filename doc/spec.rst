@@ -314,15 +314,25 @@ The free slots that a one-bank dequeue burst releases from a full store stay
 in a bank map while the other map is free, so an enqueue stream into that bank
 takes them at one command per cycle (100 enqueues at 1.000 in
 test=store_refill). An enqueue stream that follows such a burst without a
-pause waits up to 3 cycles once (DR-26). The dequeues still in flight fill the
-pool to the spill level, a node is spilled into the map, and the refill that
-would bring it back waits until the spill is parked. A one-bank free list in
-the store arises only from a map that drained while both maps were in use, for
-example after whole-bank dequeue bursts on two banks. There every enqueue
-writes the bank and every fifth reads a node from it, 1.2 accesses per enqueue
-of a single-port bank. 100 such enqueues run at 0.868 commands per cycle with
-the first held grant at 26 (test=store_free_list), and a long stream tends to
-5/6. Both stay open.
+pause also runs at one command per cycle, for every burst length
+(test=store_refill), because of three rules of the pool (DR-26). A spill is
+made only if the supply, with the releases of the next two cycles, stays above
+the refill level after it, counted before the grant of that cycle. A node that
+lands with the last releases of the burst is therefore not spilled again while
+the enqueues start to take slots. In a dequeue burst this bound is met at the
+same count as the spill level, and it is also the room check at full
+readiness, so no spill that the room needs is held back. A refill is made only
+if the room check still holds with the release of its decision cycle in the
+count, so that its landing holds no grant. A node in the drain register
+refills the pool while a spill is held, because the spilled slots have already
+left the pool and a map refill leaves the list head alone.
+
+A one-bank free list in the store arises only from a map that drained while
+both maps were in use, for example after whole-bank dequeue bursts on two
+banks. There every enqueue writes the bank and every fifth reads a node from
+it, 1.2 accesses per enqueue of a single-port bank. 100 such enqueues run at
+0.868 commands per cycle with the first held grant at 26
+(test=store_free_list), and a long stream tends to 5/6. This stays open.
 
 4.6 Congestion groups
 ---------------------

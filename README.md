@@ -16,7 +16,8 @@ register of six rows, so dequeue bursts on one bank, and two or three such
 bursts on different banks in a row, run at one command per cycle. For DR-26
 (`1e9d625`) a map node stays in flops while only one map is in use and
 refills the slot pool directly, so enqueues into a bank that holds every
-free slot run at one per cycle too.
+free slot run at one per cycle too, and since `48867e6` (after run r21)
+also straight after a one-bank dequeue burst.
 
 Run r21 built `d3ba2d7` (RTL of `1e9d625`) from a clean clone with an
 empty build folder (`make final handoff`, 2 h 19 min, 23.3 GB at most), and
@@ -67,7 +68,7 @@ SRAM rests on its typical-only model and is an estimate.
 | Hold buffers | 1,500 | 2,506 (r20: 2,382) | `make clock-targets` | open |
 | Dequeue latency | <= 10 cycles | 7 cycles on the RTL and the final netlist | `signoff` goals, `make netlist-latency` | met |
 | Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `signoff` goals | met |
-| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a stream to one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, a wait of 3 cycles once when they follow a one-bank dequeue burst, and 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
+| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a stream to one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot; in r21's RTL a wait of up to 7 cycles when enqueues follow a one-bank dequeue burst (3 after a burst of 100), removed in main's RTL since r21 and not yet built by the flow; 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
 | Utilization | outline at 52%, at most 53% placed and final | 53.55% synthesized (outline 52.07% at RTL freeze), 54.16% placed, 55.11% final | `make layout-targets` | open |
 | SLVT share | <= 25% | 15.0% final | `make layout-targets` | met |
 | Static IR drop | <= 2% per rail | VDD 1.00%, VSS 1.00% at the workload's power (estimate) | `signoff` ir | met |
@@ -87,11 +88,12 @@ SRAM rests on its typical-only model and is an estimate.
 Release 1.0 is `afd34c4`, with the RTL of `c9c5339` and the flow of
 `6e4c083` (runs r14 and r17, SIGNOFF OPEN on the DR-21 bench run). Main
 has moved on since: the RTL changes of DR-21 (`f306cc6` to `366ddb9`,
-`ed076bd` and `4a0b0cf`), the refill of DR-26 (`1e9d625`), their tests,
+`ed076bd` and `4a0b0cf`), the refill of DR-26 (`1e9d625`) and its spill and
+refill rules (`48867e6`), their tests,
 and a floorplan check that reports a listed utilization miss as open
 (`a42d026`), and the SRAM clock tree in taps and half-trunks (`d3ba2d7`).
-No release has been cut from main yet. Run r21 is the build of main's RTL
-and flow, and its sign-off ends SIGNOFF PASS. Main delivers:
+No release has been cut from main yet. Run r21 is the build of main's flow
+and of the RTL before `48867e6`, and its sign-off ends SIGNOFF PASS. Main delivers:
 
 * the RTL with all 23 macros, its specification, interface, design review
   (DR-01 to DR-26), Murphi models and self-checking testbench;
@@ -120,10 +122,14 @@ What stays open:
   418.6 ps and 2,382 with the same register tree);
 * DR-14 (0.572 commands per cycle for a stream to one queue-descriptor
   bank), DR-05 (a three-cycle wait after the last frame of a higher work
-  queue) and the rest of DR-26 (a wait of 3 cycles once for enqueues right
-  after a one-bank dequeue burst, and 0.868 commands per cycle for 100
-  enqueues from a one-bank free list in the store, which is left only
-  after both bank maps were in use);
+  queue) and the rest of DR-26 (0.868 commands per cycle for 100 enqueues
+  from a one-bank free list in the store, which is left only after both
+  bank maps were in use);
+* main's RTL is one slot-pool change ahead of run r21 (DR-26): enqueues
+  straight after a one-bank dequeue burst no longer wait, where r21's RTL
+  waits up to 7 cycles (a burst of 16). The tightened `test=store_refill`
+  found that wait and passes on the new RTL; the flow and the sign-off have
+  not yet been run on it;
 * DRC is judged on 132 of the die's 660 windows in each run. The layouts
   of runs r18, r19 and r20 each passed two more draws (seeds 2 and 3, overlap
   not counted); r21's layout has had no further draw. In run r16 the router
@@ -143,7 +149,9 @@ all 23 macros, the self-checking testbench with its reference model and the
 directed tests of the second review of the plan, constraints by mode, and
 the flow from synthesis to GDS in the project's own stages. Runs r18, r19
 and r21 ended SIGNOFF PASS; run r21 is the build of `d3ba2d7`, signed off
-at `0b882e8`. The SRAM clock-trunk slew of run r20 is closed.
+at `0b882e8`. The SRAM clock-trunk slew of run r20 is closed. The slot-pool
+change of `48867e6` (DR-26) came after run r21 and has passed the bench,
+coverage and mutants, but not yet the flow and the full sign-off.
 `.ci/run` passes on a clean checkout with an empty home folder, checked at
 `be16577` in 16 min 40 s (beside two DRC runs); the commits after it change
 only the clock-tree script, documents and run records.
