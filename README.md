@@ -151,10 +151,10 @@ the flow from synthesis to GDS in the project's own stages. Runs r18, r19
 and r21 ended SIGNOFF PASS; run r21 is the build of `d3ba2d7`, signed off
 at `0b882e8`. The SRAM clock-trunk slew of run r20 is closed. The slot-pool
 change of `48867e6` (DR-26) came after run r21 and has passed the bench,
-coverage and mutants, but not yet the flow and the full sign-off.
+coverage and mutants in CI, but not yet the flow and the full sign-off.
 `.ci/run` passes on a clean checkout with an empty home folder, checked at
-`be16577` in 16 min 40 s (beside two DRC runs); the commits after it change
-only the clock-tree script, documents and run records.
+`2b178c0` in 17 min 27 s (beside a flow run and a DRC run); the commits
+after it change only documents.
 
 Open, each with its figure and cause in `signoff/pending`: utilization, the
 clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and the
