@@ -123,6 +123,8 @@ The clock-tree targets came out worse than in r20 (skew 111.6 to 130.1 ps,
 insertion 418.6 to 431.2 ps, hold buffers 2,382 to 2,506) with the same
 register tree. The latest registers (channel 7 of the scheduler) and the
 clock slew behind its gate moved with this build's route, and the earliest
-SRAM pins now keep the lead that the balance set. Not done in this run: a
-second DRC draw, and the flow with the DR-26 change to the slot pool that
-followed it.
+SRAM pins now keep the lead that the balance set. After the sign-off the layout of
+r21 passed one more draw of DRC windows (``signoff run ... --only drc
+--seed 2``, 132 windows, at ``-j 3``), with no marker outside the rules that
+stock blocks break too. Not done in this run: a draw with seed 3, and the
+flow with the DR-26 change to the slot pool that followed it (``48867e6``).

@@ -132,7 +132,7 @@ What stays open:
   not yet been run on it;
 * DRC is judged on 132 of the die's 660 windows in each run. The layouts
   of runs r18, r19 and r20 each passed two more draws (seeds 2 and 3, overlap
-  not counted); r21's layout has had no further draw. In run r16 the router
+  not counted); r21's layout passed one more (seed 2). In run r16 the router
   reached a clock gate's `CLK` pin with a V1 cut 18.4 nm from the pin's own
   cut, against 23 nm, because its rules have no corner spacing of V1. Any
   build can place such a cut at a gate of that cell;
