@@ -51,6 +51,12 @@ SRAM macros, and the macros are balanced with the registers. Clock gates
 (the kit's ``ICGx1`` cell in the wrapper ``kauri_qm_clock_gate``) gate the
 list and round-robin state of each channel scheduler and the count and
 average of each congestion group. Their test enable is ``scan_en``.
+A gate is open only in a cycle in which its registers can change and in
+every cycle of the core reset: a channel's gate in a cycle with a pick, an
+append, a return or an arrival on that channel's lists or a weight write to
+it, a group's gate in a cycle in which the commit stage updates that group.
+With no command in flight and the core reset released, every gate is
+closed.
 
 2.2 Reset
 ---------
