@@ -734,6 +734,16 @@ up to the whole bank of 252, and eight of these lengths are repeated with 1 to
 of them. ``test=store_free_list`` measures enqueues from a one-bank free list
 in the store (DR-26), and that rate is an open item.
 
+The rule of section 2.1 that every clock gate is closed while the block is
+idle is not checked by the testbench. A gate that opens in more cycles than
+needed changes no output, because each gated register then loads its own
+value, and the testbench sees the block only at its ports and must not
+reach inside it. A check of the gates' enables by hierarchical reference
+passed all twelve runs and failed every run with a channel's gate forced
+open, but the sign-off's design check refuses such a reference, and the
+mutated netlist has no hierarchy to reach. The mutation check therefore
+keeps a channel gate enabled in every cycle as a survivor.
+
 7.3 Checks of the project
 -------------------------
 

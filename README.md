@@ -137,7 +137,10 @@ What stays open:
   cut, against 23 nm, because its rules have no corner spacing of V1. Any
   build can place such a cut at a gate of that cell;
 * one surviving mutant, channel 3's clock gate enabled in every cycle,
-  which changes no output; the bars are met.
+  which changes no output; the bars are met. A testbench check of every
+  gate's enable while idle caught it, but reaches inside the design, which
+  the sign-off's design check refuses, so it was not committed
+  (`doc/spec.rst`, section 7.2).
 
 ## Status
 
