@@ -739,7 +739,7 @@ idle is not checked by the testbench. A gate that opens in more cycles than
 needed changes no output, because each gated register then loads its own
 value, and the testbench sees the block only at its ports and must not
 reach inside it. A check of the gates' enables by hierarchical reference
-passed all twelve runs and failed every run with a channel's gate forced
+passed all twelve runs and failed every run with the channel gates forced
 open, but the sign-off's design check refuses such a reference, and the
 mutated netlist has no hierarchy to reach. The mutation check therefore
 keeps a channel gate enabled in every cycle as a survivor.
