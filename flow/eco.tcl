@@ -65,6 +65,19 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
 
+# The port budgets count from the register whose clock arrives at the mean,
+# and the constraints pick that register when they are read. Read before the
+# SPEF they picked it from placement estimates, and in run r22 the second
+# round saw +7.1 ps of hold at FF where the sign-off, which reads the SPEF
+# first, found -3.6 ps on a command port. The constraints are therefore read
+# again here, and the SPEF after them, as the sign-off does.
+read_constraints
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+
 proc corner_slacks {} {
     set slacks {}
     foreach corner $::env(CORNERS) {

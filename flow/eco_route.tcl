@@ -169,6 +169,15 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
 
+# Port budgets from the register at the mean clock arrival with these
+# parasitics, as in flow/eco.tcl
+read_constraints
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+
 set violations 0
 if {$repair} {
     set drc_file [open $reports/drc.rpt]
