@@ -37,7 +37,9 @@ gives the sign-off's figures of its final database, built from the RTL
 with the bank maps of DR-21, and run r19 those of its final database with
 the six-row node registers, run r20 those of its final database with
 the refill from the drain register of DR-26, and run r21 those of its final
-database with the SRAM clock tree in taps and half-trunks.
+database with the SRAM clock tree in taps and half-trunks. Run r22 gives
+the sign-off's figures of its final database, built from the RTL with the
+spill and refill rules of DR-26, whose hold at FF fails.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -77,6 +79,8 @@ r19     ``4a0b0cf``         4            final,       +1.6       0          +6.3
 r20     ``1e9d625``         4            final,       +1.8       0          +6.1      0         0      107,407      n/a
                                          sign-off
 r21     ``1e9d625``         4            final,       +3.4       0          +4.6      0         0      107,407      n/a
+                                         sign-off
+r22     ``48867e6``         4            final,       +8.5       0          -3.6      0         0      107,181      n/a
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -138,3 +142,7 @@ The runs that decided something have a record of their own.
   sign-off fails on two inputs of the SRAM clock trunk over the slew limit.
 * ``r21_sram_taps.rst``: the SRAM clock tree in taps and half-trunks, built
   from a clean clone, whose sign-off ends SIGNOFF PASS.
+* ``r22_slot_pool_build.rst``: the first build of the DR-26 spill and
+  refill rules, whose sign-off fails on hold at FF at a command port
+  because the ECO picked its port-budget reference before reading the
+  SPEF, and the clock tree that came out later behind one tap.
