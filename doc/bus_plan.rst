@@ -131,42 +131,44 @@ east-west run there can only take M6. The layer rule of a segment applies
 to its runs, which are straight pieces of wire of at least 10 um, so pin
 access and jogs are left out.
 
-In runs r08, r20 and r21 (routed) the runs of every segment lie on M2 to M7,
+In runs r08, r20, r21 and r23 (routed) the runs of every segment lie on M2 to M7,
 the wires that cross macros are on M5, M6 and M7, and no wire of any
 segment is on M1. The layers of the plan are therefore M2 to M7 for every
 segment, as the routed database shows them. The wire on the worst paths of
 each segment is divided between the layers as below (per cent of length,
-run r21, final database, routed wires). This table and the results table of
+run r23, final database, routed wires). This table and the results table of
 section 7 are printed by ``scripts/bus_plan_tables.py`` from the report of
-``make bus-plan``. Segments B2 and C3 have no path longer than a third of
-the core in run r21, so they have no row.
+``make bus-plan``. Segments B2 and C3 had no path longer than a third of
+the core in run r21, and have one and ten in run r23.
 
 =======  ========  ====  ====  ====  ====  ====  ====
 Segment  Wire      M2    M3    M4    M5    M6    M7
          (um)
 =======  ========  ====  ====  ====  ====  ====  ====
-A1       12706     31.1  43.5  13.4  7.0   5.0   0.0
-B1       20831     22.3  28.1  25.0  5.6   17.7  1.3
-C1       18116     29.5  34.4  20.8  4.0   11.3  0.0
-C2       6129      16.6  26.2  33.6  8.6   14.7  0.2
-D1       5628      20.0  18.5  10.8  14.7  33.7  2.3
-D2       14735     7.1   52.4  4.7   30.1  0.6   5.0
-D3       37503     18.8  34.8  18.8  5.0   22.2  0.4
-D4       22544     14.7  25.4  17.5  10.6  30.7  1.0
-E1       15045     22.0  38.9  13.3  8.0   16.8  1.0
-E2       55676     9.7   16.9  13.1  12.2  45.8  2.4
-F1       2716      12.3  19.6  16.1  14.3  37.6  0.0
-G1       46759     34.9  40.9  19.1  1.3   3.7   0.0
-G2       3388      35.8  34.9  22.8  0.1   6.4   0.0
-H1       3645      11.3  8.4   40.9  5.6   33.4  0.4
-Q1       7240      8.1   13.3  33.2  5.3   40.1  0.0
-R1       55590     23.3  36.2  17.8  5.2   16.7  0.8
+A1       14345     30.4  43.1  16.3  6.8   3.4   0.0
+B1       20044     22.5  30.1  24.0  7.0   16.1  0.3
+B2       250       22.1  16.7  5.0   0.1   56.2  0.0
+C1       17623     30.1  34.1  22.6  3.6   8.9   0.7
+C2       4892      20.7  27.1  35.1  10.1  7.1   0.0
+C3       1153      21.2  30.1  43.8  3.3   1.6   0.0
+D1       3751      22.4  29.0  14.0  9.6   24.9  0.0
+D2       15103     7.3   51.6  4.6   27.5  0.7   8.4
+D3       37417     19.5  33.7  17.4  4.6   23.9  0.9
+D4       22690     17.2  27.9  14.6  10.5  28.7  1.1
+E1       15624     21.8  37.8  13.6  9.1   16.9  0.8
+E2       58212     9.0   17.6  13.2  11.9  46.5  1.7
+F1       4804      17.6  21.8  16.5  11.8  31.1  1.2
+G1       45516     35.5  40.6  20.2  0.9   2.7   0.0
+G2       3059      42.7  41.9  13.5  0.1   1.7   0.0
+H1       3562      5.9   6.5   36.9  5.6   44.6  0.5
+Q1       5470      19.7  14.3  33.0  6.9   25.6  0.4
+R1       53157     24.3  38.2  16.9  6.6   13.3  0.7
 =======  ========  ====  ====  ====  ====  ====  ====
 
 The segments that run along the macro band (D1, D4, E2, F1, H1, Q1) carry
-29% to 46% of their wire on M6, and D3 carries 22%. The others run mostly
-in the logic strips north and south of the band, with at least 73% of
-their wire on M2 to M4.
+25% to 47% of their wire on M6, D3 carries 24% and the one path of B2 56%.
+D2 carries 28% on M5. The others run mostly in the logic strips north and
+south of the band, with at least 73% of their wire on M2 to M4.
 
 5. Repeater spacing
 ===================
@@ -223,37 +225,37 @@ run as below.
 7. Results
 ==========
 
-The check was run by ``make signoff`` on the final database of run r21,
+The check was run by ``make signoff`` on the final database of run r23,
 after its second ECO round, with parasitics extracted by OpenRCX. Every
-path longer than a third of the core belongs to a segment (10,719 such
+path longer than a third of the core belongs to a segment (10,823 such
 paths), every segment meets setup and slew, every run lies on M2 to M7 and
-no hop is longer than 180 um (154.7 um at most, in D4, Q1 and R1). The
+no hop is longer than 180 um (177.6 um at most, in D3). The
 check ends with ``bus plan: PASS``. The table below gives the figures at
-the slow corner (run r21, final database, extracted).
+the slow corner (run r23, final database, extracted).
 
 =======  =====  ==========  ===========  ==========  ========  ==========
 Segment  Paths  Setup       Worst slew   West-east   Longest   Result
                 slack (ps)  / limit      span (um)   hop (um)
                             (ps)
 =======  =====  ==========  ===========  ==========  ========  ==========
-A1        4228       +95.0  238.0 / 320       213.6     145.8  pass
-B1        1149       +69.6  236.4 / 320       178.4     135.5  pass
-B2           0         n/a  n/a                 n/a       n/a  no path
-C1        4578       +13.0  260.4 / 320       188.6      89.5  pass
-C2          53      +171.0  260.2 / 320       136.8     121.9  pass
-C3           0         n/a  n/a                 n/a       n/a  no path
-D1         160      +117.0  228.2 / 320       214.8      98.2  pass
-D2         256      +617.2  12.4 / 227          6.4      48.7  pass
-D3        3744      +142.9  295.1 / 320       215.0     141.3  pass
-D4        1697       +46.4  270.3 / 320       217.5     154.7  pass
-E1        1156       +55.4  179.6 / 320       178.3     108.3  pass
-E2        1448       +42.5  291.2 / 320       169.2     142.2  pass
-F1          32      +120.2  208.0 / 320       210.2      98.2  pass
-G1        5324      +144.2  256.4 / 320       333.1     148.2  pass
-G2         403      +397.2  205.0 / 320       213.7     126.8  pass
-H1           9      +502.0  171.2 / 320       351.1     145.1  pass
-Q1          41        +3.4  229.5 / 320       304.6     154.7  pass
-R1       10494       +22.6  264.1 / 320       228.0     154.7  pass
+A1        4225      +103.5  162.2 / 320       225.7     153.8  pass
+B1        1146       +57.2  261.5 / 320       146.1     138.6  pass
+B2           1      +320.3  109.0 / 320       154.1     140.4  pass
+C1        4566       +22.3  243.8 / 320       124.0     146.7  pass
+C2          41      +208.1  159.5 / 320       105.0      76.4  pass
+C3          10      +417.3  253.8 / 320       152.9      86.3  pass
+D1         160       +71.9  206.8 / 320       213.1     115.5  pass
+D2         256      +604.4  12.4 / 227          6.4      49.1  pass
+D3        3744       +62.5  275.9 / 320       215.4     177.6  pass
+D4        1742        +6.6  252.2 / 320       346.8     144.2  pass
+E1        1190       +24.9  193.0 / 320       158.1     112.8  pass
+E2        1441       +21.5  268.4 / 320       101.8     154.2  pass
+F1          89       +69.6  252.2 / 320       210.0     120.9  pass
+G1        5333       +85.6  276.2 / 320       309.3     128.3  pass
+G2         404      +476.3  198.2 / 320       182.0     105.1  pass
+H1           9      +536.0  154.2 / 320       345.0     146.2  pass
+Q1          30       +42.9  277.2 / 320       303.6     140.9  pass
+R1       10494       +18.4  262.9 / 320       214.4     146.2  pass
 =======  =====  ==========  ===========  ==========  ========  ==========
 
 On the routed database of run r10 before its ECO, segment D4 failed with
@@ -262,6 +264,6 @@ failed by 1.4 ps of slew. In run r13 the coverage trace found 4 groups of
 long paths outside the plan, from ``u_arbiter/s1_slot_reserved`` to the
 port skid and head registers. The trace keeps each unit's worst path to
 each endpoint. In r13 the ECO had slowed the worst path, so those long
-paths were the worst at their endpoints, and in r14, r20 and r21 they are not. The
+paths were the worst at their endpoints, and in r14, r20, r21 and r23 they are not. The
 figures through the SRAMs rest on their typical-only models and are
 estimates.

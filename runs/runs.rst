@@ -39,7 +39,9 @@ the six-row node registers, run r20 those of its final database with
 the refill from the drain register of DR-26, and run r21 those of its final
 database with the SRAM clock tree in taps and half-trunks. Run r22 gives
 the sign-off's figures of its final database, built from the RTL with the
-spill and refill rules of DR-26, whose hold at FF fails.
+spill and refill rules of DR-26, whose hold at FF fails, and run r23 those
+of the same build after the ECO stage that reads the constraints after the
+SPEF.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -81,6 +83,8 @@ r20     ``1e9d625``         4            final,       +1.8       0          +6.1
 r21     ``1e9d625``         4            final,       +3.4       0          +4.6      0         0      107,407      n/a
                                          sign-off
 r22     ``48867e6``         4            final,       +8.5       0          -3.6      0         0      107,181      n/a
+                                         sign-off
+r23     ``48867e6``         4            final,       +6.6       0          +4.9      0         0      107,181      n/a
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -146,3 +150,6 @@ The runs that decided something have a record of their own.
   refill rules, whose sign-off fails on hold at FF at a command port
   because the ECO picked its port-budget reference before reading the
   SPEF, and the clock tree that came out later behind one tap.
+* ``r23_eco_constraints.rst``: run r22's build carried on from its routed
+  database with the ECO that reads the constraints after the SPEF, whose
+  sign-off ends SIGNOFF PASS.

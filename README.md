@@ -16,31 +16,35 @@ register of six rows, so dequeue bursts on one bank, and two or three such
 bursts on different banks in a row, run at one command per cycle. For DR-26
 (`1e9d625`) a map node stays in flops while only one map is in use and
 refills the slot pool directly, so enqueues into a bank that holds every
-free slot run at one per cycle too, and since `48867e6` (after run r21)
-also straight after a one-bank dequeue burst.
+free slot run at one per cycle too, and since `48867e6` also straight
+after a one-bank dequeue burst.
 
-Run r21 built `d3ba2d7` (RTL of `1e9d625`) from a clean clone with an
-empty build folder (`make final handoff`, 2 h 19 min, 23.3 GB at most), and
-`make signoff` at `0b882e8`, which changes no flow input, judged that build
-(41 min): **SIGNOFF PASS**. The bench passes all twelve runs, coverage is
-100% of lines and branches, mutants 29 of 30 and 20 of 20, and gate
-simulation passes on both netlists. The routed block meets setup (+3.4 ps
-at SS), hold (+4.6 ps at FF), slew and load, the clock slew limit at every
-clock pin, DRC, LVS, the static drop, the bus plan, the dequeue latency and
-the hand-off checks. Against r20 the SRAM clock tree is now fed through
-eight taps and two half-trunks (`flow/clock_tree.tcl`), which removed the
-slew miss of r20's single SRAM trunk. The block is still not signed off,
-because the project's own `layout-targets` and `clock-targets` fail on
-their open items (utilization 55.11% against 53%, clock skew 130.1 ps,
-insertion 431.2 ps, 2,506 hold buffers), and three throughput and wait
-items of the function stay open (DR-14, DR-05 and the rest of DR-26). Each
-miss stands in `signoff/pending` with its figure and cause.
+Run r22 built `2b178c0` (RTL of `48867e6`) from a clean clone with an
+empty build folder, and its sign-off failed on hold at FF by 3.6 ps at a
+command port, because the ECO picked the port budgets' reference register
+before reading the SPEF. Run r23 carried r22's routed database on with the
+ECO of `d453199`, which reads the constraints after the SPEF as the
+sign-off does (`make final handoff` from the ECO stage, 1 h 22 min,
+23.7 GB at most), and `make signoff` at `d453199` judged it (49 min):
+**SIGNOFF PASS**. The bench passes all twelve runs, coverage is 100% of
+lines and branches, mutants 29 of 30 and 20 of 20, and gate simulation
+passes on both netlists. The routed block meets setup (+6.6 ps at SS),
+hold (+4.9 ps at FF), slew and load, the clock slew limit at every clock
+pin, DRC, LVS, the static drop, the bus plan, the dequeue latency and the
+hand-off checks. The block is still not signed off, because the project's
+own `layout-targets` and `clock-targets` fail on their open items
+(utilization 55.28% against 53%, clock skew 172.1 ps, insertion 464.0 ps,
+3,373 hold buffers, all worse than r21's 55.11%, 130.1 ps, 431.2 ps and
+2,506 because one tap of the tree came out slow in r22's layout), and three
+throughput and wait items of the function stay open (DR-14, DR-05 and the
+rest of DR-26). Each miss stands in `signoff/pending` with its figure and
+cause.
 
 Release 1.0 (`afd34c4`, RTL `c9c5339`, runs r14 and r17) stays the last
 release; its sign-off ended SIGNOFF OPEN on the DR-21 bench run, at 53.67%
 utilization.
 
-![Routed block, run r21 (final database), M4 to M7](runs/kauri_qm_routed.png)
+![Routed block, run r23 (final database), M4 to M7](runs/kauri_qm_routed.png)
 
 The four queue-descriptor macros stand in the west half, the sixteen store
 banks in the east half, commands enter on the west edge and results leave
@@ -52,26 +56,28 @@ registers.
 ## Targets and results
 
 The table gives each target of the requirements and of the closure work
-against run r21: commit `d3ba2d7` built from a clean clone, and signed off
-by `make signoff` at `0b882e8` on that build. Runs are described in
-`runs/runs.rst`, r21 in `runs/r21_sram_taps.rst`. Every figure through an
+against run r23: commit `2b178c0` built from a clean clone through routing
+(run r22), the ECO stage and the rest of `d453199` on that routed database,
+and signed off by `make signoff` at `d453199`. Runs are described in
+`runs/runs.rst`, r22 and r23 in `runs/r22_slot_pool_build.rst` and
+`runs/r23_eco_constraints.rst`. Every figure through an
 SRAM rests on its typical-only model and is an estimate.
 
-| Target | Required | Measured (run r21) | Check | State |
+| Target | Required | Measured (run r23) | Check | State |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +3.4 ps, both modes | `signoff` slack | met |
-| Hold, SS, TT and FF, both modes | >= 0 | +4.6 ps at FF, +13.4 at TT, +32.5 at SS | `signoff` slack | met |
-| Slew, capacitance, fanout | Liberty, 320 ps | no pin over; worst 303.2 ps at SS on a data pin | `signoff` electrical | met |
-| Clock slew | 60 ps at SS, TT and FF | 54.1 / 46.9 / 44.7 ps at every register and SRAM clock pin | `make clock-targets`, `signoff` clocks | met |
-| Clock skew | 50 ps | 130.1 ps over registers and SRAM pins (301.1 to 431.2 ps; r20: 111.6 ps); the SRAM pins lead by design | `make clock-targets` | open |
-| Clock insertion | 350 ps | 431.2 ps at SS (r20: 418.6 ps) | `make clock-targets` | open |
-| Hold buffers | 1,500 | 2,506 (r20: 2,382) | `make clock-targets` | open |
+| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +6.6 ps, both modes | `signoff` slack | met |
+| Hold, SS, TT and FF, both modes | >= 0 | +4.9 ps at FF, +12.4 at TT, +35.0 at SS | `signoff` slack | met |
+| Slew, capacitance, fanout | Liberty, 320 ps | no pin over; worst 290.7 ps at SS on a data pin | `signoff` electrical | met |
+| Clock slew | 60 ps at SS, TT and FF | 44.8 / 40.3 / 38.6 ps at every register and SRAM clock pin | `make clock-targets`, `signoff` clocks | met |
+| Clock skew | 50 ps | 172.1 ps over registers and SRAM pins (291.9 to 464.0 ps; r21: 130.1 ps, r20: 111.6 ps); the SRAM pins lead by design | `make clock-targets` | open |
+| Clock insertion | 350 ps | 464.0 ps at SS (r21: 431.2 ps, r20: 418.6 ps) | `make clock-targets` | open |
+| Hold buffers | 1,500 | 3,373 (r21: 2,506, r20: 2,382) | `make clock-targets` | open |
 | Dequeue latency | <= 10 cycles | 7 cycles on the RTL and the final netlist | `signoff` goals, `make netlist-latency` | met |
 | Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `signoff` goals | met |
-| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a stream to one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot; in r21's RTL a wait of up to 7 cycles when enqueues follow a one-bank dequeue burst (3 after a burst of 100), removed in main's RTL since r21 and not yet built by the flow; 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
-| Utilization | outline at 52%, at most 53% placed and final | 53.55% synthesized (outline 52.07% at RTL freeze), 54.16% placed, 55.11% final | `make layout-targets` | open |
-| SLVT share | <= 25% | 15.0% final | `make layout-targets` | met |
-| Static IR drop | <= 2% per rail | VDD 1.00%, VSS 1.00% at the workload's power (estimate) | `signoff` ir | met |
+| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a stream to one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, also straight after a one-bank dequeue burst of any length (wait 0 cycles; r21's RTL waited up to 7); 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
+| Utilization | outline at 52%, at most 53% placed and final | 53.55% synthesized in r21 (outline 52.07% at RTL freeze), 54.19% placed, 55.28% final | `make layout-targets` | open |
+| SLVT share | <= 25% | 13.3% final | `make layout-targets` | met |
+| Static IR drop | <= 2% per rail | VDD 1.05%, VSS 1.06% at the workload's power (estimate) | `signoff` ir | met |
 | Power | workload, sign-off corner | 172.4 mW at TT (estimate) | `signoff` power | measured |
 | DRC and LVS | no error beyond a stock block's | 0 violations (132 of 660 windows), LVS pass | `signoff` drc, lvs | met |
 | Scan | 8 chains, full scan | 8 chains of 2,020 or 2,021 flops, each flushed on the final netlist | `make scan-shift` | met |
@@ -80,7 +86,7 @@ SRAM rests on its typical-only model and is an estimate.
 | Hand-off timing models | 5 ps of optimism | read-backs pass, views within 5 ps at SS, TT and FF | `make handoff-check` | met |
 | Die | 3:1, 62,831.0 to 62,832.5 um2 | 434.16 x 144.72 um, 62,831.6 um2 | `signoff` goals | met |
 | Clock gates | scheduler and group state | 8 channel gates, 32 group gates | `signoff` | met |
-| Cell count | planned 100,000 at NUM_WQ = 4 | 107,407 synthesized (the bank maps of DR-21 add about 6,900) | `signoff` size | met |
+| Cell count | planned 100,000 at NUM_WQ = 4 | 107,181 synthesized (the bank maps of DR-21 add about 6,900) | `signoff` size | met |
 | Macro area | 17,483.6 um2 | 17,483.6 um2 | `signoff` goals | met |
 
 ## Release notes
@@ -91,9 +97,10 @@ has moved on since: the RTL changes of DR-21 (`f306cc6` to `366ddb9`,
 `ed076bd` and `4a0b0cf`), the refill of DR-26 (`1e9d625`) and its spill and
 refill rules (`48867e6`), their tests,
 and a floorplan check that reports a listed utilization miss as open
-(`a42d026`), and the SRAM clock tree in taps and half-trunks (`d3ba2d7`).
-No release has been cut from main yet. Run r21 is the build of main's flow
-and of the RTL before `48867e6`, and its sign-off ends SIGNOFF PASS. Main delivers:
+(`a42d026`), the SRAM clock tree in taps and half-trunks (`d3ba2d7`), and
+an ECO that reads the constraints after the SPEF (`d453199`). No release
+has been cut from main yet. Run r23 is the build of main's RTL and flow,
+and its sign-off ends SIGNOFF PASS. Main delivers:
 
 * the RTL with all 23 macros, its specification, interface, design review
   (DR-01 to DR-26), Murphi models and self-checking testbench;
@@ -105,34 +112,34 @@ and of the RTL before `48867e6`, and its sign-off ends SIGNOFF PASS. Main delive
   views (GDS, netlist, abstract LEF, SPEF, a late and an early timing view
   per corner, SDC of both modes) with their read-backs;
 * the integration notes (`doc/integration.rst`, `doc/integration_pins.rst`)
-  and the bus plan (`doc/bus_plan.rst`) with run r21's figures, its
+  and the bus plan (`doc/bus_plan.rst`) with run r23's figures, its
   measured tables printed by `scripts/bus_plan_tables.py`;
-* run r21's record and `runs/signoff.csv`, which a later `make signoff`
+* the records of runs r22 and r23 and `runs/signoff.csv` (run r23), which a later `make signoff`
   compares with.
 
 What stays open:
 
-* utilization 55.11% final against 53% (run r21; r20 had 55.09%): the
+* utilization 55.28% final against 53% (run r23; r21 had 55.11%, r20 55.09%): the
   synthesized cells at scan area already fill the core to 53.55% since the
   bank maps of DR-21, and the taps and the clock tree add the rest. Three
   attempts before the maps are recorded (r08, r14, r16, best 53.29%); ABC's
   area script takes half a point off at synthesis, which is not enough;
-* the clock-tree targets after three attempts: skew 130.1 ps, insertion
-  431.2 ps, 2,506 hold buffers (run r21; the best build, r20, had 111.6 ps,
-  418.6 ps and 2,382 with the same register tree);
+* the clock-tree targets after three attempts: skew 172.1 ps, insertion
+  464.0 ps, 3,373 hold buffers (run r23; r21 had 130.1 ps, 431.2 ps and
+  2,506, and the best build, r20, 111.6 ps, 418.6 ps and 2,382 with the same
+  register tree). In r22's layout one tap drove its zones with 180 ps of
+  slew at global route, and global route added 1,155 hold buffers, 568 of
+  them on command data inputs (r21: 569 and 174); the taps' span and
+  fan-out are not limited by the tree script;
 * DR-14 (0.572 commands per cycle for a stream to one queue-descriptor
   bank), DR-05 (a three-cycle wait after the last frame of a higher work
   queue) and the rest of DR-26 (0.868 commands per cycle for 100 enqueues
   from a one-bank free list in the store, which is left only after both
   bank maps were in use);
-* main's RTL is one slot-pool change ahead of run r21 (DR-26): enqueues
-  straight after a one-bank dequeue burst no longer wait, where r21's RTL
-  waits up to 7 cycles (a burst of 16). The tightened `test=store_refill`
-  found that wait and passes on the new RTL; the flow and the sign-off have
-  not yet been run on it;
 * DRC is judged on 132 of the die's 660 windows in each run. The layouts
   of runs r18, r19 and r20 each passed two more draws (seeds 2 and 3, overlap
-  not counted); r21's layout passed one more (seed 2). In run r16 the router
+  not counted); r21's layout passed one more (seed 2), and no extra draw
+  was made on r23's. In run r16 the router
   reached a clock gate's `CLK` pin with a V1 cut 18.4 nm from the pin's own
   cut, against 23 nm, because its rules have no corner spacing of V1. Any
   build can place such a cut at a gate of that cell;
@@ -150,21 +157,20 @@ review table (`doc/design_review.rst`, DR-01 to DR-26), the bus plan
 model checks (`doc/model_check.rst`, `make model`), the full-size RTL with
 all 23 macros, the self-checking testbench with its reference model and the
 directed tests of the second review of the plan, constraints by mode, and
-the flow from synthesis to GDS in the project's own stages. Runs r18, r19
-and r21 ended SIGNOFF PASS; run r21 is the build of `d3ba2d7`, signed off
-at `0b882e8`. The SRAM clock-trunk slew of run r20 is closed. The slot-pool
-change of `48867e6` (DR-26) came after run r21 and has passed the bench,
-coverage and mutants in CI, but not yet the flow and the full sign-off.
+the flow from synthesis to GDS in the project's own stages. Runs r18, r19,
+r21 and r23 ended SIGNOFF PASS; run r23 is the build of main's RTL
+(`48867e6`) and flow (`d453199`), signed off at `d453199`. The SRAM
+clock-trunk slew of run r20 and the port hold miss of run r22 are closed.
 `.ci/run` passes on a clean checkout with an empty home folder, checked at
-`2b178c0` in 17 min 27 s (beside a flow run and a DRC run); the commits
-after it change only documents.
+`31412b4` in 23 min (beside a flow run); the commits after it change only
+documents and records.
 
 Open, each with its figure and cause in `signoff/pending`: utilization, the
 clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and the
 rest of DR-26. The project's own `layout-targets` and `clock-targets` fail
 on utilization and the clock-tree targets, so the block is not signed off.
 The sign-off's `lock` check needs the locked limits beside the checkout; in
-the r21 clone they were linked beside it.
+the r22 clone they were linked beside it.
 
 ## Tools
 
