@@ -93,5 +93,7 @@ ECO's blind spot at the ports, and the build of main's RTL, with the DR-26
 spill and refill rules, passes the sign-off. The clock-tree and
 utilization targets stay open and are worse than in r21, because the tree
 of r22 is kept (``runs/r22_slot_pool_build.rst``, section 5). Not done in
-this run: extra DRC draws on its layout, and a change to the taps of the
-clock tree.
+this run: a change to the taps of the clock tree. After the sign-off the
+layout of r23 passed one more draw of DRC windows (``signoff run ... --only
+drc --seed 2``, 132 windows, at ``-j 3``, 27 min), with no marker outside
+the rules that stock blocks break too; seed 3 was not drawn.

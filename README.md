@@ -138,8 +138,7 @@ What stays open:
   bank maps were in use);
 * DRC is judged on 132 of the die's 660 windows in each run. The layouts
   of runs r18, r19 and r20 each passed two more draws (seeds 2 and 3, overlap
-  not counted); r21's layout passed one more (seed 2), and no extra draw
-  was made on r23's. In run r16 the router
+  not counted); the layouts of r21 and r23 each passed one more (seed 2). In run r16 the router
   reached a clock gate's `CLK` pin with a V1 cut 18.4 nm from the pin's own
   cut, against 23 nm, because its rules have no corner spacing of V1. Any
   build can place such a cut at a gate of that cell;
@@ -162,8 +161,8 @@ r21 and r23 ended SIGNOFF PASS; run r23 is the build of main's RTL
 (`48867e6`) and flow (`d453199`), signed off at `d453199`. The SRAM
 clock-trunk slew of run r20 and the port hold miss of run r22 are closed.
 `.ci/run` passes on a clean checkout with an empty home folder, checked at
-`31412b4` in 23 min (beside a flow run); the commits after it change only
-documents and records.
+`e55acb8` in 19 min (beside a DRC run); the commit after it changes only
+documents.
 
 Open, each with its figure and cause in `signoff/pending`: utilization, the
 clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and the
