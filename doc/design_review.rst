@@ -295,7 +295,7 @@ Later cases found by reading the plan are listed below in the same form.
        only if the room check holds with the release of its cycle, and a
        map node refills the pool while a spill is held, so the wait is 0
        cycles for every burst length (section 4.5 of the specification;
-       built and signed off in run r23). A long stream from a
+       built and signed off in runs r23 and r24). A long stream from a
        one-bank free list in the store, which is left only after both maps
        were in use, stays open.
      - ``test=store_refill``: 100 enqueues into bank 2 from a bank map of

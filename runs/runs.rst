@@ -41,7 +41,8 @@ database with the SRAM clock tree in taps and half-trunks. Run r22 gives
 the sign-off's figures of its final database, built from the RTL with the
 spill and refill rules of DR-26, whose hold at FF fails, and run r23 those
 of the same build after the ECO stage that reads the constraints after the
-SPEF.
+SPEF. Run r24 gives the sign-off's figures of main built from an empty
+folder at one commit (``d750abd``), which equal r23's.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -85,6 +86,8 @@ r21     ``1e9d625``         4            final,       +3.4       0          +4.6
 r22     ``48867e6``         4            final,       +8.5       0          -3.6      0         0      107,181      n/a
                                          sign-off
 r23     ``48867e6``         4            final,       +6.6       0          +4.9      0         0      107,181      n/a
+                                         sign-off
+r24     ``48867e6``         4            final,       +6.6       0          +4.9      0         0      107,181      n/a
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -153,3 +156,7 @@ The runs that decided something have a record of their own.
 * ``r23_eco_constraints.rst``: run r22's build carried on from its routed
   database with the ECO that reads the constraints after the SPEF, whose
   sign-off ends SIGNOFF PASS.
+* ``r24_clean_build.rst``: main built from an empty folder at one commit,
+  whose sign-off ends SIGNOFF PASS with r23's figures, and two changes
+  judged at global route and not adopted (the constraints read again at
+  global route, and a spread limit for the clock tree's taps).

@@ -24,9 +24,10 @@ empty build folder, and its sign-off failed on hold at FF by 3.6 ps at a
 command port, because the ECO picked the port budgets' reference register
 before reading the SPEF. Run r23 carried r22's routed database on with the
 ECO of `d453199`, which reads the constraints after the SPEF as the
-sign-off does (`make final handoff` from the ECO stage, 1 h 22 min,
-23.7 GB at most), and `make signoff` at `d453199` judged it (49 min):
-**SIGNOFF PASS**. The bench passes all twelve runs, coverage is 100% of
+sign-off does, and its sign-off ended SIGNOFF PASS. Run r24 built main at
+`d750abd` in one piece, from a clean clone with an empty build folder and
+an empty home folder, by `make signoff` (3 h 33 min, 23.2 GB at most):
+**SIGNOFF PASS**, with r23's figures. The bench passes all twelve runs, coverage is 100% of
 lines and branches, mutants 29 of 30 and 20 of 20, and gate simulation
 passes on both netlists. The routed block meets setup (+6.6 ps at SS),
 hold (+4.9 ps at FF), slew and load, the clock slew limit at every clock
@@ -56,14 +57,15 @@ registers.
 ## Targets and results
 
 The table gives each target of the requirements and of the closure work
-against run r23: commit `2b178c0` built from a clean clone through routing
-(run r22), the ECO stage and the rest of `d453199` on that routed database,
-and signed off by `make signoff` at `d453199`. Runs are described in
-`runs/runs.rst`, r22 and r23 in `runs/r22_slot_pool_build.rst` and
-`runs/r23_eco_constraints.rst`. Every figure through an
+against run r24: main at `d750abd` built from an empty folder and signed
+off by one `make signoff`. Its figures equal those of run r23 (the same
+RTL and flow, built in two parts), so the picture, pin tables and bus-plan
+tables made from r23's database stand. Runs are described in
+`runs/runs.rst`, r22 to r24 in `runs/r22_slot_pool_build.rst`,
+`runs/r23_eco_constraints.rst` and `runs/r24_clean_build.rst`. Every figure through an
 SRAM rests on its typical-only model and is an estimate.
 
-| Target | Required | Measured (run r23) | Check | State |
+| Target | Required | Measured (run r24) | Check | State |
 |---|---|---|---|---|
 | Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +6.6 ps, both modes | `signoff` slack | met |
 | Hold, SS, TT and FF, both modes | >= 0 | +4.9 ps at FF, +12.4 at TT, +35.0 at SS | `signoff` slack | met |
@@ -99,8 +101,8 @@ refill rules (`48867e6`), their tests,
 and a floorplan check that reports a listed utilization miss as open
 (`a42d026`), the SRAM clock tree in taps and half-trunks (`d3ba2d7`), and
 an ECO that reads the constraints after the SPEF (`d453199`). No release
-has been cut from main yet. Run r23 is the build of main's RTL and flow,
-and its sign-off ends SIGNOFF PASS. Main delivers:
+has been cut from main yet. Run r24 is main built from an empty folder at
+one commit, and its sign-off ends SIGNOFF PASS. Main delivers:
 
 * the RTL with all 23 macros, its specification, interface, design review
   (DR-01 to DR-26), Murphi models and self-checking testbench;
@@ -114,23 +116,29 @@ and its sign-off ends SIGNOFF PASS. Main delivers:
 * the integration notes (`doc/integration.rst`, `doc/integration_pins.rst`)
   and the bus plan (`doc/bus_plan.rst`) with run r23's figures, its
   measured tables printed by `scripts/bus_plan_tables.py`;
-* the records of runs r22 and r23 and `runs/signoff.csv` (run r23), which a later `make signoff`
-  compares with.
+* the records of runs r22 to r24 and `runs/signoff.csv` (written by run
+  r23, and again with the same content by r24), which a later
+  `make signoff` compares with.
 
 What stays open:
 
-* utilization 55.28% final against 53% (run r23; r21 had 55.11%, r20 55.09%): the
+* utilization 55.28% final against 53% (runs r23 and r24; r21 had 55.11%, r20 55.09%): the
   synthesized cells at scan area already fill the core to 53.55% since the
   bank maps of DR-21, and the taps and the clock tree add the rest. Three
   attempts before the maps are recorded (r08, r14, r16, best 53.29%); ABC's
   area script takes half a point off at synthesis, which is not enough;
-* the clock-tree targets after three attempts: skew 172.1 ps, insertion
-  464.0 ps, 3,373 hold buffers (run r23; r21 had 130.1 ps, 431.2 ps and
+* the clock-tree targets after four attempts: skew 172.1 ps, insertion
+  464.0 ps, 3,373 hold buffers (runs r23 and r24; r21 had 130.1 ps, 431.2 ps and
   2,506, and the best build, r20, 111.6 ps, 418.6 ps and 2,382 with the same
-  register tree). In r22's layout one tap drove its zones with 180 ps of
-  slew at global route, and global route added 1,155 hold buffers, 568 of
-  them on command data inputs (r21: 569 and 174); the taps' span and
-  fan-out are not limited by the tree script;
+  register tree). In r22's layout, built again in r24, one tap drove its
+  zones with 180 ps of slew at global route, and global route added 1,155
+  hold buffers, 568 of them on command data inputs (r21: 569 and 174). The
+  fourth attempt, in r24, cut wide taps in two by a spread limit; it left
+  sparse taps with 117 and 130 ps of slew and read -200.2 ps of setup at
+  global route before repair (against -108.9 ps), and was not adopted.
+  Reading the constraints again at global route, to pick the port
+  budgets' reference with parasitics, gave 439 more hold buffers and was
+  not adopted either (`runs/r24_clean_build.rst`, section 3);
 * DR-14 (0.572 commands per cycle for a stream to one queue-descriptor
   bank), DR-05 (a three-cycle wait after the last frame of a higher work
   queue) and the rest of DR-26 (0.868 commands per cycle for 100 enqueues
@@ -138,7 +146,8 @@ What stays open:
   bank maps were in use);
 * DRC is judged on 132 of the die's 660 windows in each run. The layouts
   of runs r18, r19 and r20 each passed two more draws (seeds 2 and 3, overlap
-  not counted); the layouts of r21 and r23 each passed one more (seed 2). In run r16 the router
+  not counted); the layout of r21 passed one more (seed 2), and that of
+  r23, built again in r24, two more (seeds 2 and 3). In run r16 the router
   reached a clock gate's `CLK` pin with a V1 cut 18.4 nm from the pin's own
   cut, against 23 nm, because its rules have no corner spacing of V1. Any
   build can place such a cut at a gate of that cell;
@@ -157,8 +166,9 @@ model checks (`doc/model_check.rst`, `make model`), the full-size RTL with
 all 23 macros, the self-checking testbench with its reference model and the
 directed tests of the second review of the plan, constraints by mode, and
 the flow from synthesis to GDS in the project's own stages. Runs r18, r19,
-r21 and r23 ended SIGNOFF PASS; run r23 is the build of main's RTL
-(`48867e6`) and flow (`d453199`), signed off at `d453199`. The SRAM
+r21, r23 and r24 ended SIGNOFF PASS; run r24 is main (`d750abd`, RTL of
+`48867e6`) built from an empty folder and signed off in one `make
+signoff`. The SRAM
 clock-trunk slew of run r20 and the port hold miss of run r22 are closed.
 `.ci/run` passes on a clean checkout with an empty home folder, checked at
 `e55acb8` in 19 min (beside a DRC run); the commit after it changes only
@@ -169,7 +179,7 @@ clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and the
 rest of DR-26. The project's own `layout-targets` and `clock-targets` fail
 on utilization and the clock-tree targets, so the block is not signed off.
 The sign-off's `lock` check needs the locked limits beside the checkout; in
-the r22 clone they were linked beside it.
+the r22 and r24 clones they were linked beside it.
 
 ## Tools
 
@@ -222,10 +232,11 @@ is routed again with a load near the slew limit is buffered halfway first
 (`NUM_CORES`), and detailed routing and the ECO routes on 12
 (`ROUTE_CORES`); a build repeats exactly only at the same thread counts
 (run r14 repeated run r13's figures through routing to the last digit, and
-run r15 run r14's through the final database). A first try of run r16,
-which shared the host with another build, differed from its second try
-from the clock tree on, at the same thread counts; the cause was not
-traced.
+run r15 run r14's through the final database, and run r24 runs r22's and
+r23's through the sign-off). A first try of run r16, which shared the host
+with another build, differed from its second try from the clock tree on,
+at the same thread counts; the cause was not traced. Run r24 shared the
+host with two experiments at global route and repeated exactly.
 
 ## Repository
 
