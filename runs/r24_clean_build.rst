@@ -115,6 +115,19 @@ bank 3 SRAM. The run was stopped during setup repair.
 This is the fourth attempt at the clock-tree targets, and it stays in
 ``signoff/pending``.
 
+**Where the command inputs' hold buffers come from.** A global route of
+r24's clock-tree database without repair, with the constraints as the
+flow's global-route stage reads them, shows the three worst hold paths at
+FF from the command data inputs (``cmd2_data[64]``, ``cmd0_data[71]``,
+``cmd0_data[62]``, +3.3 to +7.0 ps against the stage's margin of 15 ps)
+all captured by port registers behind ``clk_tap_0_0_0_1``, at 317.8 to
+318.8 ps, while the port budgets' reference register
+(``u_qd/read_slot[10]``) is clocked at 269.3 ps and the mean at FF is
+274.3 ps. The balance delay in front of the capturing zone took 59.1 ps
+with the tap's slew. Of the command and result port registers, 89 are
+clocked behind that tap (see the first experiment). The hold buffers of r24's
+global route were not traced one by one to these registers.
+
 4. What it decided
 ==================
 
