@@ -171,7 +171,7 @@ r21, r23 and r24 ended SIGNOFF PASS; run r24 is main (`d750abd`, RTL of
 signoff`. The SRAM
 clock-trunk slew of run r20 and the port hold miss of run r22 are closed.
 `.ci/run` passes on a clean checkout with an empty home folder, checked at
-`77b2b1e` in 18 min; the commit after it changes only this line.
+`3dd69ff` in 17 min; the commit after it changes only this line.
 
 Open, each with its figure and cause in `signoff/pending`: utilization, the
 clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and the
