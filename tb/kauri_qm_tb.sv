@@ -2378,7 +2378,51 @@ module kauri_qm_tb;
     for (int g = 20; g < 24; g++)
       stimulus.read_group_state(g);
     quiesce();
+    group_move_race();
     drain_all();
+  endtask
+
+  // A queue is disabled and moved to another group while an enqueue to it
+  // is in flight. The enqueue, granted two cycles after the disable and one
+  // after the move, is decided as enabled in the old group and commits into
+  // the new one, so the new group counts its bytes and moves its own average
+  // by its own weight. The groups hold large counts with their averages near
+  // zero and have different weights, so every other choice shows in the
+  // averages that are read back.
+  task automatic group_move_race();
+    int disable_id;
+    int move_id;
+    int enqueue_id;
+
+    stimulus.configure_group(28, 0, 0, 0, 15);
+    stimulus.configure_group(29, 0, 0, 0, 15);
+    stimulus.enable_queue(1000, 3, 0, 28);
+    stimulus.enable_queue(1001, 3, 0, 29);
+    stimulus.enable_queue(1002, 3, 0, 28);
+    quiesce();
+    stimulus.fill_queue(1, 1000, 6, 50000);
+    stimulus.fill_queue(1, 1001, 4, 50000);
+    quiesce();
+    stimulus.configure_group(28, 0, 0, 0, 1);
+    stimulus.configure_group(29, 0, 0, 0, 6);
+    stimulus.read_group_state(28);
+    stimulus.read_group_state(29);
+    quiesce();
+
+    disable_id = stimulus.send_write(0, REG_QUEUE_CONFIG, 1002, stimulus.queue_config_data(0, 3, 0, 28));
+    move_id    = stimulus.send_write(0, REG_QUEUE_CONFIG, 1002, stimulus.queue_config_data(0, 4, 0, 29));
+    enqueue_id = stimulus.send_enqueue(0, 1002, 1000);
+    quiesce();
+    stimulus.read_group_counts(28);
+    stimulus.read_group_counts(29);
+    stimulus.read_queue_state(1002);
+    quiesce();
+
+    check_spacing(disable_id, move_id, 1, "move after a disable on port 0");
+    check_spacing(move_id, enqueue_id, 1, "enqueue after a move on port 0");
+    if (grant_of.exists(enqueue_id))
+      $display("NOTE queue 1002 disabled in group 28 and moved to group 29, enqueue granted 2 cycles after the disable: %s",
+               outcome_of[enqueue_id]);
   endtask
 
   task automatic group_change_round(int q, int old_group, int new_group, int gap);
@@ -2941,6 +2985,41 @@ module kauri_qm_tb;
     if (rate < LIST_RATE)
       fail($sformatf("enqueue burst from a free list of bank 2 in the store ran at %.3f per cycle, expected at least %.3f",
                      rate, LIST_RATE));
+    drain_all();
+
+    foreach (UNEVEN_SECOND[k])
+      uneven_bursts(UNEVEN_SECOND[k]);
+  endtask
+
+  // A whole-bank burst on bank 2, a shorter burst on bank 3 right behind
+  // it, and straight after them enqueues into the queues of bank 2, all
+  // from one port. While the map of bank 2 drains with both maps in use,
+  // the enqueues still need the pool refilled. They are held to the rate
+  // of the one-bank free list at worst.
+  localparam int UNEVEN_SECOND [5] = '{24, 56, 88, 100, 116};
+
+  task automatic uneven_bursts(int second);
+    int  first;
+    int  last;
+    int  first_held;
+    int  longest;
+    real rate;
+
+    store_setup(FULL_ROUNDS);
+    for (int i = 0; i < BANK_FRAMES + second; i++)
+      void'(stimulus.send_dequeue(1, i < BANK_FRAMES ? 6 : 7));
+    first = stimulus.next_id;
+    for (int i = 0; i < REFILL_BURST; i++)
+      void'(stimulus.send_enqueue(1, store_queue(REFILL_WRITERS[i % 4]), 64));
+    last = stimulus.next_id - 1;
+    quiesce();
+    rate = stream_rate(first, last, 0);
+    stream_gaps(first, last, first_held, longest);
+    $display("NOTE %0d enqueues after dequeue bursts of %0d on store bank 2 and %0d on bank 3: %.3f per cycle, first held grant %0d, longest wait %0d cycles",
+             REFILL_BURST, BANK_FRAMES, second, rate, first_held, longest);
+    if (rate < LIST_RATE)
+      fail($sformatf("%0d enqueues after dequeue bursts of %0d on store bank 2 and %0d on bank 3 ran at %.3f per cycle, expected at least %.3f",
+                     REFILL_BURST, BANK_FRAMES, second, rate, LIST_RATE));
     drain_all();
   endtask
 
