@@ -186,9 +186,12 @@ module kauri_qm_slot_pool
                      && (release_soon >= SUM_BITS'(SPILL_LEVEL))
                      && (SUM_BITS'(count) >= owed + SUM_BITS'(NODE_SLOTS));
 
-  // A node in the drain register refills the pool directly while only one
-  // map is in use, without a write and a read of its bank (DR-26). The
-  // drain register is set only while no store refill is armed or busy,
+  // A node in the drain register refills the pool directly whenever the
+  // pool wants one, without a write and a read of its bank (DR-26). With
+  // both maps in use it is otherwise offered to the write buffer, but a
+  // store refill waits for an empty drain register, so a map that drains
+  // while the pool runs dry would hold every enqueue until it is empty.
+  // The drain register is set only while no store refill is armed or busy,
   // because a drain waits for both and a store refill for an empty drain
   // register. Unlike a store refill it does not wait for a held spill,
   // whose slots have already left the pool and which leaves the list head
@@ -196,7 +199,7 @@ module kauri_qm_slot_pool
   // burst get the node back at once. A refill is wanted only at a supply of
   // at most two above the slots owed and a spill needs five in the pool,
   // so the node never lands in the cycle of a spill.
-  assign map_refill_next = drain_held && !maps_full && !spill_now && refill_wanted && refill_fits;
+  assign map_refill_next = drain_held && !spill_now && refill_wanted && refill_fits;
 
   // An armed refill waits for a cycle without a dequeue read.
   assign refill_issue = refill_armed && !read_busy;
@@ -259,11 +262,12 @@ module kauri_qm_slot_pool
 
   // Offer to the write buffer, spill first. A map node goes to the store
   // only while both maps are in use, so that one of them empties for a
-  // burst on another bank (DR-21). With one map in use its nodes stay in
-  // flops and wait for the pool (DR-26).
+  // burst on another bank (DR-21), and only in a cycle in which it does
+  // not refill the pool. With one map in use its nodes stay in flops and
+  // wait for the pool (DR-26).
   assign maps_full     = &map_used;
   assign spill_offer   = spill_held && !park_now;
-  assign spill_pending = spill_offer || (drain_held && maps_full);
+  assign spill_pending = spill_offer || (drain_held && maps_full && !map_refill_next);
   assign spill_slot    = spill_offer ? spill_host : drain_host;
   assign spill_word    = {(WORD_BITS - NODE_SLOTS*SLOT_BITS)'(0), spill_offer ? spill_others : drain_rest, list_head};
 
