@@ -551,17 +551,20 @@ package kauri_qm_model_pkg;
       if (reason == 0 && slots_in_use >= SLOTS)
         reason = DISCARD_NO_SLOT;
 
-      // average at commit
+      // Average at commit, of the group that holds the queue then. A group
+      // move that commits after this enqueue's view makes it another group
+      // than the one decided in.
       begin
         average_change_t change;
+        int              held = group[q];
         change.grant          = grant;
-        change.average_before = average[g];
-        average_log[g].push_back(change);
-        if (average_log[g].size() > 4)
-          void'(average_log[g].pop_front());
+        change.average_before = average[held];
+        average_log[held].push_back(change);
+        if (average_log[held].size() > 4)
+          void'(average_log[held].pop_front());
+        difference    = count[held] - average[held];
+        average[held] = average[held] + (difference >>> weight[held]);
       end
-      difference = count[g] - average[g];
-      average[g] = average[g] + (difference >>> weight[g]);
 
       if (reason != 0) begin
         result.response_word = response_word(KIND_ENQ_DISCARD, port, tag, {3'(reason), 5'd0, 10'(q)});

@@ -377,11 +377,59 @@ module kauri_qm_congestion
   assign read_average      = read_forward ? next_average : read_stored_average;
   assign read_bytes        = read_forward ? next_bytes : read_stored_bytes;
 
+  // The commit updates the group that holds the queue at the commit, which
+  // is not the group read in stage 3 when a group move commits in between,
+  // so the weights are kept in flops as well. A weight write lands at the
+  // end of its stage 5, so every commit sees exactly the writes granted
+  // before it.
+  logic [WEIGHT_BITS-1:0] group_weight [GROUPS];
+  logic                   s4_weight_write;
+  logic                   s5_weight_write;
+  logic [GROUP_BITS-1:0]  s4_weight_group;
+  logic [GROUP_BITS-1:0]  s5_weight_group;
+  logic [WEIGHT_BITS-1:0] s4_weight;
+  logic [WEIGHT_BITS-1:0] s5_weight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_weight_write <= 1'b0;
+      s5_weight_write <= 1'b0;
+    end else begin
+      s4_weight_write <= s3_config_write;
+      s5_weight_write <= s4_weight_write;
+    end
+  end
+
+  // The write's group and weight take no reset, because they are used
+  // only with their write flag.
+  always_ff @(posedge clk) begin
+    s4_weight_group <= s3_config_index;
+    s4_weight       <= s3_config_data[GCFG_WEIGHT_LO +: WEIGHT_BITS];
+    s5_weight_group <= s4_weight_group;
+    s5_weight       <= s4_weight;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!rst_n) begin
+        group_weight[g] <= '0;
+      end else if (s5_weight_write && (s5_weight_group == GROUP_BITS'(g))) begin
+        group_weight[g] <= s5_weight;
+      end
+    end
+  end
+
   // average step, arithmetic on 29 bits
   logic [WEIGHT_BITS-1:0] weight;
   logic [BYTE_BITS:0]     average_step;
 
-  assign weight       = s6_config_word[GCFG_WEIGHT_LO +: WEIGHT_BITS];
+  always_comb begin
+    weight = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      weight |= group_weight[g] & {WEIGHT_BITS{group_select[g]}};
+    end
+  end
+
   assign average_step = $signed(selected_deviation) >>> weight;
 
   // length term
