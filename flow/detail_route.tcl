@@ -7,9 +7,10 @@ set ::clock_tree_built 1
 read_stage global_route
 set_propagated_clock [all_clocks]
 
-# Scan enable is held constant in both sign-off modes, so its paths are never
-# timed there. The flow leaves it free for the shift paths and drops only its
-# setup checks, which would otherwise take the repair at 900 MHz.
+# Scan enable is low in the functional mode and is timed against the 10 ns
+# shift clock in the shift mode. The flow leaves it free, so that it and the
+# shift paths get hold repair, and drops only its setup checks, which would
+# otherwise take the repair at 900 MHz.
 set_false_path -setup -from [get_ports scan_en]
 
 set reports $::env(FLOW_BUILD_DIR)/route
