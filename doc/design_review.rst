@@ -131,7 +131,8 @@ model checks by their model (section 7 of the specification).
      - medium
      - None within the required macros. The requirement stays and the item is
        open.
-     - ``test=bank_stride`` prints the figure (0.572 per cycle); listed in
+     - ``test=bank_stride`` prints the figure (0.572 per cycle for a long
+       enqueue stream over 32 frame queues of one bank); listed in
        signoff/pending
 
 2. Findings of later reviews

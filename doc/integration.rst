@@ -423,11 +423,11 @@ sign-off draws them. The open items are listed below.
   418.6 ps). The tree needs 3,373 hold buffers against a target of 1,500.
   Timing is met with this tree (setup +6.6 ps at SS, hold +4.9 ps at FF), and the top must allow for the
   insertion delay and the spread at the port registers given in section 4.
-* DR-14. A stream of commands to one queue-descriptor bank runs at 0.572
-  commands per cycle, against one per cycle in the requirements
-  (``test=bank_stride``, run r23). No mapping within the required macros
-  reaches one per cycle, so the command ports take such a stream at that
-  rate.
+* DR-14. A long enqueue stream over 32 frame queues of one queue-descriptor
+  bank runs at 0.572 commands per cycle, against one per cycle in the
+  requirements (``test=bank_stride``, run r23). No mapping within the
+  required macros reaches one per cycle, so the command ports take such a
+  stream at that rate.
 * DR-26. Enqueues from a free list in one store bank, which is left only
   after both bank maps were in use, run at 0.868 commands per cycle over 100
   and tend to 5/6 on a long stream (``test=store_free_list``). Enqueues into

@@ -43,8 +43,9 @@ Port                          Dir    Width  Function
 
 All ready outputs and all east valid and data outputs come straight from
 registers. A valid output stays high, with its data unchanged, until the
-transfer. A command port may take one command on every cycle, and an east
-port may send one word on every cycle.
+transfer. While ``cmdP_ready`` is low, the source may change ``cmdP_data`` or
+drop ``cmdP_valid``. A command port may take one command on every cycle, and
+an east port may send one word on every cycle.
 
 1.2 Reset and initialization
 ----------------------------
@@ -207,9 +208,10 @@ Reason  Name             Condition
 Commands are granted one per cycle, in round-robin order over the ports whose
 commands can proceed. Within a port they are granted in order, and the order
 between ports is free. Every change of state takes effect at one commit stage,
-in grant order, five cycles after the grant. Responses leave the response port
-in grant order, and the words of one channel leave its port in grant order.
-The order between the response port and the channel ports, and between
+in grant order, five cycles after the grant. A configuration read returns the
+state as left by every command granted before it. Responses leave the response
+port in grant order, and the words of one channel leave its port in grant
+order. The order between the response port and the channel ports, and between
 channels, is free.
 
 The dequeue latency is 7 cycles. It is counted in rising edges of ``clk``
@@ -260,8 +262,9 @@ outcome. A step is ``r = {r[14:0], r[15] ^ r[13] ^ r[12] ^ r[10]}``. The first
 enqueue after reset is tested against ``16'hACE1``, and each later enqueue
 against the value after one more step.
 
-At the commit of every enqueue to an enabled queue, accepted or discarded,
-the group's average becomes ``average + ((count - average) >>> weight)``.
+At the commit of every enqueue that sees its queue enabled (section 5.2),
+accepted or discarded, the group's average becomes
+``average + ((count - average) >>> weight)``.
 Here ``count`` is the group's byte count before that enqueue is added, and
 the shift is arithmetic on 29 bits. The byte count grows by the length of
 every accepted frame at its enqueue's commit, and falls by it at its dequeue's
@@ -307,7 +310,7 @@ chosen by command bits ``[25:24]``: 0 the minimum threshold, 1 the maximum
 threshold, 2 the weight and slope as ``{weight, slope}`` in ``[13:0]``. The
 value 3 is answered with ``BAD_ADDRESS``. ``WQ_WEIGHT`` exists for work queues
 2 to ``NUM_WQ - 1`` of each channel, and reads 1 after reset. A weight of 0
-acts as 1. Every other register reads 0 after reset.
+acts as 1 and reads back as 0. Every other register reads 0 after reset.
 
 5.2 Frame queue configuration
 -----------------------------
@@ -336,7 +339,9 @@ more cycles after it sees the new values.
 A write to ``GROUP_CONFIG`` takes effect in grant order. Every enqueue
 granted before it is decided with the old values, and every enqueue granted
 after it with the new ones. ``WQ_WEIGHT`` takes effect at its commit, for the
-next visit of the scheduler to that work queue.
+next visit of the scheduler to that work queue. A dequeue granted six or more
+cycles after the write sees the new weight, and one granted up to five cycles
+after it the old weight.
 
 6. Scheduling
 =============
@@ -359,13 +364,13 @@ per visit.
 For a dequeue on a channel, work queue 0 is served first, then work queue 1,
 by strict priority. Only when both hold no frame queue are work queues 2 to
 ``NUM_WQ - 1`` served, by weighted round-robin. The round-robin has a current
-work queue and a credit. When the current work queue holds no frame queue,
-the next one in cyclic order (2, 3, up to ``NUM_WQ - 1``, then 2) that holds
-one becomes current, with a credit of its weight. Each dequeue served from the
-current work queue takes one credit, and the one that takes the last moves the
-current work queue on to the next number in cyclic order, with a credit of
-that work queue's weight. After reset the current work queue is 2 with a
-credit of 1.
+work queue and a credit. When a dequeue finds the current work queue without a
+frame queue, the next one in cyclic order (2, 3, up to ``NUM_WQ - 1``, then 2)
+that holds one becomes current, with a credit of its weight. Each dequeue
+served from the current work queue takes one credit, and the one that takes
+the last moves the current work queue on to the next number in cyclic order,
+with a credit of that work queue's weight. After reset the current work queue
+is 2 with a credit of 1.
 
 6.3 Order and visibility
 ------------------------

@@ -30,7 +30,7 @@ Channel ports                      8 east, 73 bits, valid/ready
 Response port                      1 east, 32 bits, valid/ready
 Frame queues                       1,024
 Descriptor slots                   4,096
-Channels x work queues             8 x ``NUM_WQ`` (8 built)
+Channels x work queues             8 x ``NUM_WQ`` (``NUM_WQ`` = 4 built)
 Congestion groups                  32
 Dequeue latency                    7 cycles, west port register to east
                                    port register

@@ -76,7 +76,7 @@ SRAM rests on its typical-only model and is an estimate.
 | Hold buffers | 1,500 | 3,373 (r21: 2,506, r20: 2,382) | `make clock-targets` | open |
 | Dequeue latency | <= 10 cycles | 7 cycles on the RTL and the final netlist | `signoff` goals, `make netlist-latency` | met |
 | Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `signoff` goals | met |
-| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a stream to one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, also straight after a one-bank dequeue burst of any length (wait 0 cycles; r21's RTL waited up to 7); 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
+| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a long enqueue stream over 32 frame queues of one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, also straight after a one-bank dequeue burst of any length (wait 0 cycles; r21's RTL waited up to 7); 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
 | Utilization | outline at 52%, at most 53% placed and final | 53.55% synthesized in r21 (outline 52.07% at RTL freeze), 54.19% placed, 55.28% final | `make layout-targets` | open |
 | SLVT share | <= 25% | 13.3% final | `make layout-targets` | met |
 | Static IR drop | <= 2% per rail | VDD 1.05%, VSS 1.06% at the workload's power (estimate) | `signoff` ir | met |
@@ -139,11 +139,11 @@ What stays open:
   Reading the constraints again at global route, to pick the port
   budgets' reference with parasitics, gave 439 more hold buffers and was
   not adopted either (`runs/r24_clean_build.rst`, section 3);
-* DR-14 (0.572 commands per cycle for a stream to one queue-descriptor
-  bank), DR-05 (a three-cycle wait after the last frame of a higher work
-  queue) and the rest of DR-26 (0.868 commands per cycle for 100 enqueues
-  from a one-bank free list in the store, which is left only after both
-  bank maps were in use);
+* DR-14 (0.572 commands per cycle for a long enqueue stream over 32 frame
+  queues of one queue-descriptor bank), DR-05 (a three-cycle wait after the
+  last frame of a higher work queue) and the rest of DR-26 (0.868 commands
+  per cycle for 100 enqueues from a one-bank free list in the store, which
+  is left only after both bank maps were in use);
 * DRC is judged on 132 of the die's 660 windows in each run. The layouts
   of runs r18, r19 and r20 each passed two more draws (seeds 2 and 3, overlap
   not counted); the layout of r21 passed one more (seed 2), and that of
