@@ -11,9 +11,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 
-# Scan enable is held high for the whole of shift mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
@@ -72,6 +69,8 @@ set_output_delay {*}$outside -min   0 $result_outputs
 # ----------------------------------------------------------------------------
 
 # These have no budget of their own, so they take that of the command ports.
+# scan_en is not held in this mode, so it is timed to every SE pin and clock
+# gate test enable, the settle time of a change before a shift or capture edge.
 set north_inputs  [get_ports {rst_n scan_en scan_in[*]}]
 set north_outputs [get_ports {scan_out[*]}]
 
