@@ -88,7 +88,8 @@ $(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/stitch/$(DESIGN).odb $(call input
 
 # The constraints of both modes, the macros, the supplies and the floorplan
 # rules are checked on the globally placed design, whose chains are stitched.
-# A utilization miss is open, not failed, while the open items list it.
+# A utilization miss is open, not failed, up to the placed figure that the
+# open items list for it.
 FLOORPLAN_PENDING ?= $(PROJECT_DIR)/signoff/pending
 
 ci-place: $(BUILD_DIR)/stitch/$(DESIGN).odb

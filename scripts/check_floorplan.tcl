@@ -60,27 +60,38 @@ set target      [setting CORE_UTILIZATION]
 puts [format "utilization: %.1f%% of %.0f um2 (target %s%%)" $utilization $core_area $target]
 set ceiling     [expr {$target + [setting UTILIZATION_GROWTH]}]
 
-# A utilization out of range that stands in the open items with its figure
-# and cause is reported as open, so that work can land with it. Without
-# that row it fails. An unreadable list fails too.
+# A utilization out of range is reported as open while the utilization row
+# of the open items lists a placed figure ("NN.NN% placed") and the measured
+# figure, rounded to two decimals as the layout-targets check prints it, is
+# not above it. Both the globally placed and the legalized database are held
+# to that figure. Without the row, with no placed figure or more than one in
+# it, or with an unreadable list, the check fails.
 proc pending_row {key} {
     set channel [open [setting CHECK_PENDING]]
     set rows [split [read $channel] "\n"]
     close $channel
     foreach row $rows {
         if {[lindex [split [string trim $row]] 0] eq $key} {
-            return 1
+            return $row
         }
     }
-    return 0
+    return ""
 }
 
 if {$utilization < $target - 1.0 || $utilization > $ceiling} {
-    set message [format "utilization %.1f%% is outside %.1f%% to %.1f%%" $utilization [expr {$target - 1.0}] $ceiling]
-    if {[pending_row utilization]} {
-        puts "OPEN $message, listed in [setting CHECK_PENDING]"
-    } else {
+    set pending  [setting CHECK_PENDING]
+    set measured [format %.2f $utilization]
+    set message  [format "utilization %s%% is outside %.1f%% to %.1f%%" $measured [expr {$target - 1.0}] $ceiling]
+    set row      [pending_row utilization]
+    set listed   [regexp -all -inline {\m[0-9]+\.[0-9]{2}(?=% placed\M)} $row]
+    if {$row eq ""} {
         fail $message
+    } elseif {[llength $listed] != 1} {
+        fail "$message, and the utilization row of $pending lists [llength $listed] placed figures, not one"
+    } elseif {$measured > $listed} {
+        fail "$message, above the $listed% placed that $pending lists"
+    } else {
+        puts "OPEN $message, listed in $pending up to $listed% placed"
     }
 }
 
