@@ -256,14 +256,19 @@ Later cases found by reading the plan are listed below in the same form.
      - Second review, case 3. A group change, an enable and an enqueue from
        port 0 back to back could judge the enqueue by the old group.
      - medium
-     - No change. Section 5.2 of the interface makes an enqueue granted one
-       to three cycles after a queue-configuration write see the old enable
-       and group, and from the fourth cycle both new values. A group changes
-       only while the queue is disabled, so no enqueue is judged by one
-       group and charged to another.
+     - Section 5.2 of the interface makes an enqueue granted one to three
+       cycles after a queue-configuration write see the old enable and
+       group, and from the fourth cycle both new values. An enqueue granted
+       just after a disable and a move sees the queue enabled in the old
+       group, is decided there, and is charged to the new group, whose
+       average moves by its own weight. The commit takes the weight from
+       flops that follow every group-configuration write (``ff35450``,
+       section 4.6 of the specification); before, it took the old group's.
      - ``test=group_change``: enqueues 1 to 5 cycles after the enable, between
        a full and an open group; DISABLED at 1 to 3 cycles, the new group's
-       decision from 4
+       decision from 4. It ends with a disable, a move and an enqueue on
+       consecutive cycles between groups of weights 1 and 6, and reads both
+       averages back
    * - DR-25
      - Second review, case 4. After a one-cycle reset the command ports could
        accept transfers during the initialization sweep.
@@ -296,13 +301,19 @@ Later cases found by reading the plan are listed below in the same form.
        only if the room check holds with the release of its cycle, and a
        map node refills the pool while a spill is held, so the wait is 0
        cycles for every burst length (section 4.5 of the specification;
-       built and signed off in runs r23 and r24). A long stream from a
-       one-bank free list in the store, which is left only after both maps
-       were in use, stays open.
+       built and signed off in runs r23 and r24). A map node also refills
+       the pool whenever it wants one while both maps are in use
+       (``e5d825a``), so enqueues straight after whole-bank and shorter
+       dequeue bursts on two banks run at 0.990 or more (were 0.654 to
+       0.900, with waits of up to 53 cycles). A long stream from a one-bank
+       free list in the store, which is left only after both maps were in
+       use, stays open.
      - ``test=store_refill``: 100 enqueues into bank 2 from a bank map of
        bank 2, every grant in the cycle after the one before; enqueues
        straight after dequeue bursts on bank 2 of every length from 1 to
        64 and twelve longer ones up to 252, eight of them also with 1 to 8
        idle cycles between, with no held grant. ``test=store_free_list``: 100 enqueues from
-       a free list of bank 2 in the store, at least 0.868 per cycle. Every
+       a free list of bank 2 in the store, and 100 enqueues after a
+       whole-bank burst on bank 2 and 24 to 116 dequeues on bank 3, each at
+       least 0.868 per cycle. Every
        descriptor checked at its dequeue

@@ -263,10 +263,11 @@ enqueue after reset is tested against ``16'hACE1``, and each later enqueue
 against the value after one more step.
 
 At the commit of every enqueue that sees its queue enabled (section 5.2),
-accepted or discarded, the group's average becomes
-``average + ((count - average) >>> weight)``.
-Here ``count`` is the group's byte count before that enqueue is added, and
-the shift is arithmetic on 29 bits. The byte count grows by the length of
+accepted or discarded, the average of the group that holds the queue at
+that commit becomes ``average + ((count - average) >>> weight)``.
+Here ``count`` is that group's byte count before the enqueue is added,
+``weight`` is that group's averaging weight, and the shift is arithmetic on
+29 bits. The byte count grows by the length of
 every accepted frame at its enqueue's commit, and falls by it at its dequeue's
 commit. Both are zero after reset.
 
@@ -331,14 +332,17 @@ queue's state at its commit, as left by every command granted before it.
 A write to a queue's ``QUEUE_CONFIG`` takes effect at its commit. An enqueue
 to that queue granted one to three cycles after the write sees the queue's
 enable and group as they were before the write. An enqueue granted four or
-more cycles after it sees the new values.
+more cycles after it sees the new values. An enqueue that sees the old group
+is decided with that group's configuration and average, but its bytes and
+its average update belong to the group that holds the queue at its commit
+(section 4).
 
 5.3 Group and weight configuration
 ----------------------------------
 
 A write to ``GROUP_CONFIG`` takes effect in grant order. Every enqueue
-granted before it is decided with the old values, and every enqueue granted
-after it with the new ones. ``WQ_WEIGHT`` takes effect at its commit, for the
+granted before it is decided and updates the average with the old values,
+and every enqueue granted after it with the new ones. ``WQ_WEIGHT`` takes effect at its commit, for the
 next visit of the scheduler to that work queue. A dequeue granted six or more
 cycles after the write sees the new weight, and one granted up to five cycles
 after it the old weight.
@@ -416,7 +420,9 @@ every free slot also run at one per cycle while a bank map holds those slots,
 also straight after a one-bank dequeue burst. One exception is an open item.
 A long enqueue stream from a free list in one store bank, which is left only
 after both bank maps were in use, runs at 0.868 commands per cycle over 100
-enqueues and at 5/6 over time.
+enqueues and at 5/6 over time. 100 enqueues straight after one-bank dequeue
+bursts on two banks, the second one shorter, run at 0.990 commands per cycle
+or more, with at most one held grant of one cycle.
 An even mix of enqueues and dequeues over 256 frame queues runs
 at 0.9 commands per cycle or more.
 

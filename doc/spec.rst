@@ -80,8 +80,10 @@ enqueue has written it. The never-used slot counter hands out slots 0 to
 ---------
 
 In ``func`` the scan enable ``scan_en`` is low and the eight scan chains are
-inactive. In ``shift`` it is held high by case analysis, and the chains shift
-at 10 ns. Scan flops are swapped in and stitched in layout, so the RTL has the
+inactive. In ``shift`` the chains shift at 10 ns, and ``scan_en`` is timed as
+an input with the budget of the north ports (500 ps and 0 ps) to every SE pin
+and clock-gate test enable, which gives the settle time of a change before a
+shift or capture edge. Scan flops are swapped in and stitched in layout, so the RTL has the
 scan ports with ``scan_out`` tied low.
 
 3. Pipeline
@@ -293,12 +295,12 @@ rows move as a node to a drain register in a cycle in which its bank is not
 read, the map with fewer rows first, and a sixth row left behind moves to
 the first place. The register therefore takes two rows in every cycle, also
 in the cycle of a drain, and a map empties at two rows per cycle. Spilled
-nodes go to the write buffer ahead of map nodes. A map node goes to the
-store only while both maps are in use, and it joins the free list when the
-write buffer takes it, with the list head of that cycle as its link. With
-one map in use the node waits in the drain register, and a refill lands it
-in the pool in the cycle after the decision, without a write and a read of
-its bank (DR-26). A node in the drain register is taken ahead of the free
+nodes go to the write buffer ahead of map nodes. A node in the drain
+register refills the pool whenever the pool wants a refill, and lands in
+the cycle after the decision, without a write and a read of its bank
+(DR-26). Otherwise it waits there while one map is in use, and goes to the
+store while both maps are in use, joining the free list when the write
+buffer takes it, with the list head of that cycle as its link. A node in the drain register is taken ahead of the free
 list. A map takes another bank once its vector and its node register are
 empty. A node of mixed banks, or one whose bank has no map while both
 maps hold other banks, goes to the write buffer as before. The write buffer
@@ -333,9 +335,15 @@ count, so that its landing holds no grant. A node in the drain register
 refills the pool while a spill is held, because the spilled slots have already
 left the pool and a map refill leaves the list head alone.
 
-A one-bank free list in the store arises only from a map that drained while
-both maps were in use, for example after whole-bank dequeue bursts on two
-banks. There every enqueue writes the bank and every fifth reads a node from
+A map that drains while both maps are in use still refills the pool
+whenever the pool wants a node. 100 enqueues straight after a whole-bank
+dequeue burst on one bank and a burst of 24 to 116 on a second bank
+therefore run at 0.990 to 1.000 commands per cycle, with at most one grant
+held for one cycle (test=store_free_list).
+
+A one-bank free list in the store arises only from a map that drained to
+the store while both maps were in use, for example after whole-bank dequeue
+bursts on two banks. There every enqueue writes the bank and every fifth reads a node from
 it, 1.2 accesses per enqueue of a single-port bank. 100 such enqueues run at
 0.868 commands per cycle with the first held grant at 26
 (test=store_free_list), and a long stream tends to 5/6. This stays open.
@@ -347,7 +355,11 @@ The 32 groups keep their average and the difference between byte count and
 average in flops, each group behind its own clock gate, so the commit update
 is one adder deep. The thresholds, slope and averaging weight are in the
 32x46 macro, which is read or written only in stage 3 of the enqueue or
-configuration command that uses it. The decision is split over two stages,
+configuration command that uses it. The averaging weights are held in flops
+as well, written at the end of a configuration write's stage 5, because the
+commit updates the group that holds the queue at the commit. A group move
+that commits between an enqueue's stage 3 and its commit makes that another
+group than the one read in stage 3 (interface document, section 5.2). The decision is split over two stages,
 because a 16x10 multiply with a 26-bit compare and the accept select does not
 fit one cycle at the slow corner. Stage 4 selects the group's average, forms
 the excess over the minimum threshold and tests both thresholds. Stage 5
@@ -367,7 +379,7 @@ same way.
 4.8 Cells by unit
 -----------------
 
-The cells of the synthesized netlist are listed below by unit (run r20,
+The cells of the synthesized netlist are listed below by unit (run r25,
 ``NUM_WQ`` = 4). Flops, clock gates and macros carry their unit in their
 instance names. Every other cell is counted with the unit whose registers,
 clock gates, macros or output ports it feeds through logic, and a cell that
@@ -378,18 +390,18 @@ at their synthesized area, before the scan swap. The table is printed by
 ===========================  =======  ======  ======  =====  ======  ===============
 Unit                         Cells    Flops   Logic   Gates  Macros  Cell area (um2)
 ===========================  =======  ======  ======  =====  ======  ===============
-Command ports (x8)           6,306    1,257   5,049   0      0       837.8
-Command arbiter              984      139     845     0      0       137.1
-Schedulers and link store    16,642   2,006   14,626  8      2       2,041.1
-Queue-descriptor pipeline    21,873   2,444   19,425  0      4       2,719.8
-Frame-descriptor store       18,753   2,417   16,320  0      16      2,395.0
-Congestion groups            7,041    2,133   4,875   32     1       1,175.4
-Channel outputs (x8)         29,349   5,368   23,981  0      0       3,671.8
-Response output              2,180    401     1,779   0      0       278.5
+Command ports (x8)           6,316    1,257   5,059   0      0       838.5
+Command arbiter              921      139     782     0      0       133.1
+Schedulers and link store    16,747   2,006   14,731  8      2       2,032.6
+Queue-descriptor pipeline    21,777   2,446   19,327  0      4       2,717.3
+Frame-descriptor store       18,785   2,415   16,354  0      16      2,397.3
+Congestion groups            7,683    2,281   5,369   32     1       1,267.1
+Channel outputs (x8)         29,367   5,368   23,999  0      0       3,669.7
+Response output              2,175    401     1,774   0      0       278.5
 Reset retiming               1        1       0       0      0       0.3
 Scan outputs                 8        0       8       0      0       0.6
-Feeding several units        4,270    0       4,270   0      0       396.1
-Total                        107,407  16,166  91,178  40     23      13,653.5
+Feeding several units        4,215    0       4,215   0      0       384.5
+Total                        107,995  16,314  91,618  40     23      13,719.4
 ===========================  =======  ======  ======  =====  ======  ===============
 
 The channel outputs take the largest share, 27% of the cells, because each
@@ -399,10 +411,8 @@ with its table of 16 descriptors and the merge at commit, then the store
 with its write buffer, slot pool and the two bank maps of DR-21, and the
 eight schedulers with their work-queue lists. The bank maps added 6,909
 cells, 678 flops and 851 um2 to the store (run r08: 12,154 cells, 1,738
-flops, 1,560.7 um2). Between runs r18 and r19 only the node registers of the
-maps changed (16 flops). Between runs r19 and r20 only the refill of the
-pool from the drain register changed (one flop), and the units moved by up
-to 564 cells through the mapper's timing-driven choices (the store by -310).
+flops, 1,560.7 um2). The averaging weights of section 4.6 added 148 flops and 92 um2 to the
+congestion groups (run r20: 2,133 flops, 1,175.4 um2).
 The 23 macros are counted as cells of their units.
 
 The table is printed by the following command, with the kit's SS libraries
@@ -484,9 +494,9 @@ A die of 434.16 x 144.72 um (3.000 : 1) leaves, inside margins of 2.16 um, a
 core of 7,960 sites of 0.054 um by 520 rows of 0.27 um, which is
 429.84 x 140.40 um = 60,350 um2. It holds cells and macros at
 (13,943.1 + 17,483.6) / 60,350 = 52.07%.
-The bank maps of DR-21, added to the RTL after the outline was fixed, raise
-the cell area counted in this way to 14,832.0 um2 (run r20), which the
-outline holds at 53.55%.
+The bank maps of DR-21 and the averaging weights of section 4.6, added to
+the RTL after the outline was fixed, raise the cell area counted in this way
+to 14,908.7 um2 (run r25), which the outline holds at 53.67%.
 
 The outline is listed below.
 
@@ -504,10 +514,17 @@ repair, the clock tree and hold buffers take at most 1% of the core. The
 floorplan script takes the core size from the flow settings, the floorplan
 check fails on any other core or die size and on a die ratio other than 3,
 and the layout-targets check judges the utilization of the placed and final
-databases. The floorplan check reports a utilization out of range as open
-while ``signoff/pending`` lists it with its figure, so that work can land
-with the miss, and fails without that row
-(``make ci-place FLOORPLAN_PENDING=tests/cases/floorplan_pending_without_utilization``).
+databases. The floorplan check reports a utilization out of range as open,
+so that work can land with the miss, while the utilization row of
+``signoff/pending`` lists exactly one placed figure (``NN.NN% placed``, the
+layout-targets figure of the placed database) and the measured utilization,
+rounded to two decimals, is not above it. The globally placed and the
+legalized database are both held to that figure. The check fails on a higher
+utilization
+(``make ci-place FLOORPLAN_PENDING=tests/cases/floorplan_pending_placed_below``),
+on a row without exactly one placed figure
+(``tests/cases/floorplan_pending_without_placed_figure``) and without the row
+(``tests/cases/floorplan_pending_without_utilization``).
 
 The outline's count leaves out the taps and the clock tree, which the
 placed and final databases contain. In run r14 they take the final
@@ -719,7 +736,8 @@ prints the mix figure, and ``test=latency`` prints the dequeue latency.
 ``test=bank_stride`` prints the rate of a stream to one queue-descriptor
 bank, which is an open item. The directed tests of the second review of
 the plan are ``test=double_append``, ``test=group_change`` and
-``test=short_reset`` (DR-23 to DR-25). ``test=held_queue_wait`` asserts the
+``test=short_reset`` (DR-23 to DR-25), and ``test=group_change`` ends with
+an enqueue that races a group move and reads back both groups' averages. ``test=held_queue_wait`` asserts the
 bound of the wait of DR-05, ``test=slots`` times the grant of the last
 never-used slot (DR-20), and ``test=store_bursts`` measures the grant rate of
 dequeue bursts on one store bank, up to whole banks from a full store, and
@@ -732,7 +750,9 @@ same bank. The burst takes every length from 1 to 64 and twelve longer ones
 up to the whole bank of 252, and eight of these lengths are repeated with 1 to
 8 idle cycles before the enqueues. The test prints the longest wait over all
 of them. ``test=store_free_list`` measures enqueues from a one-bank free list
-in the store (DR-26), and that rate is an open item.
+in the store (DR-26), and that rate is an open item. It also runs enqueues
+straight after a whole-bank dequeue burst and a shorter one on a second
+bank (24, 56, 88, 100 and 116 dequeues), and fails below that rate.
 
 The rule of section 2.1 that every clock gate is closed while the block is
 idle is not checked by the testbench. A gate that opens in more cycles than
@@ -776,9 +796,9 @@ the outcome of every step in ``build/signoff/summary.txt``.
 The RTL was frozen with commit ``e195597``. Its files are those of commit
 ``f3c6845``, and the outline of section 6.1 was fixed with it. A later
 change to the RTL needs a reason from a report, a review or a failing test.
-One change has been made since, to the slot pool's readiness flag, because
-``test=slots`` found the last never-used slot granted one cycle late
-(DR-20). Run r08 was built from the RTL before that change.
+The changes since then are those of DR-20, DR-21 and DR-26 in the slot pool
+and the store (section 4.5) and the averaging weights of the commit (section
+4.6), each made for a failing test of the testbench.
 Coverage of lines and branches is checked in continuous integration from
 the freeze on.
 
