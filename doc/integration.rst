@@ -56,7 +56,7 @@ The read-back checks the following. The abstract is a block whose every pin
 of the interface lies on its planned edge and layer, in the planned order,
 with the M1 to M7 obstructions over the whole block and the supply pins on M9
 only. Each timing model holds every pin with its direction, a setup and a
-hold arc from ``clk`` on every input but ``scan_en``, a clock-to-output arc
+hold arc from ``clk`` on every input, a clock-to-output arc
 on every output, the insertion delay arcs of ``clk``, and its corner's
 voltage. The netlist passes Yosys's hierarchy check against the kit's
 Liberty, has the abstract's ports and holds the 23 macros. The GDS has one
@@ -216,7 +216,7 @@ Ports                                         Dir    func max / min  shift max /
 ``rsp_valid``, ``rsp_data``
 ``rst_n``, ``scan_in``                        in     500 / 0         500 / 0
 ``scan_out``                                  out    450 / 0         450 / 0
-``scan_en``                                   in     held low        held high
+``scan_en``                                   in     held low        500 / 0
 ============================================  =====  ==============  ===============
 
 The setup uncertainty is 35 ps and the hold uncertainty 8 ps in both modes.
@@ -258,8 +258,10 @@ on the RTL and on the netlist of the final database.
 
 The block has full scan in eight chains of 2,020 or 2,021 flops, 16,166 in
 all (run r23). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In
-``shift`` mode ``scan_en`` is high and ``clk`` is the shift clock at 10 ns
-(100 MHz). In ``func`` mode ``scan_en`` must be held low. The chains are stitched in the layout, so the RTL ties ``scan_out`` low
+``shift`` mode ``clk`` is the shift clock at 10 ns (100 MHz), and ``scan_en``
+is high while the chains shift and low for a capture edge. A change of
+``scan_en`` is timed in that mode at every SE pin and clock gate test enable,
+with the budget of section 5. In ``func`` mode ``scan_en`` must be held low. The chains are stitched in the layout, so the RTL ties ``scan_out`` low
 and only the netlist shifts. Each chain is flushed on the final netlist by
 ``make scan-shift``, which passed on every chain in run r23. The clock
 gates of the schedulers and congestion groups are enabled by ``scan_en``, so
@@ -288,8 +290,11 @@ Each view has one cell, ``kauri_qm``, with a scalar setup and hold
 constraint for each input, a clock-to-output table against the load for each
 output, the capacitance of each pin, and the least and most insertion delay
 of ``clk``. VDD and VSS are supply pins at the corner's voltage. The models
-are of the functional mode, in which ``scan_en`` is a constant, so
-``scan_en`` has no arc. The SRAMs' Liberty is a typical view only, which
+are of the functional mode with ``scan_en`` left free, so that its setup and
+hold cover the SE pins and clock gate test enables that it drives. The
+``scan_in`` arcs then include the scan flops' SI checks for ``scan_en`` high,
+which is when they apply. Every other arc is that of the functional mode.
+The SRAMs' Liberty is a typical view only, which
 every corner reads. Every figure through an SRAM is therefore an estimate,
 and so are the power and the static drop.
 
@@ -333,7 +338,7 @@ were not read again from the views of run r23.
 
 ``make handoff-timing`` times the block and its model under the same
 constraints at each corner: the clock at 1.111 ns with its uncertainty and
-5% derate, ``scan_en`` low, a 5 fF load and no driver, the clock entering
+5% derate, a 5 fF load and no driver, the clock entering
 both at time 0. The block is the final database with its parasitics. The
 model sits in an empty top, read with the abstract and both views exactly
 as section 8.1 tells a top. For every port the difference is taken between

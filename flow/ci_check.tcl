@@ -12,8 +12,8 @@ set failures {}
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The mode's file is read as sign-off reads it, with scan_en held. Any
-# warning while reading it means a name that matches nothing.
+# The mode's file is read as sign-off reads it. Any warning while reading
+# it means a name that matches nothing.
 utl::teeStringBegin
 read_sdc $::env(CHECK_SDC)
 set messages [utl::teeStringEnd]
@@ -23,15 +23,9 @@ foreach line [split $messages \n] {
     }
 }
 
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
-# in shift mode the registers behind the gates look unclocked. Their
-# endpoints are checked in functional mode, where every register is clocked.
-set checks {-no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}
-if {$::env(CHECK_ENDPOINTS)} {
-    lappend checks -unconstrained_endpoints -no_clock
-}
 utl::teeStringBegin
-check_setup -verbose {*}$checks
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks \
+    -unconstrained_endpoints -no_clock
 set messages [string trim [utl::teeStringEnd]]
 if {$messages ne ""} {
     lappend failures "timing setup: [lindex [split $messages \n] 0]"

@@ -94,9 +94,9 @@ FLOORPLAN_PENDING ?= $(PROJECT_DIR)/signoff/pending
 
 ci-place: $(BUILD_DIR)/stitch/$(DESIGN).odb
 	$(call run_stage,flow/ci_check.tcl,ci_check_func) \
-	    CHECK_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc CHECK_ENDPOINTS=1
+	    CHECK_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc
 	$(call run_stage,flow/ci_check.tcl,ci_check_shift) \
-	    CHECK_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc CHECK_ENDPOINTS=0
+	    CHECK_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc
 	$(call run_stage,scripts/check_floorplan.tcl,check_floorplan_global) \
 	    CHECK_ODB=$< CHECK_LEGALIZED=0 CHECK_PENDING=$(abspath $(FLOORPLAN_PENDING))
 

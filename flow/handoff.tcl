@@ -198,6 +198,13 @@ if {$view eq "model"} {
     # because the model would count it into every arc and the top adds its
     # own. The constraints as read are written out to prove it.
     set ::block_view 1
+
+    # scan_en is left free, as in the flow, so that the model gains its setup
+    # and hold to the SE pins and clock gate test enables. The scan flops'
+    # Liberty holds the SI checks with SE high under a condition, which only a
+    # free scan_en keeps, so the scan_in arcs become those of shift. Every
+    # other arc stays as in func mode.
+    set ::flow_scan_free 1
     read_sdc $::env(PROJECT_DIR)/constraints/${name}_func.sdc
     set_propagated_clock [all_clocks]
 

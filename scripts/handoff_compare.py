@@ -16,6 +16,7 @@ GROUPS = [
     ("rsp inputs", r"^rsp_ready$"),
     ("rsp outputs", r"^rsp_(valid|data\[\d+\])$"),
     ("rst_n", r"^rst_n$"),
+    ("scan_en", r"^scan_en$"),
     ("scan_in", r"^scan_in\[\d+\]$"),
     ("scan_out", r"^scan_out\[\d+\]$"),
 ]
@@ -110,7 +111,7 @@ def main():
                 failures.append(f"{corner}: no port of group {name} was compared")
                 continue
             entry = summary[name]
-            late = min if name.endswith("inputs") or name in ("rst_n", "scan_in") else max
+            late = min if name.endswith("inputs") or name in ("rst_n", "scan_en", "scan_in") else max
             early = max if late is min else min
             rows.append((corner, name, entry["ports"],
                          late(value[0] for value in entry["block"]), late(value[0] for value in entry["model"]),

@@ -287,16 +287,12 @@ dict for {corner voltage} $voltages {
             }
         }
 
-        # Scan enable is held by case analysis in the functional mode, so it
-        # has no arc.
         if {$port eq "clk"} {
             foreach role {{min clock tree path} {max clock tree path}} {
                 if {[list {} $role] ni [dict get $arcs clk]} {
                     fail "clk of the $corner model has no $role arc"
                 }
             }
-            set needed {}
-        } elseif {$port eq "scan_en"} {
             set needed {}
         } elseif {$direction eq "input"} {
             set needed {setup hold}

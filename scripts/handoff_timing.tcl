@@ -29,9 +29,10 @@ foreach suffix [list _$corner.spef _$corner.lib _${corner}_early.lib .lef _func.
 # ----------------------------------------------------------------------------
 
 # Both sides get the functional clock with its uncertainty and derates,
-# scan enable held low, the 5 fF load, no driver and zero port delays, so
-# that slack and arrival give the times at the pins. The clock enters both
-# at time 0, as the top's tree drives the block's clock pin.
+# the 5 fF load, no driver and zero port delays, so that slack and arrival
+# give the times at the pins. The clock enters both at time 0, as the top's
+# tree drives the block's clock pin. scan_en is left free, as in the models,
+# so that its setup and hold are compared too.
 proc port_constraints {} {
     create_clock -name clk -period 1111 [get_ports clk]
     set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -39,7 +40,6 @@ proc port_constraints {} {
     set_propagated_clock [all_clocks]
     set_timing_derate -early 0.95 -cell_delay -net_delay
     set_timing_derate -late  1.05 -cell_delay -net_delay
-    set_case_analysis 0 [get_ports scan_en]
     set_load 5 [all_outputs]
     set_input_delay  -clock clk 0 [all_inputs -no_clocks]
     set_output_delay -clock clk 0 [all_outputs]
@@ -168,7 +168,7 @@ set count 0
 foreach port [get_ports *] {
     set port_name [get_full_name $port]
     set direction [get_property $port direction]
-    if {$port_name in {clk scan_en VDD VSS} || $direction ni {input output}} {
+    if {$port_name in {clk VDD VSS} || $direction ni {input output}} {
         continue
     }
     lassign [port_time $direction $port max] late late_clock

@@ -16,7 +16,8 @@
 #   handoff readback: fault: pin cmd3_valid is on the south edge, not the west edge
 #   handoff readback: fault: the abstract obstructs M8, which the top's supply mesh must cross
 #   handoff readback: fault: pin rst_n of the slow model has no setup arc from clk
-#   handoff readback: FAIL (4 faults in the abstract and the models, the first: pin cmd3_valid is on the south edge, not the west edge)
+#   handoff readback: fault: pin scan_en of the typical model has no hold arc from clk
+#   handoff readback: FAIL (5 faults in the abstract and the models, the first: pin cmd3_valid is on the south edge, not the west edge)
 #   handoff netlist: the netlist has no port scan_en
 #   handoff netlist: the netlist has a port scan_enable that the abstract does not
 #   handoff netlist: FAIL (2 faults)
@@ -63,8 +64,12 @@ open(os.path.join(target, name + ".lef"), "w").write(text)
 rewrite("_slow.lib", r'(pin\("rst_n"\) \{.*?)timing\(\) \{\s*related_pin : "clk";\s*timing_type : setup_rising;'
                      r'\s*rise_constraint\(scalar\) \{\s*values\("[^"]*"\);\s*\}'
                      r'\s*fall_constraint\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*\}', r"\g<1>")
-for suffix in ("_typical.lib", "_fast.lib"):
-    shutil.copy(os.path.join(source, name + suffix), os.path.join(target, name + suffix))
+
+# Typical model: the hold arc of scan_en removed
+rewrite("_typical.lib", r'(pin\("scan_en"\) \{.*?)timing\(\) \{\s*related_pin : "clk";\s*timing_type : hold_rising;'
+                        r'\s*rise_constraint\(scalar\) \{\s*values\("[^"]*"\);\s*\}'
+                        r'\s*fall_constraint\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*\}', r"\g<1>")
+shutil.copy(os.path.join(source, name + "_fast.lib"), os.path.join(target, name + "_fast.lib"))
 
 # Netlist: scan_en renamed
 text = open(os.path.join(source, name + ".v")).read()
