@@ -305,7 +305,8 @@ Later cases found by reading the plan are listed below in the same form.
        the pool whenever it wants one while both maps are in use
        (``e5d825a``), so enqueues straight after whole-bank and shorter
        dequeue bursts on two banks run at 0.990 or more (were 0.654 to
-       0.900, with waits of up to 53 cycles). A long stream from a one-bank
+       0.900, with waits of up to 53 cycles; built in run r25, whose
+       sign-off fails on setup). A long stream from a one-bank
        free list in the store, which is left only after both maps were in
        use, stays open.
      - ``test=store_refill``: 100 enqueues into bank 2 from a bank map of

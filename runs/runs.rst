@@ -42,7 +42,10 @@ the sign-off's figures of its final database, built from the RTL with the
 spill and refill rules of DR-26, whose hold at FF fails, and run r23 those
 of the same build after the ECO stage that reads the constraints after the
 SPEF. Run r24 gives the sign-off's figures of main built from an empty
-folder at one commit (``d750abd``), which equal r23's.
+folder at one commit (``d750abd``), which equal r23's. Run r25 gives the
+sign-off's figures of its final database, built from the RTL with the
+drain refill and the averaging weights of issue 28, whose setup at SS
+fails; its area is the final stage's report, macros and taps included.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -88,6 +91,8 @@ r22     ``48867e6``         4            final,       +8.5       0          -3.6
 r23     ``48867e6``         4            final,       +6.6       0          +4.9      0         0      107,181      n/a
                                          sign-off
 r24     ``48867e6``         4            final,       +6.6       0          +4.9      0         0      107,181      n/a
+                                         sign-off
+r25     ``ff35450``         4            final,       -43.6      -4.327     +6.0      0         0      107,995      33,417
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -160,3 +165,7 @@ The runs that decided something have a record of their own.
   whose sign-off ends SIGNOFF PASS with r23's figures, and two changes
   judged at global route and not adopted (the constraints read again at
   global route, and a spread limit for the clock tree's taps).
+* ``r25_weights_build.rst``: the slot-pool drain refill and the averaging
+  weights of the commit built from an empty folder, whose sign-off fails
+  on setup behind the slow clock tap and on a net that the stalled ECO
+  route left open.

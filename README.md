@@ -9,37 +9,27 @@ groups, and delivers dequeued descriptors on eight east channel ports. It is
 one flat ASAP7 block at 900 MHz with 23 SRAM macros, in a 3:1 die of
 434.16 x 144.72 um.
 
-The block is **not signed off**. After release 1.0 the RTL changed for
-DR-21 (`f306cc6` to `366ddb9`, `ed076bd`, `4a0b0cf`): a free-list node whose
-slots share a store bank is parked in one of two bank maps with a node
-register of six rows, so dequeue bursts on one bank, and two or three such
-bursts on different banks in a row, run at one command per cycle. For DR-26
-(`1e9d625`) a map node stays in flops while only one map is in use and
-refills the slot pool directly, so enqueues into a bank that holds every
-free slot run at one per cycle too, and since `48867e6` also straight
-after a one-bank dequeue burst.
+The block is **not signed off**. Main's RTL carries two mends of
+function found by the testbench since run r24: a bank map's drain node
+refills the slot pool whenever the pool wants one, also with both maps in
+use (`e5d825a`), and the average of an enqueue's commit moves by the
+averaging weight of the group that it updates (`ff35450`). The shift-mode
+constraints time `scan_en` with the north ports' budget (`af9b868`), and
+the hand-off views carry its setup and hold (`f86932f`).
 
-Run r22 built `2b178c0` (RTL of `48867e6`) from a clean clone with an
-empty build folder, and its sign-off failed on hold at FF by 3.6 ps at a
-command port, because the ECO picked the port budgets' reference register
-before reading the SPEF. Run r23 carried r22's routed database on with the
-ECO of `d453199`, which reads the constraints after the SPEF as the
-sign-off does, and its sign-off ended SIGNOFF PASS. Run r24 built main at
-`d750abd` in one piece, from a clean clone with an empty build folder and
-an empty home folder, by `make signoff` (3 h 33 min, 23.2 GB at most):
-**SIGNOFF PASS**, with r23's figures. The bench passes all twelve runs, coverage is 100% of
-lines and branches, mutants 29 of 30 and 20 of 20, and gate simulation
-passes on both netlists. The routed block meets setup (+6.6 ps at SS),
-hold (+4.9 ps at FF), slew and load, the clock slew limit at every clock
-pin, DRC, LVS, the static drop, the bus plan, the dequeue latency and the
-hand-off checks. The block is still not signed off, because the project's
-own `layout-targets` and `clock-targets` fail on their open items
-(utilization 55.28% against 53%, clock skew 172.1 ps, insertion 464.0 ps,
-3,373 hold buffers, all worse than r21's 55.11%, 130.1 ps, 431.2 ps and
-2,506 because one tap of the tree came out slow in r22's layout), and three
-throughput and wait items of the function stay open (DR-14, DR-05 and the
-rest of DR-26). Each miss stands in `signoff/pending` with its figure and
-cause.
+Run r25 built that RTL from a clean clone with an empty build folder and
+an empty home folder, and its sign-off ends **SIGNOFF FAIL**
+(`runs/r25_weights_build.rst`). The bench passes all twelve runs, coverage,
+mutants (29 of 30), gate simulation, equivalence, DRC on 132 windows, the
+shift mode's setup and hold (`scan_en` +8,818.5 ps setup at SS and +15.8 ps
+hold at FF), the static drop, the electrical limits and the hand-off
+checks. It misses setup in the functional mode by 43.6 ps at SS on 205
+endpoints, on paths launched or captured behind the slow clock tap
+`clk_tap_0_0_0_1`, and both ECO rounds' routes stopped on a pin without an
+access point and left one net open (routing, LVS and parasitics). The
+record check also flags the exception count and timed endpoints, which
+change because the shift mode times `scan_en`. Run r24, the last
+build that ended SIGNOFF PASS, is main at `d750abd`, before these mends.
 
 Release 1.0 (`afd34c4`, RTL `c9c5339`, runs r14 and r17) stays the last
 release; its sign-off ended SIGNOFF OPEN on the DR-21 bench run, at 53.67%
@@ -57,38 +47,40 @@ registers.
 ## Targets and results
 
 The table gives each target of the requirements and of the closure work
-against run r24: main at `d750abd` built from an empty folder and signed
-off by one `make signoff`. Its figures equal those of run r23 (the same
-RTL and flow, built in two parts), so the picture, pin tables and bus-plan
-tables made from r23's database stand. Runs are described in
-`runs/runs.rst`, r22 to r24 in `runs/r22_slot_pool_build.rst`,
-`runs/r23_eco_constraints.rst` and `runs/r24_clean_build.rst`. Every figure through an
-SRAM rests on its typical-only model and is an estimate.
+against run r25: main's RTL at `ff35450` and constraints at `af9b868`,
+built from an empty folder by `make final` and judged by `make signoff` at
+`edac7fc` (the hand-off views and checks of `f86932f`). Runs are described
+in `runs/runs.rst`, r24 and r25 in `runs/r24_clean_build.rst` and
+`runs/r25_weights_build.rst`. The picture, pin tables, integration figures
+and bus-plan tables are still those of run r23, the signed-off layout of
+the RTL before the mends. Every figure through an SRAM rests on its
+typical-only model and is an estimate.
 
-| Target | Required | Measured (run r24) | Check | State |
+| Target | Required | Measured (run r25) | Check | State |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +6.6 ps, both modes | `signoff` slack | met |
-| Hold, SS, TT and FF, both modes | >= 0 | +4.9 ps at FF, +12.4 at TT, +35.0 at SS | `signoff` slack | met |
-| Slew, capacitance, fanout | Liberty, 320 ps | no pin over; worst 290.7 ps at SS on a data pin | `signoff` electrical | met |
-| Clock slew | 60 ps at SS, TT and FF | 44.8 / 40.3 / 38.6 ps at every register and SRAM clock pin | `make clock-targets`, `signoff` clocks | met |
-| Clock skew | 50 ps | 172.1 ps over registers and SRAM pins (291.9 to 464.0 ps; r21: 130.1 ps, r20: 111.6 ps); the SRAM pins lead by design | `make clock-targets` | open |
-| Clock insertion | 350 ps | 464.0 ps at SS (r21: 431.2 ps, r20: 418.6 ps) | `make clock-targets` | open |
-| Hold buffers | 1,500 | 3,373 (r21: 2,506, r20: 2,382) | `make clock-targets` | open |
+| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | -43.6 ps in `func` on 205 endpoints, behind the slow clock tap (r24: +6.6 ps); +8,818.5 ps in `shift` | `signoff` slack | missed |
+| Hold, SS, TT and FF, both modes | >= 0 | +6.0 ps at FF, +15.5 at TT, +34.5 at SS | `signoff` slack | met |
+| `scan_en` in `shift`, 500 ps / 0 ps | setup and hold at every SE pin and clock-gate test enable | setup +8,818.5 ps at SS, hold +15.8 ps at FF (SE pins) and +148.4 ps (clock gates) | `signoff` slack; hold figures from an OpenROAD session on the final database | met |
+| Slew, capacitance, fanout | Liberty, 320 ps | no pin over | `signoff` electrical | met |
+| Clock slew | 60 ps at SS, TT and FF | 49.3 ps at SS, 40.7 ps at FF at every register and SRAM clock pin | `make clock-targets`, `signoff` clocks | met |
+| Clock skew | 50 ps | 166.8 ps over registers and SRAM pins (273.2 to 440.0 ps; r24: 172.1 ps, r20: 111.6 ps); the SRAM pins lead by design | `make clock-targets` | open |
+| Clock insertion | 350 ps | 440.0 ps at SS (r24: 464.0 ps, r20: 418.6 ps) | `make clock-targets` | open |
+| Hold buffers | 1,500 | 2,290 (r24: 3,373, r20: 2,382) | `make clock-targets` | open |
 | Dequeue latency | <= 10 cycles | 7 cycles on the RTL and the final netlist | `signoff` goals, `make netlist-latency` | met |
 | Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `signoff` goals | met |
-| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a long enqueue stream over 32 frame queues of one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, also straight after a one-bank dequeue burst of any length (wait 0 cycles; r21's RTL waited up to 7); 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
-| Utilization | outline at 52%, at most 53% placed and final | 53.55% synthesized in r21 (outline 52.07% at RTL freeze), 54.19% placed, 55.28% final | `make layout-targets` | open |
-| SLVT share | <= 25% | 13.3% final | `make layout-targets` | met |
-| Static IR drop | <= 2% per rail | VDD 1.05%, VSS 1.06% at the workload's power (estimate) | `signoff` ir | met |
-| Power | workload, sign-off corner | 172.4 mW at TT (estimate) | `signoff` power | measured |
-| DRC and LVS | no error beyond a stock block's | 0 violations (132 of 660 windows), LVS pass | `signoff` drc, lvs | met |
-| Scan | 8 chains, full scan | 8 chains of 2,020 or 2,021 flops, each flushed on the final netlist | `make scan-shift` | met |
+| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a long enqueue stream over 32 frame queues of one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, also straight after a one-bank dequeue burst of any length (wait 0 cycles); 0.990 to 1.000 for 100 enqueues straight after one-bank dequeue bursts on two banks (was 0.654 to 0.900); 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
+| Utilization | outline at 52%, at most 53% placed and final | 53.67% synthesized (outline 52.07% at RTL freeze), 54.39% placed, 55.37% final | `make layout-targets`, `make ci-place` up to the listed placed figure | open |
+| SLVT share | <= 25% | 11.5% final | `make layout-targets` | met |
+| Static IR drop | <= 2% per rail | VDD 1.14%, VSS 1.08% at the workload's power (estimate) | `signoff` ir | met |
+| Power | workload, sign-off corner | 172 mW at TT (estimate) | `signoff` power | measured |
+| DRC and LVS | no error beyond a stock block's | DRC: 0 judged markers in 132 of 660 windows; LVS: one net open (`net26934`), left by the stalled ECO route | `signoff` drc, lvs | missed |
+| Scan | 8 chains, full scan | 8 chains, 16,314 flops, each flushed on the final netlist | `make scan-shift` | met |
 | No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | `make four-state` | met |
-| Bus plan against routed database | every segment meets setup, slew and spacing | every segment passes; no long path outside the plan | `make bus-plan` | met |
-| Hand-off timing models | 5 ps of optimism | read-backs pass, views within 5 ps at SS, TT and FF | `make handoff-check` | met |
+| Bus plan against routed database | every segment meets setup, slew and spacing | segment D4 (store read) misses setup by 43.6 ps; every other segment passes | `make bus-plan` | missed |
+| Hand-off timing models | 5 ps of optimism | read-backs pass with the `scan_en` arcs, views within 5 ps at SS, TT and FF | `make handoff-check` | met |
 | Die | 3:1, 62,831.0 to 62,832.5 um2 | 434.16 x 144.72 um, 62,831.6 um2 | `signoff` goals | met |
 | Clock gates | scheduler and group state | 8 channel gates, 32 group gates | `signoff` | met |
-| Cell count | planned 100,000 at NUM_WQ = 4 | 107,181 synthesized (the bank maps of DR-21 add about 6,900) | `signoff` size | met |
+| Cell count | planned 100,000 at NUM_WQ = 4 | 107,995 synthesized (the bank maps of DR-21 add about 6,900, the averaging weights about 640) | `signoff` size | met |
 | Macro area | 17,483.6 um2 | 17,483.6 um2 | `signoff` goals | met |
 
 ## Release notes
@@ -100,9 +92,15 @@ has moved on since: the RTL changes of DR-21 (`f306cc6` to `366ddb9`,
 refill rules (`48867e6`), their tests,
 and a floorplan check that reports a listed utilization miss as open
 (`a42d026`), the SRAM clock tree in taps and half-trunks (`d3ba2d7`), and
-an ECO that reads the constraints after the SPEF (`d453199`). No release
-has been cut from main yet. Run r24 is main built from an empty folder at
-one commit, and its sign-off ends SIGNOFF PASS. Main delivers:
+an ECO that reads the constraints after the SPEF (`d453199`), the drain
+refill with both bank maps in use (`e5d825a`), the averaging weights of
+the commit (`ff35450`), `scan_en` timed in the shift mode and in the
+hand-off views (`af9b868`, `f86932f`), and a floorplan check that holds
+the placed utilization to the figure that the open items list
+(`7ba9616`). No release has been cut from main yet. Run r24 is main at
+`d750abd` built from an empty folder at one commit, and its sign-off ends
+SIGNOFF PASS; run r25 built main's present RTL and its sign-off fails.
+Main delivers:
 
 * the RTL with all 23 macros, its specification, interface, design review
   (DR-01 to DR-26), Murphi models and self-checking testbench;
@@ -116,34 +114,43 @@ one commit, and its sign-off ends SIGNOFF PASS. Main delivers:
 * the integration notes (`doc/integration.rst`, `doc/integration_pins.rst`)
   and the bus plan (`doc/bus_plan.rst`) with run r23's figures, its
   measured tables printed by `scripts/bus_plan_tables.py`;
-* the records of runs r22 to r24 and `runs/signoff.csv` (written by run
+* the records of runs r22 to r25 and `runs/signoff.csv` (written by run
   r23, and again with the same content by r24), which a later
   `make signoff` compares with.
 
 What stays open:
 
-* utilization 55.28% final against 53% (runs r23 and r24; r21 had 55.11%, r20 55.09%): the
-  synthesized cells at scan area already fill the core to 53.55% since the
-  bank maps of DR-21, and the taps and the clock tree add the rest. Three
-  attempts before the maps are recorded (r08, r14, r16, best 53.29%); ABC's
-  area script takes half a point off at synthesis, which is not enough;
-* the clock-tree targets after four attempts: skew 172.1 ps, insertion
-  464.0 ps, 3,373 hold buffers (runs r23 and r24; r21 had 130.1 ps, 431.2 ps and
-  2,506, and the best build, r20, 111.6 ps, 418.6 ps and 2,382 with the same
-  register tree). In r22's layout, built again in r24, one tap drove its
-  zones with 180 ps of slew at global route, and global route added 1,155
-  hold buffers, 568 of them on command data inputs (r21: 569 and 174). The
-  fourth attempt, in r24, cut wide taps in two by a spread limit; it left
-  sparse taps with 117 and 130 ps of slew and read -200.2 ps of setup at
-  global route before repair (against -108.9 ps), and was not adopted.
-  Reading the constraints again at global route, to pick the port
-  budgets' reference with parasitics, gave 439 more hold buffers and was
-  not adopted either (`runs/r24_clean_build.rst`, section 3);
+* setup in the functional mode, -43.6 ps at SS in run r25 on 205
+  endpoints (r24: +6.6 ps with the RTL before the averaging weights). The
+  worst paths are launched or captured behind the clock tap
+  `clk_tap_0_0_0_1`, whose net reaches its farthest balance delay with
+  114.7 ps of slew, and the ECO's sizing took the routed -58.3 ps only to
+  -43.6 ps. Segment D4 of the bus plan misses by the same paths;
+* one net left open by the ECO route of run r25 (routing, LVS and parasitics): both
+  ECO rounds stopped on DRT-1231 at the scan-enable pin of
+  `u_sched/channel[1].u_channel/weight[1][10]`, which neither round
+  touched, and the router restarted in the same session ended with 14,436
+  and 6,473 violations;
+* utilization 55.37% final against 53% (run r25; r24 had 55.28%): the
+  synthesized cells at scan area already fill the core to 53.67% since the
+  bank maps of DR-21 and the averaging weights, and the taps and the clock
+  tree add the rest. Three attempts before the maps are recorded (r08, r14,
+  r16, best 53.29%); ABC's area script takes half a point off at
+  synthesis, which is not enough;
+* the clock-tree targets after four attempts: skew 166.8 ps, insertion
+  440.0 ps, 2,290 hold buffers (run r25; r24 had 172.1 ps, 464.0 ps and
+  3,373, and the best build, r20, 111.6 ps, 418.6 ps and 2,382 with the
+  same register tree). One tap has come out slow in every layout since
+  r22. The fourth attempt, in r24, cut wide taps in two by a spread limit;
+  it left sparse taps with 117 and 130 ps of slew and read -200.2 ps of
+  setup at global route before repair (against -108.9 ps), and was not
+  adopted (`runs/r24_clean_build.rst`, section 3);
 * DR-14 (0.572 commands per cycle for a long enqueue stream over 32 frame
   queues of one queue-descriptor bank), DR-05 (a three-cycle wait after the
   last frame of a higher work queue) and the rest of DR-26 (0.868 commands
   per cycle for 100 enqueues from a one-bank free list in the store, which
-  is left only after both bank maps were in use);
+  is left only after both bank maps were in use, and 0.990 for two of the
+  five uneven burst cases of `test=store_free_list`);
 * DRC is judged on 132 of the die's 660 windows in each run. The layouts
   of runs r18, r19 and r20 each passed two more draws (seeds 2 and 3, overlap
   not counted); the layout of r21 passed one more (seed 2), and that of
@@ -165,20 +172,25 @@ review table (`doc/design_review.rst`, DR-01 to DR-26), the bus plan
 model checks (`doc/model_check.rst`, `make model`), the full-size RTL with
 all 23 macros, the self-checking testbench with its reference model and the
 directed tests of the second review of the plan, constraints by mode, and
-the flow from synthesis to GDS in the project's own stages. Runs r18, r19,
-r21, r23 and r24 ended SIGNOFF PASS; run r24 is main (`d750abd`, RTL of
-`48867e6`) built from an empty folder and signed off in one `make
-signoff`. The SRAM
-clock-trunk slew of run r20 and the port hold miss of run r22 are closed.
-`.ci/run` passes on a clean checkout with an empty home folder, checked at
-`3dd69ff` in 17 min; the commit after it changes only this line.
+the flow from synthesis to GDS in the project's own stages. The two
+function faults that the testbench found after run r24 (enqueues held up
+to 53 cycles after one-bank dequeue bursts on two banks, and an enqueue
+racing a group move that moved the new group's average by the old group's
+weight) are mended in the RTL and the reference model, and `scan_en` is
+timed in the shift mode. Runs r18, r19, r21, r23 and r24 ended SIGNOFF
+PASS; run r24 is main at `d750abd` (RTL of `48867e6`) built from an empty
+folder and signed off in one `make signoff`. `.ci/run` passes on a clean
+checkout with an empty home folder, checked at `edac7fc` in 20 min; the
+commits after it change only documents and run records.
 
-Open, each with its figure and cause in `signoff/pending`: utilization, the
-clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and the
-rest of DR-26. The project's own `layout-targets` and `clock-targets` fail
-on utilization and the clock-tree targets, so the block is not signed off.
-The sign-off's `lock` check needs the locked limits beside the checkout; in
-the r22 and r24 clones they were linked beside it.
+Open, each with its figure and cause in `signoff/pending`: setup at SS in
+the functional mode and the bus plan's segment D4, the net left open by
+the ECO route, utilization, the clock-tree targets (skew, insertion, hold
+buffers), DR-14, DR-05 and the rest of DR-26. Run r25, the build of
+main's RTL, ends SIGNOFF FAIL on setup, routing, LVS, parasitics and the
+record, so the block is
+not signed off. The sign-off's `lock` check needs the locked limits beside
+the checkout; in the r22, r24 and r25 clones they were linked beside it.
 
 ## Tools
 
