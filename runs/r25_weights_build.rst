@@ -136,6 +136,9 @@ placed and final        fail    SLVT 8.3% placed, 11.5% final
                                 views within 5 ps
 ======================  ======  ==============================================
 
+The routed picture of this build, M4 to M7 from its final GDS (``make
+picture-routed``, copied aside), is ``runs/r25_routed.png``.
+
 5. What it decided
 ==================
 
