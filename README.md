@@ -180,8 +180,8 @@ weight) are mended in the RTL and the reference model, and `scan_en` is
 timed in the shift mode. Runs r18, r19, r21, r23 and r24 ended SIGNOFF
 PASS; run r24 is main at `d750abd` (RTL of `48867e6`) built from an empty
 folder and signed off in one `make signoff`. `.ci/run` passes on a clean
-checkout with an empty home folder, checked at `edac7fc` in 20 min; the
-commits after it change only documents and run records.
+checkout with an empty home folder, checked at `b87570e` in 19 min; the
+commits after it add r25's routed picture and change this line.
 
 Open, each with its figure and cause in `signoff/pending`: setup at SS in
 the functional mode and the bus plan's segment D4, the net left open by
