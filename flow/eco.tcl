@@ -295,6 +295,59 @@ foreach miss $clock_misses {
     puts "eco: clock pin [[[lindex $miss 0] getInst] getName] stays at [format %.1f [lindex $miss 1]] ps"
 }
 
+# Launch clock advance
+# ----------------------------------------------------------------------------
+
+# A register that starts a failing setup path, and whose own inputs have the
+# time to spare, takes its clock from the input of its leaf buffer, one
+# buffer delay earlier. Port registers keep their clock, because the port
+# budgets count from the register tree. Hold on the paths that such a
+# register starts is repaired below.
+set advance_margin 10.0
+set advanced [dict create]
+set advanced_nets [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max 0.0 -sort_by_slack] {
+    set start [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$start eq "NULL" || $start eq ""} {
+        continue
+    }
+    set inst  [$start getInst]
+    set clock [$inst findITerm CLK]
+    if {[dict exists $advanced [$inst getName]] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    set leaf [[[$clock getNet] getFirstOutput] getInst]
+    if {![string match clk_*leaf_* [$leaf getName]]} {
+        continue
+    }
+    set name  [$inst getName]
+    set gain  [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - \
+                     [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
+    set spare 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+            set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
+            if {$slack < $gain + $advance_margin} {
+                set spare 0
+            }
+        }
+    }
+    if {!$spare || [llength [find_timing_paths -from [all_inputs] -to [get_pins $name/D]]] > 0 \
+            || [llength [find_timing_paths -from [get_pins $name/CLK] -to [all_outputs]]] > 0} {
+        continue
+    }
+    set slack [get_property $path slack]
+    dict set advanced_nets [[$clock getNet] getName] 1
+    $clock disconnect
+    $clock connect [[$leaf findITerm A] getNet]
+    dict set advanced_nets [[$clock getNet] getName] 1
+    dict set advanced $name [$leaf getName]
+    puts [format "eco: %s takes its clock ahead of %s, %.1f ps earlier for %.1f ps of setup" \
+        $name [$leaf getName] $gain $slack]
+}
+puts "eco: [dict size $advanced] registers take their clock ahead of their leaf buffer"
+
 # Long nets that miss the slew limit once extracted are buffered first.
 # Setup is then mended by threshold swaps and sizing alone, because
 # rebuffering reads the global routes of whole nets and stops on a routed
@@ -514,6 +567,9 @@ check_placement -verbose
 # changed nets are routed.
 lassign [touched_cells] touched swapped
 set nets [nets_of $touched]
+dict for {net_name value} $advanced_nets {
+    dict set nets $net_name [$block findNet $net_name]
+}
 set rerouted 0
 dict for {net_name net} $nets {
     set wire [$net getWire]

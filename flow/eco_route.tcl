@@ -64,49 +64,60 @@ proc open_net {net} {
 }
 
 # A routed database can stop the router with DRT-1231 (a pin without an
-# access point) on nets that the repair did not touch. Those nets lose their
-# wires and are routed again. The message names a net, or a pin as
-# instance/pin.
-proc route_changed_nets {reports} {
+# access point) on nets that the repair did not touch. The router cannot be
+# restarted in the same session: in run r25 it went on from the stopped
+# pass and ended with thousands of violations. The nets that the message
+# names (a net, or a pin as instance/pin) are written down, the session
+# stops, and the next attempt (flow/flow.mk) opens them from the start.
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+if {$attempt == 1} {
+    file delete {*}[glob -nocomplain $reports/reopen_*.txt]
+}
+
+proc route_changed_nets {reports attempt} {
     set block [ord::get_db_block]
-    for {set attempt 0} {$attempt < 3} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $reports/drc.rpt \
-                           -droute_end_iter 64 \
-                           -verbose 1
-        } message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $reports/drc.rpt \
+                       -droute_end_iter 64 \
+                       -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        return
+    }
+    if {![string match "*DRT-1231*" $message] && ![string match "*DRT-1231*" $output]} {
+        error $message
+    }
+    set names {}
+    foreach line [split $output \n] {
+        if {![string match "*DRT-1231*" $line]} {
+            continue
         }
-        if {![string match "*DRT-1231*" $message]} {
-            error $message
-        }
-        set opened 0
-        foreach line [split $output \n] {
-            if {![string match "*DRT-1231*" $line]} {
-                continue
-            }
-            foreach word [regexp -all -inline {[^\s,'"()]+} $line] {
-                set net [$block findNet $word]
+        foreach word [regexp -all -inline {[^\s,'"()]+} $line] {
+            foreach name [list $word [string map {\\ {}} $word]] {
+                set net [$block findNet $name]
                 if {$net eq "NULL"} {
-                    set iterm [$block findITerm $word]
+                    set iterm [$block findITerm $name]
                     if {$iterm ne "NULL"} {
                         set net [$iterm getNet]
                     }
                 }
                 if {$net ne "NULL" && ![$net isSpecial]} {
-                    incr opened [open_net $net]
+                    lappend names [$net getName]
+                    break
                 }
             }
         }
-        if {$opened == 0} {
-            error $message
-        }
-        puts "eco_route: DRT-1231, $opened more nets routed again"
     }
-    error "eco_route: DRT-1231 after $attempt rounds"
+    if {[llength $names] == 0} {
+        error $message
+    }
+    set listing [open $reports/reopen_$attempt.txt w]
+    puts $listing [join [lsort -unique $names] \n]
+    close $listing
+    puts "eco_route: DRT-1231 on [llength [lsort -unique $names]] nets, opened in the next attempt"
+    exit 3
 }
 
 if {$repair} {
@@ -128,6 +139,18 @@ if {$repair} {
             incr kept
         }
     }
+    set reopened 0
+    foreach file [glob -nocomplain $reports/reopen_*.txt] {
+        set listing [open $file]
+        foreach name [split [read -nonewline $listing] \n] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                incr reopened [open_net $net]
+            }
+        }
+        close $listing
+    }
+    puts "eco_route: attempt $attempt, $reopened nets opened after DRT-1231 in earlier attempts"
     set routed 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] eq "NULL" \
@@ -137,10 +160,10 @@ if {$repair} {
     }
     puts "eco_route: [llength $areas] work areas, $opened nets over them opened, $routed nets to route, $kept keep their wires"
 
-    route_changed_nets $reports
+    route_changed_nets $reports $attempt
     if {[check_antennas]} {
         repair_antennas
-        route_changed_nets $reports
+        route_changed_nets $reports $attempt
     }
     check_antennas -report_file $reports/antennas.rpt
     if {![design_is_routed]} {

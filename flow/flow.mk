@@ -153,11 +153,21 @@ $(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(call
 # the final views always come from its output.
 ECO_REPAIR  ?= 1
 
+# A route session that stops on DRT-1231 lists the nets that the message
+# names and exits, and the next attempt, a new session, opens them as well.
+ECO_ATTEMPTS := 1 2 3 4
+
+eco_route = for attempt in $(ECO_ATTEMPTS); do \
+	        $(call run_stage,flow/eco_route.tcl,$(2)_$$attempt) ECO_ROUND=$(1) ECO_ATTEMPT=$$attempt \
+	            NUM_CORES=$(ROUTE_CORES) && exit 0; \
+	        test -s $(BUILD_DIR)/eco/round$(1)/reopen_$$attempt.txt || exit 1; \
+	    done; exit 1
+
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(call inputs,flow/eco.tcl flow/eco_route.tcl flow/eco_areas.tcl) $(SETTINGS)
 	$(call run_stage,flow/eco.tcl,5_3_eco) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=1
-	$(call run_stage,flow/eco_route.tcl,5_4_eco_route) ECO_ROUND=1 NUM_CORES=$(ROUTE_CORES)
+	($(call eco_route,1,5_4_eco_route))
 	$(call run_stage,flow/eco.tcl,5_5_eco_second) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=2
-	$(call run_stage,flow/eco_route.tcl,5_6_eco_route_second) ECO_ROUND=2 NUM_CORES=$(ROUTE_CORES)
+	($(call eco_route,2,5_6_eco_route_second))
 
 $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb $(call inputs,flow/finish.tcl) $(SETTINGS)
 	$(call run_stage,flow/finish.tcl,6_1_finish)
