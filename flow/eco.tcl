@@ -306,9 +306,13 @@ foreach miss $clock_misses {
 set advance_margin 10.0
 set advanced [dict create]
 set advanced_nets [dict create]
+set starts {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max 0.0 -sort_by_slack] {
-    set start [sta::sta_to_db_pin [get_property $path startpoint]]
+    lappend starts [list [sta::sta_to_db_pin [get_property $path startpoint]] [get_property $path slack]]
+}
+foreach start_slack $starts {
+    lassign $start_slack start slack
     if {$start eq "NULL" || $start eq ""} {
         continue
     }
@@ -327,8 +331,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
     set spare 1
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
-            set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
-            if {$slack < $gain + $advance_margin} {
+            set input_slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
+            if {$input_slack < $gain + $advance_margin} {
                 set spare 0
             }
         }
@@ -337,7 +341,6 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
             || [llength [find_timing_paths -from [get_pins $name/CLK] -to [all_outputs]]] > 0} {
         continue
     }
-    set slack [get_property $path slack]
     dict set advanced_nets [[$clock getNet] getName] 1
     $clock disconnect
     $clock connect [[$leaf findITerm A] getNet]
