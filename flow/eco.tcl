@@ -337,8 +337,14 @@ foreach start_slack $starts {
             }
         }
     }
-    if {!$spare || [llength [find_timing_paths -from [all_inputs] -to [get_pins $name/D]]] > 0 \
-            || [llength [find_timing_paths -from [get_pins $name/CLK] -to [all_outputs]]] > 0} {
+    set ports 0
+    foreach pin [concat [all_fanin -to [get_pins $name/D] -startpoints_only -flat] \
+                        [all_fanout -from [get_pins $name/QN] -endpoints_only -flat]] {
+        if {[string first / [get_full_name $pin]] < 0} {
+            set ports 1
+        }
+    }
+    if {!$spare || $ports} {
         continue
     }
     dict set advanced_nets [[$clock getNet] getName] 1
@@ -350,6 +356,17 @@ foreach start_slack $starts {
         $name [$leaf getName] $gain $slack]
 }
 puts "eco: [dict size $advanced] registers take their clock ahead of their leaf buffer"
+
+# The repair refuses a netlist edited under extracted parasitics (EST-0104),
+# so they are read again as at the start. The new clock pins are not in the
+# SPEF and see no wire until the round's route and extraction.
+if {[dict size $advanced] > 0} {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    puts "eco: after the clock advance [corner_slacks]"
+}
 
 # Long nets that miss the slew limit once extracted are buffered first.
 # Setup is then mended by threshold swaps and sizing alone, because
