@@ -304,28 +304,44 @@ foreach miss $clock_misses {
 # budgets count from the register tree. Hold on the paths that such a
 # register starts is repaired below.
 set advance_margin 10.0
-set advanced [dict create]
-set advanced_nets [dict create]
+set port_registers [dict create]
+foreach path [concat [find_timing_paths -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1] \
+                     [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100]] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        if {[catch {sta::sta_to_db_pin $pin} iterm]} {
+            continue
+        }
+        if {$iterm ne "NULL" && $iterm ne ""} {
+            dict set port_registers [[$iterm getInst] getName] 1
+        }
+    }
+}
+
 set starts {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max 0.0 -sort_by_slack] {
-    lappend starts [list [sta::sta_to_db_pin [get_property $path startpoint]] [get_property $path slack]]
+    if {![catch {sta::sta_to_db_pin [get_property $path startpoint]} start]} {
+        lappend starts [list $start [get_property $path slack]]
+    }
 }
+
+set advanced [dict create]
 foreach start_slack $starts {
     lassign $start_slack start slack
     if {$start eq "NULL" || $start eq ""} {
         continue
     }
     set inst  [$start getInst]
+    set name  [$inst getName]
     set clock [$inst findITerm CLK]
-    if {[dict exists $advanced [$inst getName]] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    if {[dict exists $advanced $name] || [dict exists $port_registers $name] \
+            || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
         continue
     }
     set leaf [[[$clock getNet] getFirstOutput] getInst]
     if {![string match clk_*leaf_* [$leaf getName]]} {
         continue
     }
-    set name  [$inst getName]
     set gain  [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - \
                      [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
     set spare 1
@@ -337,21 +353,20 @@ foreach start_slack $starts {
             }
         }
     }
-    set ports 0
-    foreach pin [concat [all_fanin -to [get_pins $name/D] -startpoints_only -flat] \
-                        [all_fanout -from [get_pins $name/QN] -endpoints_only -flat]] {
-        if {[string first / [get_full_name $pin]] < 0} {
-            set ports 1
-        }
+    if {$spare} {
+        dict set advanced $name [list $leaf $gain $slack]
     }
-    if {!$spare || $ports} {
-        continue
-    }
+}
+
+# The edits follow the choice, because a path read after an edit is stale.
+set advanced_nets [dict create]
+dict for {name choice} $advanced {
+    lassign $choice leaf gain slack
+    set clock [[$block findInst $name] findITerm CLK]
     dict set advanced_nets [[$clock getNet] getName] 1
     $clock disconnect
     $clock connect [[$leaf findITerm A] getNet]
     dict set advanced_nets [[$clock getNet] getName] 1
-    dict set advanced $name [$leaf getName]
     puts [format "eco: %s takes its clock ahead of %s, %.1f ps earlier for %.1f ps of setup" \
         $name [$leaf getName] $gain $slack]
 }
