@@ -305,17 +305,23 @@ foreach miss $clock_misses {
 # register starts is repaired below.
 set advance_margin 10.0
 set port_registers [dict create]
-foreach path [concat [find_timing_paths -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1] \
-                     [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100]] {
-    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-        if {[catch {sta::sta_to_db_pin $pin} iterm]} {
-            continue
-        }
-        if {$iterm ne "NULL" && $iterm ne ""} {
-            dict set port_registers [[$iterm getInst] getName] 1
+proc note_port_registers {paths} {
+    foreach path $paths {
+        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+            if {[catch {sta::sta_to_db_pin $pin} iterm]} {
+                continue
+            }
+            if {$iterm ne "NULL" && $iterm ne ""} {
+                dict set ::port_registers [[$iterm getInst] getName] 1
+            }
         }
     }
 }
+
+# Each search frees the paths of the one before, so each is read at once.
+note_port_registers [find_timing_paths -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1]
+note_port_registers [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100]
+puts "eco: [dict size $port_registers] registers at the ports"
 
 set starts {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
