@@ -299,10 +299,12 @@ foreach miss $clock_misses {
 # ----------------------------------------------------------------------------
 
 # A register that starts a failing setup path, and whose own inputs have the
-# time to spare, takes its clock from the input of its leaf buffer, one
-# buffer delay earlier. Port registers keep their clock, because the port
-# budgets count from the register tree. Hold on the paths that such a
-# register starts is repaired below.
+# time to spare, takes its clock from the input of the tree buffer that
+# drives it, one buffer delay earlier: the leaf buffer's input in the first
+# round, and in the second the zone buffer's input where a balance delay
+# drives it, since that short net keeps the clock slew low. Port registers
+# keep their clock, because the port budgets count from the register tree.
+# Hold on the paths that such a register starts is repaired below.
 set advance_margin 10.0
 set port_registers [dict create]
 proc note_port_registers {paths} {
@@ -344,12 +346,17 @@ foreach start_slack $starts {
             || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
         continue
     }
-    set leaf [[[$clock getNet] getFirstOutput] getInst]
-    if {![string match clk_*leaf_* [$leaf getName]]} {
+    set driver [[[$clock getNet] getFirstOutput] getInst]
+    if {[string match clk_zone_* [$driver getName]]} {
+        set feeder [[[$driver findITerm A] getNet] getFirstOutput]
+        if {$feeder eq "NULL" || ![string match clk_delay_* [[$feeder getInst] getName]]} {
+            continue
+        }
+    } elseif {![string match clk_*leaf_* [$driver getName]]} {
         continue
     }
     set gain  [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - \
-                     [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
+                     [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
     set spare 1
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
@@ -360,23 +367,23 @@ foreach start_slack $starts {
         }
     }
     if {$spare} {
-        dict set advanced $name [list $leaf $gain $slack]
+        dict set advanced $name [list $driver $gain $slack]
     }
 }
 
 # The edits follow the choice, because a path read after an edit is stale.
 set advanced_nets [dict create]
 dict for {name choice} $advanced {
-    lassign $choice leaf gain slack
+    lassign $choice driver gain slack
     set clock [[$block findInst $name] findITerm CLK]
     dict set advanced_nets [[$clock getNet] getName] 1
     $clock disconnect
-    $clock connect [[$leaf findITerm A] getNet]
+    $clock connect [[$driver findITerm A] getNet]
     dict set advanced_nets [[$clock getNet] getName] 1
     puts [format "eco: %s takes its clock ahead of %s, %.1f ps earlier for %.1f ps of setup" \
-        $name [$leaf getName] $gain $slack]
+        $name [$driver getName] $gain $slack]
 }
-puts "eco: [dict size $advanced] registers take their clock ahead of their leaf buffer"
+puts "eco: [dict size $advanced] registers take their clock one tree buffer earlier"
 
 # The repair refuses a netlist edited under extracted parasitics (EST-0104),
 # so they are read again as at the start. The new clock pins are not in the
