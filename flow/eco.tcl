@@ -6,8 +6,8 @@ source $::env(PROJECT_DIR)/flow/load.tcl
 source $::env(PROJECT_DIR)/flow/eco_areas.tcl
 set ::clock_tree_built 1
 
-# The stage runs at most two rounds. The first repairs the route stage's
-# database, the second the first round's result, and only when that still
+# The stage runs at most three rounds. The first repairs the route stage's
+# database, and each later one the round before it, only when that still
 # misses setup, hold, slew or load after its own extraction.
 set round   $::env(ECO_ROUND)
 set eco     $::env(FLOW_BUILD_DIR)/eco
@@ -15,22 +15,23 @@ set reports $eco/round$round
 file mkdir $reports
 
 if {$round == 1} {
-    file delete -force $eco/round2
+    file delete -force $eco/round2 $eco/round3
     set source_stage route
     set spef [file rootname [stage_path route]].spef
 } else {
-    set summary [open $eco/round1/before.txt]
-    set first_repair [lindex [read -nonewline $summary] 0]
+    set previous [expr {$round - 1}]
+    set summary [open $eco/round$previous/before.txt]
+    set previous_repair [lindex [read -nonewline $summary] 0]
     close $summary
-    if {!$first_repair} {
+    if {!$previous_repair} {
         set summary [open $reports/before.txt w]
         puts $summary [list 0 {} 0]
         close $summary
-        puts "eco: round 1 changed nothing, no second round"
+        puts "eco: round $previous changed nothing, no round $round"
         exit
     }
     set source_stage eco
-    set spef $eco/round1/after.spef
+    set spef $eco/round$previous/after.spef
 }
 
 read_stage $source_stage
