@@ -12,7 +12,7 @@ SEGMENT = re.compile(
     r"^(?P<seg>[A-Z]\d)\s+.+?\s+(?P<scope>all|long)\s+(?P<paths>\d+)\s+"
     r"(?P<slack>[-+]?\d+\.\d)\s+(?P<slew>\d+\.\d)/(?P<limit>\d+\.\d)\s+"
     r"(?P<we>\d+\.\d)\s+(?P<span>\d+\.\d)\s+(?P<hop>\d+\.\d)/(?P<plan>\d+)\s+"
-    r"(?P<layers>(?:M\d\s?)+)\s+(?P<macros>(?:M\d\s?)+|-)\s+(?P<result>pass|fail)\s*$")
+    r"(?P<layers>(?:M\d\s?)+)\s+(?P<macros>(?:M\d\s?)+|-)\s+(?P<result>pass|FAIL [a-z, ]+?)\s*$")
 NO_PATH = re.compile(r"^(?P<seg>[A-Z]\d)\s+.+?\s+(?P<scope>all|long)\s+0 no path over a third\s*$")
 LAYERS = re.compile(r"^(?P<seg>[A-Z]\d)\s+(?P<wire>\d+)((?:\s+\d+\.\d){9})\s*$")
 LAYER_NAMES = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
