@@ -6,7 +6,7 @@ source $::env(PROJECT_DIR)/flow/load.tcl
 source $::env(PROJECT_DIR)/flow/eco_areas.tcl
 set ::clock_tree_built 1
 
-# The stage runs at most three rounds. The first repairs the route stage's
+# The stage runs at most four rounds. The first repairs the route stage's
 # database, and each later one the round before it, only when that still
 # misses setup, hold, slew or load after its own extraction.
 set round   $::env(ECO_ROUND)
@@ -15,7 +15,7 @@ set reports $eco/round$round
 file mkdir $reports
 
 if {$round == 1} {
-    file delete -force $eco/round2 $eco/round3
+    file delete -force $eco/round2 $eco/round3 $eco/round4
     set source_stage route
     set spef [file rootname [stage_path route]].spef
 } else {

@@ -146,8 +146,8 @@ $(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/global_route/$(DESIGN).odb $(call
 
 # The ECO stage reads the routed database with the route stage's extracted
 # parasitics, mends what is left of setup, hold, slew and load, and routes
-# the changed nets while every other net keeps its wires (flow/eco_route.tcl). A second
-# and a third round repair and route again when the round before still shows
+# the changed nets while every other net keeps its wires (flow/eco_route.tcl). Up to
+# three more rounds repair and route again when the round before still shows
 # a miss in its own extraction, and do nothing otherwise. With nothing to mend, or with
 # ECO_REPAIR=0, the stage passes the routed database on as a file copy, so
 # the final views always come from its output.
@@ -170,6 +170,8 @@ $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(call inputs,f
 	($(call eco_route,2,5_6_eco_route_second))
 	$(call run_stage,flow/eco.tcl,5_7_eco_third) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=3
 	($(call eco_route,3,5_8_eco_route_third))
+	$(call run_stage,flow/eco.tcl,5_9_eco_fourth) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=4
+	($(call eco_route,4,5_10_eco_route_fourth))
 
 $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb $(call inputs,flow/finish.tcl) $(SETTINGS)
 	$(call run_stage,flow/finish.tcl,6_1_finish)
