@@ -12,6 +12,15 @@ set name  $::env(DESIGN_NAME)
 file mkdir $final
 
 # ----------------------------------------------------------------------------
+# Listed nets
+# ----------------------------------------------------------------------------
+
+# A net that the sign-off of a build found open, with its cause read in the
+# database, is routed again here (flow/reroute_nets.txt).
+source $::env(PROJECT_DIR)/flow/reroute.tcl
+reroute_listed_nets $::env(PROJECT_DIR)/flow/reroute_nets.txt
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
