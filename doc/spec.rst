@@ -715,6 +715,16 @@ Traced back to the cell that drives each chain, 1,685 of them lie on paths
 from input ports, 987 behind flops (nearly all on scan inputs) and 226
 behind other logic.
 
+The ECO stage on the routed database uses the tree for setup as well. A
+register that starts a failing setup path in a round's extraction, and
+whose own inputs have at least the gain and 10 ps to spare, takes its clock
+from the input of the buffer that drives it. This is the leaf buffer's
+input, or, once the register is on a zone net, the zone buffer's input
+where a balance delay drives it. Registers at the ports keep their place
+in the tree, because the port budgets count from it. One such move gains
+28 to 37 ps at SS, and the zone net that takes the register comes out
+about 5 ps later (runs r26 and r27, 30 registers in four rounds).
+
 7. Verification
 ===============
 
