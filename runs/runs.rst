@@ -46,6 +46,11 @@ folder at one commit (``d750abd``), which equal r23's. Run r25 gives the
 sign-off's figures of its final database, built from the RTL with the
 drain refill and the averaging weights of issue 28, whose setup at SS
 fails; its area is the final stage's report, macros and taps included.
+Run r26 gives the flow's figures after the fourth round of the ECO clock
+advance on r25's routed database, whose sign-off did not finish. Run r27
+gives the sign-off's figures of main built from an empty folder with that
+ECO and the listed-net route of the finish stage, whose setup at SS
+fails.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -93,6 +98,10 @@ r23     ``48867e6``         4            final,       +6.6       0          +4.9
 r24     ``48867e6``         4            final,       +6.6       0          +4.9      0         0      107,181      n/a
                                          sign-off
 r25     ``ff35450``         4            final,       -43.6      -4.327     +6.0      0         0      107,995      33,417
+                                         sign-off
+r26     ``ff35450``         4            ECO, round   -15.1      n/a        +6.4      n/a       0      107,995      33,416
+                                         four
+r27     ``ff35450``         4            final,       -15.1      -0.347     +6.4      0         0      107,995      33,416
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -167,5 +176,12 @@ The runs that decided something have a record of their own.
   global route, and a spread limit for the clock tree's taps).
 * ``r25_weights_build.rst``: the slot-pool drain refill and the averaging
   weights of the commit built from an empty folder, whose sign-off fails
-  on setup behind the slow clock tap and on a net that the stalled ECO
-  route left open.
+  on setup behind the slow clock tap and on a net left open short of a
+  store bank's pin (which the route stage, not the ECO route, left open,
+  as run r26 found).
+* ``r26_eco_clock_advance.rst``: the ECO clock advance in four rounds on
+  run r25's routed database, which took setup from -58.3 to -15.1 ps in
+  the flow, and the open net traced to the route stage.
+* ``r27_clean_build.rst``: main built from an empty folder with that ECO
+  and the finish stage's route of the listed open net, whose sign-off
+  fails on setup alone (-15.1 ps) and the record.

@@ -15,21 +15,27 @@ refills the slot pool whenever the pool wants one, also with both maps in
 use (`e5d825a`), and the average of an enqueue's commit moves by the
 averaging weight of the group that it updates (`ff35450`). The shift-mode
 constraints time `scan_en` with the north ports' budget (`af9b868`), and
-the hand-off views carry its setup and hold (`f86932f`).
+the hand-off views carry its setup and hold (`f86932f`). The ECO stage
+clocks a failing path's launching register one tree buffer earlier where
+its inputs have the time, in up to four rounds (`b724512` to `4eddfbe`),
+and the finish stage routes again a net that the route stage had left
+short of a store bank's pin (`961c89a`).
 
-Run r25 built that RTL from a clean clone with an empty build folder and
-an empty home folder, and its sign-off ends **SIGNOFF FAIL**
-(`runs/r25_weights_build.rst`). The bench passes all twelve runs, coverage,
-mutants (29 of 30), gate simulation, equivalence, DRC on 132 windows, the
-shift mode's setup and hold (`scan_en` +8,818.5 ps setup at SS and +15.8 ps
-hold at FF), the static drop, the electrical limits and the hand-off
-checks. It misses setup in the functional mode by 43.6 ps at SS on 205
-endpoints, on paths launched or captured behind the slow clock tap
-`clk_tap_0_0_0_1`, and both ECO rounds' routes stopped on a pin without an
-access point and left one net open (routing, LVS and parasitics). The
-record check also flags the exception count and timed endpoints, which
-change because the shift mode times `scan_en`. Run r24, the last
-build that ended SIGNOFF PASS, is main at `d750abd`, before these mends.
+Run r27 built main at `961c89a` from a clean clone with an empty build
+folder and an empty home folder, in one `make signoff RECORD=`, and its
+sign-off ends **SIGNOFF FAIL** (`runs/r27_clean_build.rst`). The bench
+passes all twelve runs, coverage, mutants (29 of 30), gate simulation,
+equivalence, DRC on 132 windows, LVS, the shift mode's setup and hold,
+hold in both modes, the static drop, the electrical limits and the
+hand-off checks. It misses setup in the functional mode by 15.1 ps at SS
+on 66 endpoints, on paths of about 250 um from the store's station
+registers to the descriptor table (r25: -43.6 ps on 205 endpoints).
+The record check flags the exception count and timed endpoints
+against r24's record, which change because the shift mode times
+`scan_en`. The routing, LVS and parasitics checks failed only on their
+pending rows for the open net of r25, which nothing failed under any more
+and which were then removed. Run r24, the last build that ended SIGNOFF PASS, is main at
+`d750abd`, before the mends.
 
 Release 1.0 (`afd34c4`, RTL `c9c5339`, runs r14 and r17) stays the last
 release; its sign-off ended SIGNOFF OPEN on the DR-21 bench run, at 53.67%
@@ -47,36 +53,37 @@ registers.
 ## Targets and results
 
 The table gives each target of the requirements and of the closure work
-against run r25: main's RTL at `ff35450` and constraints at `af9b868`,
-built from an empty folder by `make final` and judged by `make signoff` at
-`edac7fc` (the hand-off views and checks of `f86932f`). Runs are described
-in `runs/runs.rst`, r24 and r25 in `runs/r24_clean_build.rst` and
-`runs/r25_weights_build.rst`. The picture, pin tables, integration figures
-and bus-plan tables are still those of run r23, the signed-off layout of
-the RTL before the mends. Every figure through an SRAM rests on its
+against run r27: main at `961c89a` (RTL of `ff35450`, constraints of
+`af9b868`), built from an empty folder and judged in one
+`make signoff RECORD=`. Runs are described in `runs/runs.rst`, r25 to r27
+in `runs/r25_weights_build.rst`, `runs/r26_eco_clock_advance.rst` and
+`runs/r27_clean_build.rst`. The picture above, the pin tables, integration
+figures and bus-plan tables are still those of run r23, the signed-off
+layout of the RTL before the mends; r27's routed picture is
+`runs/r27_routed.png`. Every figure through an SRAM rests on its
 typical-only model and is an estimate.
 
-| Target | Required | Measured (run r25) | Check | State |
+| Target | Required | Measured (run r27) | Check | State |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | -43.6 ps in `func` on 205 endpoints, behind the slow clock tap (r24: +6.6 ps); +8,818.5 ps in `shift` | `signoff` slack | missed |
-| Hold, SS, TT and FF, both modes | >= 0 | +6.0 ps at FF, +15.5 at TT, +34.5 at SS | `signoff` slack | met |
-| `scan_en` in `shift`, 500 ps / 0 ps | setup and hold at every SE pin and clock-gate test enable | setup +8,818.5 ps at SS, hold +15.8 ps at FF (SE pins) and +148.4 ps (clock gates) | `signoff` slack; hold figures from an OpenROAD session on the final database | met |
+| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | -15.1 ps in `func` on 66 endpoints, store station registers to the descriptor table (r25: -43.6 ps; r24: +6.6 ps); +8,817.1 ps in `shift` | `signoff` slack | missed |
+| Hold, SS, TT and FF, both modes | >= 0 | +6.4 ps at FF, +18.3 at TT, +29.5 at SS | `signoff` slack | met |
+| `scan_en` in `shift`, 500 ps / 0 ps | setup and hold at every SE pin and clock-gate test enable | setup +8,817.1 ps at SS; hold met with every other path of the shift mode (+6.4 ps at FF); run r25's OpenROAD session gave `scan_en` +15.8 ps at FF to SE pins and +148.4 ps to clock-gate test enables | `signoff` slack | met |
 | Slew, capacitance, fanout | Liberty, 320 ps | no pin over | `signoff` electrical | met |
-| Clock slew | 60 ps at SS, TT and FF | 49.3 ps at SS, 40.7 ps at FF at every register and SRAM clock pin | `make clock-targets`, `signoff` clocks | met |
-| Clock skew | 50 ps | 166.8 ps over registers and SRAM pins (273.2 to 440.0 ps; r24: 172.1 ps, r20: 111.6 ps); the SRAM pins lead by design | `make clock-targets` | open |
-| Clock insertion | 350 ps | 440.0 ps at SS (r24: 464.0 ps, r20: 418.6 ps) | `make clock-targets` | open |
-| Hold buffers | 1,500 | 2,290 (r24: 3,373, r20: 2,382) | `make clock-targets` | open |
+| Clock slew | 60 ps at SS, TT and FF | 49.8 ps at SS, 40.0 ps at FF at every register and SRAM clock pin | `make clock-targets`, `signoff` clocks | met |
+| Clock skew | 50 ps | 153.0 ps over registers and SRAM pins (273.8 to 426.9 ps; r25: 166.8 ps, r20: 111.6 ps); the SRAM pins lead by design, and the ECO clocks 30 registers one tree buffer earlier | `make clock-targets` | open |
+| Clock insertion | 350 ps | 426.9 ps at SS (r25: 440.0 ps, r20: 418.6 ps) | `make clock-targets` | open |
+| Hold buffers | 1,500 | 2,310 (r25: 2,290, r24: 3,373, r20: 2,382) | `make clock-targets` | open |
 | Dequeue latency | <= 10 cycles | 7 cycles on the RTL and the final netlist | `signoff` goals, `make netlist-latency` | met |
 | Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `signoff` goals | met |
 | One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a long enqueue stream over 32 frame queues of one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, also straight after a one-bank dequeue burst of any length (wait 0 cycles); 0.990 to 1.000 for 100 enqueues straight after one-bank dequeue bursts on two banks (was 0.654 to 0.900); 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
 | Utilization | outline at 52%, at most 53% placed and final | 53.67% synthesized (outline 52.07% at RTL freeze), 54.39% placed, 55.37% final | `make layout-targets`, `make ci-place` up to the listed placed figure | open |
-| SLVT share | <= 25% | 11.5% final | `make layout-targets` | met |
+| SLVT share | <= 25% | 11.4% final | `make layout-targets` | met |
 | Static IR drop | <= 2% per rail | VDD 1.14%, VSS 1.08% at the workload's power (estimate) | `signoff` ir | met |
 | Power | workload, sign-off corner | 172 mW at TT (estimate) | `signoff` power | measured |
-| DRC and LVS | no error beyond a stock block's | DRC: 0 judged markers in 132 of 660 windows; LVS: one net open (`net26934`), left by the stalled ECO route | `signoff` drc, lvs | missed |
+| DRC and LVS | no error beyond a stock block's | DRC: 0 judged markers in 132 of 660 windows; LVS: pass (the net that the route stage left open is routed again in the finish stage) | `signoff` drc, lvs | met |
 | Scan | 8 chains, full scan | 8 chains, 16,314 flops, each flushed on the final netlist | `make scan-shift` | met |
 | No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | `make four-state` | met |
-| Bus plan against routed database | every segment meets setup, slew and spacing | segment D4 (store read) misses setup by 43.6 ps; every other segment passes | `make bus-plan` | missed |
+| Bus plan against routed database | every segment meets setup, slew and spacing | segment D4 (store read) misses setup by 15.1 ps; every other segment passes | `make bus-plan` | missed |
 | Hand-off timing models | 5 ps of optimism | read-backs pass with the `scan_en` arcs, views within 5 ps at SS, TT and FF | `make handoff-check` | met |
 | Die | 3:1, 62,831.0 to 62,832.5 um2 | 434.16 x 144.72 um, 62,831.6 um2 | `signoff` goals | met |
 | Clock gates | scheduler and group state | 8 channel gates, 32 group gates | `signoff` | met |
@@ -97,9 +104,11 @@ refill with both bank maps in use (`e5d825a`), the averaging weights of
 the commit (`ff35450`), `scan_en` timed in the shift mode and in the
 hand-off views (`af9b868`, `f86932f`), and a floorplan check that holds
 the placed utilization to the figure that the open items list
-(`7ba9616`). No release has been cut from main yet. Run r24 is main at
-`d750abd` built from an empty folder at one commit, and its sign-off ends
-SIGNOFF PASS; run r25 built main's present RTL and its sign-off fails.
+(`7ba9616`), the ECO's clock advance (`b724512` to `4eddfbe`) and the
+finish stage's route of listed nets (`961c89a`). No release has been cut
+from main yet. Run r24 is main at `d750abd` built from an empty folder at
+one commit, and its sign-off ends SIGNOFF PASS; run r27 built main's
+present RTL and flow, and its sign-off fails on setup.
 Main delivers:
 
 * the RTL with all 23 macros, its specification, interface, design review
@@ -114,32 +123,30 @@ Main delivers:
 * the integration notes (`doc/integration.rst`, `doc/integration_pins.rst`)
   and the bus plan (`doc/bus_plan.rst`) with run r23's figures, its
   measured tables printed by `scripts/bus_plan_tables.py`;
-* the records of runs r22 to r25 and `runs/signoff.csv` (written by run
+* the records of runs r22 to r27 and `runs/signoff.csv` (written by run
   r23, and again with the same content by r24), which a later
   `make signoff` compares with.
 
 What stays open:
 
-* setup in the functional mode, -43.6 ps at SS in run r25 on 205
-  endpoints (r24: +6.6 ps with the RTL before the averaging weights). The
-  worst paths are launched or captured behind the clock tap
-  `clk_tap_0_0_0_1`, whose net reaches its farthest balance delay with
-  114.7 ps of slew, and the ECO's sizing took the routed -58.3 ps only to
-  -43.6 ps. Segment D4 of the bus plan misses by the same paths;
-* one net left open by the ECO route of run r25 (routing, LVS and parasitics): both
-  ECO rounds stopped on DRT-1231 at the scan-enable pin of
-  `u_sched/channel[1].u_channel/weight[1][10]`, which neither round
-  touched, and the router restarted in the same session ended with 14,436
-  and 6,473 violations;
-* utilization 55.37% final against 53% (run r25; r24 had 55.28%): the
+* setup in the functional mode, -15.1 ps at SS in run r27 on 66
+  endpoints (r25: -43.6 ps on 205; r24: +6.6 ps with the RTL before the
+  averaging weights). The paths run about 250 um from the store's station
+  registers to the descriptor table. The routed build reads -58.3 ps, with
+  its worst paths behind the clock tap `clk_tap_0_0_0_1`, whose net reaches
+  its farthest balance delay with 114.7 ps of slew; the ECO's sizing (r25)
+  and its clock advance in four rounds (r26, r27) took it to -15.1 ps, each
+  round gaining less than the one before. Segment D4 of the bus plan
+  misses by the same paths;
+* utilization 55.37% final against 53% (run r27, as r25; r24 had 55.28%): the
   synthesized cells at scan area already fill the core to 53.67% since the
   bank maps of DR-21 and the averaging weights, and the taps and the clock
   tree add the rest. Three attempts before the maps are recorded (r08, r14,
   r16, best 53.29%); ABC's area script takes half a point off at
   synthesis, which is not enough;
-* the clock-tree targets after four attempts: skew 166.8 ps, insertion
-  440.0 ps, 2,290 hold buffers (run r25; r24 had 172.1 ps, 464.0 ps and
-  3,373, and the best build, r20, 111.6 ps, 418.6 ps and 2,382 with the
+* the clock-tree targets after four attempts: skew 153.0 ps, insertion
+  426.9 ps, 2,310 hold buffers (run r27; r25 had 166.8 ps, 440.0 ps and
+  2,290, and the best build, r20, 111.6 ps, 418.6 ps and 2,382 with the
   same register tree). One tap has come out slow in every layout since
   r22. The fourth attempt, in r24, cut wide taps in two by a spread limit;
   it left sparse taps with 117 and 130 ps of slew and read -200.2 ps of
@@ -179,18 +186,21 @@ racing a group move that moved the new group's average by the old group's
 weight) are mended in the RTL and the reference model, and `scan_en` is
 timed in the shift mode. Runs r18, r19, r21, r23 and r24 ended SIGNOFF
 PASS; run r24 is main at `d750abd` (RTL of `48867e6`) built from an empty
-folder and signed off in one `make signoff`. `.ci/run` passes on a clean
-checkout with an empty home folder, checked at `b87570e` in 19 min; the
-commits after it add r25's routed picture and change this line.
+folder and signed off in one `make signoff`. The net that the route stage
+left open in runs r25 and r27 is routed again in the finish stage, and
+r27's LVS, routing and parasitics pass. `.ci/run` passes on a clean
+checkout with an empty home folder, checked at @CI@.
 
 Open, each with its figure and cause in `signoff/pending`: setup at SS in
-the functional mode and the bus plan's segment D4, the net left open by
-the ECO route, utilization, the clock-tree targets (skew, insertion, hold
-buffers), DR-14, DR-05 and the rest of DR-26. Run r25, the build of
-main's RTL, ends SIGNOFF FAIL on setup, routing, LVS, parasitics and the
-record, so the block is
-not signed off. The sign-off's `lock` check needs the locked limits beside
-the checkout; in the r22, r24 and r25 clones they were linked beside it.
+the functional mode (-15.1 ps) and the bus plan's segment D4,
+utilization, the clock-tree targets (skew, insertion, hold buffers),
+DR-14, DR-05 and the rest of DR-26. Run r27, the build of main, ends
+SIGNOFF FAIL: open on setup and the record, and failed on the three
+pending rows of the mended open net, since removed; so the block is not
+signed off. The sign-off's `lock` check needs the locked limits beside
+the checkout; in the r22, r24 and r25 clones they were linked beside it,
+and for r27 `signoff run --only lock` passed in the same clone after the
+run.
 
 ## Tools
 
@@ -231,15 +241,23 @@ targets:
 | `make model` | the two Murphi models |
 
 A stage is redone when the content of one of its inputs changes. The ECO
-stage mends the routed database in up to two rounds, judging it by the
+stage mends the routed database in up to four rounds, judging it by the
 extracted parasitics and the nets that it changes by placement estimates
 (run r14: -15.3 ps routed, -0.6 ps after one round, +4.8 ps after two).
-Only the nets of new
-and resized cells and the nets over them lose their wires, and every other
-net keeps its wires and guides, which the router starts from (in run r12,
-1,500 nets got new wires). Threshold swaps keep their wires, and a net that
-is routed again with a load near the slew limit is buffered halfway first
-(`ECO_REPAIR=0` passes the routed database on unchanged). The stages run on 8 threads
+In each round a register that starts a failing setup path, and whose
+inputs have the time to spare, takes its clock one tree buffer earlier
+(`doc/spec.rst`, section 6.5). Only the nets of new and resized cells,
+the clock nets of moved registers and the nets over them lose their
+wires, and every other net keeps its wires and guides, which the router
+starts from (in run r12, 1,500 nets got new wires). Threshold swaps keep
+their wires, and a net that is routed again with a load near the slew
+limit is buffered halfway first (`ECO_REPAIR=0` passes the routed
+database on unchanged). A route that stops on DRT-1231 (a pin without an
+access point) is started again in a new session with the named nets
+opened. The finish stage opens the nets listed in
+`flow/reroute_nets.txt`, each with the sign-off finding and the cause
+that put it there, and routes them again before fill (run r27: the route
+stage had left `net26934` short of a store bank's pin). The stages run on 8 threads
 (`NUM_CORES`), and detailed routing and the ECO routes on 12
 (`ROUTE_CORES`); a build repeats exactly only at the same thread counts
 (run r14 repeated run r13's figures through routing to the last digit, and
@@ -247,7 +265,9 @@ run r15 run r14's through the final database, and run r24 runs r22's and
 r23's through the sign-off). A first try of run r16, which shared the host
 with another build, differed from its second try from the clock tree on,
 at the same thread counts; the cause was not traced. Run r24 shared the
-host with two experiments at global route and repeated exactly.
+host with two experiments at global route and repeated exactly, and run
+r27, beside a detailed-route probe, repeated r25's figures through routing
+and r26's through the ECO stage.
 
 ## Repository
 
