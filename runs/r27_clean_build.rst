@@ -66,7 +66,10 @@ centre to the via::
 ``flow/finish.tcl`` now sources ``flow/reroute.tcl``, which opens each net
 named in ``flow/reroute_nets.txt`` and runs the detailed router again
 before fill; a listed net that the database does not hold stops the stage.
-The list holds ``net26934``, with the cause above. In r27's finish stage the
+The list holds ``net26934``, with the cause above. Given a list that
+names a net which the database lacks, on a copy of r27's route database,
+the procedure stopped with ``reroute: listed net net_not_there is not in
+the database``. In r27's finish stage the
 router opened that net alone, met no DRT-1231, and ended with no
 violation (the finish stage took 14 minutes, the routing 5.5 of them); the final DEF holds the M4 wire from 260.446 to
 268.470 um, over both pins::

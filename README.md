@@ -189,7 +189,9 @@ PASS; run r24 is main at `d750abd` (RTL of `48867e6`) built from an empty
 folder and signed off in one `make signoff`. The net that the route stage
 left open in runs r25 and r27 is routed again in the finish stage, and
 r27's LVS, routing and parasitics pass. `.ci/run` passes on a clean
-checkout with an empty home folder, checked at @CI@.
+checkout with an empty home folder, checked at `d460a0f` in 19 min (and
+at `ceeb843` in 18 min); the commit after it changes only this line and
+the r27 record.
 
 Open, each with its figure and cause in `signoff/pending`: setup at SS in
 the functional mode (-15.1 ps) and the bus plan's segment D4,
