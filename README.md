@@ -190,7 +190,7 @@ folder and signed off in one `make signoff`. The net that the route stage
 left open in runs r25 and r27 is routed again in the finish stage, and
 r27's LVS, routing and parasitics pass. `.ci/run` passes on a clean
 checkout with an empty home folder, checked at `d460a0f` in 19 min (and
-at `ceeb843` in 18 min); the commit after it changes only this line and
+at `ceeb843` in 18 min); the commits after it change only the README and
 the r27 record.
 
 Open, each with its figure and cause in `signoff/pending`: setup at SS in
