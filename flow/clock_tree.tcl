@@ -33,6 +33,8 @@ set tree_gate_group  4
 set tree_sram_group  1
 set tree_sram_tap    4
 set tree_sram_lead   90
+set tree_station_leaf 16
+set tree_station_lead 90
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -167,15 +169,22 @@ foreach iterm [$clock_net getITerms] {
 }
 set sram_sinks {}
 set register_sinks {}
+set station_sinks [dict create]
 foreach iterm $free_sinks {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
         lappend sram_sinks $iterm
+    } elseif {[regexp {^u_store/station\w*\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> group]} {
+        dict lappend station_sinks $group $iterm
     } else {
         lappend register_sinks $iterm
     }
     $iterm disconnect
 }
-puts "clock tree: [llength $register_sinks] registers, [llength $sram_sinks] SRAM clock pins, [llength $gates] clock gates"
+if {[dict size $station_sinks] == 0} {
+    error "clock tree: no bank-group station registers among the clock sinks"
+}
+puts "clock tree: [llength $register_sinks] registers, [llength [concat {*}[dict values $station_sinks]]] station registers in [dict size $station_sinks] bank groups, [llength $sram_sinks] SRAM clock pins, [llength $gates] clock gates"
 
 # ----------------------------------------------------------------------------
 # Gated branches
@@ -234,6 +243,28 @@ foreach group [tree_bisect [lmap iterm $sram_sinks {tree_load $iterm}] $cuts -] 
 }
 set tree_levels(sram) $sram_branches
 
+# The bank-group station registers (the bus plan's store read stations) lead
+# the registers by the same 90 ps as the macros. The paths into them come
+# from the store banks, and in run r27 kept 166 ps of setup at global route,
+# while the paths from them to the descriptor commit in the core, about
+# 250 um west, missed by up to 72.5 ps with the balanced clock. In run r28,
+# global route's setup repair ended at -3.1 ps with this lead, while a trial
+# lead of 60 ps still stood at -28.0 ps after more steps. Each group's
+# stations get leaves of their own and a station branch (BUFx24), which the
+# SRAM taps feed and the balance sets ahead of the registers by the lead.
+set station_branches {}
+dict for {group sinks} $station_sinks {
+    set loads [lmap iterm $sinks {tree_load $iterm}]
+    set cuts  [expr {max(0, int(ceil(log([llength $loads] / double($tree_station_leaf)) / log(2))))}]
+    set leaves {}
+    foreach leaf_group [tree_bisect $loads $cuts -] {
+        lappend leaves [tree_drive $leaf_group $tree_leaf_cell clk_station_leaf_${group}_[llength $leaves]]
+    }
+    lappend station_branches [tree_drive $leaves $tree_branch_cell clk_station_$group]
+    puts "clock tree: bank group $group stations take [llength $leaves] leaves for [llength $sinks] registers"
+}
+set tree_levels(station) $station_branches
+
 # The SRAM branches spread over 300 um of the core, and the balance puts a
 # delay chain in front of each. In run r20 a single trunk buffer drove all
 # 25 chains; the far ends lay 150 um away and the router put 98 um of the net
@@ -243,9 +274,10 @@ set tree_levels(sram) $sram_branches
 # SRAM tree within about 60 um of its driver whatever layers it is given.
 # The two extra levels take time that the delay chains give back: every SRAM
 # branch of r20 had at least three delays.
-set cuts [expr {max(0, int(ceil(log([llength $sram_branches] / double($tree_sram_tap)) / log(2))))}]
+set tap_loads [concat $sram_branches $station_branches]
+set cuts [expr {max(0, int(ceil(log([llength $tap_loads] / double($tree_sram_tap)) / log(2))))}]
 set sram_taps {}
-foreach group [tree_bisect $sram_branches $cuts -] {
+foreach group [tree_bisect $tap_loads $cuts -] {
     lappend sram_taps [tree_drive $group $tree_branch_cell clk_sram_tap_[llength $sram_taps]]
 }
 set sram_halves {}
@@ -282,7 +314,7 @@ set spine [tree_drive $repeaters $tree_root_cell clk_spine $root_x $tree_trunk_y
 set root  [tree_drive [list $spine $gate_trunk $sram_trunk] $tree_root_cell clk_root $root_x $root_y]
 [lindex $root 0] connect $clock_net
 
-foreach level {branch trunk tap zone leaf gates sram sram_tap} {
+foreach level {branch trunk tap zone leaf gates sram station sram_tap} {
     puts [format "clock tree: %-6s %4d buffers" $level [llength $tree_levels($level)]]
 }
 
@@ -317,7 +349,7 @@ proc tree_arrival {inst} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Zone branches, clock gates and SRAM branches (less their lead) that arrive
+# Zone branches, clock gates, and SRAM and station branches (less their leads) that arrive
 # early are delayed towards the latest one by a chain of small buffers in
 # front of their input. The first round puts one delay in front of every
 # early branch. From then on the step of a branch is the delay of the buffer
@@ -339,6 +371,9 @@ proc tree_balance {rounds tolerance} {
         } elseif {[string match clk_sram_\[0-9\]* [$inst getName]]} {
             lappend branches $inst
             lappend leads $::tree_sram_lead
+        } elseif {[string match clk_station_\[0-9\]* [$inst getName]]} {
+            lappend branches $inst
+            lappend leads $::tree_station_lead
         }
     }
     set added 0
