@@ -39,7 +39,8 @@ East outputs        375.2 to 425.5   channel and response buffers, east port
 
 A station is a register or macro on a bus. Only the bank-group station
 registers have a place fixed by the floorplan script, in the pin channel of
-their group. Every other station is a pipeline register of the
+their group, and they take their clock 90 ps ahead of the other registers,
+as the store banks do (specification, section 6.5). Every other station is a pipeline register of the
 specification, and the placer puts it where its paths pull it. In run r07
 the head-slot register of stage 4 is spread over 146 to 236 um, the response
 register over 245 to 346 um, and the write-grant register of the arbiter

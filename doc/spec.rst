@@ -630,6 +630,9 @@ Trunk          BUFx24   4            trunk line, quarters
 Zone tap       BUFx24   8            trunk line, one per eighth of the sinks
 Zone branch    BUFx16f  about 80     centre of its group, up to eight leaves
 Leaf           BUFx12   about 680    centre of its group, up to 24 registers
+Station        BUFx24   4            centre of a bank group's stations, fed
+branch                               by an SRAM tap
+Station leaf   BUFx12   32           centre of its group, 8 or 9 stations
 =============  =======  ===========  ==========================================
 
 The first three cuts are west to east, so the trunk runs along the middle of
@@ -659,6 +662,22 @@ balanced SRAM clock needs two or more hold buffers on each of about 2,000
 macro inputs. The lead is about 45 ps at the fast corner, which covers that
 hold, and it costs the paths into the macros 90 ps of a period that they do
 not need.
+
+The 260 bank-group station registers (four groups of 65, placed as in
+section 6.2 and listed in ``doc/bus_plan.rst``) lead the registers by the same
+90 ps. Each group's stations are fed by eight leaves (BUFx12) of their own
+under a station branch (BUFx24), and the four station branches hang on the
+SRAM taps beside the SRAM branches, so the balance treats them as it
+treats the macros. The paths into a station come from the store banks,
+which lead by as much, and kept 166 ps of setup at global route in run r27;
+the paths out of the stations run about 250 um west to the descriptor
+commit in the core and missed setup by up to 72.5 ps there (-58.3 ps
+routed, -15.1 ps after the ECO). With the station lead, the same placed
+database reads -0.0 ps at the clock-tree stage and -3.1 ps at the end of
+global route's setup repair (run r28); a lead of 60 ps still stood at
+-28.0 ps in that repair. The earlier stations shorten the hold of their
+outputs, which took about 150 more hold buffers at the tree stage than in
+r27.
 
 After legalization a balance step measures the mean clock arrival of every
 zone branch, clock gate and SRAM driver with placement parasitics, and
