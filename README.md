@@ -75,7 +75,7 @@ typical-only model and is an estimate.
 | Hold buffers | 1,500 | 2,310 (r25: 2,290, r24: 3,373, r20: 2,382) | `make clock-targets` | open |
 | Dequeue latency | <= 10 cycles | 7 cycles on the RTL and the final netlist | `signoff` goals, `make netlist-latency` | met |
 | Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `signoff` goals | met |
-| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a long enqueue stream over 32 frame queues of one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, also straight after a one-bank dequeue burst of any length (wait 0 cycles); 0.990 to 1.000 for 100 enqueues straight after one-bank dequeue bursts on two banks (was 0.654 to 0.900); 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
+| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a long enqueue stream over 32 frame queues of one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, also straight after a one-bank dequeue burst of any length (wait 0 cycles); 0.990 to 1.000 for 100 enqueues straight after a whole-bank dequeue burst on one bank and a shorter burst on a second bank; 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
 | Utilization | outline at 52%, at most 53% placed and final | 53.67% synthesized (outline 52.07% at RTL freeze), 54.39% placed, 55.37% final | `make layout-targets`, `make ci-place` up to the listed placed figure | open |
 | SLVT share | <= 25% | 11.4% final | `make layout-targets` | met |
 | Static IR drop | <= 2% per rail | VDD 1.14%, VSS 1.08% at the workload's power (estimate) | `signoff` ir | met |
