@@ -137,9 +137,16 @@ module kauri_qm_slot_pool
   logic                ready_idle;
   logic                ready_taken;
 
+  // A drain-register node that the pool takes in this cycle lands in the
+  // next, the cycle that this readiness is for, so it counts here already.
+  // The supply counts it only from its landing, so that the refill decision
+  // does not take a second node for it.
+  logic [SUM_BITS-1:0] ready_supply;
+
+  assign ready_supply     = supply + (map_refill_next ? SUM_BITS'(NODE_SLOTS) : '0);
   assign owed_before      = SUM_BITS'(reserved) + SUM_BITS'(slot_reserve) + SUM_BITS'(1);
-  assign ready_idle_next  = (supply >= owed_before + spill_supply) || nothing_left;
-  assign ready_taken_next = (supply >= owed_before + spill_supply + SUM_BITS'(1)) || nothing_left;
+  assign ready_idle_next  = (ready_supply >= owed_before + spill_supply) || nothing_left;
+  assign ready_taken_next = (ready_supply >= owed_before + spill_supply + SUM_BITS'(1)) || nothing_left;
   assign slot_ready       = slot_reserve ? ready_taken : ready_idle;
 
   // pool overflow guard

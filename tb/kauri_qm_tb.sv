@@ -2851,6 +2851,28 @@ module kauri_qm_tb;
                      length, length));
   endtask
 
+  // A dequeue burst on channel 6 and as many enqueues into the queues of
+  // bank 2, all from port 1, so that the enqueues follow the last dequeue
+  // in the next cycle and meet the pool while a node spilled near the end
+  // of the burst is on its way back through a bank map.
+  task automatic refill_one_port(int length, inout int writer, output int longest);
+    int first = stimulus.next_id;
+    int last;
+
+    for (int i = 0; i < length; i++)
+      void'(stimulus.send_dequeue(1, 6));
+    for (int i = 0; i < length; i++) begin
+      void'(stimulus.send_enqueue(1, store_queue(REFILL_WRITERS[writer]), 64));
+      writer = (writer + 1) % 4;
+    end
+    last = stimulus.next_id - 1;
+    quiesce();
+    longest = longest_wait(first, last, length, 0);
+    if (model.slots_used() != SLOTS)
+      fail($sformatf("bench error: %0d slots in use after %0d dequeues and %0d enqueues on bank 2 from port 1",
+                     model.slots_used(), length, length));
+  endtask
+
   task automatic test_store_refill();
     int  first;
     int  last;
@@ -2931,6 +2953,29 @@ module kauri_qm_tb;
     if (held > 0)
       fail($sformatf("%0d of %0d enqueue bursts after a dequeue burst on store bank 2 held a grant, at most %0d cycles (burst of %0d, %0d idle cycles)",
                      held, lengths.size(), worst, worst_length, worst_idle));
+    drain_all();
+
+    // the lengths without idle cycles again, from one port
+    store_setup(FULL_ROUNDS);
+    writer = 0;
+    held   = 0;
+    worst  = 0;
+    foreach (lengths[k])
+      if (idles[k] == 0 && lengths[k] < BANK_FRAMES) begin
+        refill_one_port(lengths[k], writer, longest);
+        if (longest > 0) begin
+          held++;
+          $display("NOTE dequeue burst of %0d on store bank 2 and %0d enqueues from port 1: longest wait %0d cycles",
+                   lengths[k], lengths[k], longest);
+        end
+        if (longest > worst) begin
+          worst        = longest;
+          worst_length = lengths[k];
+        end
+      end
+    if (held > 0)
+      fail($sformatf("%0d enqueue bursts after a dequeue burst on store bank 2 from port 1 held a grant, at most %0d cycles (burst of %0d)",
+                     held, worst, worst_length));
     drain_all();
   endtask
 
