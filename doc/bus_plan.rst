@@ -132,44 +132,42 @@ east-west run there can only take M6. The layer rule of a segment applies
 to its runs, which are straight pieces of wire of at least 10 um, so pin
 access and jogs are left out.
 
-In runs r08, r20, r21 and r23 (routed) the runs of every segment lie on M2 to M7,
+In runs r08, r20, r21, r23 and r28 (routed) the runs of every segment lie on M2 to M7,
 the wires that cross macros are on M5, M6 and M7, and no wire of any
 segment is on M1. The layers of the plan are therefore M2 to M7 for every
 segment, as the routed database shows them. The wire on the worst paths of
 each segment is divided between the layers as below (per cent of length,
-run r23, final database, routed wires). This table and the results table of
+run r28, final database, routed wires). This table and the results table of
 section 7 are printed by ``scripts/bus_plan_tables.py`` from the report of
 ``make bus-plan``. Segments B2 and C3 had no path longer than a third of
-the core in run r21, and have one and ten in run r23.
+the core in runs r21 and r28, and one and ten in run r23.
 
 =======  ========  ====  ====  ====  ====  ====  ====
 Segment  Wire      M2    M3    M4    M5    M6    M7
          (um)
 =======  ========  ====  ====  ====  ====  ====  ====
-A1       14345     30.4  43.1  16.3  6.8   3.4   0.0
-B1       20044     22.5  30.1  24.0  7.0   16.1  0.3
-B2       250       22.1  16.7  5.0   0.1   56.2  0.0
-C1       17623     30.1  34.1  22.6  3.6   8.9   0.7
-C2       4892      20.7  27.1  35.1  10.1  7.1   0.0
-C3       1153      21.2  30.1  43.8  3.3   1.6   0.0
-D1       3751      22.4  29.0  14.0  9.6   24.9  0.0
-D2       15103     7.3   51.6  4.6   27.5  0.7   8.4
-D3       37417     19.5  33.7  17.4  4.6   23.9  0.9
-D4       22690     17.2  27.9  14.6  10.5  28.7  1.1
-E1       15624     21.8  37.8  13.6  9.1   16.9  0.8
-E2       58212     9.0   17.6  13.2  11.9  46.5  1.7
-F1       4804      17.6  21.8  16.5  11.8  31.1  1.2
-G1       45516     35.5  40.6  20.2  0.9   2.7   0.0
-G2       3059      42.7  41.9  13.5  0.1   1.7   0.0
-H1       3562      5.9   6.5   36.9  5.6   44.6  0.5
-Q1       5470      19.7  14.3  33.0  6.9   25.6  0.4
-R1       53157     24.3  38.2  16.9  6.6   13.3  0.7
+A1       13575     29.7  40.9  14.2  8.4   6.8   0.1
+B1       35649     21.8  30.0  21.8  7.8   17.7  0.9
+C1       19676     30.1  32.7  22.9  3.7   10.2  0.5
+C2       7107      15.8  22.8  34.7  7.0   19.7  0.1
+D1       4424      16.3  22.5  10.4  12.4  36.8  1.6
+D2       15573     7.1   53.3  4.8   27.4  0.6   6.8
+D3       37370     17.9  34.4  20.4  4.7   22.4  0.3
+D4       24500     13.9  22.5  16.7  10.1  36.3  0.5
+E1       18210     19.9  33.7  16.8  11.6  16.6  1.3
+E2       60017     9.6   19.9  14.7  13.1  39.9  2.8
+F1       4805      14.8  26.1  12.8  16.0  28.6  1.7
+G1       47016     34.4  41.1  18.9  1.5   4.0   0.1
+G2       3096      40.7  40.8  18.5  0.0   0.0   0.0
+H1       2920      10.3  6.9   25.0  5.8   49.6  2.4
+Q1       8965      10.3  14.3  22.4  8.5   43.7  0.7
+R1       57865     22.7  34.5  17.1  7.2   17.4  1.0
 =======  ========  ====  ====  ====  ====  ====  ====
 
 The segments that run along the macro band (D1, D4, E2, F1, H1, Q1) carry
-25% to 47% of their wire on M6, D3 carries 24% and the one path of B2 56%.
-D2 carries 28% on M5. The others run mostly in the logic strips north and
-south of the band, with at least 73% of their wire on M2 to M4.
+29% to 50% of their wire on M6, and D3 carries 22%. D2 carries 27% on M5.
+The others run mostly in the logic strips north and south of the band,
+with at least 70% of their wire on M2 to M4.
 
 5. Repeater spacing
 ===================
@@ -226,37 +224,39 @@ run as below.
 7. Results
 ==========
 
-The check was run by ``make signoff`` on the final database of run r23,
+The check was run by ``make signoff`` on the final database of run r28,
 after its second ECO round, with parasitics extracted by OpenRCX. Every
-path longer than a third of the core belongs to a segment (10,823 such
+path longer than a third of the core belongs to a segment (11,585 such
 paths), every segment meets setup and slew, every run lies on M2 to M7 and
-no hop is longer than 180 um (177.6 um at most, in D3). The
+no hop is longer than 180 um (167.6 um at most, in H1 and R1). The
 check ends with ``bus plan: PASS``. The table below gives the figures at
-the slow corner (run r23, final database, extracted).
+the slow corner (run r28, final database, extracted). Segment D4 missed
+setup by 15.1 ps in run r27, before the station registers took their
+clock ahead of the other registers.
 
 =======  =====  ==========  ===========  ==========  ========  ==========
 Segment  Paths  Setup       Worst slew   West-east   Longest   Result
                 slack (ps)  / limit      span (um)   hop (um)
                             (ps)
 =======  =====  ==========  ===========  ==========  ========  ==========
-A1        4225      +103.5  162.2 / 320       225.7     153.8  pass
-B1        1146       +57.2  261.5 / 320       146.1     138.6  pass
-B2           1      +320.3  109.0 / 320       154.1     140.4  pass
-C1        4566       +22.3  243.8 / 320       124.0     146.7  pass
-C2          41      +208.1  159.5 / 320       105.0      76.4  pass
-C3          10      +417.3  253.8 / 320       152.9      86.3  pass
-D1         160       +71.9  206.8 / 320       213.1     115.5  pass
-D2         256      +604.4  12.4 / 227          6.4      49.1  pass
-D3        3744       +62.5  275.9 / 320       215.4     177.6  pass
-D4        1742        +6.6  252.2 / 320       346.8     144.2  pass
-E1        1190       +24.9  193.0 / 320       158.1     112.8  pass
-E2        1441       +21.5  268.4 / 320       101.8     154.2  pass
-F1          89       +69.6  252.2 / 320       210.0     120.9  pass
-G1        5333       +85.6  276.2 / 320       309.3     128.3  pass
-G2         404      +476.3  198.2 / 320       182.0     105.1  pass
-H1           9      +536.0  154.2 / 320       345.0     146.2  pass
-Q1          30       +42.9  277.2 / 320       303.6     140.9  pass
-R1       10494       +18.4  262.9 / 320       214.4     146.2  pass
+A1        4228       +38.1  260.4 / 320       223.9     123.2  pass
+B1        2267       +72.7  220.7 / 320       249.4     140.8  pass
+B2           0         n/a  n/a                 n/a       n/a  no path
+C1        4572       +46.5  245.7 / 320       193.7     125.5  pass
+C2          51      +114.9  200.3 / 320       147.7     149.5  pass
+C3           0         n/a  n/a                 n/a       n/a  no path
+D1         160      +132.2  222.8 / 320       212.8      99.6  pass
+D2         256      +573.6  12.4 / 227          6.4      49.1  pass
+D3        3744      +137.4  279.2 / 320       215.3     147.2  pass
+D4        1587       +26.8  272.6 / 320       294.7     154.8  pass
+E1        1148       +34.8  214.3 / 320       176.4     105.5  pass
+E2        1442       +18.2  290.6 / 320       146.9     142.8  pass
+F1          95       +72.4  222.8 / 320       209.4      94.9  pass
+G1        5332      +145.2  264.2 / 320       314.2     129.6  pass
+G2         407      +444.3  223.6 / 320        25.7      40.1  pass
+H1           9      +511.3  242.4 / 320       317.5     167.6  pass
+Q1          51       +38.0  236.8 / 320       234.2     154.8  pass
+R1       10624       +11.9  245.2 / 320       240.4     167.6  pass
 =======  =====  ==========  ===========  ==========  ========  ==========
 
 On the routed database of run r10 before its ECO, segment D4 failed with
@@ -265,6 +265,6 @@ failed by 1.4 ps of slew. In run r13 the coverage trace found 4 groups of
 long paths outside the plan, from ``u_arbiter/s1_slot_reserved`` to the
 port skid and head registers. The trace keeps each unit's worst path to
 each endpoint. In r13 the ECO had slowed the worst path, so those long
-paths were the worst at their endpoints, and in r14, r20, r21 and r23 they are not. The
+paths were the worst at their endpoints, and in r14, r20, r21, r23 and r28 they are not. The
 figures through the SRAMs rest on their typical-only models and are
 estimates.

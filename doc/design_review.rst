@@ -303,17 +303,20 @@ Later cases found by reading the plan are listed below in the same form.
        cycles for every burst length (section 4.5 of the specification;
        built and signed off in runs r23 and r24). A map node also refills
        the pool whenever it wants one while both maps are in use
-       (``e5d825a``), so enqueues straight after whole-bank and shorter
-       dequeue bursts on two banks run at 0.990 or more (were 0.654 to
-       0.900, with waits of up to 53 cycles; built in run r25, whose
-       sign-off fails on setup). A long stream from a one-bank
+       (``e5d825a``, built in runs r25 to r28), and a node that the pool
+       takes from the drain register counts in the next cycle's readiness
+       (``be4ddd7``, not yet laid out), so enqueues straight after a
+       whole-bank burst and a shorter burst on a second bank run at 1.000
+       (were 0.654 to 0.900, with waits of up to 53 cycles), and so do
+       enqueues from one port after a one-bank burst of any length. A long stream from a one-bank
        free list in the store, which is left only after both maps were in
        use, stays open.
      - ``test=store_refill``: 100 enqueues into bank 2 from a bank map of
        bank 2, every grant in the cycle after the one before; enqueues
        straight after dequeue bursts on bank 2 of every length from 1 to
        64 and twelve longer ones up to 252, eight of them also with 1 to 8
-       idle cycles between, with no held grant. ``test=store_free_list``: 100 enqueues from
+       idle cycles between, and these lengths again from port 1 alone, with
+       no held grant. ``test=store_free_list``: 100 enqueues from
        a free list of bank 2 in the store, and 100 enqueues after a
        whole-bank burst on bank 2 and 24 to 116 dequeues on bank 3, each at
        least 0.868 per cycle. Every

@@ -421,8 +421,8 @@ also straight after a one-bank dequeue burst. One exception is an open item.
 A long enqueue stream from a free list in one store bank, which is left only
 after both bank maps were in use, runs at 0.868 commands per cycle over 100
 enqueues and at 5/6 over time. 100 enqueues straight after a whole-bank
-dequeue burst on one bank and a shorter burst on a second bank run at 0.990
-commands per cycle or more, with at most one held grant of one cycle.
+dequeue burst on one bank and a shorter burst on a second bank run at one
+per cycle.
 An even mix of enqueues and dequeues over 256 frame queues runs
 at 0.9 commands per cycle or more.
 

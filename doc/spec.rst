@@ -333,13 +333,17 @@ readiness, so no spill that the room needs is held back. A refill is made only
 if the room check still holds with the release of its decision cycle in the
 count, so that its landing holds no grant. A node in the drain register
 refills the pool while a spill is held, because the spilled slots have already
-left the pool and a map refill leaves the list head alone.
+left the pool and a map refill leaves the list head alone. A node that the
+pool takes from the drain register counts in the readiness registered in its
+decision cycle, since it lands in the cycle that this readiness is for, and
+not in the supply that the refill decision reads; the enqueues after a burst
+of 13 from one port are then not held in its landing cycle (test=store_refill,
+its lengths a second time from port 1).
 
 A map that drains while both maps are in use still refills the pool
 whenever the pool wants a node. 100 enqueues straight after a whole-bank
 dequeue burst on one bank and a burst of 24 to 116 on a second bank
-therefore run at 0.990 to 1.000 commands per cycle, with at most one grant
-held for one cycle (test=store_free_list).
+therefore run at 1.000 commands per cycle (test=store_free_list).
 
 A one-bank free list in the store arises only from a map that drained to
 the store while both maps were in use, for example after whole-bank dequeue
@@ -676,8 +680,8 @@ routed, -15.1 ps after the ECO). With the station lead, the same placed
 database reads -0.0 ps at the clock-tree stage and -3.1 ps at the end of
 global route's setup repair (run r28); a lead of 60 ps still stood at
 -28.0 ps in that repair. The earlier stations shorten the hold of their
-outputs, which took about 150 more hold buffers at the tree stage than in
-r27.
+outputs, and r28's tree stage and global route inserted 2,018 and 879 hold
+buffers, against 1,868 and 416 in r27.
 
 After legalization a balance step measures the mean clock arrival of every
 zone branch, clock gate and SRAM driver with placement parasitics, and
@@ -790,8 +794,12 @@ value, and the testbench sees the block only at its ports and must not
 reach inside it. A check of the gates' enables by hierarchical reference
 passed all twelve runs and failed every run with the channel gates forced
 open, but the sign-off's design check refuses such a reference, and the
-mutated netlist has no hierarchy to reach. The mutation check therefore
-keeps a channel gate enabled in every cycle as a survivor.
+mutated netlist has no hierarchy to reach. The mutation check's draw on
+the RTL laid out in run r28 therefore keeps a channel gate enabled in every
+cycle as a survivor (mutant 31). The lines that the slot pool's readiness
+mend added move the draw, which on main's RTL no longer holds that mutant
+and catches all 30; the weakness is the same, since no test fails with a
+channel gate always enabled.
 
 7.3 Checks of the project
 -------------------------
