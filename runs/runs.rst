@@ -50,7 +50,9 @@ Run r26 gives the flow's figures after the fourth round of the ECO clock
 advance on r25's routed database, whose sign-off did not finish. Run r27
 gives the sign-off's figures of main built from an empty folder with that
 ECO and the listed-net route of the finish stage, whose setup at SS
-fails.
+fails. Run r28 gives the sign-off's figures of the same RTL with the
+station registers clocked 90 ps ahead, restarted from r27's placed
+database; its area is the final stage's report, macros and taps included.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -102,6 +104,8 @@ r25     ``ff35450``         4            final,       -43.6      -4.327     +6.0
 r26     ``ff35450``         4            ECO, round   -15.1      n/a        +6.4      n/a       0      107,995      33,416
                                          four
 r27     ``ff35450``         4            final,       -15.1      -0.347     +6.4      0         0      107,995      33,416
+                                         sign-off
+r28     ``ff35450``         4            final,       +2.3       0          +6.2      0         0      107,995      33,472
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -185,3 +189,6 @@ The runs that decided something have a record of their own.
 * ``r27_clean_build.rst``: main built from an empty folder with that ECO
   and the finish stage's route of the listed open net, whose sign-off
   fails on setup alone (-15.1 ps) and the record.
+* ``r28_station_lead.rst``: the bank-group station registers clocked
+  90 ps ahead of the other registers, on r27's placed database, judged
+  against a 60 ps lead at global route; setup passes at sign-off.
