@@ -9,85 +9,91 @@ groups, and delivers dequeued descriptors on eight east channel ports. It is
 one flat ASAP7 block at 900 MHz with 23 SRAM macros, in a 3:1 die of
 434.16 x 144.72 um.
 
-The block is **not signed off**. Main's RTL carries two mends of
+The block is **not signed off**. Main's RTL carries three mends of
 function found by the testbench since run r24: a bank map's drain node
 refills the slot pool whenever the pool wants one, also with both maps in
-use (`e5d825a`), and the average of an enqueue's commit moves by the
-averaging weight of the group that it updates (`ff35450`). The shift-mode
-constraints time `scan_en` with the north ports' budget (`af9b868`), and
-the hand-off views carry its setup and hold (`f86932f`). The ECO stage
-clocks a failing path's launching register one tree buffer earlier where
-its inputs have the time, in up to four rounds (`b724512` to `4eddfbe`),
-and the finish stage routes again a net that the route stage had left
-short of a store bank's pin (`961c89a`).
+use (`e5d825a`), the average of an enqueue's commit moves by the averaging
+weight of the group that it updates (`ff35450`), and a drain-register node
+that the pool takes counts in the next cycle's readiness (`be4ddd7`, issue
+34). The shift-mode constraints time `scan_en` with the north ports'
+budget (`af9b868`), and the hand-off views carry its setup and hold
+(`f86932f`). The clock tree sets the bank-group station registers 90 ps
+ahead of the other registers, as it does the store banks (`66af9b1`). The
+ECO stage clocks a failing path's launching register one tree buffer
+earlier where its inputs have the time, in up to four rounds (`b724512` to
+`4eddfbe`), and the finish stage routes again the nets that the route
+stage left short of store bank 5's pins (`961c89a`, `8329302`).
 
-Run r27 built main at `961c89a` from a clean clone with an empty build
-folder and an empty home folder, in one `make signoff RECORD=`, and its
-sign-off ends **SIGNOFF FAIL** (`runs/r27_clean_build.rst`). The bench
-passes all twelve runs, coverage, mutants (29 of 30), gate simulation,
-equivalence, DRC on 132 windows, LVS, the shift mode's setup and hold,
-hold in both modes, the static drop, the electrical limits and the
-hand-off checks. It misses setup in the functional mode by 15.1 ps at SS
-on 66 endpoints, on paths of about 250 um from the store's station
-registers to the descriptor table (r25: -43.6 ps on 205 endpoints).
-The record check flags the exception count and timed endpoints
-against r24's record, which change because the shift mode times
-`scan_en`. The routing, LVS and parasitics checks failed only on their
-pending rows for the open net of r25, which nothing failed under any more
-and which were then removed. Run r24, the last build that ended SIGNOFF PASS, is main at
-`d750abd`, before the mends.
+Run r28 built the RTL of `ff35450` with the station lead: a clone of
+`66af9b1` that took run r27's databases up to placement (equal inputs by
+content) and redid the clock tree, routing, the ECO, finish, the hand-off
+views and the sign-off (`runs/r28_station_lead.rst`). Its sign-off, with
+`--record`, had passed 25 checks when this README was written (three
+more were not applicable) and failed `lock`, and was still judging the
+routing, goals and fault checks; with `lock` failed it cannot end SIGNOFF
+PASS. Setup now passes in
+every mode and corner (+2.3 ps at SS in `func`; r27: -15.1 ps),
+and so do hold, the bench, coverage, mutants, gate simulation,
+equivalence, DRC, the static drop and the electrical limits. The lock
+check fails, since the locked testbench of issue 34 arrived after r28's
+commit and r28's RTL precedes its mend; r28 was judged with the bench of
+its own commit. Two nets that r28's first sign-off found open at store bank 5's pins are routed again in the finish stage, and LVS and parasitics pass. Main's RTL (`be4ddd7`) has not been
+laid out: one layout of it, from a clean build with the station lead,
+then `make signoff`, closes issues 28 and 34. Run r24, the last build that
+ended SIGNOFF PASS, is main at `d750abd`, before the mends.
 
 Release 1.0 (`afd34c4`, RTL `c9c5339`, runs r14 and r17) stays the last
 release; its sign-off ended SIGNOFF OPEN on the DR-21 bench run, at 53.67%
 utilization.
 
-![Routed block, run r23 (final database), M4 to M7](runs/kauri_qm_routed.png)
+![Routed block, run r28 (final database), M4 to M7](runs/r28_routed.png)
 
 The four queue-descriptor macros stand in the west half, the sixteen store
 banks in the east half, commands enter on the west edge and results leave
 on the east edge. The clock tree is planned (`flow/clock_tree.tcl`): a trunk
 across the middle of the core with eight zone taps, clock gates beside their
-registers, and SRAM clock pins on taps of their own, 90 ps ahead of the
-registers.
+registers, and SRAM clock pins and the bank-group station registers on
+taps of their own, 90 ps ahead of the registers.
 
 ## Targets and results
 
 The table gives each target of the requirements and of the closure work
-against run r27: main at `961c89a` (RTL of `ff35450`, constraints of
-`af9b868`), built from an empty folder and judged in one
-`make signoff RECORD=`. Runs are described in `runs/runs.rst`, r25 to r27
-in `runs/r25_weights_build.rst`, `runs/r26_eco_clock_advance.rst` and
-`runs/r27_clean_build.rst`. The picture above, the pin tables, integration
-figures and bus-plan tables are still those of run r23, the signed-off
-layout of the RTL before the mends; r27's routed picture is
-`runs/r27_routed.png`. Every figure through an SRAM rests on its
-typical-only model and is an estimate.
+against run r28: the RTL of `ff35450` and the flow of `66af9b1` (finish
+stage of `8329302`, constraints of `af9b868`), restarted from run r27's
+placed database and judged by `make signoff` with `--record`. Bench
+figures are those of main's RTL (`be4ddd7`, `make ci`), where they differ
+from r28's. Runs are described in `runs/runs.rst`, r25 to r28 in
+`runs/r25_weights_build.rst`, `runs/r26_eco_clock_advance.rst`,
+`runs/r27_clean_build.rst` and `runs/r28_station_lead.rst`. The bus-plan
+tables are r28's; the pin tables and integration figures are still those
+of run r23, the signed-off layout of the RTL before the mends. Every figure
+through an SRAM rests on its typical-only model and is an estimate.
 
-| Target | Required | Measured (run r27) | Check | State |
+| Target | Required | Measured (run r28) | Check | State |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | -15.1 ps in `func` on 66 endpoints, store station registers to the descriptor table (r25: -43.6 ps; r24: +6.6 ps); +8,817.1 ps in `shift` | `signoff` slack | missed |
-| Hold, SS, TT and FF, both modes | >= 0 | +6.4 ps at FF, +18.3 at TT, +29.5 at SS | `signoff` slack | met |
-| `scan_en` in `shift`, 500 ps / 0 ps | setup and hold at every SE pin and clock-gate test enable | setup +8,817.1 ps at SS; hold met with every other path of the shift mode (+6.4 ps at FF); run r25's OpenROAD session gave `scan_en` +15.8 ps at FF to SE pins and +148.4 ps to clock-gate test enables | `signoff` slack | met |
+| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +2.3 ps in `func`, scheduler link store (r27: -15.1 ps, station registers to the descriptor table); +8,804.5 ps in `shift` | `signoff` slack | met |
+| Hold, SS, TT and FF, both modes | >= 0 | +6.2 ps at FF, +15.1 at TT, +28.7 at SS | `signoff` slack | met |
+| `scan_en` in `shift`, 500 ps / 0 ps | setup and hold at every SE pin and clock-gate test enable | setup +8,804.5 ps at SS; hold met with every other path of the shift mode (+6.2 ps at FF); run r25's OpenROAD session gave `scan_en` +15.8 ps at FF to SE pins and +148.4 ps to clock-gate test enables | `signoff` slack | met |
 | Slew, capacitance, fanout | Liberty, 320 ps | no pin over | `signoff` electrical | met |
-| Clock slew | 60 ps at SS, TT and FF | 49.8 ps at SS, 40.0 ps at FF at every register and SRAM clock pin | `make clock-targets`, `signoff` clocks | met |
-| Clock skew | 50 ps | 153.0 ps over registers and SRAM pins (273.8 to 426.9 ps; r25: 166.8 ps, r20: 111.6 ps); the SRAM pins lead by design, and the ECO clocks 30 registers one tree buffer earlier | `make clock-targets` | open |
-| Clock insertion | 350 ps | 426.9 ps at SS (r25: 440.0 ps, r20: 418.6 ps) | `make clock-targets` | open |
-| Hold buffers | 1,500 | 2,310 (r25: 2,290, r24: 3,373, r20: 2,382) | `make clock-targets` | open |
+| Clock slew | 60 ps at SS, TT and FF | 52.9 ps at SS, 48.5 ps at TT, 47.9 ps at FF at every register and SRAM clock pin | `make clock-targets`, `signoff` clocks | met |
+| Clock skew | 50 ps | 155.4 ps over registers and SRAM pins (295.4 to 450.8 ps; r27: 153.0 ps, r20: 111.6 ps); the SRAM pins and the station registers lead by design, and the ECO clocks 11 registers one tree buffer earlier | `make clock-targets` | open |
+| Clock insertion | 350 ps | 450.8 ps at SS (r27: 426.9 ps, r20: 418.6 ps) | `make clock-targets` | open |
+| Hold buffers | 1,500 | 2,914 (r27: 2,310, r24: 3,373, r20: 2,382); the earlier station registers added about 600 at the tree stage and global route | `make clock-targets` | open |
 | Dequeue latency | <= 10 cycles | 7 cycles on the RTL and the final netlist | `signoff` goals, `make netlist-latency` | met |
 | Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `signoff` goals | met |
-| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a long enqueue stream over 32 frame queues of one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, also straight after a one-bank dequeue burst of any length (wait 0 cycles); 0.990 to 1.000 for 100 enqueues straight after a whole-bank dequeue burst on one bank and a shorter burst on a second bank; 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
-| Utilization | outline at 52%, at most 53% placed and final | 53.67% synthesized (outline 52.07% at RTL freeze), 54.39% placed, 55.37% final | `make layout-targets`, `make ci-place` up to the listed placed figure | open |
-| SLVT share | <= 25% | 11.4% final | `make layout-targets` | met |
-| Static IR drop | <= 2% per rail | VDD 1.14%, VSS 1.08% at the workload's power (estimate) | `signoff` ir | met |
+| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a long enqueue stream over 32 frame queues of one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, also straight after a one-bank dequeue burst of any length (wait 0 cycles), also from one port (main's RTL; in r28's, one grant waits a cycle after a burst of 13); 1.000 for 100 enqueues straight after a whole-bank dequeue burst on one bank and a shorter burst on a second bank (main's RTL; 0.990 to 1.000 in r28's); 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
+| Utilization | outline at 52%, at most 53% placed and final | 53.67% synthesized (outline 52.07% at RTL freeze), 54.39% placed, 55.46% final (r28's RTL); 54.41% at global placement with main's RTL | `make layout-targets`, `make ci-place` up to the listed placed figure | open |
+| SLVT share | <= 25% | 12.9% final | `make layout-targets` | met |
+| Static IR drop | <= 2% per rail | VDD 1.04%, VSS 1.09% at the workload's power (estimate) | `signoff` ir | met |
 | Power | workload, sign-off corner | 172 mW at TT (estimate) | `signoff` power | measured |
-| DRC and LVS | no error beyond a stock block's | DRC: 0 judged markers in 132 of 660 windows; LVS: every item passes (the net that the route stage left open is routed again in the finish stage); the check failed only on its pending row for that net, since removed | `signoff` drc, lvs | met |
-| Scan | 8 chains, full scan | 8 chains, 16,314 flops, each flushed on the final netlist | `make scan-shift` | met |
+| DRC and LVS | no error beyond a stock block's | DRC: 0 judged markers in 132 of 660 windows; LVS: every item passes (the three nets that the route stage left short of store bank 5's pins are routed again in the finish stage) | `signoff` drc, lvs | met |
+| Scan | 8 chains, full scan | 8 chains, 16,314 flops, each flushed on the final netlist (2,296 shift cycles) | `make scan-shift` | met |
 | No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | `make four-state` | met |
-| Bus plan against routed database | every segment meets setup, slew and spacing | segment D4 (store read) misses setup by 15.1 ps; every other segment passes | `make bus-plan` | missed |
+| Bus plan against routed database | every segment meets setup, slew and spacing | every segment passes; D4 (store read) +26.8 ps (r27: -15.1 ps) | `make bus-plan` | met |
 | Hand-off timing models | 5 ps of optimism | read-backs pass with the `scan_en` arcs, views within 5 ps at SS, TT and FF | `make handoff-check` | met |
 | Die | 3:1, 62,831.0 to 62,832.5 um2 | 434.16 x 144.72 um, 62,831.6 um2 | `signoff` goals | met |
 | Clock gates | scheduler and group state | 8 channel gates, 32 group gates | `signoff` | met |
-| Cell count | planned 100,000 at NUM_WQ = 4 | 107,995 synthesized (the bank maps of DR-21 add about 6,900, the averaging weights about 640) | `signoff` size | met |
+| Cell count | planned 100,000 at NUM_WQ = 4 | 107,995 synthesized in r28 and 108,238 with main's RTL (the bank maps of DR-21 add about 6,900, the averaging weights about 640) | `signoff` size | met |
 | Macro area | 17,483.6 um2 | 17,483.6 um2 | `signoff` goals | met |
 
 ## Release notes
@@ -104,11 +110,13 @@ refill with both bank maps in use (`e5d825a`), the averaging weights of
 the commit (`ff35450`), `scan_en` timed in the shift mode and in the
 hand-off views (`af9b868`, `f86932f`), and a floorplan check that holds
 the placed utilization to the figure that the open items list
-(`7ba9616`), the ECO's clock advance (`b724512` to `4eddfbe`) and the
-finish stage's route of listed nets (`961c89a`). No release has been cut
-from main yet. Run r24 is main at `d750abd` built from an empty folder at
-one commit, and its sign-off ends SIGNOFF PASS; run r27 built main's
-present RTL and flow, and its sign-off fails on setup.
+(`7ba9616`), the ECO's clock advance (`b724512` to `4eddfbe`), the
+finish stage's route of listed nets (`961c89a`, `8329302`), the station
+registers' clock lead (`66af9b1`) and the slot pool's readiness mend
+(`be4ddd7`). No release has been cut from main yet. Run r24 is main at
+`d750abd` built from an empty folder at one commit, and its sign-off ends
+SIGNOFF PASS; run r28 built the RTL before the readiness mend with main's
+flow, and main's RTL has not been laid out.
 Main delivers:
 
 * the RTL with all 23 macros, its specification, interface, design review
@@ -121,33 +129,32 @@ Main delivers:
   views (GDS, netlist, abstract LEF, SPEF, a late and an early timing view
   per corner, SDC of both modes) with their read-backs;
 * the integration notes (`doc/integration.rst`, `doc/integration_pins.rst`)
-  and the bus plan (`doc/bus_plan.rst`) with run r23's figures, its
-  measured tables printed by `scripts/bus_plan_tables.py`;
-* the records of runs r22 to r27 and `runs/signoff.csv` (written by run
-  r23, and again with the same content by r24), which a later
-  `make signoff` compares with.
+  with run r23's figures, and the bus plan (`doc/bus_plan.rst`) with run
+  r28's measured tables, printed by `scripts/bus_plan_tables.py`;
+* the records of runs r22 to r28 and `runs/signoff.csv` (written by run
+  r23, and again with the same content by r24; r28's sign-off writes its
+  own at its end, which had not come when this README was written), which
+  a later `make signoff` compares with.
 
 What stays open:
 
-* setup in the functional mode, -15.1 ps at SS in run r27 on 66
-  endpoints (r25: -43.6 ps on 205; r24: +6.6 ps with the RTL before the
-  averaging weights). The paths run about 250 um from the store's station
-  registers to the descriptor table. The routed build reads -58.3 ps, with
-  its worst paths behind the clock tap `clk_tap_0_0_0_1`, whose net reaches
-  its farthest balance delay with 114.7 ps of slew; the ECO's sizing (r25)
-  and its clock advance in four rounds (r26, r27) took it to -15.1 ps, each
-  round gaining less than the one before. Segment D4 of the bus plan
-  misses by the same paths;
-* utilization 55.37% final against 53% (run r27, as r25; r24 had 55.28%): the
+* a layout of main's RTL: run r28 laid out the RTL before the slot
+  pool's readiness mend (`be4ddd7`, issue 34), so issues 28 and 34 close
+  only with one build of main from a clean folder and its `make signoff`
+  (about five hours: routed at about 1:40, ECO and finish after about
+  three hours, sign-off 45 minutes). Run r28's setup figures were reached
+  with the station lead on r27's placement; a build of main places the
+  mended netlist again;
+* utilization 55.46% final against 53% (run r28; r27 had 55.37%, r24 55.28%): the
   synthesized cells at scan area already fill the core to 53.67% since the
   bank maps of DR-21 and the averaging weights, and the taps and the clock
   tree add the rest. Three attempts before the maps are recorded (r08, r14,
   r16, best 53.29%); ABC's area script takes half a point off at
   synthesis, which is not enough;
-* the clock-tree targets after four attempts: skew 153.0 ps, insertion
-  426.9 ps, 2,310 hold buffers (run r27; r25 had 166.8 ps, 440.0 ps and
-  2,290, and the best build, r20, 111.6 ps, 418.6 ps and 2,382 with the
-  same register tree). One tap has come out slow in every layout since
+* the clock-tree targets after four attempts: skew 155.4 ps, insertion
+  450.8 ps, 2,914 hold buffers (run r28, whose station registers lead by
+  90 ps and took about 600 more hold buffers; r27 had 153.0 ps, 426.9 ps
+  and 2,310, and the best build, r20, 111.6 ps, 418.6 ps and 2,382). One tap has come out slow in every layout since
   r22. The fourth attempt, in r24, cut wide taps in two by a spread limit;
   it left sparse taps with 117 and 130 ps of slew and read -200.2 ps of
   setup at global route before repair (against -108.9 ps), and was not
@@ -156,8 +163,7 @@ What stays open:
   queues of one queue-descriptor bank), DR-05 (a three-cycle wait after the
   last frame of a higher work queue) and the rest of DR-26 (0.868 commands
   per cycle for 100 enqueues from a one-bank free list in the store, which
-  is left only after both bank maps were in use, and 0.990 for two of the
-  five uneven burst cases of `test=store_free_list`);
+  is left only after both bank maps were in use);
 * DRC is judged on 132 of the die's 660 windows in each run. The layouts
   of runs r18, r19 and r20 each passed two more draws (seeds 2 and 3, overlap
   not counted); the layout of r21 passed one more (seed 2), and that of
@@ -165,8 +171,10 @@ What stays open:
   reached a clock gate's `CLK` pin with a V1 cut 18.4 nm from the pin's own
   cut, against 23 nm, because its rules have no corner spacing of V1. Any
   build can place such a cut at a gate of that cell;
-* one surviving mutant, channel 3's clock gate enabled in every cycle,
-  which changes no output; the bars are met. A testbench check of every
+* channel 3's clock gate enabled in every cycle changes no output and no
+  test fails on it: it survived the mutant draw of r28's RTL (29 of 30;
+  the bars are met), and the draw of main's RTL, moved by the readiness
+  mend's lines, no longer holds it (30 of 30). A testbench check of every
   gate's enable while idle caught it, but reaches inside the design, which
   the sign-off's design check refuses, so it was not committed
   (`doc/spec.rst`, section 7.2).
@@ -183,26 +191,27 @@ the flow from synthesis to GDS in the project's own stages. The two
 function faults that the testbench found after run r24 (enqueues held up
 to 53 cycles after one-bank dequeue bursts on two banks, and an enqueue
 racing a group move that moved the new group's average by the old group's
-weight) are mended in the RTL and the reference model, and `scan_en` is
-timed in the shift mode. Runs r18, r19, r21, r23 and r24 ended SIGNOFF
+weight), and the enqueue held one cycle when a bank-map node lands
+(issue 34), are mended in the RTL and the reference model, and `scan_en`
+is timed in the shift mode. Runs r18, r19, r21, r23 and r24 ended SIGNOFF
 PASS; run r24 is main at `d750abd` (RTL of `48867e6`) built from an empty
-folder and signed off in one `make signoff`. The net that the route stage
-left open in runs r25 and r27 is routed again in the finish stage, and
-r27's LVS, routing and parasitics pass. `.ci/run` passes on a clean
-checkout with an empty home folder, checked at `d460a0f` in 19 min (and
-at `ceeb843` in 18 min); the commits after it change only the README and
-the r27 record.
+folder and signed off in one `make signoff`. Setup at SS, the last timing
+miss of runs r25 to r27, passes in run r28 with the station registers'
+clock lead (+2.3 ps), and so does the bus plan's segment D4. The nets that
+the route stage leaves short of store bank 5's pins are routed again in
+the finish stage, and r28's LVS and parasitics pass. `.ci/run`
+passes on a clean checkout with an empty home folder, checked at
+`9bbb4fa` in 24 min; the commits after it change only documents, run
+records and the picture.
 
-Open, each with its figure and cause in `signoff/pending`: setup at SS in
-the functional mode (-15.1 ps) and the bus plan's segment D4,
-utilization, the clock-tree targets (skew, insertion, hold buffers),
-DR-14, DR-05 and the rest of DR-26. Run r27, the build of main, ends
-SIGNOFF FAIL: open on setup and the record, and failed on the three
-pending rows of the mended open net, since removed; so the block is not
-signed off. The sign-off's `lock` check needs the locked limits beside
-the checkout; in the r22, r24 and r25 clones they were linked beside it,
-and for r27 `signoff run --only lock` passed in the same clone after the
-run.
+Open, each with its figure and cause in `signoff/pending`: utilization,
+the clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and
+the rest of DR-26. Run r28's sign-off cannot end SIGNOFF PASS: its
+lock check fails because the locked testbench of issue 34 came after r28's
+commit. Main's RTL, with the mend of issue 34, has not been laid out, so
+the block is not signed off; issues 28 and 34 stay open until one build of
+main ends SIGNOFF PASS. The sign-off's `lock` check needs the locked
+limits beside the checkout; they were linked beside the r28 clone.
 
 ## Tools
 
