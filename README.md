@@ -85,7 +85,7 @@ through an SRAM rests on its typical-only model and is an estimate.
 | Utilization | outline at 52%, at most 53% placed and final | 53.67% synthesized (outline 52.07% at RTL freeze), 54.39% placed, 55.46% final (r28's RTL); 54.41% at global placement with main's RTL | `make layout-targets`, `make ci-place` up to the listed placed figure | open |
 | SLVT share | <= 25% | 12.9% final | `make layout-targets` | met |
 | Static IR drop | <= 2% per rail | VDD 1.04%, VSS 1.09% at the workload's power (estimate) | `signoff` ir | met |
-| Power | workload, sign-off corner | 172 mW at TT (estimate) | `signoff` power | measured |
+| Power | workload, sign-off corner | 172 mW at TT in run r27 (estimate); r28's power check passes, and its figure had not been read when this README was written | `signoff` power | measured |
 | DRC and LVS | no error beyond a stock block's | DRC: 0 judged markers in 132 of 660 windows; LVS: every item passes (the three nets that the route stage left short of store bank 5's pins are routed again in the finish stage) | `signoff` drc, lvs | met |
 | Scan | 8 chains, full scan | 8 chains, 16,314 flops, each flushed on the final netlist (2,296 shift cycles) | `make scan-shift` | met |
 | No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | `make four-state` | met |
