@@ -144,6 +144,7 @@ hand-off views and the sign-off, with ``--record``:
 
 .. code-block:: text
 
+   SIGNOFF FAIL kauri_qm (not signed off): 27 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults, record
    FAIL  lock         2 of 3 items passed, 0 s
            fail files: 1 of 7 locked files are missing or changed: tb/kauri_qm_tb.sv
 
@@ -154,11 +155,10 @@ setup path is +2.3 ps, from ``u_sched/u_link_store/read_value[9]`` to
 +8,804.5 ps at SS. No station path is among the worst. The bench (twelve
 runs), coverage, mutants (29 of 30, survivor 31 as before), gate
 simulation, equivalence, DRC, LVS, routing, parasitics, the electrical
-limits, the power, the grid, the static drop (VDD 1.04%, VSS 1.09%), the
-macros, the clocks and the constraints pass. When this record was written,
-52 minutes into the sign-off, the routing, goals, faults and levels checks
-had not reported and its verdict line was not written; with the lock
-check failed it cannot be SIGNOFF PASS.
+limits, the power (173.25 mW), the grid, the static drop (VDD 1.04%, VSS
+1.09%), the macros, the clocks, the constraints and the goals pass. The
+sign-off took 59 minutes (routing 3,563 s of it). ``--record`` wrote its
+22 figures to ``runs/signoff.csv``, committed with this record.
 
 The lock check fails on ``tb/kauri_qm_tb.sv``: the locked testbench now
 also runs ``test=store_refill``'s bursts from one port (issue 34), which

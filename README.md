@@ -28,16 +28,14 @@ Run r28 built the RTL of `ff35450` with the station lead: a clone of
 `66af9b1` that took run r27's databases up to placement (equal inputs by
 content) and redid the clock tree, routing, the ECO, finish, the hand-off
 views and the sign-off (`runs/r28_station_lead.rst`). Its sign-off, with
-`--record`, had passed 25 checks when this README was written (three
-more were not applicable) and failed `lock`, and was still judging the
-routing, goals and fault checks; with `lock` failed it cannot end SIGNOFF
-PASS. Setup now passes in
+`--record`, ends **SIGNOFF FAIL**: 27 checks pass, and `lock` fails
+alone. Setup now passes in
 every mode and corner (+2.3 ps at SS in `func`; r27: -15.1 ps),
 and so do hold, the bench, coverage, mutants, gate simulation,
 equivalence, DRC, the static drop and the electrical limits. The lock
 check fails, since the locked testbench of issue 34 arrived after r28's
 commit and r28's RTL precedes its mend; r28 was judged with the bench of
-its own commit. Two nets that r28's first sign-off found open at store bank 5's pins are routed again in the finish stage, and LVS and parasitics pass. Main's RTL (`be4ddd7`) has not been
+its own commit. Two nets that r28's first sign-off found open at store bank 5's pins are routed again in the finish stage, and LVS, routing and parasitics pass. Main's RTL (`be4ddd7`) has not been
 laid out: one layout of it, from a clean build with the station lead,
 then `make signoff`, closes issues 28 and 34. Run r24, the last build that
 ended SIGNOFF PASS, is main at `d750abd`, before the mends.
@@ -85,7 +83,7 @@ through an SRAM rests on its typical-only model and is an estimate.
 | Utilization | outline at 52%, at most 53% placed and final | 53.67% synthesized (outline 52.07% at RTL freeze), 54.39% placed, 55.46% final (r28's RTL); 54.41% at global placement with main's RTL | `make layout-targets`, `make ci-place` up to the listed placed figure | open |
 | SLVT share | <= 25% | 12.9% final | `make layout-targets` | met |
 | Static IR drop | <= 2% per rail | VDD 1.04%, VSS 1.09% at the workload's power (estimate) | `signoff` ir | met |
-| Power | workload, sign-off corner | 172 mW at TT in run r27 (estimate); r28's power check passes, and its figure had not been read when this README was written | `signoff` power | measured |
+| Power | workload, sign-off corner | 173 mW at TT (estimate) | `signoff` power | measured |
 | DRC and LVS | no error beyond a stock block's | DRC: 0 judged markers in 132 of 660 windows; LVS: every item passes (the three nets that the route stage left short of store bank 5's pins are routed again in the finish stage) | `signoff` drc, lvs | met |
 | Scan | 8 chains, full scan | 8 chains, 16,314 flops, each flushed on the final netlist (2,296 shift cycles) | `make scan-shift` | met |
 | No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | `make four-state` | met |
@@ -132,9 +130,8 @@ Main delivers:
   with run r23's figures, and the bus plan (`doc/bus_plan.rst`) with run
   r28's measured tables, printed by `scripts/bus_plan_tables.py`;
 * the records of runs r22 to r28 and `runs/signoff.csv` (written by run
-  r23, and again with the same content by r24; r28's sign-off writes its
-  own at its end, which had not come when this README was written), which
-  a later `make signoff` compares with.
+  r28's sign-off with `--record`), which a later `make signoff` compares
+  with.
 
 What stays open:
 
@@ -199,15 +196,15 @@ folder and signed off in one `make signoff`. Setup at SS, the last timing
 miss of runs r25 to r27, passes in run r28 with the station registers'
 clock lead (+2.3 ps), and so does the bus plan's segment D4. The nets that
 the route stage leaves short of store bank 5's pins are routed again in
-the finish stage, and r28's LVS and parasitics pass. `.ci/run`
+the finish stage, and r28's LVS, routing and parasitics pass. `.ci/run`
 passes on a clean checkout with an empty home folder, checked at
 `9bbb4fa` in 24 min; the commits after it change only documents, run
-records and the picture.
+records, the picture and `runs/signoff.csv`.
 
 Open, each with its figure and cause in `signoff/pending`: utilization,
 the clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and
-the rest of DR-26. Run r28's sign-off cannot end SIGNOFF PASS: its
-lock check fails because the locked testbench of issue 34 came after r28's
+the rest of DR-26. Run r28's sign-off ends SIGNOFF FAIL on its lock
+check alone: it fails because the locked testbench of issue 34 came after r28's
 commit. Main's RTL, with the mend of issue 34, has not been laid out, so
 the block is not signed off; issues 28 and 34 stay open until one build of
 main ends SIGNOFF PASS. The sign-off's `lock` check needs the locked
