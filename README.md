@@ -199,7 +199,8 @@ the route stage leaves short of store bank 5's pins are routed again in
 the finish stage, and r28's LVS, routing and parasitics pass. `.ci/run`
 passes on a clean checkout with an empty home folder, checked at
 `9bbb4fa` in 24 min; the commits after it change only documents, run
-records, the picture and `runs/signoff.csv`.
+records, the picture, `runs/signoff.csv` and two of the project's own rows
+of `signoff/pending` (bus plan, clock targets).
 
 Open, each with its figure and cause in `signoff/pending`: utilization,
 the clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and
