@@ -12,13 +12,13 @@ set name  $::env(DESIGN_NAME)
 file mkdir $final
 
 # ----------------------------------------------------------------------------
-# Listed nets
+# Macro pins
 # ----------------------------------------------------------------------------
 
-# A net that the sign-off of a build found open, with its cause read in the
-# database, is routed again here (flow/reroute_nets.txt).
+# A net whose wire stops short of a macro pin is routed again here
+# (flow/reroute.tcl).
 source $::env(PROJECT_DIR)/flow/reroute.tcl
-reroute_listed_nets $::env(PROJECT_DIR)/flow/reroute_nets.txt
+reroute_open_macro_pins
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -173,7 +173,7 @@ $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb $(call inputs,f
 	$(call run_stage,flow/eco.tcl,5_9_eco_fourth) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=4
 	($(call eco_route,4,5_10_eco_route_fourth))
 
-$(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb $(call inputs,flow/finish.tcl flow/reroute.tcl flow/reroute_nets.txt) $(SETTINGS)
+$(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb $(call inputs,flow/finish.tcl flow/reroute.tcl) $(SETTINGS)
 	$(call run_stage,flow/finish.tcl,6_1_finish)
 
 # ----------------------------------------------------------------------------

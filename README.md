@@ -263,10 +263,12 @@ their wires, and a net that is routed again with a load near the slew
 limit is buffered halfway first (`ECO_REPAIR=0` passes the routed
 database on unchanged). A route that stops on DRT-1231 (a pin without an
 access point) is started again in a new session with the named nets
-opened. The finish stage opens the nets listed in
-`flow/reroute_nets.txt`, each with the sign-off finding and the cause
-that put it there, and routes them again before fill (run r27: the route
-stage had left `net26934` short of a store bank's pin). The stages run on 8 threads
+opened. Before fill, the finish stage checks that the wire of every
+macro signal pin's net touches the pin on the pin's layer, routes each
+net that does not again, and stops if a pin is still not reached
+(`flow/reroute.tcl`; the route stage in run r27 and the ECO routes in
+run r28 left wires short of a mirrored store bank's pins with no
+violation reported). The stages run on 8 threads
 (`NUM_CORES`), and detailed routing and the ECO routes on 12
 (`ROUTE_CORES`); a build repeats exactly only at the same thread counts
 (run r14 repeated run r13's figures through routing to the last digit, and
