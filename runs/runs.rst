@@ -53,6 +53,9 @@ ECO and the listed-net route of the finish stage, whose setup at SS
 fails. Run r28 gives the sign-off's figures of the same RTL with the
 station registers clocked 90 ps ahead, restarted from r27's placed
 database; its area is the final stage's report, macros and taps included.
+Run r29 gives the sign-off's figures of main's RTL with the readiness mend
+of issue 34, built from an empty folder with the station lead and the
+finish stage's check of macro pins; its area is the final stage's report.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -106,6 +109,8 @@ r26     ``ff35450``         4            ECO, round   -15.1      n/a        +6.4
 r27     ``ff35450``         4            final,       -15.1      -0.347     +6.4      0         0      107,995      33,416
                                          sign-off
 r28     ``ff35450``         4            final,       +2.3       0          +6.2      0         0      107,995      33,472
+                                         sign-off
+r29     ``be4ddd7``         4            final,       +7.5       0          +6.5      0         0      108,238      33,594
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -192,3 +197,6 @@ The runs that decided something have a record of their own.
 * ``r28_station_lead.rst``: the bank-group station registers clocked
   90 ps ahead of the other registers, on r27's placed database, judged
   against a 60 ps lead at global route; setup passes at sign-off.
+* ``r29_clean_build.rst``: main's RTL with the three mends of function
+  since r24, built from an empty folder with the station lead and the
+  finish stage's check of macro pins, and its sign-off.
