@@ -132,42 +132,45 @@ east-west run there can only take M6. The layer rule of a segment applies
 to its runs, which are straight pieces of wire of at least 10 um, so pin
 access and jogs are left out.
 
-In runs r08, r20, r21, r23 and r28 (routed) the runs of every segment lie on M2 to M7,
+In runs r08, r20, r21, r23, r28 and r29 (routed) the runs of every segment lie on M2 to M7,
 the wires that cross macros are on M5, M6 and M7, and no wire of any
 segment is on M1. The layers of the plan are therefore M2 to M7 for every
 segment, as the routed database shows them. The wire on the worst paths of
 each segment is divided between the layers as below (per cent of length,
-run r28, final database, routed wires). This table and the results table of
+run r29, final database, routed wires). This table and the results table of
 section 7 are printed by ``scripts/bus_plan_tables.py`` from the report of
 ``make bus-plan``. Segments B2 and C3 had no path longer than a third of
-the core in runs r21 and r28, and one and ten in run r23.
+the core in runs r21 and r28, one and ten in run r23, and five and eight
+in run r29.
 
 =======  ========  ====  ====  ====  ====  ====  ====
 Segment  Wire      M2    M3    M4    M5    M6    M7
          (um)
 =======  ========  ====  ====  ====  ====  ====  ====
-A1       13575     29.7  40.9  14.2  8.4   6.8   0.1
-B1       35649     21.8  30.0  21.8  7.8   17.7  0.9
-C1       19676     30.1  32.7  22.9  3.7   10.2  0.5
-C2       7107      15.8  22.8  34.7  7.0   19.7  0.1
-D1       4424      16.3  22.5  10.4  12.4  36.8  1.6
-D2       15573     7.1   53.3  4.8   27.4  0.6   6.8
-D3       37370     17.9  34.4  20.4  4.7   22.4  0.3
-D4       24500     13.9  22.5  16.7  10.1  36.3  0.5
-E1       18210     19.9  33.7  16.8  11.6  16.6  1.3
-E2       60017     9.6   19.9  14.7  13.1  39.9  2.8
-F1       4805      14.8  26.1  12.8  16.0  28.6  1.7
-G1       47016     34.4  41.1  18.9  1.5   4.0   0.1
-G2       3096      40.7  40.8  18.5  0.0   0.0   0.0
-H1       2920      10.3  6.9   25.0  5.8   49.6  2.4
-Q1       8965      10.3  14.3  22.4  8.5   43.7  0.7
-R1       57865     22.7  34.5  17.1  7.2   17.4  1.0
+A1       15269     28.3  42.4  14.0  7.4   7.3   0.5
+B1       38307     20.8  29.3  20.3  8.3   20.4  0.9
+B2       575       16.8  16.6  29.9  7.2   29.5  0.0
+C1       21482     28.0  31.9  25.0  3.8   11.1  0.3
+C2       6122      14.6  23.9  25.9  8.1   27.6  0.0
+C3       979       17.9  28.4  45.9  0.8   7.1   0.0
+D1       6220      11.1  30.2  9.4   14.2  34.0  1.0
+D2       15501     6.9   49.2  4.8   30.0  0.9   8.3
+D3       37908     18.5  34.5  20.0  4.1   22.4  0.6
+D4       25790     13.7  23.5  15.8  10.2  35.3  1.4
+E1       19230     18.8  34.0  14.0  12.1  19.8  1.3
+E2       60250     8.4   18.4  14.3  13.3  43.3  2.3
+F1       3506      11.0  30.8  10.0  10.9  36.1  1.2
+G1       44711     33.5  39.8  22.4  1.6   2.8   0.0
+G2       2730      41.6  40.6  17.8  0.0   0.0   0.0
+H1       2869      9.1   9.4   29.1  7.7   44.8  0.0
+Q1       13682     14.1  18.2  25.3  8.8   33.2  0.3
+R1       64530     22.4  33.2  16.6  7.1   19.6  1.0
 =======  ========  ====  ====  ====  ====  ====  ====
 
 The segments that run along the macro band (D1, D4, E2, F1, H1, Q1) carry
-29% to 50% of their wire on M6, and D3 carries 22%. D2 carries 27% on M5.
-The others run mostly in the logic strips north and south of the band,
-with at least 70% of their wire on M2 to M4.
+33% to 45% of their wire on M6, and D3 carries 22% (run r29). D2 carries
+30% on M5. The others run mostly in the logic strips north and south of
+the band, with 63% (B2) to 100% (G2) of their wire on M2 to M4.
 
 5. Repeater spacing
 ===================
@@ -224,39 +227,46 @@ run as below.
 7. Results
 ==========
 
-The check was run by ``make signoff`` on the final database of run r28,
-after its second ECO round, with parasitics extracted by OpenRCX. Every
-path longer than a third of the core belongs to a segment (11,585 such
-paths), every segment meets setup and slew, every run lies on M2 to M7 and
-no hop is longer than 180 um (167.6 um at most, in H1 and R1). The
-check ends with ``bus plan: PASS``. The table below gives the figures at
-the slow corner (run r28, final database, extracted). Segment D4 missed
-setup by 15.1 ps in run r27, before the station registers took their
-clock ahead of the other registers.
+The check was run by ``make signoff`` on the final database of run r29,
+main's RTL built from a clean folder, after its third ECO round, with
+parasitics extracted by OpenRCX. Every segment meets setup and slew,
+every run lies on M2 to M7 and no hop is longer than 180 um (152.1 um at
+most, in H1 and R1). The coverage trace fails: of the 11,405 register
+paths longer than a third of the core, one lies outside the plan, from
+``u_arbiter/s1_data`` to a command port's ``head_data``. The placer put
+four of the arbiter's 72 ``s1_data`` registers at x = 144.0 to 160.9 um,
+east of the ports' zone (0 to 37.8 um) and toward the queue-descriptor
+pipeline that they also feed (segment B1); in run r28 the same bits stood
+at 117.2 to 132.3 um, within a third of the ports. The path meets setup
+at sign-off. The check ends with ``bus plan: FAIL (1 long path groups
+outside the plan)``, and the miss is listed as open. The table below
+gives the figures at the slow corner (run r29, final database,
+extracted). Segment D4 missed setup by 15.1 ps in run r27, before the
+station registers took their clock ahead of the other registers.
 
 =======  =====  ==========  ===========  ==========  ========  ==========
 Segment  Paths  Setup       Worst slew   West-east   Longest   Result
                 slack (ps)  / limit      span (um)   hop (um)
                             (ps)
 =======  =====  ==========  ===========  ==========  ========  ==========
-A1        4228       +38.1  260.4 / 320       223.9     123.2  pass
-B1        2267       +72.7  220.7 / 320       249.4     140.8  pass
-B2           0         n/a  n/a                 n/a       n/a  no path
-C1        4572       +46.5  245.7 / 320       193.7     125.5  pass
-C2          51      +114.9  200.3 / 320       147.7     149.5  pass
-C3           0         n/a  n/a                 n/a       n/a  no path
-D1         160      +132.2  222.8 / 320       212.8      99.6  pass
-D2         256      +573.6  12.4 / 227          6.4      49.1  pass
-D3        3744      +137.4  279.2 / 320       215.3     147.2  pass
-D4        1587       +26.8  272.6 / 320       294.7     154.8  pass
-E1        1148       +34.8  214.3 / 320       176.4     105.5  pass
-E2        1442       +18.2  290.6 / 320       146.9     142.8  pass
-F1          95       +72.4  222.8 / 320       209.4      94.9  pass
-G1        5332      +145.2  264.2 / 320       314.2     129.6  pass
-G2         407      +444.3  223.6 / 320        25.7      40.1  pass
-H1           9      +511.3  242.4 / 320       317.5     167.6  pass
-Q1          51       +38.0  236.8 / 320       234.2     154.8  pass
-R1       10624       +11.9  245.2 / 320       240.4     167.6  pass
+A1        4226       +24.7  263.8 / 320       223.3     129.6  pass
+B1        2266       +21.8  210.9 / 320       169.2     133.3  pass
+B2           5      +240.1  98.6 / 320        182.2     109.2  pass
+C1        4571       +17.1  218.0 / 320       179.2     101.5  pass
+C2          46      +185.8  197.6 / 320       118.0     126.4  pass
+C3           8      +346.6  278.0 / 320       170.4     114.1  pass
+D1         160      +102.9  194.9 / 320       212.9     129.1  pass
+D2         256      +560.0  12.6 / 227          6.4      48.9  pass
+D3        3744      +147.3  274.8 / 320       215.2     143.8  pass
+D4        1590       +64.6  281.8 / 320       343.6     144.8  pass
+E1        1170       +36.8  204.7 / 320       151.2     128.5  pass
+E2        1441       +17.2  252.4 / 320       119.8     142.4  pass
+F1          58      +105.8  219.0 / 320       209.3     121.4  pass
+G1        5335      +107.1  234.0 / 320       318.9     135.6  pass
+G2         406      +420.3  185.2 / 320        26.2      34.3  pass
+H1          10      +561.4  179.6 / 320       327.9     152.1  pass
+Q1          91       +11.3  279.7 / 320       299.5     144.8  pass
+R1       10624       +12.1  264.2 / 320       223.5     152.1  pass
 =======  =====  ==========  ===========  ==========  ========  ==========
 
 On the routed database of run r10 before its ECO, segment D4 failed with
@@ -265,6 +275,6 @@ failed by 1.4 ps of slew. In run r13 the coverage trace found 4 groups of
 long paths outside the plan, from ``u_arbiter/s1_slot_reserved`` to the
 port skid and head registers. The trace keeps each unit's worst path to
 each endpoint. In r13 the ECO had slowed the worst path, so those long
-paths were the worst at their endpoints, and in r14, r20, r21, r23 and r28 they are not. The
+paths were the worst at their endpoints, and in r14, r20, r21, r23 and r28 they are not; in r29 one group from ``u_arbiter/s1_data`` is outside the plan (above). The
 figures through the SRAMs rest on their typical-only models and are
 estimates.

@@ -303,9 +303,9 @@ Later cases found by reading the plan are listed below in the same form.
        cycles for every burst length (section 4.5 of the specification;
        built and signed off in runs r23 and r24). A map node also refills
        the pool whenever it wants one while both maps are in use
-       (``e5d825a``, built in runs r25 to r28), and a node that the pool
+       (``e5d825a``, built in runs r25 to r29), and a node that the pool
        takes from the drain register counts in the next cycle's readiness
-       (``be4ddd7``, not yet laid out), so enqueues straight after a
+       (``be4ddd7``, built and signed off in run r29), so enqueues straight after a
        whole-bank burst and a shorter burst on a second bank run at 1.000
        (were 0.654 to 0.900, with waits of up to 53 cycles), and so do
        enqueues from one port after a one-bank burst of any length. A long stream from a one-bank

@@ -681,7 +681,10 @@ database reads -0.0 ps at the clock-tree stage and -3.1 ps at the end of
 global route's setup repair (run r28); a lead of 60 ps still stood at
 -28.0 ps in that repair. The earlier stations shorten the hold of their
 outputs, and r28's tree stage and global route inserted 2,018 and 879 hold
-buffers, against 1,868 and 416 in r27.
+buffers, against 1,868 and 416 in r27. In run r29, main's RTL on a placement
+of its own, they inserted 2,231 and 849, and the ECO's first round 880
+more at the command-port registers, whose hold at FF read -27.4 ps on the
+routed database against the port budgets (3,981 in the final database).
 
 After legalization a balance step measures the mean clock arrival of every
 zone branch, clock gate and SRAM driver with placement parasitics, and
@@ -797,9 +800,9 @@ open, but the sign-off's design check refuses such a reference, and the
 mutated netlist has no hierarchy to reach. The mutation check's draw on
 the RTL laid out in run r28 therefore keeps a channel gate enabled in every
 cycle as a survivor (mutant 31). The lines that the slot pool's readiness
-mend added move the draw, which on main's RTL no longer holds that mutant
-and catches all 30; the weakness is the same, since no test fails with a
-channel gate always enabled.
+mend added move the draw, which on main's RTL (run r29's sign-off) no
+longer holds that mutant; the weakness is the same, since no test fails
+with a channel gate always enabled.
 
 7.3 Checks of the project
 -------------------------
