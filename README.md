@@ -9,42 +9,42 @@ groups, and delivers dequeued descriptors on eight east channel ports. It is
 one flat ASAP7 block at 900 MHz with 23 SRAM macros, in a 3:1 die of
 434.16 x 144.72 um.
 
-The block is **not signed off**. Main's RTL carries three mends of
-function found by the testbench since run r24: a bank map's drain node
-refills the slot pool whenever the pool wants one, also with both maps in
-use (`e5d825a`), the average of an enqueue's commit moves by the averaging
-weight of the group that it updates (`ff35450`), and a drain-register node
-that the pool takes counts in the next cycle's readiness (`be4ddd7`, issue
-34). The shift-mode constraints time `scan_en` with the north ports'
-budget (`af9b868`), and the hand-off views carry its setup and hold
-(`f86932f`). The clock tree sets the bank-group station registers 90 ps
-ahead of the other registers, as it does the store banks (`66af9b1`). The
-ECO stage clocks a failing path's launching register one tree buffer
-earlier where its inputs have the time, in up to four rounds (`b724512` to
-`4eddfbe`), and the finish stage routes again the nets that the route
-stage left short of store bank 5's pins (`961c89a`, `8329302`).
+Run r29 built main in one piece from a clean folder and its sign-off
+ends **SIGNOFF PASS** (`runs/r29_clean_build.rst`). The block is
+**not signed off** in full, because three of the project's own checks
+fail: utilization, the clock-tree targets and the bus plan's coverage
+(`signoff/pending`). Main's RTL carries three mends of function found by
+the testbench since run r24: a bank map's drain node refills the slot
+pool whenever the pool wants one, also with both maps in use
+(`e5d825a`), the average of an enqueue's commit moves by the averaging
+weight of the group that it updates (`ff35450`), and a drain-register
+node that the pool takes counts in the next cycle's readiness
+(`be4ddd7`, issue 34). The shift-mode constraints time `scan_en` with
+the north ports' budget (`af9b868`), and the hand-off views carry its
+setup and hold (`f86932f`). The clock tree sets the bank-group station
+registers 90 ps ahead of the other registers, as it does the store banks
+(`66af9b1`). The ECO stage clocks a failing path's launching register one
+tree buffer earlier where its inputs have the time, in up to four rounds
+(`b724512` to `4eddfbe`), and the finish stage routes again every net
+whose wire stops short of a macro pin (`147a294`).
 
-Run r28 built the RTL of `ff35450` with the station lead: a clone of
-`66af9b1` that took run r27's databases up to placement (equal inputs by
-content) and redid the clock tree, routing, the ECO, finish, the hand-off
-views and the sign-off (`runs/r28_station_lead.rst`). Its sign-off, with
-`--record`, ends **SIGNOFF FAIL**: 27 checks pass, and `lock` fails
-alone. Setup now passes in
-every mode and corner (+2.3 ps at SS in `func`; r27: -15.1 ps),
-and so do hold, the bench, coverage, mutants, gate simulation,
-equivalence, DRC, the static drop and the electrical limits. The lock
-check fails, since the locked testbench of issue 34 arrived after r28's
-commit and r28's RTL precedes its mend; r28 was judged with the bench of
-its own commit. Two nets that r28's first sign-off found open at store bank 5's pins are routed again in the finish stage, and LVS, routing and parasitics pass. Main's RTL (`be4ddd7`) has not been
-laid out: one layout of it, from a clean build with the station lead,
-then `make signoff`, closes issues 28 and 34. Run r24, the last build that
-ended SIGNOFF PASS, is main at `d750abd`, before the mends.
+Run r29 is a clone of `e5d99a6` with an empty build folder and an empty
+home folder, built by `make signoff` with `--record`; the finish stage
+ran the files of `147a294`, which were put into the clone while the ECO
+stage ran and are main's. The flow took 3:28 from synthesis to the final
+database, and the hand-off views and the sign-off with the project's own
+checks another 63 minutes (4:32 in all). Setup passes in every mode and
+corner (+7.5 ps at SS in `func`), and so do hold (+6.5 ps at FF), the bench, coverage, mutants, gate simulation,
+equivalence, DRC, LVS, routing, the static drop and the electrical
+limits. `--record` rewrote `runs/signoff.csv`. Runs r24 and r29 are the
+builds of main from an empty folder that ended SIGNOFF PASS; r24 is main
+at `d750abd`, before the mends.
 
 Release 1.0 (`afd34c4`, RTL `c9c5339`, runs r14 and r17) stays the last
 release; its sign-off ended SIGNOFF OPEN on the DR-21 bench run, at 53.67%
 utilization.
 
-![Routed block, run r28 (final database), M4 to M7](runs/r28_routed.png)
+![Routed block, run r29 (final database), M4 to M7](runs/r29_routed.png)
 
 The four queue-descriptor macros stand in the west half, the sixteen store
 banks in the east half, commands enter on the west edge and results leave
@@ -56,42 +56,40 @@ taps of their own, 90 ps ahead of the registers.
 ## Targets and results
 
 The table gives each target of the requirements and of the closure work
-against run r28: the RTL of `ff35450` and the flow of `66af9b1` (finish
-stage of `8329302`, constraints of `af9b868`), restarted from run r27's
-placed database and judged by `make signoff` with `--record`. Bench
-figures are those of main's RTL (`be4ddd7`, `make ci`), where they differ
-from r28's. Runs are described in `runs/runs.rst`, r25 to r28 in
+against run r29: main's RTL (`be4ddd7`) and flow (`e5d99a6`, finish stage
+of `147a294`), built from a clean folder and judged by `make signoff`
+with `--record`. Runs are described in `runs/runs.rst`, r25 to r29 in
 `runs/r25_weights_build.rst`, `runs/r26_eco_clock_advance.rst`,
-`runs/r27_clean_build.rst` and `runs/r28_station_lead.rst`. The bus-plan
-tables are r28's; the pin tables and integration figures are still those
-of run r23, the signed-off layout of the RTL before the mends. Every figure
-through an SRAM rests on its typical-only model and is an estimate.
+`runs/r27_clean_build.rst`, `runs/r28_station_lead.rst` and
+`runs/r29_clean_build.rst`. The bus-plan tables, the pin tables and the
+integration figures are r29's. Every figure through an SRAM rests on its
+typical-only model and is an estimate.
 
-| Target | Required | Measured (run r28) | Check | State |
+| Target | Required | Measured (run r29) | Check | State |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +2.3 ps in `func`, scheduler link store (r27: -15.1 ps, station registers to the descriptor table); +8,804.5 ps in `shift` | `signoff` slack | met |
-| Hold, SS, TT and FF, both modes | >= 0 | +6.2 ps at FF, +15.1 at TT, +28.7 at SS | `signoff` slack | met |
-| `scan_en` in `shift`, 500 ps / 0 ps | setup and hold at every SE pin and clock-gate test enable | setup +8,804.5 ps at SS; hold met with every other path of the shift mode (+6.2 ps at FF); run r25's OpenROAD session gave `scan_en` +15.8 ps at FF to SE pins and +148.4 ps to clock-gate test enables | `signoff` slack | met |
+| Setup, SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | +7.5 ps in `func`, scheduler to the link store's macro (r28: +2.3 ps); +8,704.6 ps in `shift` | `signoff` slack | met |
+| Hold, SS, TT and FF, both modes | >= 0 | +6.5 ps at FF, +19.1 at TT, +31.0 at SS | `signoff` slack | met |
+| `scan_en` in `shift`, 500 ps / 0 ps | setup and hold at every SE pin and clock-gate test enable | setup +8,704.6 ps at SS (the worst shift path, `scan_en` to a clock gate's test enable); hold met with every other path of the shift mode (+6.5 ps at FF) | `signoff` slack | met |
 | Slew, capacitance, fanout | Liberty, 320 ps | no pin over | `signoff` electrical | met |
-| Clock slew | 60 ps at SS, TT and FF | 52.9 ps at SS, 48.5 ps at TT, 47.9 ps at FF at every register and SRAM clock pin | `make clock-targets`, `signoff` clocks | met |
-| Clock skew | 50 ps | 155.4 ps over registers and SRAM pins (295.4 to 450.8 ps; r27: 153.0 ps, r20: 111.6 ps); the SRAM pins and the station registers lead by design, and the ECO clocks 11 registers one tree buffer earlier | `make clock-targets` | open |
-| Clock insertion | 350 ps | 450.8 ps at SS (r27: 426.9 ps, r20: 418.6 ps) | `make clock-targets` | open |
-| Hold buffers | 1,500 | 2,914 (r27: 2,310, r24: 3,373, r20: 2,382); the earlier station registers added about 600 at the tree stage and global route | `make clock-targets` | open |
+| Clock slew | 60 ps at SS, TT and FF | 51.6 ps at SS, 45.2 ps at TT, 43.2 ps at FF at every register and SRAM clock pin | `make clock-targets`, `signoff` clocks | met |
+| Clock skew | 50 ps | 169.8 ps over registers and SRAM pins (312.3 to 482.2 ps; r28: 155.4 ps, r20: 111.6 ps); the SRAM pins and the station registers lead by design, and the ECO clocks 10 registers one tree buffer earlier | `make clock-targets` | open |
+| Clock insertion | 350 ps | 482.2 ps at SS (r28: 450.8 ps, r20: 418.6 ps) | `make clock-targets` | open |
+| Hold buffers | 1,500 | 3,981 (r28: 2,914, r24: 3,373, r20: 2,382); the ECO's first round added 880 at the command-port registers | `make clock-targets` | open |
 | Dequeue latency | <= 10 cycles | 7 cycles on the RTL and the final netlist | `signoff` goals, `make netlist-latency` | met |
 | Sustained even mix over 256 queues | >= 0.9 commands/cycle | 1.000 on the RTL | `signoff` goals | met |
-| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a long enqueue stream over 32 frame queues of one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, also straight after a one-bank dequeue burst of any length (wait 0 cycles), also from one port (main's RTL; in r28's, one grant waits a cycle after a burst of 13); 1.000 for 100 enqueues straight after a whole-bank dequeue burst on one bank and a shorter burst on a second bank (main's RTL; 0.990 to 1.000 in r28's); 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
-| Utilization | outline at 52%, at most 53% placed and final | 53.67% synthesized (outline 52.07% at RTL freeze), 54.39% placed, 55.46% final (r28's RTL); 54.41% at global placement with main's RTL | `make layout-targets`, `make ci-place` up to the listed placed figure | open |
-| SLVT share | <= 25% | 12.9% final | `make layout-targets` | met |
-| Static IR drop | <= 2% per rail | VDD 1.04%, VSS 1.09% at the workload's power (estimate) | `signoff` ir | met |
-| Power | workload, sign-off corner | 173 mW at TT (estimate) | `signoff` power | measured |
-| DRC and LVS | no error beyond a stock block's | DRC: 0 judged markers in 132 of 660 windows; LVS: every item passes (the three nets that the route stage left short of store bank 5's pins are routed again in the finish stage) | `signoff` drc, lvs | met |
+| One command per cycle, any stream | 1 per cycle | 1.000 for every store burst of the bench, also three one-bank bursts in a row (DR-21); 0.572 for a long enqueue stream over 32 frame queues of one queue-descriptor bank (DR-14); 1.000 for 100 enqueues into a store bank that holds every free slot, also straight after a one-bank dequeue burst of any length (wait 0 cycles), also from one port; 1.000 for 100 enqueues straight after a whole-bank dequeue burst on one bank and a shorter burst on a second bank; 0.868 for 100 enqueues from a one-bank free list in the store (DR-26) | `test=bank_stride`, `test=store_bursts`, `test=store_refill`, `test=store_free_list` | open |
+| Utilization | outline at 52%, at most 53% placed and final | 53.67% synthesized before the readiness mend (outline 52.07% at RTL freeze), 54.43% placed, 55.67% final | `make layout-targets`, `make ci-place` up to the listed placed figure | open |
+| SLVT share | <= 25% | 15.0% final | `make layout-targets` | met |
+| Static IR drop | <= 2% per rail | VDD 1.12%, VSS 1.36% at the workload's power (estimate) | `signoff` ir | met |
+| Power | workload, sign-off corner | 174 mW at TT (estimate) | `signoff` power | measured |
+| DRC and LVS | no error beyond a stock block's | DRC: 0 judged markers in 132 of 660 windows; LVS: every item passes (the finish stage found no macro pin short of its wire in r29) | `signoff` drc, lvs | met |
 | Scan | 8 chains, full scan | 8 chains, 16,314 flops, each flushed on the final netlist (2,296 shift cycles) | `make scan-shift` | met |
 | No control output unknown after reset | four-state simulation | pass on the RTL and the final netlist | `make four-state` | met |
-| Bus plan against routed database | every segment meets setup, slew and spacing | every segment passes; D4 (store read) +26.8 ps (r27: -15.1 ps) | `make bus-plan` | met |
-| Hand-off timing models | 5 ps of optimism | read-backs pass with the `scan_en` arcs, views within 5 ps at SS, TT and FF | `make handoff-check` | met |
+| Bus plan against routed database | every segment meets setup, slew and spacing | every segment passes, D4 (store read) +64.6 ps; the coverage trace finds one long path group outside the plan (`u_arbiter/s1_data` to the ports' `head_data`, four arbiter registers placed east of the ports' zone) | `make bus-plan` | open |
+| Hand-off timing models | 5 ps of optimism | read-backs pass with the `scan_en` arcs, views within 0.1 ps of the block at SS, TT and FF | `make handoff-check` | met |
 | Die | 3:1, 62,831.0 to 62,832.5 um2 | 434.16 x 144.72 um, 62,831.6 um2 | `signoff` goals | met |
 | Clock gates | scheduler and group state | 8 channel gates, 32 group gates | `signoff` | met |
-| Cell count | planned 100,000 at NUM_WQ = 4 | 107,995 synthesized in r28 and 108,238 with main's RTL (the bank maps of DR-21 add about 6,900, the averaging weights about 640) | `signoff` size | met |
+| Cell count | planned 100,000 at NUM_WQ = 4 | 108,238 synthesized (the bank maps of DR-21 add about 6,900, the averaging weights about 640) | `signoff` size | met |
 | Macro area | 17,483.6 um2 | 17,483.6 um2 | `signoff` goals | met |
 
 ## Release notes
@@ -109,12 +107,12 @@ the commit (`ff35450`), `scan_en` timed in the shift mode and in the
 hand-off views (`af9b868`, `f86932f`), and a floorplan check that holds
 the placed utilization to the figure that the open items list
 (`7ba9616`), the ECO's clock advance (`b724512` to `4eddfbe`), the
-finish stage's route of listed nets (`961c89a`, `8329302`), the station
-registers' clock lead (`66af9b1`) and the slot pool's readiness mend
-(`be4ddd7`). No release has been cut from main yet. Run r24 is main at
-`d750abd` built from an empty folder at one commit, and its sign-off ends
-SIGNOFF PASS; run r28 built the RTL before the readiness mend with main's
-flow, and main's RTL has not been laid out.
+finish stage's route of the nets short of a macro pin (`961c89a`,
+`147a294`), the station registers' clock lead (`66af9b1`) and the slot
+pool's readiness mend (`be4ddd7`). No release has been cut from main yet.
+Runs r24 (main at `d750abd`) and r29 (main at `e5d99a6` with the finish
+stage of `147a294`) are main built from an empty folder, and their
+sign-offs end SIGNOFF PASS.
 Main delivers:
 
 * the RTL with all 23 macros, its specification, interface, design review
@@ -127,35 +125,36 @@ Main delivers:
   views (GDS, netlist, abstract LEF, SPEF, a late and an early timing view
   per corner, SDC of both modes) with their read-backs;
 * the integration notes (`doc/integration.rst`, `doc/integration_pins.rst`)
-  with run r23's figures, and the bus plan (`doc/bus_plan.rst`) with run
-  r28's measured tables, printed by `scripts/bus_plan_tables.py`;
-* the records of runs r22 to r28 and `runs/signoff.csv` (written by run
-  r28's sign-off with `--record`), which a later `make signoff` compares
+  with run r29's figures, and the bus plan (`doc/bus_plan.rst`) with run
+  r29's measured tables, printed by `scripts/bus_plan_tables.py`;
+* the records of runs r22 to r29 and `runs/signoff.csv` (written by run
+  r29's sign-off with `--record`), which a later `make signoff` compares
   with.
 
 What stays open:
 
-* a layout of main's RTL: run r28 laid out the RTL before the slot
-  pool's readiness mend (`be4ddd7`, issue 34), so issues 28 and 34 close
-  only with one build of main from a clean folder and its `make signoff`
-  (about five hours: routed at about 1:40, ECO and finish after about
-  three hours, sign-off 45 minutes). Run r28's setup figures were reached
-  with the station lead on r27's placement; a build of main places the
-  mended netlist again;
-* utilization 55.46% final against 53% (run r28; r27 had 55.37%, r24 55.28%): the
-  synthesized cells at scan area already fill the core to 53.67% since the
-  bank maps of DR-21 and the averaging weights, and the taps and the clock
-  tree add the rest. Three attempts before the maps are recorded (r08, r14,
-  r16, best 53.29%); ABC's area script takes half a point off at
-  synthesis, which is not enough;
-* the clock-tree targets after four attempts: skew 155.4 ps, insertion
-  450.8 ps, 2,914 hold buffers (run r28, whose station registers lead by
-  90 ps and took about 600 more hold buffers; r27 had 153.0 ps, 426.9 ps
-  and 2,310, and the best build, r20, 111.6 ps, 418.6 ps and 2,382). One tap has come out slow in every layout since
-  r22. The fourth attempt, in r24, cut wide taps in two by a spread limit;
-  it left sparse taps with 117 and 130 ps of slew and read -200.2 ps of
-  setup at global route before repair (against -108.9 ps), and was not
-  adopted (`runs/r24_clean_build.rst`, section 3);
+* utilization 55.67% final and 54.43% placed against 53% (run r29; r28
+  had 55.46%, r24 55.28%): the synthesized cells at scan area already fill
+  the core to 53.67% since the bank maps of DR-21 and the averaging
+  weights, and the taps, the clock tree and the hold buffers add the rest.
+  Three attempts before the maps are recorded (r08, r14, r16, best
+  53.29%); ABC's area script takes half a point off at synthesis, which
+  is not enough;
+* the clock-tree targets after four attempts: skew 169.8 ps, insertion
+  482.2 ps, 3,981 hold buffers (run r29, whose ECO added 880 at the
+  command-port registers; r28 had 155.4 ps, 450.8 ps and 2,914, and the
+  best build, r20, 111.6 ps, 418.6 ps and 2,382). One tap has come out
+  slow in every layout since r22. The fourth attempt, in r24, cut wide
+  taps in two by a spread limit; it left sparse taps with 117 and 130 ps
+  of slew and read -200.2 ps of setup at global route before repair
+  (against -108.9 ps), and was not adopted (`runs/r24_clean_build.rst`,
+  section 3);
+* the bus plan's coverage: in run r29 the placer put four of the
+  arbiter's `s1_data` registers east of the ports' zone (144.0 to
+  160.9 um), so one group of paths back to the ports' `head_data` spans
+  more than a third of the core outside the plan; every segment passes
+  and the paths meet setup. Holding the arbiter in its zone needs a
+  placement change and a new build;
 * DR-14 (0.572 commands per cycle for a long enqueue stream over 32 frame
   queues of one queue-descriptor bank), DR-05 (a three-cycle wait after the
   last frame of a higher work queue) and the rest of DR-26 (0.868 commands
@@ -164,14 +163,15 @@ What stays open:
 * DRC is judged on 132 of the die's 660 windows in each run. The layouts
   of runs r18, r19 and r20 each passed two more draws (seeds 2 and 3, overlap
   not counted); the layout of r21 passed one more (seed 2), and that of
-  r23, built again in r24, two more (seeds 2 and 3). In run r16 the router
+  r23, built again in r24, two more (seeds 2 and 3); the layout of r29
+  has had only the sign-off's own draw. In run r16 the router
   reached a clock gate's `CLK` pin with a V1 cut 18.4 nm from the pin's own
   cut, against 23 nm, because its rules have no corner spacing of V1. Any
   build can place such a cut at a gate of that cell;
 * channel 3's clock gate enabled in every cycle changes no output and no
   test fails on it: it survived the mutant draw of r28's RTL (29 of 30;
   the bars are met), and the draw of main's RTL, moved by the readiness
-  mend's lines, no longer holds it (30 of 30). A testbench check of every
+  mend's lines, no longer holds it (run r29's sign-off). A testbench check of every
   gate's enable while idle caught it, but reaches inside the design, which
   the sign-off's design check refuses, so it was not committed
   (`doc/spec.rst`, section 7.2).
@@ -190,26 +190,21 @@ to 53 cycles after one-bank dequeue bursts on two banks, and an enqueue
 racing a group move that moved the new group's average by the old group's
 weight), and the enqueue held one cycle when a bank-map node lands
 (issue 34), are mended in the RTL and the reference model, and `scan_en`
-is timed in the shift mode. Runs r18, r19, r21, r23 and r24 ended SIGNOFF
-PASS; run r24 is main at `d750abd` (RTL of `48867e6`) built from an empty
-folder and signed off in one `make signoff`. Setup at SS, the last timing
-miss of runs r25 to r27, passes in run r28 with the station registers'
-clock lead (+2.3 ps), and so does the bus plan's segment D4. The nets that
-the route stage leaves short of store bank 5's pins are routed again in
-the finish stage, and r28's LVS, routing and parasitics pass. `.ci/run`
+is timed in the shift mode. Runs r18, r19, r21, r23, r24 and r29 ended
+SIGNOFF PASS; runs r24 and r29 are main built from an empty folder and
+signed off in one `make signoff`, r29 with every mend above, the station
+registers' clock lead and the finish stage's check of macro pins. `.ci/run`
 passes on a clean checkout with an empty home folder, checked at
-`9bbb4fa` in 24 min; the commits after it change only documents, run
-records, the picture, `runs/signoff.csv` and two of the project's own rows
-of `signoff/pending` (bus plan, clock targets).
+`147a294` in 18 min; the commits after it change only documents, run
+records, the picture, `runs/signoff.csv` and the project's own rows of
+`signoff/pending` (utilization, clock targets, bus plan).
 
 Open, each with its figure and cause in `signoff/pending`: utilization,
-the clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and
-the rest of DR-26. Run r28's sign-off ends SIGNOFF FAIL on its lock
-check alone: it fails because the locked testbench of issue 34 came after r28's
-commit. Main's RTL, with the mend of issue 34, has not been laid out, so
-the block is not signed off; issues 28 and 34 stay open until one build of
-main ends SIGNOFF PASS. The sign-off's `lock` check needs the locked
-limits beside the checkout; they were linked beside the r28 clone.
+the clock-tree targets (skew, insertion, hold buffers), the bus plan's
+coverage, DR-14, DR-05 and the rest of DR-26. The block is therefore not
+signed off in full, although its sign-off run ends SIGNOFF PASS. The
+sign-off's `lock` check needs the locked limits beside the checkout; they
+were linked beside the r29 clone.
 
 ## Tools
 
