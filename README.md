@@ -195,9 +195,7 @@ SIGNOFF PASS; runs r24 and r29 are main built from an empty folder and
 signed off in one `make signoff`, r29 with every mend above, the station
 registers' clock lead and the finish stage's check of macro pins. `.ci/run`
 passes on a clean checkout with an empty home folder, checked at
-`147a294` in 18 min; the commits after it change only documents, run
-records, the picture, `runs/signoff.csv` and the project's own rows of
-`signoff/pending` (utilization, clock targets, bus plan).
+`81d58c7` in 17 min; the commit after it changes only this line.
 
 Open, each with its figure and cause in `signoff/pending`: utilization,
 the clock-tree targets (skew, insertion, hold buffers), the bus plan's
