@@ -48,13 +48,22 @@ stands at 211 um beside the store. No bus has a station beyond the pipeline
 of the specification.
 
 The buses are listed below with their stations in order and the stage whose
-register captures them.
+register captures them. The grant readiness bus also runs from the
+arbiter's stage-1 registers back to the command ports: at the end of each
+cycle the channel schedulers register two eligibility answers per channel
+and the slot pool two readiness answers, and the granted-command and
+slot-reserve registers of stage 1 select between them before the arbiter
+pops a port's head (specification, sections 4.4 and 4.5). The stage-1
+registers also feed the queue-descriptor pipeline, which pulls them east,
+so this part of the bus is planned as segment A2 of section 3.
 
 ================  ========================================  ===================================  =====
 Bus               Contents                                  Stations                             Stage
 ================  ========================================  ===================================  =====
 Grant readiness   channel eligibility, store and slot       eligibility and ready registers,     s0
-                  ready, table ready                        command port and arbiter registers
+                  ready, table ready, and the stage-1       stage-1 registers of the arbiter,
+                  select of the channel eligibility and     command port and arbiter registers
+                  the slot readiness
 Granted command   72-bit command, port, valid, slot         granted-command register, stage-2    s1
                   reserve, write grant                      registers, write-grant register
 Scheduler         appends and returns of the commit, pick   commit registers, work-queue list    s2, s6
@@ -98,6 +107,7 @@ Segment  Bus               Scope  From                            To            
 =======  ================  =====  ==============================  ==============================  ======  =======
 A1       Grant readiness   all    u_sched/* u_store/* u_qd/*      port* u_arbiter/*               M2-M7   180
                                   u_congestion/*
+A2       Grant readiness   all    u_arbiter/*                     port*                           M2-M7   180
 B1       Granted command   all    port* u_arbiter/*               u_qd/* u_sched/* u_store/*      M2-M7   180
                                                                   u_congestion/*
 B2       Granted command   long   port* u_arbiter/*               u_arbiter/*                     M2-M7   180
@@ -214,7 +224,7 @@ failure or an error.
 Two tables in ``tests/cases`` must make the check fail. In
 ``bus_plan_short_spacing.rst`` the station word to the east outputs (D3) is
 planned at 40 um, against a longest hop of 156.5 um in run r05, and the
-check ends with ``bus plan: FAIL (1 of 18 segments off the plan)``. In
+check ends with ``bus plan: FAIL (1 of 19 segments off the plan)``. In
 ``bus_plan_missing_station.rst`` the store banks feed a station group that
 the netlist does not hold, and the check stops with an error. The first is
 run as below.

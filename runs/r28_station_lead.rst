@@ -161,7 +161,7 @@ sign-off took 59 minutes (routing 3,563 s of it). ``--record`` wrote its
 22 figures to ``runs/signoff.csv``, committed with this record.
 
 The lock check fails on ``tb/kauri_qm_tb.sv``: the locked testbench now
-also runs ``test=store_refill``'s bursts from one port (issue 34), which
+also runs ``test=store_refill``'s bursts from one port, which
 holds one grant for a cycle after a burst of 13 on r28's RTL and on
 main's up to ``5945af6``. The clone judged its own commit's testbench, so
 that the bench, coverage, mutants and gate simulation could run; main
@@ -204,4 +204,4 @@ A build of another placement may leave other such nets.
 
 Main's RTL has the slot pool's readiness mend (``be4ddd7``), which this
 layout does not hold, so one build of main from a clean folder and its
-sign-off remain to close issues 28 and 34.
+sign-off remain to be made.

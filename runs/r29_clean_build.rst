@@ -168,7 +168,7 @@ The routed picture of this build, M4 to M7 from its final GDS
 6. What it decided
 ==================
 
-Main's RTL, with the mends of issues 28 and 34, is laid out from a clean
+Main's RTL, with the mends of ``e5d825a``, ``ff35450`` and ``be4ddd7``, is laid out from a clean
 folder and its sign-off ends SIGNOFF PASS, with setup at +7.5 ps and hold
 at +6.5 ps. The finish stage's check of macro pins replaces the list of
 net names and found nothing to route again in this build.

@@ -44,7 +44,7 @@ of the same build after the ECO stage that reads the constraints after the
 SPEF. Run r24 gives the sign-off's figures of main built from an empty
 folder at one commit (``d750abd``), which equal r23's. Run r25 gives the
 sign-off's figures of its final database, built from the RTL with the
-drain refill and the averaging weights of issue 28, whose setup at SS
+drain refill (``e5d825a``) and the averaging weights (``ff35450``), whose setup at SS
 fails; its area is the final stage's report, macros and taps included.
 Run r26 gives the flow's figures after the fourth round of the ECO clock
 advance on r25's routed database, whose sign-off did not finish. Run r27
@@ -54,7 +54,7 @@ fails. Run r28 gives the sign-off's figures of the same RTL with the
 station registers clocked 90 ps ahead, restarted from r27's placed
 database; its area is the final stage's report, macros and taps included.
 Run r29 gives the sign-off's figures of main's RTL with the readiness mend
-of issue 34, built from an empty folder with the station lead and the
+of ``be4ddd7``, built from an empty folder with the station lead and the
 finish stage's check of macro pins; its area is the final stage's report.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======

@@ -19,7 +19,7 @@ pool whenever the pool wants one, also with both maps in use
 (`e5d825a`), the average of an enqueue's commit moves by the averaging
 weight of the group that it updates (`ff35450`), and a drain-register
 node that the pool takes counts in the next cycle's readiness
-(`be4ddd7`, issue 34). The shift-mode constraints time `scan_en` with
+(`be4ddd7`). The shift-mode constraints time `scan_en` with
 the north ports' budget (`af9b868`), and the hand-off views carry its
 setup and hold (`f86932f`). The clock tree sets the bank-group station
 registers 90 ps ahead of the other registers, as it does the store banks
@@ -189,7 +189,7 @@ function faults that the testbench found after run r24 (enqueues held up
 to 53 cycles after one-bank dequeue bursts on two banks, and an enqueue
 racing a group move that moved the new group's average by the old group's
 weight), and the enqueue held one cycle when a bank-map node lands
-(issue 34), are mended in the RTL and the reference model, and `scan_en`
+(`be4ddd7`), are mended in the RTL and the reference model, and `scan_en`
 is timed in the shift mode. Runs r18, r19, r21, r23, r24 and r29 ended
 SIGNOFF PASS; runs r24 and r29 are main built from an empty folder and
 signed off in one `make signoff`, r29 with every mend above, the station
