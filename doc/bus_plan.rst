@@ -223,11 +223,13 @@ failure or an error.
 
 Two tables in ``tests/cases`` must make the check fail. In
 ``bus_plan_short_spacing.rst`` the station word to the east outputs (D3) is
-planned at 40 um, against a longest hop of 156.5 um in run r05, and the
-check ends with ``bus plan: FAIL (1 of 19 segments off the plan)``. In
+planned at 40 um. Run as below on the global-route database of run r29,
+the check ends with ``bus plan: FAIL (2 of 19 segments off the plan)``:
+D3 fails on its spacing (longest hop 143.8 um), and D4 on the slew of the
+global-route estimate (355.1 ps against 320 ps), which the routed database
+of the same run meets. In
 ``bus_plan_missing_station.rst`` the store banks feed a station group that
-the netlist does not hold, and the check stops with an error. The first is
-run as below.
+the netlist does not hold, and the check stops with an error.
 
 ::
 
