@@ -56,6 +56,9 @@ database; its area is the final stage's report, macros and taps included.
 Run r29 gives the sign-off's figures of main's RTL with the readiness mend
 of ``be4ddd7``, built from an empty folder with the station lead and the
 finish stage's check of macro pins; its area is the final stage's report.
+Run r30 gives the sign-off's figures of main at ``026cc0b``, the same RTL
+and flow built again from an empty folder, judged against the bus plan
+with segment A2; its area is the final stage's report.
 
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 Run     RTL                 NUM_WQ       Stage        WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells        Area
@@ -111,6 +114,8 @@ r27     ``ff35450``         4            final,       -15.1      -0.347     +6.4
 r28     ``ff35450``         4            final,       +2.3       0          +6.2      0         0      107,995      33,472
                                          sign-off
 r29     ``be4ddd7``         4            final,       +7.5       0          +6.5      0         0      108,238      33,594
+                                         sign-off
+r30     ``be4ddd7``         4            final,       +7.5       0          +6.5      0         0      108,238      33,594
                                          sign-off
 ======  ==================  ===========  ===========  =========  =========  ========  ========  =====  ===========  ======
 
@@ -200,3 +205,6 @@ The runs that decided something have a record of their own.
 * ``r29_clean_build.rst``: main's RTL with the three mends of function
   since r24, built from an empty folder with the station lead and the
   finish stage's check of macro pins, and its sign-off.
+* ``r30_clean_build.rst``: main built again from an empty folder, with
+  the bus plan's segment A2 for the arbiter's stage-1 select back to the
+  command ports, and its sign-off and bus plan check.
