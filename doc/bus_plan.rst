@@ -142,22 +142,23 @@ east-west run there can only take M6. The layer rule of a segment applies
 to its runs, which are straight pieces of wire of at least 10 um, so pin
 access and jogs are left out.
 
-In runs r08, r20, r21, r23, r28 and r29 (routed) the runs of every segment lie on M2 to M7,
+In runs r08, r20, r21, r23, r28, r29 and r30 (routed) the runs of every
+segment lie on M2 to M7,
 the wires that cross macros are on M5, M6 and M7, and no wire of any
 segment is on M1. The layers of the plan are therefore M2 to M7 for every
 segment, as the routed database shows them. The wire on the worst paths of
 each segment is divided between the layers as below (per cent of length,
-run r29, final database, routed wires). This table and the results table of
+run r30, final database, routed wires). This table and the results table of
 section 7 are printed by ``scripts/bus_plan_tables.py`` from the report of
-``make bus-plan``. Segments B2 and C3 had no path longer than a third of
-the core in runs r21 and r28, one and ten in run r23, and five and eight
-in run r29.
+``make bus-plan``. Segments B2 and C3 hold only the paths longer than a
+third of the core, five and eight in run r30.
 
 =======  ========  ====  ====  ====  ====  ====  ====
 Segment  Wire      M2    M3    M4    M5    M6    M7
          (um)
 =======  ========  ====  ====  ====  ====  ====  ====
 A1       15269     28.3  42.4  14.0  7.4   7.3   0.5
+A2       9928      32.0  42.8  16.9  7.6   0.0   0.8
 B1       38307     20.8  29.3  20.3  8.3   20.4  0.9
 B2       575       16.8  16.6  29.9  7.2   29.5  0.0
 C1       21482     28.0  31.9  25.0  3.8   11.1  0.3
@@ -178,7 +179,7 @@ R1       64530     22.4  33.2  16.6  7.1   19.6  1.0
 =======  ========  ====  ====  ====  ====  ====  ====
 
 The segments that run along the macro band (D1, D4, E2, F1, H1, Q1) carry
-33% to 45% of their wire on M6, and D3 carries 22% (run r29). D2 carries
+33% to 45% of their wire on M6, and D3 carries 22% (run r30). D2 carries
 30% on M5. The others run mostly in the logic strips north and south of
 the band, with 63% (B2) to 100% (G2) of their wire on M2 to M4.
 
@@ -239,22 +240,19 @@ the netlist does not hold, and the check stops with an error.
 7. Results
 ==========
 
-The check was run by ``make signoff`` on the final database of run r29,
-main's RTL built from a clean folder, after its third ECO round, with
-parasitics extracted by OpenRCX. Every segment meets setup and slew,
+The check was run by ``make signoff`` on the final database of run r30,
+main built from a clean folder at ``026cc0b``, after its third ECO round,
+with parasitics extracted by OpenRCX. Every segment meets setup and slew,
 every run lies on M2 to M7 and no hop is longer than 180 um (152.1 um at
-most, in H1 and R1). The coverage trace fails: of the 11,405 register
-paths longer than a third of the core, one lies outside the plan, from
-``u_arbiter/s1_data`` to a command port's ``head_data``. The placer put
-four of the arbiter's 72 ``s1_data`` registers at x = 144.0 to 160.9 um,
-east of the ports' zone (0 to 37.8 um) and toward the queue-descriptor
-pipeline that they also feed (segment B1); in run r28 the same bits stood
-at 117.2 to 132.3 um, within a third of the ports. The path meets setup
-at sign-off. The check ends with ``bus plan: FAIL (1 long path groups
-outside the plan)``, and the miss is listed as open. The table below
-gives the figures at the slow corner (run r29, final database,
-extracted). Segment D4 missed setup by 15.1 ps in run r27, before the
-station registers took their clock ahead of the other registers.
+most, in H1 and R1). Each of the 11,405 register paths longer than a
+third of the core belongs to a segment, and the check ends with
+``bus plan: PASS``. Segment
+A2 holds the stage-1 select of section 2: the placer puts some of the
+arbiter's ``s1_data`` registers east of the ports' zone, toward the
+queue-descriptor pipeline that they also feed (four at x = 144.0 to
+160.9 um in run r30), and A2's worst path meets setup by +9.5 ps. The
+table below gives the figures at the slow corner (run r30, final
+database, extracted).
 
 =======  =====  ==========  ===========  ==========  ========  ==========
 Segment  Paths  Setup       Worst slew   West-east   Longest   Result
@@ -262,6 +260,7 @@ Segment  Paths  Setup       Worst slew   West-east   Longest   Result
                             (ps)
 =======  =====  ==========  ===========  ==========  ========  ==========
 A1        4226       +24.7  263.8 / 320       223.3     129.6  pass
+A2        1282        +9.5  196.8 / 320       143.4     118.6  pass
 B1        2266       +21.8  210.9 / 320       169.2     133.3  pass
 B2           5      +240.1  98.6 / 320        182.2     109.2  pass
 C1        4571       +17.1  218.0 / 320       179.2     101.5  pass
@@ -281,12 +280,6 @@ Q1          91       +11.3  279.7 / 320       299.5     144.8  pass
 R1       10624       +12.1  264.2 / 320       223.5     152.1  pass
 =======  =====  ==========  ===========  ==========  ========  ==========
 
-On the routed database of run r10 before its ECO, segment D4 failed with
-one pin at 351.2 ps, which the ECO buffered, and in run r08 segment Q1
-failed by 1.4 ps of slew. In run r13 the coverage trace found 4 groups of
-long paths outside the plan, from ``u_arbiter/s1_slot_reserved`` to the
-port skid and head registers. The trace keeps each unit's worst path to
-each endpoint. In r13 the ECO had slowed the worst path, so those long
-paths were the worst at their endpoints, and in r14, r20, r21, r23 and r28 they are not; in r29 one group from ``u_arbiter/s1_data`` is outside the plan (above). The
-figures through the SRAMs rest on their typical-only models and are
-estimates.
+The trace keeps each unit's worst path to each endpoint, so a long path
+that is not the worst at its endpoint is not seen. The figures through
+the SRAMs rest on their typical-only models and are estimates.

@@ -11,9 +11,9 @@ the dispatch network on the east. It takes commands on eight west ports and
 delivers results on eight east channel ports and one response port, runs from
 one clock at 900 MHz, and has its own clock tree and power grid up to M9.
 This document gives what the top needs to place, supply, clock and time it.
-The die is 434.16 x 144.72 um. The figures are those of run r29, which
-is main's RTL and flow built in one piece from a clean folder (``e5d99a6``,
-with the finish stage of ``147a294``) and judged by ``make signoff``. They
+The die is 434.16 x 144.72 um. The figures are those of run r30, which
+is main's RTL and flow built in one piece from a clean folder (``026cc0b``)
+and judged by ``make signoff``. They
 come from its final database, the output of the third ECO round, unless
 another run is named. The pin and strap tables
 (``doc/integration_pins.rst``) are generated from that database.
@@ -63,7 +63,7 @@ top cell of the abstract's size, a label on a pin shape inside every pin of
 the abstract, no empty cell but the SRAMs, and the 23 macros. The parasitics
 and the functional constraints are read with the final database, which then
 gives the sign-off figures again (setup +7.49 ps and hold +30.99 ps at SS,
-and hold +6.46 ps at FF in run r29). The early views are read, together
+and hold +6.46 ps at FF in run r30). The early views are read, together
 with the late ones, by the timing comparison of section 8.2 only. ``tests/cases/handoff_broken_views.py`` writes views with
 faults, on which the first three parts fail, and
 ``tests/cases/handoff_timing_optimistic`` holds port times on which the
@@ -71,7 +71,7 @@ comparison of section 8.2 fails.
 
 The kit has one set of extraction rules, so the three parasitics files hold
 one extraction under three names. Every part of ``make handoff-check``
-passed on the views of run r29.
+passed on the views of run r30.
 
 2. Outline and pins
 ===================
@@ -109,13 +109,13 @@ run north to south over the height of the core, and the top's M9 straps must
 lie on them, on the same net. The block's M8 straps run west to east under
 them. A top mesh on M8 or M9 across the block must therefore keep the
 block's pitches and the offsets of the strap table in section 2.2. In run
-r29 the pitch of each net is 21.6 um on M9 and 10.8 um on M8.
+r30 the pitch of each net is 21.6 um on M9 and 10.8 um on M8.
 
 The static drop of the block is limited to 2% of the supply on each rail,
 measured from its M9 pins with ideal supplies there, at the workload's power.
 This 2% is the block's share of the chip's drop budget, and the top's grid
 must deliver the supply to the M9 pins within the rest of it. The drops
-that the sign-off of run r29 measured are given below. Both rails are worst
+that the sign-off of run r30 measured are given below. Both rails are worst
 near the middle of the core, among the clock tree's buffers there. VDD is
 worst at a bank-group station register of the store, beside its clock leaf
 buffer, and VSS at a tap buffer of the clock tree.
@@ -128,7 +128,7 @@ VSS   1.36        9.55        ``clk_tap_0_0_1_1`` at (215.95, 72.36) um
 ====  ==========  ==========  =====================================================
 
 The workload's power is 173.9 mW at TT, 136.5 mW of it in the SRAMs and
-14.1 mW in the clock (run r29). It is an estimate, and so are the drops,
+14.1 mW in the clock (run r30). It is an estimate, and so are the drops,
 because the SRAM share comes from the kit's typical-only Liberty and the
 per-macro powers of the requirements.
 
@@ -142,8 +142,8 @@ The top's tree drives ``clk`` at the pin, and the block's tree takes it to
 every register and SRAM clock pin. The block's own timing puts a
 ``BUFx2_ASAP7_75t_R`` on the pin, and the views for the top leave it out.
 The insertion delay of the block is given below, as the timing models of
-run r29 state it (from the pin to the clock pins of the registers and
-SRAMs, without on-chip variation) and as the sign-off of run r29 measured
+run r30 state it (from the pin to the clock pins of the registers and
+SRAMs, without on-chip variation) and as the sign-off of run r30 measured
 the mean arrival at the registers (with 5% variation).
 
 ======  ======================  ======================  ===================
@@ -155,9 +155,9 @@ FF      195.0                   332.6                   288.3
 ======  ======================  ======================  ===================
 
 The model's figures are for a rising edge at the pin. The sign-off's clock
-skew figure is 159.2 ps (run r29). Over every register and SRAM clock pin,
+skew figure is 159.2 ps (run r30). Over every register and SRAM clock pin,
 with the 5% derate, the clock arrives from 312.3 to 482.2 ps at SS, a
-skew of 169.8 ps (``make clock-targets``, run r29). The tree is built to
+skew of 169.8 ps (``make clock-targets``, run r30). The tree is built to
 bring the SRAM clock pins and the store's bank-group station registers
 90 ps ahead of the other registers at SS. Those station registers
 (``u_store/station_word``) are the earliest, and registers of the
@@ -166,12 +166,12 @@ latest. This skew and the insertion delay are open items of the clock tree
 (section 9). The clock slew is at most 51.6, 45.2 and 43.2 ps at SS, TT and
 FF against a limit of 60 ps, worst on a scheduler register
 (``u_sched/arrive_valid``) at every corner (``make clock-targets``, run
-r29). Every input of the clock tree's own buffers
+r30). Every input of the clock tree's own buffers
 meets the slew limit of its Liberty.
 
 The registers at the ports, whose clock the top balances against its own,
 are reached as listed below, from the earliest arrival to the latest with
-the 5% derate (run r29, printed by ``make handoff-timing`` for each port
+the 5% derate (run r30, printed by ``make handoff-timing`` for each port
 group). The north column covers ``rst_n``, ``scan_in`` and ``scan_out``.
 ``scan_en`` has no port register of its own, because it drives the SE pins
 and clock gate test enables of the whole block, whose clock arrives from
@@ -187,7 +187,7 @@ FF      251.0 to 339.2                       246.1 to 338.4
 
 The sign-off measures how far a port register's clock lies from the mean
 arrival. That port skew is 32.5 ps at SS, 34.9 ps at TT and 37.1 ps at FF
-in run r29, against the sign-off's limit of 55.6 ps in ``func``.
+in run r30, against the sign-off's limit of 55.6 ps in ``func``.
 
 4.2 What the top balances
 -------------------------
@@ -197,7 +197,7 @@ block's register nearest its mean arrival, and not from the clock pin. The
 registers outside the block that talk to its ports must therefore be clocked
 at the block's mean arrival, which the top's tree achieves by reaching the
 block's pin earlier than those registers by that mean (400.7 ps at SS in
-run r29). The registers at the ports themselves spread as section 4.1 gives,
+run r30). The registers at the ports themselves spread as section 4.1 gives,
 and the top must leave that spread in its own skew budget.
 
 5. Port budgets
@@ -253,7 +253,7 @@ first edge with ``cmdP_ready`` high    a command with ``cmdP_valid`` high is tak
 A command port never takes a transfer at an edge at which the logic behind
 it is in reset. The block has one clock and one reset, so no part of it is
 reset alone, and every command and result in flight is lost at a reset. In
-run r29 the four-state simulation (``make four-state``) saw every
+run r30 the four-state simulation (``make four-state``) saw every
 ``cmdP_ready`` high 259 edges after the release of each of its two resets,
 on the RTL and on the netlist of the final database.
 
@@ -261,13 +261,13 @@ on the RTL and on the netlist of the final database.
 =======
 
 The block has full scan in eight chains of 2,039 or 2,040 flops, 16,314 in
-all (run r29). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In
+all (run r30). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In
 ``shift`` mode ``clk`` is the shift clock at 10 ns (100 MHz), and ``scan_en``
 is high while the chains shift and low for a capture edge. A change of
 ``scan_en`` is timed in that mode at every SE pin and clock gate test enable,
 with the budget of section 5. In ``func`` mode ``scan_en`` must be held low. The chains are stitched in the layout, so the RTL ties ``scan_out`` low
 and only the netlist shifts. Each chain is flushed on the final netlist by
-``make scan-shift``, which passed on every chain in run r29. The clock
+``make scan-shift``, which passed on every chain in run r30. The clock
 gates of the schedulers and congestion groups are enabled by ``scan_en``, so
 every flop shifts.
 
@@ -309,7 +309,7 @@ the derate out. The two views of a corner differ only in their
 clock-to-output tables. Each table is indexed by the whole load on the
 output net, which is the top's load plus the capacitance that the view gives
 the pin. That capacitance is the block's own wire from its output buffer to
-the pin (0.2 to 14.2 fF in run r29). Both tables keep the slope of the
+the pin (0.2 to 14.2 fF in run r30). Both tables keep the slope of the
 writer's table and are moved so that, at a top load of 5 fF as in the
 constraints, the late view gives the block's latest path and the early view
 its earliest path. They are exact at that load only. Neither table carries a
@@ -335,7 +335,7 @@ every output too early, by up to 43 ps at SS with the late derate
 late view alone takes the latest path of each output for hold too, and is
 then optimistic in hold by 15.1 to 23.3 ps at SS (run r14). Both figures
 were read from the tables of the run r14 views at a top load of 5 fF, and
-were not read again from the views of run r29.
+were not read again from the views of run r30.
 
 8.2 Accuracy
 ------------
@@ -360,9 +360,9 @@ Model hold optimism        5
 8.3 Results
 -----------
 
-The comparison of run r29 is given below. It was printed by ``make
+The comparison of run r30 is given below. It was printed by ``make
 handoff-timing`` on the final database with its extracted parasitics and
-the views that run r29 wrote. Each figure is the most optimism of the model
+the views that run r30 wrote. Each figure is the most optimism of the model
 over the group's ports at SS / TT / FF, and would be negative where the
 model is pessimistic at every port of the group.
 
@@ -412,21 +412,21 @@ timing at the ports exactly, and are the reference for the top's budgets.
 9. Open items
 =============
 
-The block is not signed off. The sign-off of run r29 (main's RTL and flow
+The block is not signed off. The sign-off of run r30 (main's RTL and flow
 built from a clean folder) ends SIGNOFF PASS, but the project's own checks
-of utilization, of the clock-tree targets and of the bus plan's coverage
-fail, and items of the function stay open. The kit has no LVS deck, so LVS
+of utilization and of the clock-tree targets fail, and items of the
+function stay open. The kit has no LVS deck, so LVS
 traces the metal and vias to the cells' pins, and DRC ran on 132 of the
 die's 660 windows as the sign-off draws them. The open items are listed
 below.
 
 * Utilization is 55.67% on the final database and 54.43% after placement,
   against the block's target of 52%, to which the placed and final
-  databases may add one point (``make layout-targets``, run r29; 55.28% and
+  databases may add one point (``make layout-targets``, run r30; 55.28% and
   54.19% in run r23). The synthesized cells at scan area already fill the
   core to 53.55% since the bank maps of DR-21 (run r21). The outline and
   the pins are fixed, so the top's floorplan is not affected.
-* In run r29 the clock reaches the register and SRAM clock pins from 312.3
+* In run r30 the clock reaches the register and SRAM clock pins from 312.3
   to 482.2 ps at SS, a skew of 169.8 ps against the block's target of 50 ps
   and an insertion delay of 482.2 ps against 350 ps (``make
   clock-targets``; run r23 had 172.1 and 464.0 ps, run r21 130.1 and
@@ -434,26 +434,20 @@ below.
   Timing is met with this tree (setup +7.5 ps at SS, hold +6.5 ps at FF),
   and the top must allow for the insertion delay and the spread at the
   port registers given in section 4.
-* Every segment of the bus plan meets setup and slew on the final database,
-  but the plan does not cover every long path. The check's trace finds one
-  group of register paths that spans more than a third of the length and
-  that no bus of the plan holds, from ``u_arbiter/s1_data`` to the command
-  ports' ``head_data`` registers (``make bus-plan``, run r29). Both ends
-  are inside the block, so the top is not affected.
 * DR-14. A long enqueue stream over 32 frame queues of one queue-descriptor
   bank runs at 0.572 commands per cycle, against one per cycle in the
-  requirements (``test=bank_stride``, run r29). No mapping within the
+  requirements (``test=bank_stride``, run r30). No mapping within the
   required macros reaches one per cycle, so the command ports take such a
   stream at that rate.
 * DR-26. Enqueues from a free list in one store bank, which is left only
   after both bank maps were in use, run at 0.868 commands per cycle over 100
-  (``test=store_free_list``, run r29) and tend to 5/6 on a long stream.
+  (``test=store_free_list``, run r30) and tend to 5/6 on a long stream.
   Enqueues into a bank whose free slots a bank map holds run at one per
   cycle, also straight after a one-bank dequeue burst of any length
-  (``test=store_refill``, wait 0 cycles in run r29; the RTL of run r21
+  (``test=store_refill``, wait 0 cycles in run r30; the RTL of run r21
   waited up to 7 cycles).
 * DR-05. A dequeue after the last frame of a higher work queue waits up to
-  3 cycles (``test=held_queue_wait``, run r29). The wait spans the first
+  3 cycles (``test=held_queue_wait``, run r30). The wait spans the first
   dequeue's descriptor read, count decision and return, one cycle longer
   than the descriptor read that the requirements allow.
 * The SRAMs are empty cells in the GDS, since the kit has no layout of its

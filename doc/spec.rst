@@ -819,7 +819,9 @@ Target                     Database            What it checks
                                                edge after reset, in Icarus
 ``make layout-targets``    placed and final    SLVT share, utilization, east zone density
 ``make bus-plan``          final               every station-to-station segment of the bus
-                                               plan meets setup and slew
+                                               plan meets setup, slew, layers and
+                                               spacing, and every register path longer
+                                               than a third of the core belongs to one
 ``make netlist-latency``   final               the testbench measures the planned dequeue
                                                latency on the netlist
 ``make check-floorplan``   placed              the outline, macros, pins, chains and
