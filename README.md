@@ -198,7 +198,7 @@ above, the station registers' clock lead and the finish stage's check of
 macro pins, and r30 with the bus plan's segment A2, against which
 `make bus-plan` passes. `.ci/run`
 passes on a clean checkout with an empty home folder, checked at
-`81d58c7` in 17 min; the commit after it changes only this line.
+`7a52c31` in 14 min; the commit after it changes only this line.
 
 Open, each with its figure and cause in `signoff/pending`: utilization,
 the clock-tree targets (skew, insertion, hold buffers), DR-14, DR-05 and
